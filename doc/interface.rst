@@ -1,0 +1,460 @@
+.. ===========================================================================
+.. interface.rst: ports, registers and transfer rules of Flense-PBC
+.. ===========================================================================
+
+=============================
+Flense-PBC interface datasheet
+=============================
+
+Flense-PBC (``pbc_top``) is the header-stash packet-buffer cache of one
+network processor cluster. This datasheet gives everything that can be seen
+at its ports and registers. Cycle counts are in periods of ``clk`` and are
+counted between rising edges: a transfer "at edge 0" is the edge at which
+valid and ready are both sampled high.
+
+1. Conventions
+==============
+
+1.1 Handshakes
+--------------
+
+Every streaming port uses valid/ready. A transfer happens at a rising edge of
+``clk`` at which valid and ready are both high. Valid must not depend on ready,
+and once raised, valid and its payload hold until the transfer. Ready may rise
+and fall at any time, and every ready that the design drives comes straight
+from a register.
+
+1.2 Lines and addresses
+-----------------------
+
+A line is 64 bytes. Byte ``b`` of a line is carried on ``data[8b+7:8b]``, so
+the first byte of a packet is ``ing_tdata[7:0]`` of its first line. Fields of
+packet headers are read in network byte order (the byte with the lower index is
+the more significant one).
+
+Buffer memory is addressed by line. It holds 512 fixed slots of 256 lines, one
+slot for each packet ID. The slot base ``BASE`` is a configuration register that
+gives line-address bits 31 to 17, so line ``i`` of packet ``p`` has the 32-bit
+line address shown below, whether the line is stashed or not.
+
+.. code-block:: text
+
+   line_addr(p, i) = {BASE[14:0], p[8:0], i[7:0]}
+
+A read request carries a 40-bit byte address. Its line address is bits 39 to 6
+(34 bits), and bits 5 to 0 are ignored. The bank and set come from an 8-bit
+index, the bytewise XOR fold of the 34-bit line address ``A``, and the tag is
+``A[33:8]``.
+
+.. code-block:: text
+
+   index = A[7:0] ^ A[15:8] ^ A[23:16] ^ A[31:24] ^ {6'b0, A[33:32]}
+   bank  = index[1:0]
+   set   = index[7:2]
+   tag   = A[33:8]
+
+A header line ``i`` (0 or 1) of packet ``p`` is stashed in way ``{p[8], i}`` of
+its set. Because the slot base is aligned to 2^17 lines, the fold and this way
+give every (packet, header line) pair its own tag entry: no two live header
+lines ever compete for one way, and a stashed line is never evicted. Line 0 and
+line 1 of one packet differ in index bit 0, so they always go to different
+banks.
+
+2. Ports
+========
+
+2.1 Clock, reset and test
+-------------------------
+
+The clock, reset and test ports are listed below.
+
+======================  =====  ==========================================================
+Port                    Dir    Description
+======================  =====  ==========================================================
+``clk``                 in     core clock, 833 ps; test reference clock, 800 ps
+``rst_n``               in     core-domain reset, synchronous to ``clk``, active low
+``cfg_clk``             in     configuration clock, 10 ns, asynchronous to ``clk``
+``cfg_rst_n``           in     configuration-domain reset, synchronous to ``cfg_clk``, active low
+``test_mode``           in     high in the scan test modes, static
+``scan_en``             in     scan shift enable, sampled by the stagger controller
+``scan_in[39:0]``       in     scan chain inputs (bank k on bits 8k to 8k+7, top on 32 to 39)
+``scan_out[39:0]``      out    scan chain outputs, low until the chains are stitched
+======================  =====  ==========================================================
+
+2.2 Ingress
+-----------
+
+Ingress is an AXI4-Stream slave on the west edge. The ingress ports are listed
+below.
+
+======================  =====  ==========================================================
+Port                    Dir    Description
+======================  =====  ==========================================================
+``ing_tvalid``          in     line valid
+``ing_tready``          out    line accepted at this edge if valid
+``ing_tdata[511:0]``    in     line data
+``ing_tkeep[63:0]``     in     byte enables, all ones except on the last line
+``ing_tlast``           in     last line of the packet
+``ing_tuser[15:0]``     in     flow tag, taken from the first line of a packet
+======================  =====  ==========================================================
+
+The bytes of a last line that ``ing_tkeep`` enables must be contiguous from
+byte 0, and at least one must be enabled. Every other line has all 64 bytes
+enabled. The length of a packet is 64 times its lines less one, plus the
+enabled bytes of its last line.
+
+The first line after reset, and every line after a line with ``ing_tlast``, is
+the first line of a packet. ``ing_tready`` is low at a packet's first line while
+no packet ID is free, while the descriptor queue has no free entry for the
+packet, and while the core domain is in reset or initialising (section 5).
+
+2.3 Tail port
+-------------
+
+The tail port sends every line that is not stashed to the buffer memory
+controller, on the south edge. Its ports are listed below.
+
+======================  =====  ==========================================================
+Port                    Dir    Description
+======================  =====  ==========================================================
+``tail_valid``          out    line valid
+``tail_ready``          in     line taken
+``tail_addr[31:0]``     out    line address, ``line_addr(p, i)``
+``tail_data[511:0]``    out    line data as received, disabled bytes included
+======================  =====  ==========================================================
+
+Lines leave in the order in which they were received. Lines 256 and later of a
+packet are dropped (section 3.4).
+
+2.4 Descriptor port
+-------------------
+
+One descriptor leaves on the east edge for each packet. Its ports are listed
+below.
+
+======================  =====  ==========================================================
+Port                    Dir    Description
+======================  =====  ==========================================================
+``desc_valid``          out    descriptor valid
+``desc_ready``          in     descriptor taken
+``desc_data[63:0]``     out    descriptor (table below)
+======================  =====  ==========================================================
+
+The descriptor fields are given below.
+
+========  ===========================  =========================================================
+Bits      Field                        Meaning
+========  ===========================  =========================================================
+8:0       ``id``                       packet ID, the slot of the packet in buffer memory
+22:9      ``length``                   length in bytes, at most 16,383
+38:23     ``flow``                     ``ing_tuser`` of the first line
+39        ``stash0``                   line 0 is stashed
+40        ``stash1``                   line 1 is stashed
+41        ``truncated``                the packet was longer than 16,383 bytes
+48:42     ``hdr_len``                  header length in bytes (section 3.2), at most 127
+50:49     ``vlans``                    VLAN tags seen, 0 to 2
+52:51     ``l3``                       0 other, 1 IPv4, 2 IPv6
+53        ``ip_options``               IPv4 header longer than 20 bytes
+55:54     ``l4``                       0 other, 1 TCP, 2 UDP
+56        ``hdr_len_min``              ``hdr_len`` is a lower bound (section 3.2)
+63:57     reserved                     0
+========  ===========================  =========================================================
+
+Descriptors leave in packet order. A descriptor is emitted only after every
+stash write of its packet has been written into its data macros and the
+packet's last tail line has been taken on the tail port, so a core that acts on
+a descriptor finds every line of the packet in place.
+
+2.5 Read port
+-------------
+
+Cores read stashed lines on the east edge. The read ports are listed below.
+
+======================  =====  ==========================================================
+Port                    Dir    Description
+======================  =====  ==========================================================
+``rd_req_valid``        in     request valid
+``rd_req_ready``        out    request accepted at this edge if valid
+``rd_req_addr[39:0]``   in     byte address of the line, bits 5 to 0 ignored
+``rd_req_id[7:0]``      in     request tag, returned with the response
+``rd_rsp_valid``        out    response valid
+``rd_rsp_ready``        in     response taken
+``rd_rsp_data[511:0]``  out    line data, all zeros on a miss
+``rd_rsp_id[7:0]``      out    ``rd_req_id`` of the request
+``rd_rsp_status[1:0]``  out    outcome (table below)
+======================  =====  ==========================================================
+
+Every request gets exactly one response. Responses to requests for the same
+bank return in request order, and responses from different banks may overtake
+each other, so the core matches them by ``rd_rsp_id``. The response status is
+given below.
+
+======  ==============  ==============================================================
+Value   Name            Meaning
+======  ==============  ==============================================================
+0       ``HIT``         the line was stashed, data as written
+1       ``CORRECTED``   the line was stashed, and one bit of one 64-bit word was corrected
+2       ``UNCORRECTED`` the line was stashed, and a 64-bit word held two bad bits; data as stored
+3       ``MISS``        the line is not stashed; read it from buffer memory
+======  ==============  ==============================================================
+
+2.6 Release channel
+-------------------
+
+A core releases a packet on its own channel on the east edge. A release has no
+response. The release ports are listed below.
+
+======================  =====  ==========================================================
+Port                    Dir    Description
+======================  =====  ==========================================================
+``rd_rel_valid``        in     release valid
+``rd_rel_ready``        out    release accepted at this edge if valid
+``rd_rel_id[8:0]``      in     packet ID to release
+======================  =====  ==========================================================
+
+On release, the packet's stashed lines are invalidated and its ID returns to the
+free list after the invalidates have been issued. A core must release a packet
+only after it has received the responses to all its reads of that packet.
+
+2.7 Configuration port
+----------------------
+
+The configuration port is a four-phase request/acknowledge port on ``cfg_clk``,
+on the north edge. Its ports are listed below.
+
+======================  =====  ==========================================================
+Port                    Dir    Description
+======================  =====  ==========================================================
+``cfg_req``             in     access request
+``cfg_ack``             out    access done
+``cfg_write``           in     1 write, 0 read
+``cfg_addr[15:0]``      in     byte address of a 32-bit register
+``cfg_wdata[31:0]``     in     write data
+``cfg_rdata[31:0]``     out    read data, valid while ``cfg_ack`` is high after a read
+======================  =====  ==========================================================
+
+The master raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``
+stable, and holds them until ``cfg_ack`` rises. It then lowers ``cfg_req``, and
+the design lowers ``cfg_ack``. A new request may start once ``cfg_ack`` is low.
+An access is acknowledged only after it has taken effect in the core domain, so
+it takes several cycles of each clock.
+
+3. Operation
+============
+
+3.1 Ingress and stashing
+------------------------
+
+At the first line of a packet the lowest free packet ID is taken. Line 0 of the
+packet is stashed when ``CTRL.HDR_LINES`` is 1 or 2. Line 1 is stashed when
+``CTRL.HDR_LINES`` is 2, the packet has a line 1, and the header length from
+line 0 is over 64 bytes. Every other line leaves on the tail port with its line
+address.
+
+``CTRL`` and ``BASE`` are sampled at each packet's first line and hold for the
+whole packet, so a configuration write never splits a packet.
+
+3.2 Header parsing
+------------------
+
+The splitter reads only line 0 of a packet, and reads its bytes whether or not
+they are enabled. The rules are given below in order.
+
+=====  ===========================================================================
+Step   Rule
+=====  ===========================================================================
+1      The EtherType is at bytes 12 and 13. A value of 0x8100 or 0x88A8 is a VLAN tag,
+       and the next EtherType follows 4 bytes later. At most two tags are taken: a
+       third tag gives ``l3`` = 0. The L3 header starts after the last EtherType.
+2      EtherType 0x0800 with version 4 and IHL of 5 or more is IPv4. The L3 header is
+       4 x IHL bytes. The L4 protocol is the byte at L3 + 9.
+3      EtherType 0x86DD with version 6 is IPv6. The L3 header is 40 bytes. The L4
+       protocol is the next-header byte at L3 + 6. Extension headers give ``l4`` = 0.
+4      Protocol 6 is TCP. The header is 4 x (data offset) bytes, the data offset being
+       the upper nibble of byte L4 + 12; a data offset below 5 counts as 5. Where that
+       byte lies past byte 63, the header is taken as 20 bytes and ``hdr_len_min`` is set.
+5      Protocol 17 is UDP, with an 8-byte header.
+6      ``hdr_len`` is the end of the L4 header where ``l4`` is TCP or UDP, else the end
+       of the L3 header where ``l3`` is IPv4 or IPv6, else the start of the L3 header.
+       It saturates at 127.
+=====  ===========================================================================
+
+Line 1 holds headers when ``hdr_len`` is over 64 or ``hdr_len_min`` is set.
+
+3.3 Latencies
+-------------
+
+The fixed latencies without contention are given below. They assume that no
+port is held not ready, that the packet has an ID, and that no other line or
+request competes for the same resource.
+
+============================================================  ========  ===========
+Path                                                          Cycles    Bound
+============================================================  ========  ===========
+ingress line accepted (edge 0) to data-macro write edge       5         10
+ingress line accepted to ``tail_valid`` with that line        2
+read request accepted (edge 0) to ``rd_rsp_valid``             10        13
+release accepted to its invalidates at the tag macros          at most 8
+============================================================  ========  ===========
+
+A read request accepted at edge 2 or later, after an ingress line was accepted
+at edge 0 and both ran without contention, sees that line's stash write.
+
+3.4 Length and truncation
+-------------------------
+
+A packet longer than 16,383 bytes is truncated. Lines 0 to 255 are kept, later
+lines are accepted on ingress and dropped, ``length`` is 16,383 and ``truncated``
+is set. The packet ends with the line that carries ``ing_tlast`` as usual.
+
+3.5 Reads
+---------
+
+A read compares the tags of the four ways of its set. A match on a valid entry
+with good parity is a hit, and the line's eight 64-bit words are checked with
+SEC-DED codes. Reads of a line after its descriptor has been taken and before
+its packet is released return ``HIT`` or ``CORRECTED``, or ``UNCORRECTED`` when
+two bits of a word are bad.
+
+A bank performs one access per macro per cycle. Stash writes and invalidates
+come first, and a read waits in the bank while they use its macros. A stash
+write or invalidate of the set and way that a waiting read has matched turns
+that read into a miss, so a read never returns a line that was written after
+its tag compare.
+
+4. Resources that requests share
+================================
+
+The outcome wherever two requests can meet on one address or resource is given
+below.
+
+==============================================  =====================================================================
+Case                                            Outcome
+==============================================  =====================================================================
+stash write and read of one line                A read whose request is accepted 2 or more cycles after the line was
+                                                accepted on ingress hits. An earlier read may hit or miss. No core
+                                                can know the line's address before its descriptor, so only a core that
+                                                guesses IDs sees a miss.
+read and release of one packet                  The core releases only after all its reads of the packet have
+                                                responded. A read sent after the release returns the line, a miss, or
+                                                the line of a later packet with the same ID and line, in any order.
+invalidate and stash write in one bank          A stash write and an invalidate of different ways share a cycle. Of the
+                                                same way, the invalidate waits one cycle. Both take the same number of
+                                                cycles from the allocator to the tag macro, so neither overtakes.
+release of an ID not in flight                  A release of a free ID is accepted and dropped, and ``REL_DROP``
+                                                counts it. A release of an ID whose descriptor has not yet been
+                                                taken waits, and takes effect once the descriptor has been taken.
+a set with four valid ways                      Cannot take another header line's way, and never needs to: each header
+                                                line has its own way (section 1.2). No line spills for lack of a way.
+all 512 IDs in flight                           ``ing_tready`` is low at the next packet's first line until a release
+                                                frees an ID. Lines of packets already started are still accepted.
+configuration write against traffic             ``CTRL`` and ``BASE`` apply from the next packet's first line after the
+                                                write is acknowledged. ``INJECT`` applies from the next stash write.
+two responses for the read port in one cycle    One bank's response leaves per cycle; the others wait in their banks.
+==============================================  =====================================================================
+
+5. Resets and initialisation
+============================
+
+Both resets are synchronous and active low. The effects of each are given
+below.
+
+==============================  =============================================================================
+Event                           Effect
+==============================  =============================================================================
+``rst_n`` low                   Every core-domain register returns to its reset value. Packets in flight, queued
+                                descriptors, pending releases and read responses are lost, and every ID is free.
+                                ``ing_tready``, ``rd_req_ready``, ``rd_rel_ready``, ``tail_valid``, ``desc_valid``
+                                and ``rd_rsp_valid`` are low. The status counters clear. The configuration
+                                registers keep their values.
+``rst_n`` rises                 Each bank writes all 64 tag entries of its four ways invalid (64 cycles, all banks
+                                and ways in parallel), and the core domain fetches the configuration registers
+                                from the configuration domain. The ready outputs stay low until both are done.
+``cfg_rst_n`` low               The configuration registers return to their reset values, ``cfg_ack`` is low and
+                                no access is accepted. The core domain keeps running with its copy.
+``cfg_rst_n`` rises             The configuration domain sends the reset values to the core domain, which applies
+                                them as in section 4. Accesses are then taken.
+==============================  =============================================================================
+
+The minimum reset lengths are given below. A reset that is shorter has no
+defined effect.
+
+==============  ======================  ========================================================================
+Reset           Minimum                 Reason
+==============  ======================  ========================================================================
+``rst_n``       4 cycles of ``clk``     The reset pipeline is three registers deep, so every register must see it
+                                        for at least one cycle after the pipeline has filled.
+``cfg_rst_n``   4 cycles of ``cfg_clk`` The core domain must see the configuration request fall and drop its
+                                        acknowledge (about 3 cycles of ``clk``) before the configuration domain's
+                                        acknowledge synchroniser leaves reset.
+==============  ======================  ========================================================================
+
+A port that is not ready stays not ready for a transfer offered in the first
+cycle after a reset ends, and the transfer completes once initialisation is
+done. Either reset may be asserted at any cycle of a configuration transfer.
+
+6. Registers
+============
+
+The registers are 32 bits wide at byte addresses that are multiples of 4. A
+read of an unlisted address returns 0, and a write to it or to a read-only
+register is ignored. The registers are listed below.
+
+=========  ================  ====  ============  =============================================================
+Address    Name              Type  Reset         Fields
+=========  ================  ====  ============  =============================================================
+0x0000     ``CTRL``          RW    0x0000_0002   [1:0] ``HDR_LINES``: header lines stashed per packet, 0 to 2
+                                                 (3 acts as 2)
+0x0004     ``BASE``          RW    0x0000_0000   [14:0] line-address bits 31 to 17 of slot 0
+0x0008     ``INJECT``        RW    0x0000_0000   [1:0] ``MODE``: 0 off, 1 flip data bit 0 of word 0, 2 flip
+                                                 data bits 0 and 1 of word 0, 3 off. Applies to every stash
+                                                 write while set, after SEC-DED encoding.
+0x000C     ``STATUS``        RO    0x0000_0000   [0] ``READY``: the core domain has initialised
+0x0010     ``ERR_CORR``      RO    0x0000_0000   [15:0] reads answered ``CORRECTED``, saturating
+0x0014     ``ERR_UNCORR``    RO    0x0000_0000   [15:0] reads answered ``UNCORRECTED``, saturating
+0x0018     ``REL_DROP``      RO    0x0000_0000   [15:0] releases of free IDs, saturating
+0x001C     ``TRUNC``         RO    0x0000_0000   [15:0] truncated packets, saturating
+0x0020     ``PKT_COUNT``     RO    0x0000_0000   [15:0] descriptors taken, wrapping
+=========  ================  ====  ============  =============================================================
+
+``CTRL``, ``BASE`` and ``INJECT`` are held in the configuration domain and
+reset by ``cfg_rst_n``. The read-only registers are held in the core domain and
+cleared by ``rst_n``; a read returns their value at the time the core domain
+takes the access.
+
+7. Scan test
+============
+
+7.1 Modes
+---------
+
+With ``test_mode`` low the design is in functional mode and every group is
+clocked by ``clk``. With ``test_mode`` high, ``clk`` is the 800 ps test
+reference and the stagger controller clocks the five scan groups: groups 0 to 3
+are banks 0 to 3, and group 4 is the top with its configuration registers. The
+reference edges are numbered from the first edge at which the controller samples
+``test_mode`` high (edge 0), and five edges form a frame. Frame ``n`` covers edges
+5n + 1 to 5n + 5.
+
+7.2 Shift and capture
+---------------------
+
+The group clock pulses in each kind of frame are given below.
+
+================  ===================================  ====================================
+Frame             Group g pulses at edge               Group scan enable
+================  ===================================  ====================================
+shift             5n + g + 1                           high
+capture           5n + 5 (all groups together)         low
+================  ===================================  ====================================
+
+The controller samples ``scan_en`` at edge 0 and at the last edge of every frame
+(5n + 5). The value sampled there sets the kind of the next frame and the scan
+enable that the groups see for that whole frame: high gives a shift frame, low
+a capture frame. The tester therefore changes ``scan_en`` at any time during the
+frame before the one it selects, and holds it over that frame's last edge. The
+controller stops the group clocks before it changes their scan enable in either
+direction, so no group is clocked while its scan enable changes.
+
+Each chain shifts one bit per shift frame. A shift frame clocks group 0 first
+and group 4 last, 800 ps apart.
