@@ -2,9 +2,9 @@
 .. interface.rst: ports, registers and transfer rules of Flense-PBC
 .. ===========================================================================
 
-=============================
+==============================
 Flense-PBC interface datasheet
-=============================
+==============================
 
 Flense-PBC (``pbc_top``) is the header-stash packet-buffer cache of one
 network processor cluster. This datasheet gives everything that can be seen
@@ -189,14 +189,14 @@ bank return in request order, and responses from different banks may overtake
 each other, so the core matches them by ``rd_rsp_id``. The response status is
 given below.
 
-======  ==============  ==============================================================
-Value   Name            Meaning
-======  ==============  ==============================================================
-0       ``HIT``         the line was stashed, data as written
-1       ``CORRECTED``   the line was stashed, and one bit of one 64-bit word was corrected
-2       ``UNCORRECTED`` the line was stashed, and a 64-bit word held two bad bits; data as stored
-3       ``MISS``        the line is not stashed; read it from buffer memory
-======  ==============  ==============================================================
+======  ===============  ===================================================================================
+Value   Name             Meaning
+======  ===============  ===================================================================================
+0       ``HIT``          the line was stashed, data as written
+1       ``CORRECTED``    the line was stashed, and one bit of one 64-bit word was corrected
+2       ``UNCORRECTED``  the line was stashed, and a 64-bit word held two bad bits; data as stored
+3       ``MISS``         the line is not stashed; read it from buffer memory
+======  ===============  ===================================================================================
 
 2.6 Release channel
 -------------------
@@ -251,8 +251,12 @@ packet is stashed when ``CTRL.HDR_LINES`` is 1 or 2. Line 1 is stashed when
 line 0 is over 64 bytes. Every other line leaves on the tail port with its line
 address.
 
-``CTRL`` and ``BASE`` are sampled at each packet's first line and hold for the
-whole packet, so a configuration write never splits a packet.
+``CTRL`` is sampled at each packet's first line and holds for the whole packet,
+so a configuration write never splits a packet. A new ``BASE`` moves every
+header line to another set, so it is applied only while no packet is in flight:
+once a ``BASE`` write has been acknowledged, ``ing_tready`` is low at the next
+packet's first line until every ID is free, and that packet is the first with
+the new base.
 
 3.2 Header parsing
 ------------------
@@ -288,14 +292,14 @@ The fixed latencies without contention are given below. They assume that no
 port is held not ready, that the packet has an ID, and that no other line or
 request competes for the same resource.
 
-============================================================  ========  ===========
-Path                                                          Cycles    Bound
-============================================================  ========  ===========
-ingress line accepted (edge 0) to data-macro write edge       5         10
-ingress line accepted to ``tail_valid`` with that line        2
-read request accepted (edge 0) to ``rd_rsp_valid``             10        13
+=============================================================  ==========  ===========
+Path                                                           Cycles      Bound
+=============================================================  ==========  ===========
+ingress line accepted (edge 0) to data-macro write edge        5           10
+ingress line accepted to ``tail_valid`` with that line         2
+read request accepted (edge 0) to ``rd_rsp_valid``             10          13
 release accepted to its invalidates at the tag macros          at most 8
-============================================================  ========  ===========
+=============================================================  ==========  ===========
 
 A read request accepted at edge 2 or later, after an ingress line was accepted
 at edge 0 and both ran without contention, sees that line's stash write.
@@ -331,8 +335,8 @@ below.
 ==============================================  =====================================================================
 Case                                            Outcome
 ==============================================  =====================================================================
-stash write and read of one line                A read whose request is accepted 2 or more cycles after the line was
-                                                accepted on ingress hits. An earlier read may hit or miss. No core
+stash write and read of one line                Without contention, a read whose request is accepted 2 or more cycles
+                                                after the line was accepted on ingress hits. An earlier read may hit or miss. No core
                                                 can know the line's address before its descriptor, so only a core that
                                                 guesses IDs sees a miss.
 read and release of one packet                  The core releases only after all its reads of the packet have
@@ -348,8 +352,10 @@ a set with four valid ways                      Cannot take another header line'
                                                 line has its own way (section 1.2). No line spills for lack of a way.
 all 512 IDs in flight                           ``ing_tready`` is low at the next packet's first line until a release
                                                 frees an ID. Lines of packets already started are still accepted.
-configuration write against traffic             ``CTRL`` and ``BASE`` apply from the next packet's first line after the
-                                                write is acknowledged. ``INJECT`` applies from the next stash write.
+configuration write against traffic             ``CTRL`` applies from the next packet's first line after the write is
+                                                acknowledged. ``BASE`` applies from the first packet that starts once
+                                                every ID is free, and ingress waits for that (section 3.1).
+                                                ``INJECT`` applies from the next stash write.
 two responses for the read port in one cycle    One bank's response leaves per cycle; the others wait in their banks.
 ==============================================  =====================================================================
 
@@ -379,15 +385,15 @@ Event                           Effect
 The minimum reset lengths are given below. A reset that is shorter has no
 defined effect.
 
-==============  ======================  ========================================================================
-Reset           Minimum                 Reason
-==============  ======================  ========================================================================
-``rst_n``       4 cycles of ``clk``     The reset pipeline is three registers deep, so every register must see it
-                                        for at least one cycle after the pipeline has filled.
-``cfg_rst_n``   4 cycles of ``cfg_clk`` The core domain must see the configuration request fall and drop its
-                                        acknowledge (about 3 cycles of ``clk``) before the configuration domain's
-                                        acknowledge synchroniser leaves reset.
-==============  ======================  ========================================================================
+==============  ========================  ========================================================================
+Reset           Minimum                   Reason
+==============  ========================  ========================================================================
+``rst_n``       4 cycles of ``clk``       The reset pipeline is three registers deep, so every register must see it
+                                          for at least one cycle after the pipeline has filled.
+``cfg_rst_n``   4 cycles of ``cfg_clk``   The core domain must see the configuration request fall and drop its
+                                          acknowledge (about 3 cycles of ``clk``) before the configuration domain's
+                                          acknowledge synchroniser leaves reset.
+==============  ========================  ========================================================================
 
 A port that is not ready stays not ready for a transfer offered in the first
 cycle after a reset ends, and the transfer completes once initialisation is

@@ -1,0 +1,201 @@
+.. ===========================================================================
+.. design_review.rst: faults found in the architecture and their fixes
+.. ===========================================================================
+
+========================
+Flense-PBC design review
+========================
+
+The architecture of Flense-PBC was reviewed before design work by engineers
+who had no part in it and were given only the requirements and the
+architecture. They worked concrete cases through it, recomputed its budgets and
+reported only the faults that they could show, each with its failing case. The
+architecture was then changed as stated below. Rows R14 to R19 come from a
+review of the changed architecture.
+
+1. Findings
+===========
+
+Each finding is listed below with the run that covers it. Testbench runs are
+named by their plusargs, the Murphi models run under ``make model``, and the
+flow and sign-off runs are recorded with the other runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Releases went through the read-request port and each took a response.
+       At 0.49 packets per cycle with a read offered every cycle, either the
+       512 IDs ran out after about 1,000 cycles or reads fell to half a line
+       per cycle.
+     - serious
+     - Releases have their own channel (``rd_rel_valid``, ``rd_rel_ready``,
+       ``rd_rel_id[8:0]``) with no response.
+     - ``+test=workload``, which prints both ingress and read figures.
+   * - R2
+     - Stash writes and invalidates shared one write bus. Packets with two
+       stashed header lines fill every bus cycle with stash writes, so
+       invalidates starved and ingress fell to half a line per cycle.
+     - serious
+     - Stash data and tag go on a shared bus with a valid per bank, and each
+       bank has its own narrow invalidate port. An invalidate shares a cycle
+       with a stash write to another way.
+     - ``+test=protocols`` (two-line headers back to back with releases at
+       line rate).
+   * - R3
+     - A read taken just after a release still hit, since the invalidate
+       reached the tag about six cycles later. A read that matched its tag
+       and then waited behind stash writes could return a reused way's new
+       line.
+     - serious
+     - A stash write or invalidate of the set and way that a waiting read
+       has matched turns the read into a miss (R17). An ID, and with it its
+       tag entries, is reused only after its invalidates have been issued.
+       Reads after a release follow the rule of R18.
+     - ``model/murphi/pbc_lifecycle.m``, ``model/murphi/pbc_bank_pipe.m``,
+       ``+test=races``.
+   * - R4
+     - Capture on slot 0 came 0.8 ns after the top's last shift edge, so paths
+       launched by the top had 800 ps in silicon while the capture
+       constraints timed 4 ns.
+     - serious
+     - Capture pulses every group on slot 4, at least 4.0 ns after each
+       group's last shift edge.
+     - ``+test=shift``, sign-off capture mode, shift simulation through every
+       chain on the netlists.
+   * - R5
+     - Root clock gates enabled by a constant pass no edge in the timer, so
+       every register was untimed in the flow and CI failed on unconstrained
+       endpoints.
+     - serious
+     - Each root gate's enable comes from a controller register (1 while
+       ``test_mode`` is low) and its test enable is tied low. The flow's
+       constraints leave ``test_mode`` and ``scan_en`` free.
+     - CI flow run through global placement with no unconstrained endpoint,
+       and ``signoff run --early``.
+   * - R6
+     - Counted from the stage tables, the top had 7,200 to 7,800 flops against
+       about 3,450 per bank, so its slot clocked 34 to 36% of all flops,
+       over the 30% limit.
+     - serious
+     - About 3,500 flops per bank and at most 5,500 for the top. Line data
+       does not travel with the splitter's stages, and holds use clock-gate
+       enables instead of extra skid registers.
+     - Flow run: flop count per group at first synthesis, and the slot-share
+       script on the final netlists.
+   * - R7
+     - Per-bank credits equal to a queue of 1 to 3 entries gave a credit loop
+       of 7 to 8 cycles, so reads spread over four banks reached only 0.59 to
+       0.84 lines per cycle.
+     - serious
+     - The bank's read stages hold while its queue is full, its request port
+       has a registered ready with a two-entry skid, and dispatch follows
+       that ready.
+     - ``+test=workload`` (read figure), ``+test=backpressure`` with
+       ``rd_rsp_ready`` held low.
+   * - R8
+     - Sign-off holds registers on port paths within 42 ps (5% of 833 ps) of
+       their mean arrival, but only 100 ps of skew was planned and the top's
+       port registers lie at opposite ends of the die.
+     - serious
+     - Port registers hang from taps of one balanced trunk, and bank boundary
+       registers from balanced branches of the bank's tree.
+     - Flow run: clock tree at SS and FF, sign-off clocks check at both
+       levels, and the insertion and skew script.
+   * - R9
+     - A ring pointer into buffer memory could reach a packet still in
+       flight. A new packet got the held packet's addresses, its header line
+       was stashed in a second way with the same tag, and a read matched two
+       ways.
+     - serious
+     - Buffer memory is 512 fixed slots of 256 lines, one per packet ID,
+       reused only after release and invalidation.
+     - ``+test=capacity`` (one packet held while thousands pass, then read).
+   * - R10
+     - The descriptor could leave once the stash writes landed while tail
+       lines waited behind ``tail_ready``, so a core could read stale buffer
+       memory.
+     - serious
+     - The descriptor leaves only after the last tail line has been taken on
+       the tail port as well.
+     - ``+test=backpressure`` (``tail_ready`` held low across a packet's end).
+   * - R11
+     - The read chained a tag macro read, the compare and the data macro
+       address in one cycle, which left about 130 ps on typical-only SRAM
+       views derated by 10%.
+     - minor
+     - The hit way is registered. The read takes 10 cycles of the 13
+       allowed.
+     - Flow run: placement timing at SS, and ``+test=idle`` for the latency.
+   * - R12
+     - With the scan enable free in shift, functional paths between groups
+       were timed at 800 ps (g4 to g0).
+     - minor
+     - The group scan enable is held at 1 in shift and left free in capture,
+       where all groups are in phase.
+     - Sign-off shift and capture modes.
+   * - R13
+     - Descriptor fields with a 28-bit ring offset needed 69 bits.
+     - minor
+     - Slot addressing removes the address from the descriptor, and the core
+       derives it from the ID.
+     - ``+test=protocols``, which checks every descriptor field against the
+       reference model.
+   * - R14
+     - An invalidate and a stash write could need the same tag macro in one
+       cycle, and neither could wait.
+     - serious
+     - Both take the same fixed latency from the allocator to the tag macro.
+       The allocator holds an invalidate for one cycle when a stash write to
+       the same bank and way leaves in that cycle.
+     - ``model/murphi/pbc_bank_pipe.m``, ``+test=races``.
+   * - R15
+     - A reset left valid tags in the SRAMs, so a reused address could hit
+       stale data.
+     - serious
+     - After each core reset every bank writes all its tag entries invalid in
+       64 cycles, ways and banks in parallel, and the ports stay not ready
+       until this is done.
+     - ``+test=resets`` (a line stashed before a reset is read after it).
+   * - R16
+     - Bank 0 got an extra clock edge before capture and lost one after it,
+       because the tester's change of ``scan_en`` came too late for group 0's
+       ring register.
+     - serious
+     - The tester changes ``scan_en`` during the frame before the one it
+       selects. ``pbc_stagger`` samples it at the frame's last edge, finishes
+       the frame, stops the gates and only then changes the groups' scan
+       enable.
+     - ``+test=shift``, sign-off capture mode, shift simulation through every
+       chain on the netlists.
+   * - R17
+     - A read held after its tag compare could return another packet's
+       header.
+     - serious
+     - Every stash write and invalidate is compared with the set and way of
+       each read between its tag read and its data read, held reads
+       included. A match turns the read into a miss.
+     - ``model/murphi/pbc_bank_pipe.m``, ``+test=races``.
+   * - R18
+     - A release could overtake an earlier read, which then returned the next
+       packet with that ID.
+     - serious
+     - The interface states that a core releases a packet only after
+       receiving all its read responses, and that a later read may return
+       the line of the next packet with that ID.
+     - ``model/murphi/pbc_lifecycle.m``, ``+test=races``.
+   * - R19
+     - The top needed more flops than the 30% stagger share allows.
+     - serious
+     - The slot base is aligned to 2^17 lines and the way is ``{ID bit 8,
+       line bit 0}``, unique under the bytewise fold, which removes the 1,024
+       way-occupancy bits. The tail skid is replaced by a clock-gated hold.
+       The recount stands in the run records.
+     - Flow run: flop count per group at first synthesis, the slot-share
+       script, and ``+test=capacity`` with all 512 IDs live.

@@ -1,0 +1,771 @@
+.. ===========================================================================
+.. spec.rst: specification of Flense-PBC
+.. ===========================================================================
+
+========================
+Flense-PBC specification
+========================
+
+Flense-PBC is the header-stash packet-buffer cache of one network processor
+cluster, built in ASAP7 for a core clock of 1.2 GHz (833 ps). Ingress lines
+arrive on the west edge at one 64-byte line per cycle. A splitter parses each
+packet's headers, the lines that hold headers are stashed in four banks, and
+every other line leaves on the tail port to the buffer memory controller. An
+allocator records where each packet's lines went and emits a descriptor. Cores
+read stashed lines and release packets on the east edge.
+
+What is seen at the ports and registers is specified in the Flense-PBC
+interface datasheet. This specification gives the design behind it. The chip
+holds eight such clusters.
+
+1. Design
+=========
+
+1.1 Line rate
+-------------
+
+Ingress carries one 64-byte line per cycle, 512 bits at 1.2 GHz, which is
+614.4 Gb/s. The design is sized for 400GbE with 65-byte packets. Each such
+packet takes 85 bytes of line time with preamble and inter-frame gap, so
+588 million packets arrive each second. Each packet takes two lines, which
+gives 1.176 G lines/s, rounded to 1.18 G lines/s. At 1.2 GHz that is 983.3
+lines in every 1,000 cycles. The sign-off goal for the workload figure is
+983.4, the next tenth above. The same traffic brings 0.49 packets per cycle,
+and each of them needs a descriptor, a release and up to two invalidates.
+
+1.2 Levels and size
+-------------------
+
+The design has two levels. The bank (``pbc_bank``) is a hardened partition,
+placed four times as ``u_bank0`` to ``u_bank3``. The top (``pbc_top``) holds
+everything else. The planned size is 25,000 placed instances per bank and
+16,000 of the top's own, so 116,000 in all and 41,000 unique, with 38 SRAM
+macros. The parameter ``RSP_QUEUE_DEPTH`` (1 to 3, planned 2) moves the bank's
+size most. It is set after the first synthesis to bring the bank nearest
+25,000 instances, within the limits of section 8.2.
+
+2. Units
+========
+
+The units below make up the design. Each is one module in one file.
+
+=====================  =====  ================================================================
+Unit                   Level  Function
+=====================  =====  ================================================================
+``pbc_ingress``        top    ingress register with one skid entry, staging register, packet
+                              start, line index, byte length and truncation
+``pbc_splitter``       top    two-stage parser of line 0: Ethernet, two VLAN tags, IPv4 with
+                              options or IPv6, TCP or UDP
+``pbc_alloc``          top    packet ID free list (512), line map macros, release queue,
+                              invalidates
+``pbc_write_bus``      top    shared stash-write register and the per-bank invalidate registers
+``pbc_tail``           top    tail port register, held by a clock gate
+``pbc_desc``           top    descriptor queue (4 entries) and output register
+``pbc_read_dispatch``  top    read request register and skid, index fold, dispatch by each
+                              bank's ready, release channel input
+``pbc_rsp_merge``      top    response grants, merge along the north strip, response port
+                              buffer
+``pbc_cfg``            top    register file on ``cfg_clk``, request/acknowledge port, transfers
+                              to and from the core domain
+``pbc_stagger``        top    test clock controller, five group root clock gates, group scan
+                              enable
+``pbc_reset``          top    reset pipelines of both domains
+``pbc_top``            top    instances and wiring
+``pbc_bank``           bank   boundary registers, port arbitration, tag clear after reset
+``pbc_bank_write``     bank   SEC-DED encode (8 x 72/64), tag entry, error injection
+``pbc_bank_lookup``    bank   tag read of four ways, compare, hold buffer
+``pbc_bank_read``      bank   data and check-bit read, syndrome, correction
+``pbc_rsp_queue``      bank   read-response queue of ``RSP_QUEUE_DEPTH`` entries
+=====================  =====  ================================================================
+
+Every SRAM, clock gate, synchronizer and clock mux is instantiated through a
+wrapper (``pbc_sram_256x128``, ``pbc_sram_256x64``, ``pbc_sram_64x28``,
+``pbc_clock_gate``, ``pbc_sync`` and ``pbc_clock_mux``).
+
+3. Addressing
+=============
+
+3.1 Slots
+---------
+
+Buffer memory holds 512 fixed slots of 256 lines, one for each packet ID. The
+slot base ``BASE`` gives line-address bits 31 to 17, so line ``i`` of packet
+``p`` has the line address ``{BASE[14:0], p[8:0], i[7:0]}`` whether it is
+stashed or not. The tail address of a line follows from its ID and index, and
+the core derives a packet's addresses from the ID in its descriptor. The line
+map therefore holds no tail address. A slot is reused only after its packet
+was released and its stashed lines invalidated. Lines past 255 are dropped and
+the packet is flagged as truncated.
+
+3.2 Index and tag
+-----------------
+
+A read carries a 40-bit byte address, whose line address ``A`` has 34 bits.
+The bank and set come from the bytewise XOR fold of ``A``, and the tag is the
+upper 26 bits.
+
+.. code-block:: text
+
+   index = A[7:0] ^ A[15:8] ^ A[23:16] ^ A[31:24] ^ {6'b0, A[33:32]}
+   bank  = index[1:0]
+   set   = index[7:2]
+   tag   = A[33:8]
+
+3.3 Ways
+--------
+
+Header line ``i`` (0 or 1) of packet ``p`` is stashed in way ``{p[8], i}``.
+For a stashed line ``A = {2'b00, BASE[14:0], p[8:0], i[7:0]}``, and the fold
+reduces to the form below, in which ``K`` is fixed by ``BASE``.
+
+.. code-block:: text
+
+   index = p[7:0] ^ {7'b0, p[8] ^ i} ^ K
+   K     = {BASE[6:0], 1'b0} ^ BASE[14:7]
+
+The way gives back ``p[8]`` and ``i``, and the index then gives ``p[7:0]``. The
+1,024 pairs of packet ID and header line thus map one to one onto the 1,024
+tag entries (4 banks x 64 sets x 4 ways). Each header line has its own entry,
+so no line is ever evicted, no header line spills to the tail port for want of
+a way, and the allocator keeps no way-occupancy bits. Line 0 and line 1 of one
+packet differ in index bit 0, so they always go to different banks.
+
+The mapping is one to one among packets stashed under one value of ``BASE``. A
+change of ``BASE`` changes ``K``, so a new packet's header line could take the
+entry of a live line stashed under the old value, and that line would be lost,
+because stashed lines are never written to buffer memory. A new ``BASE`` is
+therefore applied only while no packet is in flight. After a ``BASE`` write,
+ingress holds at the next packet's first line until every ID is free, and that
+packet is the first under the new value.
+
+3.4 Line map
+------------
+
+The allocator keeps one 64-bit entry per packet ID in two ``fakeram_256x64``
+macros, interleaved on ID bit 0. An entry holds, for each of the two header
+lines, a valid bit with the bank, set and way (11 bits each), and the packet's
+length (14 bits) and flow tag (16 bits). It is written at the packet's end and
+read on its release. A map write comes first, and a release whose ID falls in
+the macro being written waits one cycle.
+
+4. Pipelines
+============
+
+Cycle counts are edges of ``clk`` counted from the edge at which a port takes
+the transfer (edge 0), as in the Flense-PBC interface datasheet, section 3.3.
+The counts below hold without contention.
+
+4.1 Ingress line to data-macro write
+------------------------------------
+
+An ingress line reaches its data macros 5 cycles after it is taken, against a
+bound of 10. The stages are given below.
+
+=====  ========================================================================
+Edge   Register or action
+=====  ========================================================================
+0      ingress register R1 at the west edge (with one skid entry)
+1      staging register R2, and splitter stage A on line 0 (VLAN count, L3
+       offset and type, protocol, candidate L4 offsets)
+2      write-bus register W or tail register T, and splitter stage B on line 0
+       (TCP data offset, header length, line-1 decision, parse summary). The
+       index fold and tag are formed between R2 and W.
+3      bank boundary register B on the bank's south edge
+4      encode register E (SEC-DED check bits, tag entry, injection)
+5      data, check-bit and tag macros written
+=====  ========================================================================
+
+Line data goes from R1 to R2 and then to W or T, while the splitter works on
+line 0's fields alone. A tail line is on ``tail_valid`` 2 cycles after it is
+taken. Line 1's stash decision uses stage B, which line 0 completes at edge 2,
+one cycle before line 1 leaves R2. A hold at the tail port reaches back from T
+through R2 to R1 within the west column, and the skid entry catches the line
+in flight, because ``ing_tready`` comes from a register.
+
+4.2 Read request to response
+----------------------------
+
+A read response leaves 10 cycles after the request is taken, against a bound
+of 13. The stages are given below.
+
+=====  ========================================================================
+Edge   Register or action
+=====  ========================================================================
+0      request register Q at the east edge (with a two-entry skid)
+1      index fold and bank select into dispatch register D
+2      bank boundary register, a two-entry request skid on the bank's north
+       edge
+3      four tag macros read at the set, request in register T1
+4      tag compare, hit way into hold buffer H
+5      data and check-bit macros read at ``{set, way}``, request in register D1
+6      data and check bits into syndrome register S
+7      corrected line into the response queue
+8      bank output register O
+9      grant register in the merge raises the bank's ``rd_rsp_ready``
+10     response port register P at the east edge, ``rd_rsp_valid``
+=====  ========================================================================
+
+The hit way is registered (H), so no cycle chains a tag macro read, the
+compare and a data macro address.
+
+4.3 Order inside a bank
+-----------------------
+
+A bank performs one access per macro per cycle. Stash writes and invalidates
+come first, since ingress cannot wait without losing line rate. A tag read
+waits while E writes a tag, and a data read waits while a stash write uses the
+data macros. A read also waits for room in the response queue. It issues its
+data read only while the queue's entries, less any leaving in that cycle, and
+the reads in D1 and S number fewer than ``RSP_QUEUE_DEPTH``. Reads therefore
+hold in H, and the bank drops ``rd_req_ready`` when its skid fills.
+
+Every stash write and invalidate is compared with the set and way of each read
+between its tag read and its data read, including the reads held in H. A
+match turns the read into a miss, so a read never returns a line written after
+its tag compare. A miss returns zeros, takes a queue entry and keeps its place
+in the bank's response order.
+
+The write side keeps one latency for stash writes and invalidates. Both reach
+the tag macro 3 edges after they leave the W stage, through B and E, so neither
+overtakes the other. An invalidate and a stash write to different ways of one
+bank share a cycle. The allocator holds an invalidate for one cycle when a
+stash write to the same bank and way leaves W in that cycle.
+
+4.4 Release and invalidate
+--------------------------
+
+Releases arrive on their own channel and have no response. A release waits
+while its ID is the packet being received or its descriptor has not been taken.
+It then reads the line map, issues an invalidate for each stashed header line
+(always to two different banks), and returns the ID to the free list once the
+invalidates have left. A released packet's invalidates reach the tag macros at
+most 8 cycles after the release is taken. A new packet with the same ID is
+stashed through the same W stage later, so its writes land after those
+invalidates.
+
+A core releases a packet only after it has received the responses to all its
+reads of that packet. A read sent after the release may return the line, a
+miss, or the line of the next packet with that ID and line index.
+
+4.5 Descriptor
+--------------
+
+Ingress reserves a descriptor queue entry at each packet's first line. The
+descriptor becomes eligible when the packet's last stash write has reached its
+macros (3 edges after leaving W) and its last tail line has been taken on the
+tail port. Descriptors leave in packet order.
+
+4.6 Throughput
+--------------
+
+Dispatch follows each bank's registered ready, backed by the bank's two-entry
+request skid, so a bank is not limited to as many reads in flight as its queue
+has entries. Reads spread across the banks sustain one line per cycle. The
+merge grants at most one bank per cycle, round robin among the banks with a
+response, and grants only while the two-entry port buffer will have room.
+
+5. Memories
+===========
+
+The 38 macros are listed below. All are kit SRAMs with one read/write port.
+
+=====================  =====================  ========  =====  ============  ========
+Use                    Cell                   Per bank  Total  Size (um)     Address
+=====================  =====================  ========  =====  ============  ========
+data, 128 bits a line  ``fakeram_256x128``    4         16     16.72 x 84.0  set, way
+check bits             ``fakeram_256x64``     1         4      16.72 x 42.0  set, way
+tags, one per way      ``fakeram7_64x28``     4         16     14.63 x 6.0   set
+line map (top)         ``fakeram_256x64``               2      16.72 x 42.0  ID
+=====================  =====================  ========  =====  ============  ========
+
+The four data macros of a bank are read and written together, so a bank moves
+one whole line per cycle. The check-bit macro holds 8 check bits for each of the
+eight 64-bit words of a line, from a (72,64) SEC-DED code. ``INJECT`` flips data
+bits after encoding. A tag entry is 28 bits: valid, parity and the 26-bit tag.
+The parity bit gives the entry an even number of ones, so the all-zero entry
+that an invalidate writes is well formed.
+
+The ``fakeram7_64x28`` ships an empty model, so its wrapper uses the project's
+own behavioural model. A macro's output is captured in the cycle after its
+read, and the design never relies on it holding. The kit gives the macros a
+typical view only, so their timing is derated by 10% and every figure that
+rests on it is an estimate. All macro pins are on the left edge on M4, and the
+macros are placed R0 or MY so that pins face the logic.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks
+----------
+
+The clocks below are those of the constraints and sign-off limits.
+
+==================================  ===========  ==============  =======  ==========================================
+Clock                               Source       Mode            Period   Note
+==================================  ===========  ==============  =======  ==========================================
+``clk``                             ``clk``      func            833 ps   core clock, enters at the southwest corner
+``cfg_clk``                         ``cfg_clk``  func            10 ns    asynchronous to ``clk``
+``clk``                             ``clk``      shift, capture  800 ps   test reference, five times 250 MHz
+``shift_g0`` to ``shift_g4``        root gates   shift           4 ns     group g in slot g, 0.8 ns after group g-1
+``capture_g0`` to ``capture_g4``    root gates   capture         4 ns     all groups in slot 4
+==================================  ===========  ==============  =======  ==========================================
+
+6.2 Modes
+---------
+
+The modes are set as below. The group scan enable is the register in
+``pbc_stagger`` that drives every scan flop's enable and every functional clock
+gate's test enable.
+
+=========  ===============  ======================  ====================================
+Mode       ``test_mode``    Group scan enable       Group clocks
+=========  ===============  ======================  ====================================
+func       0                0                       every group on ``clk``
+shift      1                1                       staggered, one pulse per frame each
+capture    1                free, timed             all groups in phase on slot 4
+=========  ===============  ======================  ====================================
+
+Sign-off holds ``test_mode`` by case analysis in every mode. The port
+``scan_en`` reaches the groups only through the controller's register, so the
+case analysis that holds the scan enable in func and shift is placed on that
+register's output. In capture it is left free, which times its change at a
+frame boundary (section 7.3). The flow's own constraints leave ``test_mode``
+and ``scan_en`` free, because the timer passes no edge through a clock gate
+whose enable is held at a constant.
+
+6.3 Resets
+----------
+
+Both resets are synchronous and active low. ``rst_n`` belongs to ``clk`` and
+passes three registers (two in ``pbc_reset``, one at the bank boundary).
+``cfg_rst_n`` belongs to ``cfg_clk`` and passes two. The minimum lengths are 4
+cycles of each reset's own clock (Flense-PBC interface datasheet, section 5).
+When ``rst_n`` rises, every bank writes all 64 entries of its four tag macros
+invalid, all banks and ways in parallel, in 64 cycles. The tag macros keep
+their contents through a reset, so a reused address would otherwise hit stale
+data. The core domain also fetches the configuration registers, and every
+ready output stays low until both are done.
+
+7. Staggered-clock scan
+=======================
+
+7.1 Controller
+--------------
+
+``pbc_stagger`` sits next to the clock entry at the southwest corner. It drives
+five root clock gates (kit ICG) on ``clk``, one for each shift group. Groups g0
+to g3 are banks 0 to 3, and g4 is the top, including the configuration
+registers, which a clock mux puts on g4's clock while ``test_mode`` is high.
+Each gate's enable comes straight from a register of the controller and its
+test enable is tied low, so the timer never sees a gate held on by a constant.
+While ``test_mode`` is low every enable is 1 and every group is clocked.
+
+7.2 Frames and slots
+--------------------
+
+The reference edges are numbered from the first edge at which the controller
+samples ``test_mode`` high (edge 0). Five edges form a frame, and frame ``n``
+covers edges 5n + 1 to 5n + 5, which are slots 0 to 4. The pulses are given
+below.
+
+=========  ==========================  ===================
+Frame      Group g pulses at edge      Group scan enable
+=========  ==========================  ===================
+shift      5n + g + 1 (slot g)         1
+capture    5n + 5 (slot 4, all)        0
+=========  ==========================  ===================
+
+Each group thus shifts at 250 MHz, 0.8 ns after the group before it. Capture
+on slot 4 puts every group's last shift edge at least 4.0 ns before the
+capture edge (g4 at 5n + 5, capture at 5n + 10), which is the period that the
+capture constraints time.
+
+7.3 Scan enable
+---------------
+
+The controller samples ``scan_en`` at edge 0 and at the last edge of every
+frame. The value sampled there sets the next frame's kind and the scan enable
+that the groups see for that whole frame. The tester therefore changes
+``scan_en`` at any time in the frame before the one it selects, and holds it
+over that frame's last edge. A change late in a frame thus never gives one
+group an extra edge before capture and takes one from it after (Flense-PBC
+design review, R16).
+
+The controller finishes the frame, stops the gates that the next frame does
+not use, and changes the groups' scan enable at the frame's last edge. That
+edge's own pulses still sample the old value, and the new value must reach
+every scan flop within one reference period (800 ps), before the next frame's
+first pulse. The capture mode times both. Group 0's first shift pulse after a
+capture also comes 800 ps after the capture edge, so chain paths inside a
+group must meet 800 ps as well as the 4 ns of the shift clocks.
+
+7.4 Non-scan registers
+----------------------
+
+The controller's registers are the only flops outside the chains: the slot
+ring, the five gate enables and the frame-kind register that drives the group
+scan enable. They make the group clocks and the scan enable that shifting
+uses, so a chain through them would change its own clocks while it shifts.
+They run on ``clk`` ahead of the root gates and belong to no group.
+
+8. Scan chains and flop budget
+==============================
+
+8.1 Chains
+----------
+
+Every other flop is a scan flop in exactly one shift group. Each group has
+eight chains, 40 in all, and a chain never leaves its group, so no chain
+crosses a stagger slot. The chain ports are assigned as below.
+
+===================  =====================  ===========================
+Group                Chain ports            Planned length
+===================  =====================  ===========================
+g0 to g3 (bank k)    bits 8k to 8k + 7      about 438 flops
+g4 (top)             bits 32 to 39          at most 688 flops
+===================  =====================  ===========================
+
+Chains of one group differ in length by at most 5%. A pattern takes as many
+shift frames as the longest chain has flops, about 690 frames or 2.8 us at
+250 MHz. The bank carries ``scan_in[7:0]``, ``scan_out[7:0]`` and ``scan_en``
+in its RTL, with the outputs tied low until the chains are stitched.
+
+8.2 Flop budget
+---------------
+
+No stagger slot may clock more than 30% of the flops. With banks of ``B``
+flops, the top may hold at most 0.3 / 0.7 x 4B, which is 1.71B or 6,000 flops
+at B = 3,500. The budget is about 3,500 flops per bank at ``RSP_QUEUE_DEPTH``
+2 and at most 5,500 for the top, which leaves 500 flops of margin. Each queue
+entry is 523 flops, so at depth 1 a bank has about 2,980 flops and the top's
+limit falls to 5,100, below its budget. Depth 1 is allowed only if the top
+then counts fewer. At depth 3 the limit is 6,890. The controller's own
+registers belong to no slot and are left out of the shares. The planned shares
+are below.
+
+=============  ==============  =======
+Group          Planned flops   Share
+=============  ==============  =======
+each bank      3,500           17.9%
+top            5,500           28.2%
+all            19,500          100%
+=============  ==============  =======
+
+The bank's count at depth 2 is built up as below.
+
+===============================================================  =======
+Registers                                                        Flops
+===============================================================  =======
+boundary register B (stash write 549, invalidate 9)              558
+encode register E (data, check bits, tag entry, control)         615
+syndrome register S (data 512, check bits 64)                    576
+response queue (2 x 523)                                         1,046
+output register O                                                523
+request skid, T1, H, D1, tag clear and control                   180
+total                                                            3,498
+===============================================================  =======
+
+The top's count by unit is estimated below.
+
+======================================================================  =======
+Unit and main registers                                                 Flops
+======================================================================  =======
+``pbc_ingress`` (R1 594, skid entry 594, R2 about 540, control)         1,770
+``pbc_splitter`` (stages A and B)                                       80
+``pbc_write_bus`` (W 552, invalidates 4 x 9)                            588
+``pbc_tail`` (T)                                                        545
+``pbc_alloc`` (free list 512, release queue, control)                   680
+``pbc_desc`` (4 x 64 and output)                                        320
+``pbc_read_dispatch`` (Q, skid, D)                                      200
+``pbc_rsp_merge`` (P and its skid, 2 x 523, grants)                     1,060
+``pbc_cfg`` and ``pbc_reset``                                           200
+total                                                                   5,443
+======================================================================  =======
+
+Two choices keep the top within its budget. Line data does not travel with
+the splitter's stages, and the tail port holds by a clock gate rather than a
+skid buffer. Address-determined ways (section 3.3) also remove the 1,024
+way-occupancy bits that the allocator would otherwise keep.
+
+9. Floorplan
+============
+
+9.1 Top
+-------
+
+The four banks stand in one row, west to east, with the top's own logic in
+four regions around the row. A bank is 228 um tall and the strips are 30 um
+each, so the top is 288 um tall. At 1.6:1 that allows 460.8 um of width. The
+west column (48 um), the east column (20 um) and four banks (368 um) take
+436 um, which leaves 24.8 um for three channels. The channels are therefore
+8 um, within the 12 um limit, and the outline is 460 x 288 um (1.597:1). The
+regions are listed below.
+
+=============  ==========================  ==========  =================================================
+Region         x (um)                      y (um)      Contents
+=============  ==========================  ==========  =================================================
+west column    0 to 48                     0 to 288    ingress, splitter, allocator and its map macros,
+                                                       write-bus register at the south exit, tail
+                                                       register and ``pbc_stagger`` at the south end
+south strip    48 to 440                   0 to 30     write bus and invalidate ports to the banks,
+                                                       descriptor path east, clock trunks
+bank k         48 + 100k to 140 + 100k     30 to 258   one bank, with 8 um channels between banks
+north strip    48 to 440                   258 to 288  read requests west, response merge east,
+                                                       configuration, scan ports
+east column    440 to 460                  0 to 288    read port, release channel, response buffer,
+                                                       descriptor queue and output
+=============  ==========================  ==========  =================================================
+
+The strips are sized by routing. The south strip carries the 552-bit write
+bus, 36 invalidate wires and the 65-bit descriptor path, about 650 wires, and
+30 um offers about 1,090 tracks on M4 and M6. The response merge is an AND-OR
+chain along the north strip. Each bank's output is gated by its grant and
+joined to the bus passing it, so at most 524 response wires run along the
+strip, where a central mux would need four times as many.
+
+9.2 Pins
+--------
+
+The top's pins follow the interface's edges, as below. The clock and reset
+pins stand at the southwest corner, and the tail pins stand along the western
+part of the south edge.
+
+=====  ========  =====================================================  =====  ===========
+Edge   Length    Ports                                                  Pins   Mean pitch
+=====  ========  =====================================================  =====  ===========
+west   288 um    ``ing_*``                                              595    0.48 um
+south  460 um    ``tail_*``, ``clk``, ``rst_n``                         548    0.84 um
+east   288 um    ``rd_*``, ``desc_*``                                   651    0.44 um
+north  460 um    ``cfg_*``, ``test_mode``, ``scan_en``, ``scan_*``      167    2.75 um
+=====  ========  =====================================================  =====  ===========
+
+The densest edge uses about one M4 track in nine.
+
+9.3 Bank
+--------
+
+A bank holds 6,671 um2 of macros (4 x 1,404.5 + 702.2 + 4 x 87.8) and about
+4,300 um2 of cells. At 54% utilization this needs 20,300 um2 of core. An
+outline of 92 x 228 um gives a 90 x 226 um core (20,340 um2) with a 1 um
+margin. The data macros stand in two columns along the west and east sides,
+with pins facing the logic in the middle, as below.
+
+===========  ===========  ===========================================  ========
+Column       Orientation  Macros, south to north                       Height
+===========  ===========  ===========================================  ========
+west         MY           data 0, data 1, check bits                   210 um
+east         R0           data 2, data 3, tags of ways 0 to 3          192 um
+===========  ===========  ===========================================  ========
+
+The logic fills the middle, about 56 um wide. The tag macros stand at the
+north end, near the read request pins. The columns end at least 8 um short of
+the south and north edges, which leaves room to bring pins from under the
+columns into the middle.
+
+Stash-write and invalidate pins (558) are on the south edge with the clock pin
+at its middle, and read request, response, status and scan pins (586) on the
+north edge. Each edge thus has a pin about every 0.16 um, about one vertical
+M5 track in three. All bank ports are registered at the boundary in both
+directions, so no combinational path crosses the partition edge. Banks use M1
+to M6 and have their power pins on M6.
+
+9.4 Layers
+----------
+
+The top routes signals on M1 to M7, and only M7 crosses the banks. M8 and M9
+carry power.
+
+10. Clock distribution
+======================
+
+The clock enters at the southwest corner. ``pbc_stagger`` sits there, and five
+trunks leave it along the south strip, one to each bank's clock pin and one for
+the top's own tree. The trunks are built by script with matched delays, so
+that every register in the cluster sees the clock within 100 ps of every
+other, and no register's insertion delay from the ``clk`` pin exceeds 595 ps at
+any corner. The first estimate for the far bank is given below.
+
+===================================================  ========
+Segment                                              Delay
+===================================================  ========
+root, including the stagger root gate                40 ps
+trunk to bank 3's clock pin, about 400 um            180 ps
+tree inside a bank                                   150 ps
+total                                                370 ps
+===================================================  ========
+
+This leaves 225 ps of the 595 ps limit. The top's farthest registers, at the
+north end of the east column, lie about 750 um of route from the corner, which
+at the trunk's rate of 0.45 ps per um comes to about 410 ps.
+
+The registers on port paths must also lie within 5% of the period of their
+clock from their mean arrival at every corner, which is 42 ps for ``clk`` and
+500 ps for ``cfg_clk``. The top's west, south and east port registers
+therefore hang from taps of one balanced trunk, and a bank's south and north
+boundary registers from balanced branches of its own tree.
+
+11. Power
+=========
+
+11.1 Grid
+---------
+
+The top's grid has M9 and M8 straps fed by VDD and VSS bumps. Each rail's
+bumps are on a 50 um pitch over the whole top, about 50 of each, and the VSS
+bumps are offset from the VDD bumps by 25 um in both directions. M7 straps tie
+M8 down to the M6 straps of the banks and of the top's own regions. Each bump
+is modelled as feed points on the straps beneath it.
+
+11.2 IR drop
+------------
+
+The limit is 3% static drop on each rail at 1.25 times each workload's power.
+Static drop scales with current, so the limit at the workload's own power is
+3 / 1.25 = 2.4%, or 15 mV at 0.63 V. The drops of the two levels add, so the
+limit is shared as below.
+
+=======  ======  ==============================================================
+Level    Share   Path
+=======  ======  ==============================================================
+top      1.9%    bumps through M9, M8 and M7, carrying the whole design's current
+bank     0.5%    the bank's own grid from its M6 straps down to M1
+sum      2.4%
+=======  ======  ==============================================================
+
+The two workloads are line-rate 65-byte traffic with a read every cycle, from
+the testbench's workload run, and the shift of a 0011 pattern through every
+chain at 250 MHz in mode shift. SRAM power is an estimate, given below.
+
+=====================  ===========  ==========
+Macro                  Active       In shift
+=====================  ===========  ==========
+``fakeram_256x128``    3.0 mW       0.1 mW
+``fakeram_256x64``     1.5 mW       0.1 mW
+``fakeram7_64x28``     0.5 mW       0.1 mW
+=====================  ===========  ==========
+
+With every macro active the SRAMs draw 65 mW, and 3.8 mW in shift. Every drop
+figure that rests on these is an estimate.
+
+12. Timing targets
+==================
+
+The port budgets are input and output delays against the mean clock arrival at
+the port registers, in mode func, with minimum delays of 0. They are given
+below.
+
+============  ===========  ===============
+Ports         Clock        Budget each way
+============  ===========  ===============
+``ing_*``     ``clk``      330 ps
+``tail_*``    ``clk``      375 ps
+``rd_*``      ``clk``      415 ps
+``desc_*``    ``clk``      330 ps
+``cfg_*``     ``cfg_clk``  4 ns
+============  ===========  ===============
+
+Every port is driven by ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF. Setup
+uncertainty is 25 ps and hold uncertainty 8 ps on every clock in every mode,
+with 5% on-chip variation. Setup and hold are met in func, shift and capture
+at both corners below. SLVT cells are at most 28% of the instances at each
+level.
+
+======  ========  ===========  ======
+Corner  Voltage   Temperature  RC
+======  ========  ===========  ======
+SS      0.63 V    100 C        max
+FF      0.77 V    0 C          min
+======  ========  ===========  ======
+
+13. Verification
+================
+
+13.1 Models
+-----------
+
+A reference model in SystemVerilog comes before the RTL, and the self-checking
+top-level testbench is written from this specification and the interface
+datasheet by an engineer other than the RTL's author. The line lifecycle and
+the bank pipeline are model-checked in Murphi before their RTL. ``make model``
+runs both, and each counterexample becomes a case of the races run. The models
+are listed below.
+
+==================================  ===========================================================
+Model                               Scope
+==================================  ===========================================================
+``model/murphi/pbc_lifecycle.m``    messages between allocator, bank and core: stash,
+                                    descriptor, read, release and reuse of an ID, with
+                                    unexpected messages as errors
+``model/murphi/pbc_bank_pipe.m``    one bank cycle by cycle: tag read, compare, hold, data read,
+                                    against stash writes and invalidates of the same set and way
+==================================  ===========================================================
+
+They check ownership, data, order and deadlock. They rest on these decisions:
+writes come first, a write to the set and way that a read has matched turns
+the read into a miss, stash writes and invalidates keep one latency with the
+invalidate held a cycle on a clash, and a core releases a packet only after all
+its read responses. The size of each model and what it leaves out are recorded
+with its run.
+
+13.2 Testbench runs
+-------------------
+
+The planned runs of the testbench are listed below by their plusargs.
+
+======================  =======================================================================
+Run                     Traffic and checks
+======================  =======================================================================
+``+test=workload``      65-byte packets offered every two cycles, a read every cycle, each
+                        packet released once its descriptor is taken. Prints
+                        ``FIGURE ingress_lines_per_kcycle`` and
+                        ``FIGURE read_lines_per_kcycle`` and gives the activity for power.
+``+test=idle``          single requests without contention. Prints
+                        ``FIGURE read_latency_idle_cycles``, and checks the tail latency and
+                        that a read taken 2 cycles after its line hits.
+``+test=protocols``     every header kind of the parsing rules, ``HDR_LINES`` 0 to 2, and
+                        back-to-back two-line headers with releases at line rate. Checks each
+                        descriptor field, stash decision and tail address against the model.
+``+test=backpressure``  ``tail_ready``, ``desc_ready`` and ``rd_rsp_ready`` held low at random
+                        and across packet ends.
+``+test=capacity``      all 512 IDs in flight, one packet held while thousands pass,
+                        truncation past 255 lines.
+``+test=races``         reads against stash writes, releases and reuse of an entry, an
+                        invalidate and a stash write to one bank and way in one cycle, and the
+                        models' counterexamples.
+``+test=ecc``           ``INJECT`` modes 1 and 2, response status and error counters.
+``+test=cfg``           register access, reset values, configuration writes against traffic.
+``+test=resets``        each reset alone and both together at the minimum length, in
+                        mid-traffic, from a random state and in each cycle of a configuration
+                        transfer, with an access in the first cycle after each reset.
+``+test=shift``         test mode at the ports, with ``scan_en`` changed at each position of
+                        the frame before the one it selects.
+======================  =======================================================================
+
+13.3 Own checks
+---------------
+
+Besides the sign-off command, the project's own scripts report each stagger
+slot's flop share and each chain's length against section 8, simulate a shift
+through every chain on the final netlists, run a short four-state simulation
+in which no control output is unknown after reset, time both levels flat, and
+hold the placed design to the floorplan and scan targets of sections 8 and 9.
+
+14. Planned figures
+===================
+
+The figures below are planned values, each settled by the run named. The run
+records keep the measured values, and this table follows them.
+
+=================================  ===============  ==========================
+Figure                             Planned          Settled by
+=================================  ===============  ==========================
+bank placed instances              25,000           first synthesis
+top placed instances, own          16,000           first synthesis
+``RSP_QUEUE_DEPTH``                2                first synthesis
+bank flops                         3,500            first synthesis
+top flops                          at most 5,500    first synthesis
+bank cell area                     4,300 um2        bank placement
+chain length, bank and top         438 and 688      scan stitching
+insertion delay, far bank          370 ps           clock tree
+IR drop, top and bank              1.9% and 0.5%    routed layouts
+=================================  ===============  ==========================
