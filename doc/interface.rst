@@ -106,7 +106,11 @@ enabled bytes of its last line.
 The first line after reset, and every line after a line with ``ing_tlast``, is
 the first line of a packet. ``ing_tready`` is low at a packet's first line while
 no packet ID is free, while the descriptor queue has no free entry for the
-packet, and while the core domain is in reset or initialising (section 5).
+packet, while a new ``BASE`` waits for every ID to be free (section 3.1), and
+while the core domain is in reset or initialising (section 5). The next free ID
+is fetched ahead, and a first line is taken only while one is ready, so packets
+of one line are taken at most every second cycle. Packets of two or more lines
+run at one line per cycle.
 
 2.3 Tail port
 -------------
@@ -194,7 +198,7 @@ Value   Name             Meaning
 ======  ===============  ===================================================================================
 0       ``HIT``          the line was stashed, data as written
 1       ``CORRECTED``    the line was stashed, and one bit of one 64-bit word was corrected
-2       ``UNCORRECTED``  the line was stashed, and a 64-bit word held two bad bits; data as stored
+2       ``UNCORRECTED``  the line was stashed, and a 64-bit word held two bad bits; that word as stored
 3       ``MISS``         the line is not stashed; read it from buffer memory
 ======  ===============  ===================================================================================
 
@@ -214,7 +218,9 @@ Port                    Dir    Description
 
 On release, the packet's stashed lines are invalidated and its ID returns to the
 free list after the invalidates have been issued. A core must release a packet
-only after it has received the responses to all its reads of that packet.
+only after it has received the responses to all its reads of that packet, and
+must release each packet once. A second release of an ID that has since been
+given to a new packet releases the new packet.
 
 2.7 Configuration port
 ----------------------
@@ -245,7 +251,9 @@ it takes several cycles of each clock.
 3.1 Ingress and stashing
 ------------------------
 
-At the first line of a packet the lowest free packet ID is taken. Line 0 of the
+At the first line of a packet a free packet ID is taken. From reset the IDs are
+taken in order 0, 1, 2 and so on. Once IDs have been released, any free ID may
+be taken, so a core must learn a packet's ID from its descriptor. Line 0 of the
 packet is stashed when ``CTRL.HDR_LINES`` is 1 or 2. Line 1 is stashed when
 ``CTRL.HDR_LINES`` is 2, the packet has a line 1, and the header length from
 line 0 is over 64 bytes. Every other line leaves on the tail port with its line
@@ -297,7 +305,7 @@ Path                                                           Cycles      Bound
 =============================================================  ==========  ===========
 ingress line accepted (edge 0) to data-macro write edge        5           10
 ingress line accepted to ``tail_valid`` with that line         2
-read request accepted (edge 0) to ``rd_rsp_valid``             10          13
+read request accepted (edge 0) to ``rd_rsp_valid``             9           13
 release accepted to its invalidates at the tag macros          at most 8
 =============================================================  ==========  ===========
 

@@ -185,7 +185,7 @@ in flight, because ``ing_tready`` comes from a register.
 4.2 Read request to response
 ----------------------------
 
-A read response leaves 10 cycles after the request is taken, against a bound
+A read response leaves 9 cycles after the request is taken, against a bound
 of 13. The stages are given below.
 
 =====  ========================================================================
@@ -195,15 +195,21 @@ Edge   Register or action
 1      index fold and bank select into dispatch register D
 2      bank boundary register, a two-entry request skid on the bank's north
        edge
-3      four tag macros read at the set, request in register T1
+3      four tag macros read at the set, request in compare register T1
 4      tag compare, hit way into hold buffer H
-5      data and check-bit macros read at ``{set, way}``, request in register D1
+5      data and check-bit macros read at ``{set, way}``
 6      data and check bits into syndrome register S
-7      corrected line into the response queue
-8      bank output register O
-9      grant register in the merge raises the bank's ``rd_rsp_ready``
-10     response port register P at the east edge, ``rd_rsp_valid``
+7      corrected line into the bank output register O, or into the response
+       queue while O is occupied
+8      grant register in the merge raises the bank's ``rd_rsp_ready``
+9      response port register P at the east edge, ``rd_rsp_valid``
 =====  ========================================================================
+
+The response queue is bypassed while it is empty, so a bank returns one line
+per cycle with a queue of two entries. A counter of reads issued to the data
+macros and not yet sent from O limits them to ``RSP_QUEUE_DEPTH`` + 2 (S, the
+queue and O), so the issue decision uses registered state only, and
+``rd_rsp_ready`` drives load enables alone.
 
 The hit way is registered (H), so no cycle chains a tag macro read, the
 compare and a data macro address.

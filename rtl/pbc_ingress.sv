@@ -1,0 +1,345 @@
+// ---------------------------------------------------------------
+// pbc_ingress.sv: ingress register, staging and line routing
+// ---------------------------------------------------------------
+module pbc_ingress (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         init_done,
+
+  // Configuration
+  input  logic [1:0]   cfg_hdr_lines,
+  input  logic [14:0]  cfg_base,
+  input  logic         no_packet,
+
+  // Ingress port
+  input  logic         ing_tvalid,
+  output logic         ing_tready,
+  input  logic [511:0] ing_tdata,
+  input  logic [63:0]  ing_tkeep,
+  input  logic         ing_tlast,
+  input  logic [15:0]  ing_tuser,
+
+  // Packet start
+  input  logic [1:0]   id_count,
+  input  logic [8:0]   id_head,
+  input  logic [2:0]   slot_count,
+  output logic [1:0]   pending_starts,
+  output logic         start_held,
+  output logic         start_valid,
+  output logic [15:0]  start_flow,
+
+  // Splitter
+  output logic         stage_a_load,
+  output logic [511:0] ingress_line,
+  output logic         stage_b_load,
+  output logic         line0_leave,
+  input  logic         line1_header,
+
+  // Staged line, shared by the stash write and the tail
+  output logic [511:0] staged_line,
+
+  // Stash write
+  output logic         stash_load,
+  output logic [1:0]   stash_bank,
+  output logic [5:0]   stash_set,
+  output logic [1:0]   stash_way,
+  output logic [25:0]  stash_tag,
+
+  // Tail
+  input  logic         tail_free,
+  output logic         tail_load,
+  output logic [31:0]  tail_line_addr,
+
+  // Packet end
+  output logic         end_held,
+  output logic         end_valid,
+  output logic [8:0]   end_id,
+  output logic [14:0]  end_base,
+  output logic [13:0]  end_length,
+  output logic         end_truncated,
+  output logic         end_stash0,
+  output logic         end_stash1,
+  output logic         packet_truncated
+);
+
+  // ---------------------------------------------------------------
+  // Registers
+  // ---------------------------------------------------------------
+  // Ingress register
+  logic         r1_valid;
+  logic         r1_first;
+  logic [511:0] r1_data;
+  logic [63:0]  r1_keep;
+  logic         r1_last;
+  logic [15:0]  r1_user;
+
+  // Skid entry
+  logic         skid_valid;
+  logic         skid_first;
+  logic [511:0] skid_data;
+  logic [63:0]  skid_keep;
+  logic         skid_last;
+  logic [15:0]  skid_user;
+
+  // Staging register
+  logic         r2_valid;
+  logic         r2_first;
+  logic         r2_second;
+  logic         r2_drop;
+  logic         r2_last;
+  logic [7:0]   r2_index;
+  logic [5:0]   r2_last_byte;
+  logic [511:0] r2_data;
+
+  // Packet in the staging register
+  logic [8:0]   packet_id;
+  logic [14:0]  packet_base;
+  logic [1:0]   packet_hdr_lines;
+
+  // Port control
+  logic         ready_q;
+  logic         next_first_q;
+  logic [1:0]   pending_q;
+
+  // Line count of the next line to enter staging, saturating at 256 so
+  // that lines 256 and later are dropped
+  logic [8:0]   line_count_q;
+
+  // ---------------------------------------------------------------
+  // Staging register exit
+  // ---------------------------------------------------------------
+  logic r2_stash;
+  logic r2_tail;
+  logic r2_free;
+  logic r2_leave;
+
+  assign r2_stash = r2_valid
+                    && ((r2_first && (packet_hdr_lines != 2'd0))
+                        || (r2_second && packet_hdr_lines[1] && line1_header));
+  assign r2_tail  = r2_valid && !r2_drop && !r2_stash;
+
+  // Only a tail line can wait. Stash writes and dropped lines always leave.
+  assign r2_free  = !r2_tail || tail_free;
+  assign r2_leave = r2_valid && r2_free;
+
+  // ---------------------------------------------------------------
+  // Ingress register and skid entry
+  // ---------------------------------------------------------------
+  logic accept;
+  logic take;
+  logic r1_move;
+  logic r1_free;
+  logic r1_enable;
+  logic skid_load;
+  logic skid_valid_next;
+  logic r1_clk;
+  logic skid_clk;
+
+  assign accept    = ing_tvalid && ready_q;
+  assign take      = accept && next_first_q;
+  assign r1_move   = r1_valid && r2_free;
+  assign r1_free   = !r1_valid || r2_free;
+  assign r1_enable = r1_free && (skid_valid || accept);
+
+  // A line arrives only while the skid entry is empty
+  assign skid_load       = accept && !r1_free;
+  assign skid_valid_next = !r1_free && (skid_valid || accept);
+
+  pbc_clock_gate u_r1_gate (
+    .clk         (clk),
+    .enable      (r1_enable),
+    .test_enable (scan_en),
+    .gated_clk   (r1_clk)
+  );
+
+  pbc_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge r1_clk) begin
+    if (skid_valid) begin
+      r1_first <= skid_first;
+      r1_data  <= skid_data;
+      r1_keep  <= skid_keep;
+      r1_last  <= skid_last;
+      r1_user  <= skid_user;
+    end else begin
+      r1_first <= next_first_q;
+      r1_data  <= ing_tdata;
+      r1_keep  <= ing_tkeep;
+      r1_last  <= ing_tlast;
+      r1_user  <= ing_tuser;
+    end
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_first <= next_first_q;
+    skid_data  <= ing_tdata;
+    skid_keep  <= ing_tkeep;
+    skid_last  <= ing_tlast;
+    skid_user  <= ing_tuser;
+  end
+
+  // ---------------------------------------------------------------
+  // Ready and packet starts
+  // ---------------------------------------------------------------
+  // A first line is accepted only if a prefetched ID and a descriptor
+  // slot remain for it after every accepted first line not yet in the
+  // staging register. Takes and slot frees in this cycle are ignored,
+  // so the check is conservative and uses registered counts only.
+  logic       next_first_next;
+  logic [2:0] start_need;
+  logic       start_ok;
+
+  // A new BASE moves every header line to another set, so it waits until
+  // no packet holds an ID and no first line is on its way in
+  logic [14:0] base_active_q;
+  logic        base_change;
+
+  assign base_change = (cfg_base != base_active_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      base_active_q <= '0;
+    end else if (base_change && no_packet && (pending_q == 2'd0) && !take) begin
+      base_active_q <= cfg_base;
+    end
+  end
+
+  assign next_first_next = accept ? ing_tlast : next_first_q;
+  assign start_need      = 3'(pending_q) + 3'(take) + 3'd1;
+  assign start_ok        = ({1'b0, id_count} >= start_need) && (slot_count >= start_need)
+                           && !base_change;
+  assign start_held      = r1_valid && r1_first;
+  assign start_valid     = r1_move && r1_first;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r1_valid     <= 1'b0;
+      skid_valid   <= 1'b0;
+      ready_q      <= 1'b0;
+      next_first_q <= 1'b1;
+      pending_q    <= '0;
+    end else begin
+      r1_valid     <= !r1_free || skid_valid || accept;
+      skid_valid   <= skid_valid_next;
+      ready_q      <= init_done && !skid_valid_next && (!next_first_next || start_ok);
+      next_first_q <= next_first_next;
+      pending_q    <= pending_q + 2'(take) - 2'(start_valid);
+    end
+  end
+
+  assign ing_tready     = ready_q;
+  assign pending_starts = pending_q;
+  assign start_flow     = r1_user;
+
+  // ---------------------------------------------------------------
+  // Staging register
+  // ---------------------------------------------------------------
+  logic        r2_clk;
+  logic [64:0] keep_extended;
+  logic [5:0]  last_byte;
+
+  // Index of the last enabled byte, as tkeep is contiguous from byte 0
+  assign keep_extended = {1'b0, r1_keep};
+
+  always_comb begin
+    last_byte = '0;
+    for (int b = 0; b < 64; b++) begin
+      if (keep_extended[b] && !keep_extended[b+1]) begin
+        last_byte = last_byte | 6'(b);
+      end
+    end
+  end
+
+  pbc_clock_gate u_r2_gate (
+    .clk         (clk),
+    .enable      (r1_move),
+    .test_enable (scan_en),
+    .gated_clk   (r2_clk)
+  );
+
+  // The line count needs no reset, as every packet's first line sets it
+  always_ff @(posedge r2_clk) begin
+    line_count_q <= r1_first ? 9'd1 : line_count_q + 9'(!line_count_q[8]);
+    r2_first     <= r1_first;
+    r2_second    <= !r1_first && (line_count_q == 9'd1);
+    r2_drop      <= !r1_first && line_count_q[8];
+    r2_last      <= r1_last;
+    r2_index     <= r1_first ? 8'd0 : line_count_q[7:0];
+    r2_last_byte <= last_byte;
+    r2_data      <= r1_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r2_valid <= 1'b0;
+    end else begin
+      r2_valid <= r1_move || (r2_valid && !r2_free);
+    end
+  end
+
+  // CTRL and the active BASE sampled at the first line, behind a clock gate to keep
+  // the tail hold off the register inputs
+  logic packet_clk;
+
+  pbc_clock_gate u_packet_gate (
+    .clk         (clk),
+    .enable      (start_valid),
+    .test_enable (scan_en),
+    .gated_clk   (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk) begin
+    packet_id        <= id_head;
+    packet_base      <= base_active_q;
+    packet_hdr_lines <= cfg_hdr_lines;
+  end
+
+  assign stage_a_load = start_valid;
+  assign ingress_line = r1_data;
+  assign stage_b_load = r2_valid && r2_first;
+  assign line0_leave  = r2_leave && r2_first;
+  assign staged_line  = r2_data;
+
+  // ---------------------------------------------------------------
+  // Stash target and tail address
+  // ---------------------------------------------------------------
+  logic [7:0] stash_index;
+
+  assign stash_index = {7'd0, r2_second} ^ packet_id[7:0] ^ {packet_base[6:0], packet_id[8]}
+                       ^ packet_base[14:7];
+
+  assign stash_load     = r2_stash;
+  assign stash_bank     = stash_index[1:0];
+  assign stash_set      = stash_index[7:2];
+  assign stash_way      = {packet_id[8], r2_second};
+  assign stash_tag      = {2'b00, packet_base, packet_id};
+  assign tail_load      = r2_tail && tail_free;
+  assign tail_line_addr = {packet_base, packet_id, r2_index};
+
+  // ---------------------------------------------------------------
+  // Packet end
+  // ---------------------------------------------------------------
+  assign end_held      = r2_valid && r2_last;
+  assign end_valid     = r2_leave && r2_last;
+  assign end_id        = packet_id;
+  assign end_base      = packet_base;
+  assign end_truncated = r2_drop || ((r2_index == 8'd255) && (r2_last_byte == 6'd63));
+  assign end_length    = end_truncated ? 14'h3FFF : {r2_index, r2_last_byte} + 14'd1;
+  assign end_stash0    = (packet_hdr_lines != 2'd0);
+  assign end_stash1    = packet_hdr_lines[1] && line1_header && !r2_first;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      packet_truncated <= 1'b0;
+    end else begin
+      packet_truncated <= end_valid && end_truncated;
+    end
+  end
+
+endmodule

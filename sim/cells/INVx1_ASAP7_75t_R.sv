@@ -1,0 +1,11 @@
+// ---------------------------------------------------------------
+// INVx1_ASAP7_75t_R.sv: inverter cell model for simulation
+// ---------------------------------------------------------------
+module INVx1_ASAP7_75t_R (
+  output logic Y,
+  input  logic A
+);
+
+  assign Y = ~A;
+
+endmodule
