@@ -1,0 +1,25 @@
+# ---------------------------------------------------------------
+# pbc_bank.sdc: stash bank constraints for synthesis and layout
+# ---------------------------------------------------------------
+set constraints_dir [file dirname [info script]]
+
+# ===============================================================
+# Clock
+# ===============================================================
+create_clock -name clk -period 833 [get_ports clk]
+
+source $constraints_dir/pbc_environment.sdc
+source $constraints_dir/pbc_bank_ports.sdc
+
+# ===============================================================
+# Test ports
+# ===============================================================
+# scan_en is left free, so that the scan-enable tree and the shift paths
+# are built and repaired at the functional clock. The tree gets about the
+# 375 ps that it has in capture.
+set_input_delay  {*}$outside -max 450 [get_ports scan_en]
+set_input_delay  {*}$outside -min 0   [get_ports scan_en]
+set_input_delay  {*}$outside -max 550 [get_ports scan_in]
+set_input_delay  {*}$outside -min 0   [get_ports scan_in]
+set_output_delay {*}$outside -max 550 [get_ports scan_out]
+set_output_delay {*}$outside -min 0   [get_ports scan_out]

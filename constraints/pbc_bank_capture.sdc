@@ -1,0 +1,30 @@
+# ---------------------------------------------------------------
+# pbc_bank_capture.sdc: stash bank in stuck-at capture
+# ---------------------------------------------------------------
+set constraints_dir [file dirname [info script]]
+
+# ===============================================================
+# Clock
+# ===============================================================
+# Every group clock pulses once in each 4 ns frame, all on slot 4.
+create_clock -name clk -period 4000 [get_ports clk]
+
+source $constraints_dir/pbc_environment.sdc
+source $constraints_dir/pbc_bank_ports.sdc
+
+# ===============================================================
+# Scan enable
+# ===============================================================
+# The group scan enable leaves the stagger controller on the falling
+# reference edge 400 ps before the capture edge, from the root of the clock,
+# so it reaches the bank's edge about 3.6 ns after the bank's previous edge.
+set_input_delay  {*}$outside -max 3600 [get_ports scan_en]
+set_input_delay  {*}$outside -min 0    [get_ports scan_en]
+
+# ===============================================================
+# Scan ports
+# ===============================================================
+set_input_delay  {*}$outside -max 3000 [get_ports scan_in]
+set_input_delay  {*}$outside -min 500  [get_ports scan_in]
+set_output_delay {*}$outside -max 1500 [get_ports scan_out]
+set_output_delay {*}$outside -min 0    [get_ports scan_out]

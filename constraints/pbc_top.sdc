@@ -1,0 +1,37 @@
+# ---------------------------------------------------------------
+# pbc_top.sdc: cluster top constraints for synthesis and layout
+# ---------------------------------------------------------------
+set constraints_dir [file dirname [info script]]
+
+# ===============================================================
+# Clocks
+# ===============================================================
+create_clock -name clk     -period 833   [get_ports clk]
+create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
+
+# ===============================================================
+# Test clock mux
+# ===============================================================
+# test_mode is left free below, so without this both clocks would reach the
+# configuration registers; keep them on cfg_clk as in functional mode.
+set_disable_timing -from B1 -to Y [get_cells u_cfg_clock_mux.u_mux]
+
+source $constraints_dir/pbc_environment.sdc
+source $constraints_dir/pbc_top_ports.sdc
+source $constraints_dir/pbc_top_crossings.sdc
+
+# ===============================================================
+# Test controls
+# ===============================================================
+# test_mode and scan_en are left free, so that the group scan enable and
+# the shift paths are built and repaired at the functional clock.
+set_input_delay {*}$core -max 400 [get_ports {test_mode scan_en}]
+set_input_delay {*}$core -min 0   [get_ports {test_mode scan_en}]
+
+# ===============================================================
+# Core reset
+# ===============================================================
+# The sign-off modes bound rst_n like a crossing; here it has the whole
+# cycle to the first register of pbc_reset.
+set_input_delay {*}$core -max 0 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]

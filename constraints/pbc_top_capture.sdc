@@ -1,0 +1,55 @@
+# ---------------------------------------------------------------
+# pbc_top_capture.sdc: cluster top in stuck-at capture
+# ---------------------------------------------------------------
+set constraints_dir [file dirname [info script]]
+
+# ===============================================================
+# Clocks
+# ===============================================================
+# Test reference, five edges to each 4 ns frame
+create_clock -name clk -period 800 [get_ports clk]
+
+# Group clocks
+# Each group clock is generated on its root gate's output, so that its
+# latency runs through the gate. In a capture frame every group pulses on
+# the fifth reference edge, at least 4 ns after its last shift edge.
+
+# Group 0, bank 0, on the fifth reference edge
+create_generated_clock -name capture_g0 -source [get_ports clk] -edges {9 10 19} [get_pins {u_stagger.g_group[0].u_gate.u_icg/GCLK}]
+
+# Group 1, bank 1, on the fifth reference edge
+create_generated_clock -name capture_g1 -source [get_ports clk] -edges {9 10 19} [get_pins {u_stagger.g_group[1].u_gate.u_icg/GCLK}]
+
+# Group 2, bank 2, on the fifth reference edge
+create_generated_clock -name capture_g2 -source [get_ports clk] -edges {9 10 19} [get_pins {u_stagger.g_group[2].u_gate.u_icg/GCLK}]
+
+# Group 3, bank 3, on the fifth reference edge
+create_generated_clock -name capture_g3 -source [get_ports clk] -edges {9 10 19} [get_pins {u_stagger.g_group[3].u_gate.u_icg/GCLK}]
+
+# Group 4, the top, on the fifth reference edge
+create_generated_clock -name capture_g4 -source [get_ports clk] -edges {9 10 19} [get_pins {u_stagger.g_group[4].u_gate.u_icg/GCLK}]
+
+set group_clocks {capture_g0 capture_g1 capture_g2 capture_g3 capture_g4}
+
+# ===============================================================
+# Test controls
+# ===============================================================
+# Scan test: the stagger controller runs, and the configuration registers
+# take group 4's clock through the test clock mux.
+set_case_analysis 1 [get_ports test_mode]
+
+# The tester holds cfg_clk still, since the test clock mux ignores it.
+set_case_analysis 0 [get_ports cfg_clk]
+
+source $constraints_dir/pbc_environment.sdc
+source $constraints_dir/pbc_top_test_ports.sdc
+
+# ===============================================================
+# Scan enable
+# ===============================================================
+# scan_en is free in this mode, and the stagger controller samples it on
+# the reference clock. The tester changes it within 400 ps of a reference
+# edge, and never across the last edge of a frame.
+set reference [at_mean_arrival clk]
+set_input_delay {*}$reference -max 400 [get_ports scan_en]
+set_input_delay {*}$reference -min 0   [get_ports scan_en]

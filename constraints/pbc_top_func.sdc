@@ -1,0 +1,35 @@
+# ---------------------------------------------------------------
+# pbc_top_func.sdc: cluster top in functional mode
+# ---------------------------------------------------------------
+set constraints_dir [file dirname [info script]]
+
+# ===============================================================
+# Clocks
+# ===============================================================
+create_clock -name clk     -period 833   [get_ports clk]
+create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
+
+# ===============================================================
+# Test controls
+# ===============================================================
+# Functional mode: every group clock follows clk and the configuration
+# registers take cfg_clk through the test clock mux.
+set_case_analysis 0 [get_ports test_mode]
+
+# No scan frames are started in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+
+source $constraints_dir/pbc_environment.sdc
+source $constraints_dir/pbc_top_ports.sdc
+source $constraints_dir/pbc_top_crossings.sdc
+
+# ===============================================================
+# Core reset
+# ===============================================================
+# rst_n comes from the cluster's reset spine, which gives it no budget
+# against this cluster's clock, and the two registers of pbc_reset take it
+# in. Bound it to one core period in place of an input delay.
+set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
+
+# No hold check on the reset input
+set_false_path -hold -from [get_ports rst_n]
