@@ -1,0 +1,193 @@
+# ---------------------------------------------------------------
+# flow.mk: synthesis, floorplan and placement of both levels
+# ---------------------------------------------------------------
+FLOW_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+include $(FLOW_ROOT)/flow/kit.mk
+
+FLOW_BUILD := $(FLOW_ROOT)/build/flow
+FLOW_HOOKS := $(FLOW_ROOT)/flow/scripts
+
+# ===============================================================
+# Sources
+# ===============================================================
+RTL_DIR    := $(FLOW_ROOT)/rtl
+BANK_RTL   := $(addprefix $(RTL_DIR)/, \
+                pbc_bank_pkg.sv pbc_clock_gate.sv pbc_sram_256x128.sv pbc_sram_256x64.sv \
+                pbc_sram_64x28.sv pbc_bank_write.sv pbc_bank_lookup.sv pbc_bank_read.sv \
+                pbc_rsp_queue.sv pbc_bank.sv)
+TOP_RTL    := $(addprefix $(RTL_DIR)/, \
+                pbc_clock_gate.sv pbc_clock_mux.sv pbc_sync.sv \
+                pbc_sram_256x64.sv pbc_reset.sv pbc_stagger.sv pbc_cfg.sv pbc_ingress.sv \
+                pbc_splitter.sv pbc_alloc.sv pbc_write_bus.sv pbc_tail.sv pbc_desc.sv \
+                pbc_read_dispatch.sv pbc_rsp_merge.sv pbc_top.sv)
+
+BANK_SDC   ?= $(FLOW_ROOT)/constraints/pbc_bank.sdc
+TOP_SDC    ?= $(FLOW_ROOT)/constraints/pbc_top.sdc
+
+# The flow's constraints source their neighbours and the sign-off helper,
+# so a stage counts every constraint file of their folder among its inputs.
+sdc_inputs  = $(sort $(wildcard $(dir $(1))*.sdc) $(1)) /opt/signoff/sdc.tcl
+
+# ===============================================================
+# Content stamps
+# ===============================================================
+# A stamp holds the checksums of a stage's inputs and its settings, and is
+# rewritten only when they change, so a stage reruns on a change of content
+# and never on a mere touch.
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2) && printf '%s\n' $(foreach value,$(3),'$(value)'); } > $(1).new
+	@cmp -s $(1).new $(1) || mv $(1).new $(1)
+	@rm -f $(1).new
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ===============================================================
+# Layout steps
+# ===============================================================
+# Each level runs the stock flow's steps one by one, by their do- targets,
+# which check no dates; the stamps above decide what runs.
+orfs_steps = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
+               WORK_HOME=$(FLOW_BUILD)/$(1) \
+               FLOW_VARIANT=base \
+               OPENROAD_EXE=$(PNR_EXE) \
+               NUM_CORES=$(PNR_THREADS) \
+               DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+               SDC_FILE=$(2) \
+               VERILOG_FILES=$(FLOW_BUILD)/$(1)/synth/$(1).v \
+               BANK_VIEWS_DIR=$(BANK_ABSTRACT) \
+               $(3)
+
+# A script of our own runs with the same settings through the stock flow's
+# run target, and its log goes with the others.
+orfs_script = $(call orfs_steps,$(1),$(2),run RUN_SCRIPT=$(strip $(3)) RUN_LOG_NAME_STEM=$(strip $(4)) $(5))
+
+results_of = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+
+# ===============================================================
+# Stages of one level
+# ===============================================================
+# $(1) level name (bank, top), $(2) design, $(3) RTL, $(4) SDC, $(5) resets,
+# $(6) floorplan scripts, $(7) views of the partitions
+define level_stages
+
+$(2)_DIR     := $(FLOW_BUILD)/$(2)
+$(2)_RESULTS := $(call results_of,$(2))
+
+# Synthesis
+$$($(2)_DIR)/stamps/synth.sha: $(7) FORCE
+	$$(call content_stamp,$$@,$(3) $(call sdc_inputs,$(4)) $(FLOW_ROOT)/tools/synth.tcl $(FLOW_ROOT)/flow/kit.mk $(7), \
+	  $(CELL_VTS) $(SYNTH_DONT_USE) $(5))
+
+$$($(2)_DIR)/synth/$(2).v: $$($(2)_DIR)/stamps/synth.sha
+	@mkdir -p $$(@D)
+	$$(call synthesize,$(2),$$(@D),$(4),$(3),$(5),$$(SYNTH_CELL_LIBS_$(2)),$$(SYNTH_MACRO_LIBS_$(2)))
+
+synth-$(1): $$($(2)_DIR)/synth/$(2).v
+
+# Floorplan, macros, taps, power grid and scan swap
+# The constraints source their neighbours from their own folder, so the
+# flow's copy of them only sources the file in place.
+$$($(2)_DIR)/stamps/floorplan.sha: $$($(2)_DIR)/synth/$(2).v $(7) FORCE
+	$$(call content_stamp,$$@,$$< $(call sdc_inputs,$(4)) $(FLOW_ROOT)/flow/$(2)/config.mk $(FLOW_ROOT)/flow/kit.mk \
+	  $(addprefix $(FLOW_HOOKS)/,$(6)) $(7),$(LAYOUT_DONT_USE) $(PNR_EXE))
+
+$$($(2)_DIR)/floorplan.done: $$($(2)_DIR)/stamps/floorplan.sha
+	@mkdir -p $$($(2)_RESULTS)
+	cp $$($(2)_DIR)/synth/$(2).v $$($(2)_RESULTS)/1_2_yosys.v
+	echo "source $(4)" > $$($(2)_RESULTS)/1_2_yosys.sdc
+	$$(call orfs_steps,$(2),$(4),do-1_synth do-floorplan)
+	touch $$@
+
+floorplan-$(1): $$($(2)_DIR)/floorplan.done
+
+# Global placement, then the flow's own checks and the netlist for the
+# equivalence check
+$$($(2)_DIR)/stamps/gp.sha: $$($(2)_DIR)/floorplan.done FORCE
+	$$(call content_stamp,$$@,$$($(2)_RESULTS)/2_floorplan.odb $$($(2)_RESULTS)/2_floorplan.sdc \
+	  $(FLOW_ROOT)/flow/$(2)/config.mk $(FLOW_HOOKS)/flow_checks.tcl,$(LAYOUT_DONT_USE))
+
+$$($(2)_DIR)/gp.done: $$($(2)_DIR)/stamps/gp.sha
+	$$(call orfs_steps,$(2),$(4),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$$(call orfs_script,$(2),$(4),$(FLOW_HOOKS)/flow_checks.tcl,3_3_flow_checks,FLOW_STAGE=3_3_place_gp)
+	touch $$@
+
+gp-$(1): $$($(2)_DIR)/gp.done
+
+# Resizing and detailed placement, then the placed reports
+$$($(2)_DIR)/stamps/place.sha: $$($(2)_DIR)/gp.done FORCE
+	$$(call content_stamp,$$@,$$($(2)_RESULTS)/3_3_place_gp.odb $(FLOW_ROOT)/flow/$(2)/config.mk \
+	  $(FLOW_HOOKS)/place_report.tcl,$(LAYOUT_DONT_USE))
+
+$$($(2)_DIR)/place.done: $$($(2)_DIR)/stamps/place.sha
+	$$(call orfs_steps,$(2),$(4),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	$$(call orfs_script,$(2),$(4),$(FLOW_HOOKS)/place_report.tcl,3_6_place_report,FLOW_STAGE=3_place)
+	touch $$@
+
+place-$(1): $$($(2)_DIR)/place.done
+
+.PHONY: synth-$(1) floorplan-$(1) gp-$(1) place-$(1)
+endef
+
+# ===============================================================
+# Levels
+# ===============================================================
+BANK_ABSTRACT  := $(FLOW_BUILD)/pbc_bank/abstract
+BANK_VIEWS     := $(BANK_ABSTRACT)/pbc_bank.lef $(BANK_ABSTRACT)/pbc_bank_slow.lib $(BANK_ABSTRACT)/pbc_bank_fast.lib
+BANK_FLOORPLAN := bank_macros.tcl bank_pins.tcl bank_pdn.tcl scan_swap.tcl
+TOP_FLOORPLAN  := top_macros.tcl top_pins.tcl top_pdn.tcl scan_swap.tcl
+
+SYNTH_CELL_LIBS_pbc_bank  = $(SLOW_CELL_LIBS)
+SYNTH_MACRO_LIBS_pbc_bank = $(SRAM_LIBS)
+SYNTH_CELL_LIBS_pbc_top   = $(SLOW_CELL_LIBS)
+# The bank's timing view makes it a library cell of the top's synthesis.
+SYNTH_MACRO_LIBS_pbc_top  = $(SRAM_LIBS) $(BANK_ABSTRACT)/pbc_bank_slow.lib
+
+$(eval $(call level_stages,bank,pbc_bank,$(BANK_RTL),$(BANK_SDC),rst_n,$(BANK_FLOORPLAN),))
+$(eval $(call level_stages,top,pbc_top,$(TOP_RTL),$(TOP_SDC),rst_n cfg_rst_n,$(TOP_FLOORPLAN),$(BANK_VIEWS)))
+
+# ===============================================================
+# Bank abstract
+# ===============================================================
+# One session for each corner, each with only that corner's libraries, and
+# the constraints without their driving cells.
+$(FLOW_BUILD)/pbc_bank/stamps/abstract.sha: $(FLOW_BUILD)/pbc_bank/place.done FORCE
+	$(call content_stamp,$@,$(pbc_bank_RESULTS)/3_place.odb $(pbc_bank_RESULTS)/3_place.sdc $(FLOW_HOOKS)/abstract.tcl,)
+
+$(BANK_ABSTRACT)/pbc_bank.lef $(BANK_ABSTRACT)/pbc_bank_slow.lib $(BANK_ABSTRACT)/pbc_bank_fast.lib: \
+  $(FLOW_BUILD)/pbc_bank/abstract.done
+
+$(FLOW_BUILD)/pbc_bank/abstract.done: $(FLOW_BUILD)/pbc_bank/stamps/abstract.sha
+	@mkdir -p $(BANK_ABSTRACT)
+	$(foreach corner,slow fast,$(call orfs_script,pbc_bank,$(BANK_SDC),$(FLOW_HOOKS)/abstract.tcl, \
+	  abstract_$(corner),CORNERS=$(corner) ABSTRACT_STAGE=3_place ABSTRACT_DIR=$(BANK_ABSTRACT)) &&) true
+	touch $@
+
+abstract-bank: $(FLOW_BUILD)/pbc_bank/abstract.done
+
+.PHONY: abstract-bank
+
+# ===============================================================
+# Counts and floorplan check
+# ===============================================================
+count-flops: synth-bank
+	python3 $(FLOW_ROOT)/scripts/count_flops.py --bank $(pbc_bank_DIR)/synth/pbc_bank.v \
+	  $(if $(wildcard $(pbc_top_DIR)/synth/pbc_top.v),--top $(pbc_top_DIR)/synth/pbc_top.v)
+
+# The check reads the detailed placement, or with CHECK_STAGE=3_3_place_gp
+# the global placement of the CI flow.
+CHECK_STAGE ?= 3_place
+check_target = $(if $(filter 3_place,$(CHECK_STAGE)),place-$(1),gp-$(1))
+
+check-floorplan: check-floorplan-bank
+
+check-floorplan-bank: $(call check_target,bank)
+check-floorplan-top: $(call check_target,top)
+check-floorplan-bank check-floorplan-top: check-floorplan-%:
+	$(call orfs_script,pbc_$*,$(if $(filter bank,$*),$(BANK_SDC),$(TOP_SDC)),$(FLOW_ROOT)/scripts/check_floorplan.tcl, \
+	  check_floorplan,CHECK_LEVEL=$* CHECK_ODB=$(if $(CHECK_ODB),$(CHECK_ODB),$(call results_of,pbc_$*)/$(CHECK_STAGE).odb))
+
+.PHONY: count-flops check-floorplan check-floorplan-bank check-floorplan-top

@@ -1,0 +1,34 @@
+# ---------------------------------------------------------------
+# kit.mk: ASAP7 files shared by both levels
+# ---------------------------------------------------------------
+FLOW_HOME      ?= /opt/orfs/flow
+ASAP7_DIR      := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB_DIR  := $(ASAP7_DIR)/lib/NLDM
+
+# Threshold flavours
+# LVT is the platform's first flavour, which sets the taps, fill and tie
+# cells; synthesis and repair choose freely between LVT and RVT, and the RTL
+# instantiates RVT clock gates and clock mux cells. SLVT is left out, so its
+# share of the instances stays at 0% against the limit of 28%.
+CELL_VTS       := LVT RVT
+
+KIT_LIB_NAMES  := AO_@_nldm_211120.lib.gz INVBUF_@_nldm_220122.lib.gz OA_@_nldm_211120.lib.gz \
+                  SEQ_@_nldm_220123.lib SIMPLE_@_nldm_211120.lib.gz
+kit_libs        = $(foreach vt,$(CELL_VTS),$(addprefix $(ASAP7_LIB_DIR)/asap7sc7p5t_,$(subst @,$(vt)_$(1),$(KIT_LIB_NAMES))))
+SLOW_CELL_LIBS := $(call kit_libs,SS)
+FAST_CELL_LIBS := $(call kit_libs,FF)
+CELL_LEFS      := $(foreach vt,$(CELL_VTS),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef)
+
+# SRAM macros
+SRAM_NAMES     := fakeram_256x128 fakeram_256x64 fakeram7_64x28
+SRAM_LEFS      := $(SRAM_NAMES:%=$(ASAP7_DIR)/lef/%.lef)
+SRAM_LIBS      := $(SRAM_NAMES:%=$(ASAP7_LIB_DIR)/%.lib)
+
+# Barred cells
+# DFFHQx4 and the asynchronous, negative-edge and latch cells have no SDFH
+# twin, so the scan swap after the floorplan could not replace them.
+# Layout may size the SDFH flops that the swap puts in.
+NO_SCAN_TWIN    := DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHLx* DLLx*
+KIT_DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7*
+SYNTH_DONT_USE  := $(KIT_DONT_USE) $(NO_SCAN_TWIN) SDF* ICG*
+LAYOUT_DONT_USE := $(KIT_DONT_USE) $(NO_SCAN_TWIN) SDFL* ICG*

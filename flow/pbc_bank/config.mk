@@ -1,0 +1,49 @@
+# ---------------------------------------------------------------
+# config.mk: layout settings of the stash bank
+# ---------------------------------------------------------------
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+include $(FLOW_DIR)/kit.mk
+
+export DESIGN_NAME      = pbc_bank
+export DESIGN_NICKNAME  = pbc_bank
+export PLATFORM         = asap7
+
+# Corners
+export ASAP7_USE_VT     = $(CELL_VTS)
+export CORNER           = WC
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(SLOW_CELL_LIBS) $(SRAM_LIBS)
+export FAST_LIB_FILES   = $(FAST_CELL_LIBS) $(SRAM_LIBS)
+export ADDITIONAL_LEFS  = $(SRAM_LEFS)
+export ADDITIONAL_LIBS  = $(SRAM_LIBS)
+
+# Floorplan
+# The core is 78.462 x 217.89 um. Its height holds the west column, two data
+# macros and the check-bit macro with their keep-outs. Its width brings the
+# 6,671 um2 of macros and about 2,540 um2 of cells to 54%: 2,310 um2 were
+# placed at RSP_QUEUE_DEPTH 2, and 10% is left for the clock tree and the
+# hold buffers. The die adds 1.08 um all round for the edge pins.
+export DIE_AREA         = 0 0 80.622 220.05
+export CORE_AREA        = 1.08 1.08 79.542 218.97
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/bank_macros.tcl
+export MACRO_PLACE_HALO = 2.0 1.08
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 1.08
+export IO_CONSTRAINTS   = $(FLOW_DIR)/scripts/bank_pins.tcl
+export IO_PLACER_H      = M4
+export IO_PLACER_V      = M5
+export PDN_TCL          = $(FLOW_DIR)/scripts/bank_pdn.tcl
+
+# Scan
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export SCAN_ENABLE_NET  = scan_en
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY    = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT  = 100
