@@ -130,7 +130,7 @@ flow and sign-off runs are recorded with the other runs.
        address in one cycle, which left about 130 ps on typical-only SRAM
        views derated by 10%.
      - minor
-     - The hit way is registered. The read takes 9 cycles of the 13
+     - The hit way is registered. The read takes 10 cycles of the 13
        allowed.
      - Flow run: placement timing at SS, and ``+test=idle`` for the latency.
    * - R12

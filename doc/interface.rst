@@ -298,14 +298,17 @@ Line 1 holds headers when ``hdr_len`` is over 64 or ``hdr_len_min`` is set.
 
 The fixed latencies without contention are given below. They assume that no
 port is held not ready, that the packet has an ID, and that no other line or
-request competes for the same resource.
+request competes for the same resource. Each is counted from the edge that
+accepts the input (edge 0) to the first edge at which the output's valid is
+sampled high, or, for the macro write, to the edge at which the macro takes the
+write.
 
 =============================================================  ==========  ===========
 Path                                                           Cycles      Bound
 =============================================================  ==========  ===========
 ingress line accepted (edge 0) to data-macro write edge        5           10
-ingress line accepted to ``tail_valid`` with that line         2
-read request accepted (edge 0) to ``rd_rsp_valid``             9           13
+ingress line accepted to ``tail_valid`` with that line         3
+read request accepted (edge 0) to ``rd_rsp_valid``             10          13
 release accepted to its invalidates at the tag macros          at most 8
 =============================================================  ==========  ===========
 
@@ -412,7 +415,7 @@ done. Either reset may be asserted at any cycle of a configuration transfer.
 
 The registers are 32 bits wide at byte addresses that are multiples of 4. A
 read of an unlisted address returns 0, and a write to it or to a read-only
-register is ignored. The registers are listed below.
+register is ignored. Bits outside the listed fields read as 0. The registers are listed below.
 
 =========  ================  ====  ============  =============================================================
 Address    Name              Type  Reset         Fields

@@ -185,8 +185,9 @@ in flight, because ``ing_tready`` comes from a register.
 4.2 Read request to response
 ----------------------------
 
-A read response leaves 9 cycles after the request is taken, against a bound
-of 13. The stages are given below.
+A read response is loaded into the port register 9 cycles after the request
+is taken, and a core samples ``rd_rsp_valid`` high at the tenth edge, against a
+bound of 13. The stages are given below.
 
 =====  ========================================================================
 Edge   Register or action
