@@ -60,7 +60,7 @@ Unit                   Level  Function
                               invalidates
 ``pbc_write_bus``      top    shared stash-write register and the per-bank invalidate registers
 ``pbc_tail``           top    tail port register, held by a clock gate
-``pbc_desc``           top    descriptor queue (4 entries) and output register
+``pbc_desc``           top    descriptor queue (4 entries), output register and its skid
 ``pbc_read_dispatch``  top    read request register and skid, index fold, dispatch by each
                               bank's ready, release channel input
 ``pbc_rsp_merge``      top    response grants, merge along the north strip, response port
@@ -262,6 +262,10 @@ descriptor becomes eligible when the packet's last stash write has reached its
 macros (3 edges after leaving W) and its last tail line has been taken on the
 tail port. Descriptors leave in packet order.
 
+The output register has a skid entry, and both stand at the east edge. The
+queue hands on its head whenever the skid is empty, so ``desc_ready`` reaches
+only the output stage, and the port still takes one descriptor every cycle.
+
 4.6 Throughput
 --------------
 
@@ -338,7 +342,10 @@ case analysis that holds the scan enable in func and shift is placed on that
 register's output. In capture it is left free, which times its change at a
 frame boundary (section 7.3). The flow's own constraints leave ``test_mode``
 and ``scan_en`` free, because the timer passes no edge through a clock gate
-whose enable is held at a constant.
+whose enable is held at a constant. Until the clock tree is built they hold
+the group scan enable low as in func, because with ideal clocks its path from
+the falling edge would get half a period and no insertion delay, and would
+drive placement and repair.
 
 6.3 Resets
 ----------
@@ -520,7 +527,8 @@ bank k         48 + 100k to 140 + 100k     30 to 258   one bank, with 8 um chann
 north strip    48 to 440                   258 to 288  read requests west, response merge east,
                                                        configuration, scan ports
 east column    440 to 460                  0 to 288    read port, release channel, response buffer,
-                                                       descriptor queue and output
+                                                       descriptor output register and skid beside the
+                                                       south strip
 =============  ==========================  ==========  =================================================
 
 The strips are sized by routing. The south strip carries the 552-bit write
@@ -534,8 +542,9 @@ strip, where a central mux would need four times as many.
 --------
 
 The top's pins follow the interface's edges, as below. The clock and reset
-pins stand at the southwest corner, and the tail pins stand along the western
-part of the south edge.
+pins stand at the southwest corner, the tail pins stand along the western
+part of the south edge, and the descriptor pins stand at the south end of the
+east edge, beside the south strip.
 
 =====  ========  =====================================================  =====  ===========
 Edge   Length    Ports                                                  Pins   Mean pitch
@@ -711,8 +720,56 @@ They check ownership, data, order and deadlock. They rest on these decisions:
 writes come first, a write to the set and way that a read has matched turns
 the read into a miss, stash writes and invalidates keep one latency with the
 invalidate held a cycle on a clash, and a core releases a packet only after all
-its read responses. The size of each model and what it leaves out are recorded
-with its run.
+its read responses.
+
+The lifecycle model runs at 2 IDs, one set of 2 ways standing for every bank,
+set and way, 2 reads in flight and 2 values of ``BASE``, with data values as
+packet generation numbers modulo 2. It also runs at 3 IDs and 3 ways with a
+fixed ``BASE``, and with releases of any ID at any time from a source other
+than the holder, where only ownership, order and liveness are checked. Stash
+writes and invalidates travel one ordered path, which stands for their equal
+latency and the one-cycle wait of a clashing invalidate. One timing fact is a
+rule of the model: an ID's invalidates reach the tag macros before the next
+packet with that ID can send its descriptor (3 cycles against at least 5).
+Each packet has one header line, and reads after a release are not modelled,
+since a bank read changes no state.
+
+The bank model steps every edge of the request skid, tag read, compare
+register, hold buffer, data read, syndrome register, response queue (1 and 2
+entries) and output register, with the boundary and encode registers on the
+write side, at one set, 2 ways and 3 reads in flight. It checks that a hit
+returns the data that its tag compare matched, that responses keep request
+order, that no buffer overflows, that every state can drain, and that a read
+hits when its line's stash write entered the bank at least one edge before it.
+Runs at 4 reads in flight take about 4 minutes and are left out of
+``make model``, and a queue of 3 entries is not run, since its credit never
+binds at 3 reads.
+
+Each rule was removed once, and each removal gives a counterexample, so every
+rule is needed. The results are given below.
+
+=========================  ======================================================  =====================================================
+Rule removed               Counterexample                                          Bench case
+=========================  ======================================================  =====================================================
+equal latency              a stash write lands in a way that holds a live line     ``+test=races`` invalidate against stash write
+descriptor after write     the owner's read misses its own line                    ``+test=idle`` read one cycle after the descriptor
+release after responses    the owner's read misses its own line                    interface rule for cores, no bench case
+ID freed after invalidate  a live line is lost                                     ``+test=capacity`` reuse of one ID
+``BASE`` waits for idle    a stash write lands in a way that holds a live line     ``+test=cfg`` ``BASE`` written under traffic
+kill of a read in T1       a hit returns a line written after its compare          ``+test=races`` read against a ``BASE`` change
+kill of a read in H        a hit returns a line written after its compare          ``+test=races`` read held by ``rd_rsp_ready``
+tag-read stall             tag macros read and written in one cycle                ``+test=workload`` reads against line-rate writes
+data-read stall            data macros read and written in one cycle               ``+test=workload`` reads against line-rate writes
+response credit            the response queue overflows                            ``+test=backpressure`` held ``rd_rsp_ready``
+=========================  ======================================================  =====================================================
+
+The models also showed two limits of the rules. A release of an ID whose
+descriptor has not been taken is always a stray or a duplicate, because a core
+learns IDs from descriptors. If such releases wait, two of them fill the
+release queue, and a core at its capacity that waits for its own release to be
+accepted stops the channel. And with one ``BASE``, every rewrite of a way
+carries the same tag, so a missing kill shows at the ports only across a
+``BASE`` change.
 
 13.2 Testbench runs
 -------------------
