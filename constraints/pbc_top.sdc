@@ -28,6 +28,17 @@ source $constraints_dir/pbc_top_crossings.sdc
 set_input_delay {*}$core -max 400 [get_ports {test_mode scan_en}]
 set_input_delay {*}$core -min 0   [get_ports {test_mode scan_en}]
 
+# The stagger controller launches the group scan enable on the falling edge
+# of clk. With ideal clocks it would get half a period to reach every scan
+# register on the die, where the built tree adds the groups' insertion
+# delay, so until the tree is built it is held low, as in functional mode,
+# and placement and repair leave that path alone. Its net still gets a
+# buffer tree from the repair of load and wire length. Once
+# clock_tree_built is set the enable is free again and timed with the tree.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  set_case_analysis 1 [get_pins {u_stagger.group_scan_en_q*/QN}]
+}
+
 # ===============================================================
 # Core reset
 # ===============================================================

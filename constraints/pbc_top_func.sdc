@@ -19,6 +19,11 @@ set_case_analysis 0 [get_ports test_mode]
 # No scan frames are started in functional mode.
 set_case_analysis 0 [get_ports scan_en]
 
+# With test_mode low the controller loads its group scan enable register
+# with 0 on every falling edge, and case analysis does not pass a register,
+# so hold the register's inverted output high as the logic does.
+set_case_analysis 1 [get_pins {u_stagger.group_scan_en_q*/QN}]
+
 source $constraints_dir/pbc_environment.sdc
 source $constraints_dir/pbc_top_ports.sdc
 source $constraints_dir/pbc_top_crossings.sdc

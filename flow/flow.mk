@@ -117,10 +117,10 @@ $$($(2)_DIR)/gp.done: $$($(2)_DIR)/stamps/gp.sha
 
 gp-$(1): $$($(2)_DIR)/gp.done
 
-# Resizing and detailed placement, then the placed reports
+# Resizing, detailed placement and setup repair, then the placed reports
 $$($(2)_DIR)/stamps/place.sha: $$($(2)_DIR)/gp.done FORCE
 	$$(call content_stamp,$$@,$$($(2)_RESULTS)/3_3_place_gp.odb $(FLOW_ROOT)/flow/$(2)/config.mk \
-	  $(FLOW_HOOKS)/place_report.tcl,$(LAYOUT_DONT_USE))
+	  $(FLOW_HOOKS)/place_repair.tcl $(FLOW_HOOKS)/place_report.tcl,$(LAYOUT_DONT_USE))
 
 $$($(2)_DIR)/place.done: $$($(2)_DIR)/stamps/place.sha
 	$$(call orfs_steps,$(2),$(4),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
@@ -138,7 +138,7 @@ endef
 BANK_ABSTRACT  := $(FLOW_BUILD)/pbc_bank/abstract
 BANK_VIEWS     := $(BANK_ABSTRACT)/pbc_bank.lef $(BANK_ABSTRACT)/pbc_bank_slow.lib $(BANK_ABSTRACT)/pbc_bank_fast.lib
 BANK_FLOORPLAN := bank_macros.tcl bank_pins.tcl bank_pdn.tcl scan_swap.tcl
-TOP_FLOORPLAN  := top_macros.tcl top_pins.tcl top_pdn.tcl scan_swap.tcl
+TOP_FLOORPLAN  := top_macros.tcl top_regions.tcl top_pins.tcl top_pdn.tcl scan_swap.tcl
 
 SYNTH_CELL_LIBS_pbc_bank  = $(SLOW_CELL_LIBS)
 SYNTH_MACRO_LIBS_pbc_bank = $(SRAM_LIBS)

@@ -19,8 +19,8 @@ module pbc_alloc (
   input  logic [8:0]      release_id,
 
   // Packets whose descriptor has not been taken
-  input  logic [4:0]      busy_valid,
-  input  logic [4:0][8:0] busy_id,
+  input  logic [5:0]      busy_valid,
+  input  logic [5:0][8:0] busy_id,
 
   // Packet end
   input  logic            end_held,
@@ -290,7 +290,7 @@ module pbc_alloc (
 
   always_comb begin
     head_busy = 1'b0;
-    for (int k = 0; k < 5; k++) begin
+    for (int k = 0; k < 6; k++) begin
       if (busy_valid[k] && (busy_id[k] == head_id)) begin
         head_busy = 1'b1;
       end
@@ -307,11 +307,14 @@ module pbc_alloc (
   // ---------------------------------------------------------------
   // Invalidate stage
   // ---------------------------------------------------------------
-  // The stage rereads the map entry each cycle until both invalidates
-  // are issued, because a read output is valid only in the cycle
-  // after the read.
+  // A read output is valid only in the cycle after the read, so the stage
+  // keeps the header line fields of its entry in a register of its own
+  // until both invalidates are issued. The map macros are then read only
+  // for the head of the release queue, and their enables and addresses
+  // never wait for a read output.
   logic [1:0]       stage_done_q;
   logic             stage_fresh_q;
+  logic [21:0]      stage_entry_q;
   logic [21:0]      stage_entry;
   logic [1:0]       line_valid;
   logic [1:0]       line_clash;
@@ -321,9 +324,7 @@ module pbc_alloc (
   logic [1:0][5:0]  line_set;
   logic [1:0][1:0]  line_way;
   logic             stage_finish;
-  logic             stage_reread;
-  logic             read_want;
-  logic [8:0]       read_id;
+  logic             stage_hold;
   logic             read_blocked;
   logic             read_enable;
   logic             head_read;
@@ -333,7 +334,13 @@ module pbc_alloc (
   logic [1:0][63:0] map_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign stage_entry = map_rdata[stage_id_q[0]][21:0];
+  assign stage_entry = stage_fresh_q ? map_rdata[stage_id_q[0]][21:0] : stage_entry_q;
+
+  always_ff @(posedge clk) begin
+    if (stage_fresh_q) begin
+      stage_entry_q <= map_rdata[stage_id_q[0]][21:0];
+    end
+  end
 
   for (genvar j = 0; j < 2; j++) begin : g_line
     assign line_valid[j] = stage_entry[11*j];
@@ -343,21 +350,18 @@ module pbc_alloc (
 
     // No invalidate enters the same bank and way as a stash write
     assign line_clash[j]   = stash_load && (stash_bank == line_bank[j]) && (stash_way == line_way[j]);
-    assign line_issue[j]   = stage_valid_q && stage_fresh_q && !stage_done_q[j]
-                             && line_valid[j] && !line_clash[j];
+    assign line_issue[j]   = stage_valid_q && !stage_done_q[j] && line_valid[j] && !line_clash[j];
     assign line_settled[j] = stage_done_q[j] || !line_valid[j] || !line_clash[j];
   end
 
-  // The head's map read does not wait for the release check, which
-  // keeps the free-list lookup off the macro pins. A read for a release
-  // that is dropped or waits is discarded.
-  assign stage_finish = stage_valid_q && stage_fresh_q && (&line_settled);
-  assign stage_reread = stage_valid_q && !stage_finish;
-  assign read_want    = stage_reread || head_valid;
-  assign read_id      = stage_reread ? stage_id_q : head_id;
-  assign read_blocked = map_write_q && (map_id_q[0] == read_id[0]);
-  assign read_enable  = read_want && !read_blocked;
-  assign head_read    = head_go && read_enable && !stage_reread;
+  // The head's map read waits neither for the release check nor for the
+  // stage, which keeps both off the macro pins. A read for a release that
+  // is dropped or waits, or that meets a stage still issuing, is discarded.
+  assign stage_finish = stage_valid_q && (&line_settled);
+  assign stage_hold   = stage_valid_q && !stage_finish;
+  assign read_blocked = map_write_q && (map_id_q[0] == head_id[0]);
+  assign read_enable  = head_valid && !read_blocked;
+  assign head_read    = head_go && read_enable && !stage_hold;
   assign release_pop  = head_drop || head_read;
 
   always_ff @(posedge clk) begin
@@ -365,8 +369,8 @@ module pbc_alloc (
       stage_valid_q <= 1'b0;
       stage_fresh_q <= 1'b0;
       stage_done_q  <= '0;
-    end else if (stage_reread) begin
-      stage_fresh_q <= read_enable;
+    end else if (stage_hold) begin
+      stage_fresh_q <= 1'b0;
       stage_done_q  <= stage_done_q | line_issue;
     end else begin
       stage_valid_q <= head_read;
@@ -376,7 +380,7 @@ module pbc_alloc (
   end
 
   always_ff @(posedge clk) begin
-    if (!stage_reread) begin
+    if (!stage_hold) begin
       stage_id_q <= head_id;
     end
   end
@@ -413,7 +417,7 @@ module pbc_alloc (
     end
   end
 
-  assign inv_fields_valid = stage_valid_q && stage_fresh_q;
+  assign inv_fields_valid = stage_valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -431,13 +435,13 @@ module pbc_alloc (
     logic map_macro_read;
 
     assign map_macro_write = map_write_q && (map_id_q[0] == 1'(m));
-    assign map_macro_read  = read_enable && (read_id[0] == 1'(m));
+    assign map_macro_read  = read_enable && (head_id[0] == 1'(m));
 
     pbc_sram_256x64 u_map (
       .clk   (clk),
       .ce    (map_macro_write || map_macro_read),
       .we    (map_macro_write),
-      .addr  (map_macro_write ? map_id_q[8:1] : read_id[8:1]),
+      .addr  (map_macro_write ? map_id_q[8:1] : head_id[8:1]),
       .wdata (map_entry),
       .rdata (map_rdata[m])
     );

@@ -207,7 +207,7 @@ module pbc_cfg (
 
   logic        request_seen;
   logic [3:0]  init_done_q;
-  logic        banks_ready;
+  logic        banks_ready_q;
   logic        core_ready_q;
   logic [1:0]  core_ctrl_q;
   logic [14:0] core_base_q;
@@ -223,21 +223,23 @@ module pbc_cfg (
     .data_out (request_seen)
   );
 
+  // The banks' flags are joined in a register of their own, because they
+  // come from all four banks and service loads every core copy.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      init_done_q <= '0;
+      init_done_q   <= '0;
+      banks_ready_q <= 1'b0;
     end else begin
-      init_done_q <= bank_init_done;
+      init_done_q   <= bank_init_done;
+      banks_ready_q <= &init_done_q;
     end
   end
-
-  assign banks_ready = &init_done_q;
 
   // Requests are served only once every bank has cleared its tags, at least
   // 64 cycles (53 ns) after rst_n. The configuration domain reads
   // status_read_q within three cfg_clk cycles (30 ns) of the acknowledge, so
   // a service after a core reset never changes it under that read.
-  assign service = request_seen & transfer_idle_q & banks_ready;
+  assign service = request_seen & transfer_idle_q & banks_ready_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -251,7 +253,7 @@ module pbc_cfg (
       end else if (!request_seen) begin
         transfer_idle_q <= 1'b1;
       end
-      core_ready_q <= banks_ready & ~refresh_pending_q;
+      core_ready_q <= banks_ready_q & ~refresh_pending_q;
     end
   end
 

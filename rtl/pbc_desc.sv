@@ -13,8 +13,8 @@ module pbc_desc (
   output logic [2:0]      slot_count,
 
   // Packets whose descriptor has not been taken
-  output logic [4:0]      busy_valid,
-  output logic [4:0][8:0] busy_id,
+  output logic [5:0]      busy_valid,
+  output logic [5:0][8:0] busy_id,
 
   // Parse summary of the latest line 0
   input  logic            parse_valid,
@@ -66,7 +66,7 @@ module pbc_desc (
   logic [1:0] head_pointer;
 
   logic       head_ready;
-  logic       output_load;
+  logic       head_pop;
   logic       tail_clear;
 
   // A packet's last tail line is in the tail register at its end, if
@@ -76,9 +76,8 @@ module pbc_desc (
   // A stash write leaves the write bus register one edge after its load
   // and is in the macros two edges later, so the output register is
   // loaded no earlier than that third edge.
-  assign head_ready  = used_q[head_pointer] && ended_q[head_pointer] && !tail_wait_q[head_pointer]
-                       && (stash_wait_q[head_pointer] == 2'd0);
-  assign output_load = head_ready && (!desc_valid || desc_ready);
+  assign head_ready = used_q[head_pointer] && ended_q[head_pointer] && !tail_wait_q[head_pointer]
+                      && (stash_wait_q[head_pointer] == 2'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -119,7 +118,7 @@ module pbc_desc (
         end_pointer              <= end_pointer + 2'd1;
       end
 
-      if (output_load) begin
+      if (head_pop) begin
         used_q[head_pointer]  <= 1'b0;
         ended_q[head_pointer] <= 1'b0;
         head_pointer          <= head_pointer + 2'd1;
@@ -148,27 +147,50 @@ module pbc_desc (
   end
 
   // ---------------------------------------------------------------
-  // Output register
+  // Output register and skid
   // ---------------------------------------------------------------
+  // The head leaves the queue whenever the skid is empty, so that
+  // desc_ready reaches only the output stage at the east edge and never
+  // the queue. A descriptor that meets a held port waits in the skid, and
+  // the port still takes one descriptor every cycle.
+  logic [56:0] head_fields;
   logic [56:0] output_q;
+  logic [56:0] skid_q;
+  logic        skid_valid_q;
+  logic        output_free;
+
+  assign head_fields = {parse_q[head_pointer],
+                        truncated_q[head_pointer],
+                        stash1_q[head_pointer],
+                        stash0_q[head_pointer],
+                        flow_q[head_pointer],
+                        length_q[head_pointer],
+                        id_q[head_pointer]};
+
+  assign head_pop    = head_ready && !skid_valid_q;
+  assign output_free = !desc_valid || desc_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      desc_valid <= 1'b0;
+      desc_valid   <= 1'b0;
+      skid_valid_q <= 1'b0;
+    end else if (output_free) begin
+      desc_valid   <= skid_valid_q || head_pop;
+      skid_valid_q <= 1'b0;
     end else begin
-      desc_valid <= output_load || (desc_valid && !desc_ready);
+      skid_valid_q <= skid_valid_q || head_pop;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (output_load) begin
-      output_q <= {parse_q[head_pointer],
-                   truncated_q[head_pointer],
-                   stash1_q[head_pointer],
-                   stash0_q[head_pointer],
-                   flow_q[head_pointer],
-                   length_q[head_pointer],
-                   id_q[head_pointer]};
+    if (output_free && (skid_valid_q || head_pop)) begin
+      output_q <= skid_valid_q ? skid_q : head_fields;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_pop) begin
+      skid_q <= head_fields;
     end
   end
 
@@ -178,8 +200,8 @@ module pbc_desc (
   // ---------------------------------------------------------------
   // Slots and busy IDs
   // ---------------------------------------------------------------
-  // The output register frees an entry only when the head moves into
-  // it, so only free entries count as slots.
+  // An entry is freed when the head moves into the output stage, so only
+  // free entries count as slots.
   always_comb begin
     slot_count = 3'(ENTRIES);
     for (int e = 0; e < ENTRIES; e++) begin
@@ -187,7 +209,7 @@ module pbc_desc (
     end
   end
 
-  assign busy_valid = {desc_valid, used_q};
-  assign busy_id    = {output_q[8:0], id_q};
+  assign busy_valid = {skid_valid_q, desc_valid, used_q};
+  assign busy_id    = {skid_q[8:0], output_q[8:0], id_q};
 
 endmodule

@@ -192,30 +192,50 @@ module pbc_ingress (
   // staging register. Takes and slot frees in this cycle are ignored,
   // so the check is conservative and uses registered counts only.
   logic       next_first_next;
-  logic [2:0] start_need;
-  logic       start_ok;
+  logic       start_ok_idle;
+  logic       start_ok_take;
+  logic       ready_idle;
+  logic       ready_accept;
 
   // A new BASE moves every header line to another set, so it waits until
-  // no packet holds an ID and no first line is on its way in
+  // no packet holds an ID and no accepted first line waits for one. A first
+  // line taken at the same edge starts under the new value, because a
+  // packet's base is sampled only as its first line enters staging. The
+  // compare is registered, since the configuration copy stands far from
+  // here. It lags one cycle, which holds first lines a cycle longer after a
+  // change and loads the same value once more.
   logic [14:0] base_active_q;
-  logic        base_change;
-
-  assign base_change = (cfg_base != base_active_q);
+  logic        base_change_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       base_active_q <= '0;
-    end else if (base_change && no_packet && (pending_q == 2'd0) && !take) begin
-      base_active_q <= cfg_base;
+      base_change_q <= 1'b0;
+    end else begin
+      base_change_q <= (cfg_base != base_active_q);
+      if (base_change_q && no_packet && (pending_q == 2'd0)) begin
+        base_active_q <= cfg_base;
+      end
     end
   end
 
   assign next_first_next = accept ? ing_tlast : next_first_q;
-  assign start_need      = 3'(pending_q) + 3'(take) + 3'd1;
-  assign start_ok        = ({1'b0, id_count} >= start_need) && (slot_count >= start_need)
-                           && !base_change;
   assign start_held      = r1_valid && r1_first;
   assign start_valid     = r1_move && r1_first;
+
+  // Room for one more first line, without and with a first line taken in
+  // this cycle
+  assign start_ok_idle = ({1'b0, id_count} >= 3'(pending_q) + 3'd1) && (slot_count >= 3'(pending_q) + 3'd1)
+                         && !base_change_q;
+  assign start_ok_take = ({1'b0, id_count} >= 3'(pending_q) + 3'd2) && (slot_count >= 3'(pending_q) + 3'd2)
+                         && !base_change_q;
+
+  // The next ready is formed for both outcomes of this cycle's transfer,
+  // so that ing_tvalid and ing_tlast, which arrive late at the west edge,
+  // only select between them.
+  assign ready_idle   = init_done && !(!r1_free && skid_valid) && (!next_first_q || start_ok_idle);
+  assign ready_accept = init_done && r1_free
+                        && (!ing_tlast || (next_first_q ? start_ok_take : start_ok_idle));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -227,7 +247,7 @@ module pbc_ingress (
     end else begin
       r1_valid     <= !r1_free || skid_valid || accept;
       skid_valid   <= skid_valid_next;
-      ready_q      <= init_done && !skid_valid_next && (!next_first_next || start_ok);
+      ready_q      <= accept ? ready_accept : ready_idle;
       next_first_q <= next_first_next;
       pending_q    <= pending_q + 2'(take) - 2'(start_valid);
     end

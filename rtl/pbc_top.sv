@@ -239,8 +239,8 @@ module pbc_top (
   logic                   release_valid;
   logic                   release_ready;
   logic [8:0]             release_id;
-  logic [4:0]             busy_valid;
-  logic [4:0][8:0]        busy_id;
+  logic [5:0]             busy_valid;
+  logic [5:0][8:0]        busy_id;
   logic [3:0]             inv_load;
   logic [3:0][5:0]        inv_load_set;
   logic [3:0][1:0]        inv_load_way;

@@ -20,9 +20,11 @@ export ADDITIONAL_LIBS  = $(SRAM_LIBS)
 # Floorplan
 # The core is 78.462 x 217.89 um. Its height holds the west column, two data
 # macros and the check-bit macro with their keep-outs. Its width brings the
-# 6,671 um2 of macros and about 2,540 um2 of cells to 54%: 2,310 um2 were
-# placed at RSP_QUEUE_DEPTH 2, and 10% is left for the clock tree and the
-# hold buffers. The die adds 1.08 um all round for the edge pins.
+# 6,671 um2 of macros and the 2,489 um2 of cells placed at RSP_QUEUE_DEPTH 3,
+# taps and setup repair included, to 53.6%. Exactly 54% would take a core
+# 0.6 um narrower, which would move the east column against the 5.4 um
+# pitch of the M5 straps and the banks off their 90 um pitch at the top,
+# for 0.4 points. The die adds 1.08 um all round for the edge pins.
 export DIE_AREA         = 0 0 80.622 220.05
 export CORE_AREA        = 1.08 1.08 79.542 218.97
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/bank_macros.tcl
@@ -47,3 +49,4 @@ export PLACE_DENSITY    = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT  = 100
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl

@@ -34,6 +34,7 @@ export TOP_WEST_COLUMN  = 72.9
 export TOP_SOUTH_STRIP  = 30.24
 export TOP_CHANNEL      = 9.378
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/top_macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/top_regions.tcl
 export MACRO_PLACE_HALO = 4.0 1.08
 export MACRO_ROWS_HALO_X = 4.0
 export MACRO_ROWS_HALO_Y = 1.08
@@ -49,6 +50,12 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export SCAN_ENABLE_NET  = u_bank0/scan_en
 export NON_SCAN_FLOPS   = u_stagger.*
 
+# Until the chains are stitched each bank ties its scan outputs low, so its
+# timing view has no arc to them and the top's scan_out[31:0] stay
+# unconstrained. The flow's checks accept exactly these ports.
+export UNTIMED_OUTPUTS  = $(foreach bit,$(shell seq 0 31),scan_out[$(bit)])
+export UNTIMED_REASON   = the banks tie their scan outputs low until the chains are stitched, so no arc reaches scan_out[31:0]
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -58,3 +65,4 @@ export PLACE_DENSITY    = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT  = 100
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl

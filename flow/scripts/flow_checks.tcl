@@ -30,12 +30,37 @@ foreach line [split $sdc_messages "\n"] {
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Every endpoint timed, every register clocked, no loop
+# UNTIMED_OUTPUTS names the only outputs that may stay unconstrained, each
+# with the reason in UNTIMED_REASON. Every one of them must still be listed
+# by check_setup, so the exception goes once the cause has gone.
+set untimed [expr {[info exists ::env(UNTIMED_OUTPUTS)] ? $::env(UNTIMED_OUTPUTS) : ""}]
+set accepted {}
 with_output_to_variable setup_messages { check_setup -verbose }
 puts $setup_messages
+set section ""
 foreach line [split $setup_messages "\n"] {
-  if {[regexp {^Warning: } $line]} {
+  if {[regexp {^Warning: There (is|are) [0-9]+ unconstrained endpoints?\.} $line]} {
+    set section unconstrained
+  } elseif {[regexp {^Warning: } $line]} {
+    set section other
     fail "check_setup: $line"
+  } elseif {$section eq "unconstrained" && [regexp {^\s+(\S+)\s*$} $line -> endpoint]} {
+    if {$endpoint in $untimed} {
+      lappend accepted $endpoint
+    } else {
+      fail "check_setup: unconstrained endpoint $endpoint"
+    }
+  } elseif {[string trim $line] ne ""} {
+    set section ""
   }
+}
+foreach endpoint $untimed {
+  if {$endpoint ni $accepted} {
+    fail "check_setup: $endpoint is not among the unconstrained endpoints, so UNTIMED_OUTPUTS must drop it"
+  }
+}
+if {[llength $accepted] > 0} {
+  puts "flow_checks: [llength $accepted] unconstrained outputs accepted: $::env(UNTIMED_REASON)"
 }
 
 # ===============================================================

@@ -12,14 +12,15 @@ set core_lx [expr {[$core xMin] / double($dbu)}]
 # Edges by interface
 set west_ports  [lmap port [get_ports {ing_*}] {get_full_name $port}]
 set south_ports [lmap port [get_ports {tail_*}] {get_full_name $port}]
-set east_ports  [lmap port [get_ports {rd_* desc_*}] {get_full_name $port}]
+set east_ports  [lmap port [get_ports {rd_*}] {get_full_name $port}]
+set desc_ports  [lmap port [get_ports {desc_*}] {get_full_name $port}]
 set north_ports [lmap port [get_ports {cfg_* test_mode scan_*}] {get_full_name $port}]
 set corner_ports {clk rst_n}
 
 foreach port [get_ports *] {
   set name [get_full_name $port]
   if {$name ni $corner_ports && $name ni $west_ports && $name ni $south_ports
-      && $name ni $east_ports && $name ni $north_ports} {
+      && $name ni $east_ports && $name ni $desc_ports && $name ni $north_ports} {
     error "top_pins: port $name has no edge"
   }
 }
@@ -29,9 +30,15 @@ foreach port [get_ports *] {
 set tail_lx [expr {$core_lx + 10.0}]
 set tail_ux [expr {$core_lx + $::env(TOP_WEST_COLUMN) + 80.0}]
 
+# The descriptor path runs east along the south strip, so the descriptor
+# pins stand on the east edge beside that strip, next to the output stage
+# that top_regions.tcl keeps there.
+set desc_uy [expr {[$core yMin] / double($dbu) + $::env(TOP_SOUTH_STRIP)}]
+
 set_io_pin_constraint -pin_names $west_ports  -region left:*
 set_io_pin_constraint -pin_names $south_ports -region bottom:$tail_lx-$tail_ux
 set_io_pin_constraint -pin_names $east_ports  -region right:*
+set_io_pin_constraint -pin_names $desc_ports  -region right:$die_ly-$desc_uy
 set_io_pin_constraint -pin_names $north_ports -region top:*
 
 # Clock and reset at the southwest corner, where the cluster spine enters
