@@ -81,9 +81,21 @@ module pbc_rsp_queue #(
     assign entry_status[entry] = status_q;
   end
 
-  assign head_data   = entry_data[read_pointer];
-  assign head_id     = entry_id[read_pointer];
-  assign head_status = entry_status[read_pointer];
+  // Head select
+  // A pointer value past the last entry selects entry 0, so no read leaves
+  // the array at a depth that is not a power of two.
+  always_comb begin
+    head_data   = entry_data[0];
+    head_id     = entry_id[0];
+    head_status = entry_status[0];
+    for (int entry = 1; entry < DEPTH; entry++) begin
+      if (read_pointer == POINTER_WIDTH'(entry)) begin
+        head_data   = entry_data[entry];
+        head_id     = entry_id[entry];
+        head_status = entry_status[entry];
+      end
+    end
+  end
 
   // ---------------------------------------------------------------
   // Pointer step
