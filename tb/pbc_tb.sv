@@ -1,0 +1,2424 @@
+// ---------------------------------------------------------------
+// pbc_tb.sv: self-checking top-level testbench of Flense-PBC
+// ---------------------------------------------------------------
+`timescale 1ns / 1ps
+
+module pbc_tb;
+  import pbc_model_pkg::*;
+
+  // ===============================================================
+  // Design under test
+  // ===============================================================
+  logic         clk;
+  logic         rst_n;
+  logic         cfg_clk;
+  logic         cfg_rst_n;
+  logic         test_mode;
+  logic         scan_en;
+  logic [39:0]  scan_in;
+  logic [39:0]  scan_out;
+
+  logic         ing_tvalid;
+  logic         ing_tready;
+  logic [511:0] ing_tdata;
+  logic [63:0]  ing_tkeep;
+  logic         ing_tlast;
+  logic [15:0]  ing_tuser;
+
+  logic         tail_valid;
+  logic         tail_ready;
+  logic [31:0]  tail_addr;
+  logic [511:0] tail_data;
+
+  logic         desc_valid;
+  logic         desc_ready;
+  logic [63:0]  desc_data;
+
+  logic         rd_req_valid;
+  logic         rd_req_ready;
+  logic [39:0]  rd_req_addr;
+  logic [7:0]   rd_req_id;
+  logic         rd_rsp_valid;
+  logic         rd_rsp_ready;
+  logic [511:0] rd_rsp_data;
+  logic [7:0]   rd_rsp_id;
+  logic [1:0]   rd_rsp_status;
+
+  logic         rd_rel_valid;
+  logic         rd_rel_ready;
+  logic [8:0]   rd_rel_id;
+
+  logic         cfg_req;
+  logic         cfg_ack;
+  logic         cfg_write;
+  logic [15:0]  cfg_addr;
+  logic [31:0]  cfg_wdata;
+  logic [31:0]  cfg_rdata;
+
+  pbc_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .cfg_clk       (cfg_clk),
+    .cfg_rst_n     (cfg_rst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .ing_tvalid    (ing_tvalid),
+    .ing_tready    (ing_tready),
+    .ing_tdata     (ing_tdata),
+    .ing_tkeep     (ing_tkeep),
+    .ing_tlast     (ing_tlast),
+    .ing_tuser     (ing_tuser),
+    .tail_valid    (tail_valid),
+    .tail_ready    (tail_ready),
+    .tail_addr     (tail_addr),
+    .tail_data     (tail_data),
+    .desc_valid    (desc_valid),
+    .desc_ready    (desc_ready),
+    .desc_data     (desc_data),
+    .rd_req_valid  (rd_req_valid),
+    .rd_req_ready  (rd_req_ready),
+    .rd_req_addr   (rd_req_addr),
+    .rd_req_id     (rd_req_id),
+    .rd_rsp_valid  (rd_rsp_valid),
+    .rd_rsp_ready  (rd_rsp_ready),
+    .rd_rsp_data   (rd_rsp_data),
+    .rd_rsp_id     (rd_rsp_id),
+    .rd_rsp_status (rd_rsp_status),
+    .rd_rel_valid  (rd_rel_valid),
+    .rd_rel_ready  (rd_rel_ready),
+    .rd_rel_id     (rd_rel_id),
+    .cfg_req       (cfg_req),
+    .cfg_ack       (cfg_ack),
+    .cfg_write     (cfg_write),
+    .cfg_addr      (cfg_addr),
+    .cfg_wdata     (cfg_wdata),
+    .cfg_rdata     (cfg_rdata)
+  );
+
+  // ===============================================================
+  // Run settings
+  // ===============================================================
+  localparam int PORT_TAIL    = 0;
+  localparam int PORT_DESC    = 1;
+  localparam int PORT_RSP     = 2;
+  localparam int PORT_INGRESS = 3;
+  localparam int PORT_READ    = 4;
+  localparam int PORT_RELEASE = 5;
+
+  localparam int GEN_NONE     = 0;
+  localparam int GEN_WORKLOAD = 1;
+  localparam int GEN_MIX      = 2;
+  localparam int GEN_TWO_LINE = 3;
+
+  localparam int INIT_CYCLES      = 64;
+  localparam int READ_CYCLES      = 10;
+  localparam int READ_BOUND       = 13;
+  localparam int TAIL_CYCLES      = 3;
+  localparam int STALL_LIMIT      = 4000;
+  localparam int CFG_ACCESS_LIMIT = 400;
+
+  // bases whose bits fold to zero, so every header line keeps its own way
+  localparam logic [14:0] QUIET_BASE_A = 15'h0101;
+  localparam logic [14:0] QUIET_BASE_B = 15'h2A2A;
+
+  string     test_name;
+  int        seed;
+  int        max_errors;
+  real       period_ns;
+  int        clk_ps;
+  int        period_ps;
+  int        cfg_phase_ps;
+  longint    cycle_limit;
+  bit        cfg_clk_run;
+  pbc_model  model;
+  pbc_random rng;
+
+  typedef struct {
+    int vlans;
+    int l3;
+    int ihl;
+    int protocol;
+    int tcp_offset;
+  } header_plan_t;
+
+  // ===============================================================
+  // Clocks
+  // ===============================================================
+  initial begin : core_clock
+    clk = 1'b0;
+    #1.0;
+    forever begin
+      clk = 1'b1;
+      #(real'(period_ps / 2) / 1000.0);
+      clk = 1'b0;
+      #(real'(period_ps - period_ps / 2) / 1000.0);
+    end
+  end
+
+  initial begin : configuration_clock
+    cfg_clk = 1'b0;
+    #1.0;
+    #(real'(cfg_phase_ps) / 1000.0);
+    forever begin
+      if (cfg_clk_run) begin
+        cfg_clk = 1'b1;
+      end
+      #5.0;
+      cfg_clk = 1'b0;
+      #5.0;
+    end
+  end
+
+  // ===============================================================
+  // Core-side engine state
+  // ===============================================================
+  longint    cycle;
+  bit        engine_on;
+
+  // reset tracking
+  int        core_reset_count;
+  int        reset_low_edges;
+  longint    reset_start_cycle;
+  longint    reset_end_cycle;
+  bit        reset_quiet;
+  bit        core_in_reset;
+  bit        ports_ready;
+
+  // ingress
+  pbc_packet send_queue[$];
+  pbc_packet ing_packet;
+  int        ing_index;
+  bit        ing_on_port;
+  longint    ing_wait;
+  int        gen_mode;
+  bit        gen_neutral;
+  bit        neutral_started;
+  int        lines_accepted;
+  int        packets_started;
+
+  // reads
+  logic [39:0] read_queue_addr[$];
+  pbc_packet   read_queue_target[$];
+  logic [39:0] due_addr[$];
+  pbc_packet   due_target[$];
+  longint      due_cycle[$];
+  bit          due_timed[$];
+  bit          req_on_port;
+  pbc_packet   req_target;
+  bit          req_timed;
+  longint      req_wait;
+  bit          tag_busy[256];
+  int          tag_next;
+  bit          fill_reads;
+  int          miss_percent;
+  int          reads_accepted;
+  int          responses;
+
+  // releases
+  int          release_queue[$];
+  bit          rel_on_port;
+  longint      rel_wait;
+  bit          auto_read;
+  bit          auto_release;
+
+  // output stability and first sight
+  bit           prev_normal;
+  bit           prev_tail_valid;
+  bit           prev_tail_ready;
+  logic [31:0]  prev_tail_addr;
+  logic [511:0] prev_tail_data;
+  bit           prev_desc_valid;
+  bit           prev_desc_ready;
+  logic [63:0]  prev_desc_data;
+  bit           prev_rsp_valid;
+  bit           prev_rsp_ready;
+  logic [511:0] prev_rsp_data;
+  logic [7:0]   prev_rsp_id;
+  logic [1:0]   prev_rsp_status;
+  longint       rsp_seen_cycle;
+
+  // backpressure and gaps
+  int        stall_percent[6];
+  int        stall_min[6];
+  int        stall_max[6];
+  int        stall_left[6];
+  bit        stall_force[6];
+
+  // figures
+  longint    window_start;
+  longint    window_end;
+  real       window_start_ns;
+  real       window_end_ns;
+  int        window_lines;
+  int        window_reads;
+  int        timed_reads;
+  int        latency_max;
+  int        tail_latency_max;
+
+  // planned port values, driven at the falling edge
+  logic         plan_ing_tvalid;
+  logic [511:0] plan_ing_tdata;
+  logic [63:0]  plan_ing_tkeep;
+  logic         plan_ing_tlast;
+  logic [15:0]  plan_ing_tuser;
+  logic         plan_tail_ready;
+  logic         plan_desc_ready;
+  logic         plan_rd_req_valid;
+  logic [39:0]  plan_rd_req_addr;
+  logic [7:0]   plan_rd_req_id;
+  logic         plan_rd_rsp_ready;
+  logic         plan_rd_rel_valid;
+  logic [8:0]   plan_rd_rel_id;
+
+  // ===============================================================
+  // Configuration-side engine state
+  // ===============================================================
+  localparam int CFG_IDLE     = 0;
+  localparam int CFG_REQUEST  = 1;
+  localparam int CFG_ACK_WAIT = 2;
+
+  longint      cfg_cycle;
+  int          cfg_reset_count;
+  int          cfg_reset_low_edges;
+  bit          cfg_checks_on;
+  bit          cfg_reopen;
+  int          cfg_state;
+  int          cfg_wait;
+  bit          cfg_queue_write[$];
+  logic [15:0] cfg_queue_addr[$];
+  logic [31:0] cfg_queue_data[$];
+  int          cfg_queue_ticket[$];
+  int          cfg_tickets;
+  int          cfg_finished;
+  logic [31:0] cfg_result[int];
+  bit          cfg_aborted[int];
+  bit          cfg_opened_window;
+  logic [31:0] reg_ctrl;
+  logic [31:0] reg_base;
+  logic [31:0] reg_inject;
+
+  logic        plan_cfg_req;
+  logic        plan_cfg_write;
+  logic [15:0] plan_cfg_addr;
+  logic [31:0] plan_cfg_wdata;
+
+  // ===============================================================
+  // Failure and end of run
+  // ===============================================================
+  function automatic void fail(string message);
+    model.fail(message);
+  endfunction
+
+  function automatic void stop_on_errors();
+    if (model.errors >= max_errors) begin
+      $display("BENCH FAIL test=%s seed=%0d: %0d errors by cycle %0d", test_name, seed, model.errors, cycle);
+      $finish;
+    end
+  endfunction
+
+  // ===============================================================
+  // Packet building
+  // ===============================================================
+  function automatic header_plan_t plan_of(int vlans, int l3, int ihl, int protocol, int tcp_offset);
+    header_plan_t plan;
+    plan.vlans      = vlans;
+    plan.l3         = l3;
+    plan.ihl        = ihl;
+    plan.protocol   = protocol;
+    plan.tcp_offset = tcp_offset;
+    return plan;
+  endfunction
+
+  // l3: 0 other EtherType, 1 IPv4, 2 IPv6, 3 IPv4 bad version, 4 IPv4 short IHL, 5 IPv6 bad version
+  function automatic logic [511:0] build_line0(header_plan_t plan);
+    logic [511:0] line;
+    int           at;
+    int           l3_start;
+    int           l4_start;
+    logic [15:0]  ether_type;
+    logic [15:0]  others[4];
+
+    others[0] = 16'h0806;
+    others[1] = 16'h88CC;
+    others[2] = 16'h8847;
+    others[3] = 16'h0842;
+
+    line = rng.line();
+    at   = 12;
+    for (int tag = 0; tag < plan.vlans; tag++) begin
+      ether_type       = rng.chance(50) ? 16'h8100 : 16'h88A8;
+      line[8*at +: 8]  = ether_type[15:8];
+      line[8*(at+1) +: 8] = ether_type[7:0];
+      at += 4;
+    end
+    if (plan.vlans >= 3) begin
+      return line;
+    end
+
+    case (plan.l3)
+      1, 3, 4: ether_type = 16'h0800;
+      2, 5:    ether_type = 16'h86DD;
+      default: ether_type = others[rng.below(4)];
+    endcase
+    line[8*at +: 8]     = ether_type[15:8];
+    line[8*(at+1) +: 8] = ether_type[7:0];
+    l3_start = at + 2;
+    l4_start = 0;
+
+    case (plan.l3)
+      1: begin
+        line[8*l3_start +: 8]       = {4'd4, 4'(plan.ihl)};
+        line[8*(l3_start + 9) +: 8] = 8'(plan.protocol);
+        l4_start = l3_start + 4 * plan.ihl;
+      end
+      2: begin
+        line[8*l3_start +: 8]       = {4'd6, line[8*l3_start +: 4]};
+        line[8*(l3_start + 6) +: 8] = 8'(plan.protocol);
+        l4_start = l3_start + 40;
+      end
+      3: begin
+        line[8*l3_start +: 8]       = {rng.chance(50) ? 4'd6 : 4'd5, 4'd5};
+        line[8*(l3_start + 9) +: 8] = 8'd6;
+      end
+      4: begin
+        line[8*l3_start +: 8]       = {4'd4, 4'(rng.below(5))};
+        line[8*(l3_start + 9) +: 8] = 8'd17;
+      end
+      5: begin
+        line[8*l3_start +: 8]       = {rng.chance(50) ? 4'd4 : 4'd7, line[8*l3_start +: 4]};
+        line[8*(l3_start + 6) +: 8] = 8'd17;
+      end
+      default: begin
+      end
+    endcase
+
+    if ((plan.l3 == 1 || plan.l3 == 2) && plan.protocol == 6 && l4_start + 12 <= 63) begin
+      line[8*(l4_start + 12) +: 8] = {4'(plan.tcp_offset), line[8*(l4_start + 12) +: 4]};
+    end
+    return line;
+  endfunction
+
+  // the header fields that a plan means, worked out apart from the model's parser
+  function automatic header_t plan_header(header_plan_t plan);
+    header_t header;
+    int      l3_start;
+    int      l4_start;
+    int      header_end;
+    int      offset;
+    header     = '0;
+    header.vlans = 2'((plan.vlans > 2) ? 2 : plan.vlans);
+    l3_start   = 14 + 4 * int'(header.vlans);
+    header_end = l3_start;
+    if (plan.vlans < 3 && (plan.l3 == 1 || plan.l3 == 2)) begin
+      header.l3         = 2'(plan.l3);
+      header.ip_options = plan.l3 == 1 && plan.ihl > 5;
+      l4_start          = (plan.l3 == 1) ? l3_start + 4 * plan.ihl : l3_start + 40;
+      header_end        = l4_start;
+      if (plan.protocol == 6) begin
+        header.l4 = 2'd1;
+        offset    = (plan.tcp_offset < 5) ? 5 : plan.tcp_offset;
+        if (l4_start + 12 >= 64) begin
+          header.hdr_len_min = 1'b1;
+          offset = 5;
+        end
+        header_end = l4_start + 4 * offset;
+      end else if (plan.protocol == 17) begin
+        header.l4  = 2'd2;
+        header_end = l4_start + 8;
+      end
+    end
+    header.hdr_len = 7'((header_end > 127) ? 127 : header_end);
+    return header;
+  endfunction
+
+  function automatic pbc_packet make_packet(header_plan_t plan, int length, string label);
+    pbc_packet packet;
+    int        count;
+    packet            = new();
+    packet.label      = label;
+    packet.flow       = 16'(rng.next() >> 16);
+    count             = (length + 63) / 64;
+    packet.last_bytes = length - 64 * (count - 1);
+    packet.lines.push_back(build_line0(plan));
+    for (int index = 1; index < count; index++) begin
+      packet.lines.push_back(rng.line());
+    end
+    return packet;
+  endfunction
+
+  function automatic header_plan_t random_plan();
+    header_plan_t plan;
+    int           pick;
+    pick       = rng.below(100);
+    plan.vlans = (pick < 50) ? 0 : (pick < 75) ? 1 : (pick < 96) ? 2 : 3;
+    pick       = rng.below(100);
+    plan.l3    = (pick < 55) ? 1 : (pick < 82) ? 2 : (pick < 92) ? 0 : 3 + rng.below(3);
+    plan.ihl   = rng.chance(65) ? 5 : rng.range(6, 15);
+    pick       = rng.below(100);
+    plan.protocol   = (pick < 50) ? 6 : (pick < 85) ? 17 : (pick < 92) ? 1 : 0;
+    pick       = rng.below(100);
+    plan.tcp_offset = (pick < 55) ? 5 : (pick < 60) ? rng.below(5) : rng.range(6, 15);
+    return plan;
+  endfunction
+
+  // 65-byte packets, about a third with headers reaching line 1
+  function automatic header_plan_t workload_plan();
+    int pick;
+    pick = rng.below(100);
+    if (pick < 35) return plan_of(0, 1, 5, 6, 5);
+    if (pick < 55) return plan_of(1, 1, 5, 17, 5);
+    if (pick < 65) return plan_of(0, 2, 5, 6, 5);
+    if (pick < 80) return plan_of(2, 1, rng.range(8, 15), 6, rng.range(5, 15));
+    if (pick < 90) return plan_of(2, 2, 5, 17, 5);
+    return plan_of(rng.below(2), 0, 5, 0, 5);
+  endfunction
+
+  function automatic pbc_packet generated_packet();
+    pbc_packet packet;
+    int        length;
+    if (gen_neutral) begin
+      return make_packet(random_plan(), rng.range(14, 64), "neutral");
+    end
+    case (gen_mode)
+      GEN_WORKLOAD: begin
+        packet = make_packet(workload_plan(), 65, "workload");
+      end
+      GEN_TWO_LINE: begin
+        packet = make_packet(plan_of(2, 1, 15, 17, 5), rng.range(65, 128), "two-line");
+      end
+      default: begin
+        length = rng.chance(70) ? rng.range(14, 200) : rng.range(200, 1200);
+        packet = make_packet(random_plan(), length, "mix");
+      end
+    endcase
+    return packet;
+  endfunction
+
+  function automatic logic [39:0] random_address();
+    logic [31:0] upper;
+    logic [31:0] lower;
+    upper = rng.next();
+    lower = rng.next();
+    return {upper, lower[7:0]};
+  endfunction
+
+  function automatic logic [39:0] miss_address();
+    logic [39:0] address;
+    address = random_address();
+    if (rng.chance(70)) begin
+      address[39:38] = 2'(rng.range(1, 3));
+    end else begin
+      address[39:38] = 2'b00;
+      address[13:6]  = 8'(rng.range(2, 255));
+    end
+    return address;
+  endfunction
+
+  // ===============================================================
+  // Backpressure
+  // ===============================================================
+  function automatic bit stalled(int port);
+    if (stall_force[port]) begin
+      return 1'b1;
+    end
+    if (stall_left[port] > 0) begin
+      stall_left[port]--;
+      return 1'b1;
+    end
+    if (stall_percent[port] > 0 && rng.chance(stall_percent[port])) begin
+      stall_left[port] = rng.range(stall_min[port], stall_max[port]) - 1;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void set_stall(int port, int percent, int shortest, int longest);
+    stall_percent[port] = percent;
+    stall_min[port]     = shortest;
+    stall_max[port]     = longest;
+    stall_left[port]    = 0;
+  endfunction
+
+  function automatic void no_stalls();
+    for (int port = 0; port < 6; port++) begin
+      set_stall(port, 0, 1, 1);
+      stall_force[port] = 1'b0;
+    end
+  endfunction
+
+  // ===============================================================
+  // Core-side engine
+  // ===============================================================
+  function automatic void drop_engine_state();
+    send_queue.delete();
+    ing_packet  = null;
+    ing_index   = 0;
+    ing_on_port = 1'b0;
+    read_queue_addr.delete();
+    read_queue_target.delete();
+    due_addr.delete();
+    due_target.delete();
+    due_cycle.delete();
+    due_timed.delete();
+    req_on_port = 1'b0;
+    req_target  = null;
+    rel_on_port = 1'b0;
+    release_queue.delete();
+    for (int tag = 0; tag < 256; tag++) begin
+      tag_busy[tag] = 1'b0;
+    end
+  endfunction
+
+  function automatic void queue_reads(pbc_packet packet);
+    for (int index = 0; index < 2; index++) begin
+      if (packet.stash[index]) begin
+        read_queue_addr.push_back(packet.read_address(index, 6'(rng.below(64))));
+        read_queue_target.push_back(packet);
+        packet.reads_open++;
+      end
+    end
+  endfunction
+
+  function automatic void consider_release(pbc_packet packet);
+    if (auto_release && !packet.hold && packet.desc_taken && packet.reads_open == 0
+        && !packet.release_queued) begin
+      release_queue.push_back(packet.id);
+      packet.release_queued = 1'b1;
+    end
+  endfunction
+
+  function automatic void check_stable();
+    if (!prev_normal) begin
+      return;
+    end
+    if (prev_tail_valid && !prev_tail_ready) begin
+      if (!tail_valid || tail_addr != prev_tail_addr || tail_data != prev_tail_data) begin
+        fail("tail line withdrawn or changed before it was taken");
+      end
+    end
+    if (prev_desc_valid && !prev_desc_ready) begin
+      if (!desc_valid || desc_data != prev_desc_data) begin
+        fail("descriptor withdrawn or changed before it was taken");
+      end
+    end
+    if (prev_rsp_valid && !prev_rsp_ready) begin
+      if (!rd_rsp_valid || rd_rsp_data != prev_rsp_data || rd_rsp_id != prev_rsp_id
+          || rd_rsp_status != prev_rsp_status) begin
+        fail("read response withdrawn or changed before it was taken");
+      end
+    end
+  endfunction
+
+  function automatic void remember_outputs(bit normal);
+    prev_normal     = normal;
+    prev_tail_valid = tail_valid;
+    prev_tail_ready = tail_ready;
+    prev_tail_addr  = tail_addr;
+    prev_tail_data  = tail_data;
+    prev_desc_valid = desc_valid;
+    prev_desc_ready = desc_ready;
+    prev_desc_data  = desc_data;
+    prev_rsp_valid  = rd_rsp_valid;
+    prev_rsp_ready  = rd_rsp_ready;
+    prev_rsp_data   = rd_rsp_data;
+    prev_rsp_id     = rd_rsp_id;
+    prev_rsp_status = rd_rsp_status;
+  endfunction
+
+  function automatic void sample_core();
+    pbc_packet packet;
+    pbc_read   read;
+    int        latency;
+    bit        first_sight;
+
+    check_stable();
+
+    // descriptor and tail line first seen
+    first_sight = !(prev_normal && prev_desc_valid && !prev_desc_ready);
+    if (desc_valid && first_sight) begin
+      model.desc_visible();
+    end
+    first_sight = !(prev_normal && prev_tail_valid && !prev_tail_ready);
+    if (tail_valid && first_sight) begin
+      latency = int'(cycle - model.tail_head_cycle());
+      if (model.strict && model.tail_head_cycle() >= 0) begin
+        if (latency != TAIL_CYCLES) begin
+          fail($sformatf("tail line %h shown %0d cycles after its ingress acceptance, expected %0d",
+                         tail_addr, latency, TAIL_CYCLES));
+        end
+        if (latency > tail_latency_max) begin
+          tail_latency_max = latency;
+        end
+      end
+    end
+    first_sight = !(prev_normal && prev_rsp_valid && !prev_rsp_ready);
+    if (rd_rsp_valid && first_sight) begin
+      rsp_seen_cycle = cycle;
+    end
+
+    // transfers
+    if (tail_valid && tail_ready) begin
+      model.tail_transfer(tail_addr, tail_data);
+    end
+    if (desc_valid && desc_ready) begin
+      packet = model.desc_transfer(desc_data);
+      if (packet != null) begin
+        if (auto_read && !packet.neutral && !packet.no_read) begin
+          queue_reads(packet);
+        end
+        consider_release(packet);
+      end
+    end
+    if (rd_rsp_valid && rd_rsp_ready) begin
+      read = model.read_response(rd_rsp_id, rd_rsp_status, rd_rsp_data, rsp_seen_cycle);
+      responses++;
+      tag_busy[rd_rsp_id] = 1'b0;
+      if (read != null) begin
+        if (read.timed) begin
+          latency = int'(read.valid_cycle - read.accept_cycle);
+          timed_reads++;
+          if (latency > latency_max) begin
+            latency_max = latency;
+          end
+          if (latency > READ_BOUND || (model.strict && latency != READ_CYCLES)) begin
+            fail($sformatf("uncontended read %0d answered %0d cycles after its request, expected %0d (bound %0d)",
+                           read.tag, latency, READ_CYCLES, READ_BOUND));
+          end
+        end
+        if (read.target != null) begin
+          read.target.reads_open--;
+          consider_release(read.target);
+        end
+      end
+    end
+    if (rd_req_valid && rd_req_ready) begin
+      void'(model.read_accepted(rd_req_addr, rd_req_id, req_target, req_timed));
+      reads_accepted++;
+      if (cycle > window_start && cycle <= window_end) begin
+        window_reads++;
+      end
+      reset_quiet = 1'b0;
+      req_on_port = 1'b0;
+      req_wait    = 0;
+    end
+    if (rd_rel_valid && rd_rel_ready) begin
+      model.release_accepted(int'(rd_rel_id));
+      reset_quiet = 1'b0;
+      rel_on_port = 1'b0;
+      rel_wait    = 0;
+    end
+    if (ing_tvalid && ing_tready) begin
+      model.line_accepted(ing_packet, ing_index);
+      if (ing_index == 0) begin
+        packets_started++;
+        if (ing_packet.label == "neutral") begin
+          neutral_started = 1'b1;
+        end
+      end
+      lines_accepted++;
+      if (cycle > window_start && cycle <= window_end) begin
+        window_lines++;
+      end
+      reset_quiet = 1'b0;
+      ing_on_port = 1'b0;
+      ing_wait    = 0;
+      ing_index++;
+      if (ing_index == ing_packet.line_count()) begin
+        ing_packet = null;
+      end
+    end
+
+    // ports held too long
+    if (ing_on_port) begin
+      ing_wait++;
+    end
+    if (req_on_port) begin
+      req_wait++;
+    end
+    if (rel_on_port) begin
+      rel_wait++;
+    end
+    if (ing_wait > longint'(STALL_LIMIT) || req_wait > longint'(STALL_LIMIT) || rel_wait > longint'(STALL_LIMIT)) begin
+      fail($sformatf("a port held its request for %0d cycles (ingress %0d, read %0d, release %0d)",
+                     STALL_LIMIT, ing_wait, req_wait, rel_wait));
+    end
+
+    model.tick();
+  endfunction
+
+  function automatic int free_tag();
+    for (int step = 0; step < 256; step++) begin
+      if (!tag_busy[(tag_next + step) % 256]) begin
+        return (tag_next + step) % 256;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void present_line();
+    int index;
+    index = ing_index;
+    if (index == 0) begin
+      ing_packet.predicted_id = model.predict_id();
+    end
+    if (index == ing_packet.probe_line && ing_packet.predicted_id >= 0) begin
+      // reads offered with the line and the two cycles after it
+      for (int offset = 1; offset <= 3; offset++) begin
+        due_addr.push_back({2'b00, line_addr(model.base, ing_packet.predicted_id, index), 6'(rng.below(64))});
+        due_target.push_back(ing_packet);
+        due_cycle.push_back(cycle + longint'(offset));
+        due_timed.push_back(1'b0);
+        ing_packet.reads_open++;
+      end
+    end
+    ing_on_port = 1'b1;
+  endfunction
+
+  function automatic void plan_core();
+    int        tag;
+    bit        have;
+    logic [39:0] address;
+
+    // ingress
+    if (!ing_on_port) begin
+      if (ing_packet == null && send_queue.size() == 0 && gen_mode != GEN_NONE) begin
+        send_queue.push_back(generated_packet());
+      end
+      if (ing_packet == null && send_queue.size() > 0 && !stalled(PORT_INGRESS)) begin
+        ing_packet = send_queue.pop_front();
+        ing_index  = 0;
+        present_line();
+      end else if (ing_packet != null && !stalled(PORT_INGRESS)) begin
+        present_line();
+      end
+    end
+    plan_ing_tvalid = ing_on_port;
+    if (ing_on_port) begin
+      plan_ing_tdata = ing_packet.lines[ing_index];
+      plan_ing_tkeep = ing_packet.keep(ing_index);
+      plan_ing_tlast = ing_index == ing_packet.line_count() - 1;
+      plan_ing_tuser = (ing_index == 0) ? ing_packet.flow : 16'(rng.next());
+    end else begin
+      plan_ing_tdata = rng.line();
+      plan_ing_tkeep = 64'(rng.next());
+      plan_ing_tlast = 1'(rng.next() >> 31);
+      plan_ing_tuser = 16'(rng.next());
+    end
+
+    // reads
+    tag = free_tag();
+    if (!req_on_port && tag >= 0) begin
+      have = 1'b0;
+      if (due_addr.size() > 0 && due_cycle[0] <= cycle + 1) begin
+        address    = due_addr.pop_front();
+        req_target = due_target.pop_front();
+        req_timed  = due_timed.pop_front();
+        void'(due_cycle.pop_front());
+        have = 1'b1;
+      end else if (due_addr.size() == 0 && !stalled(PORT_READ)) begin
+        if (read_queue_addr.size() > 0 && !(fill_reads && rng.chance(miss_percent))) begin
+          address    = read_queue_addr.pop_front();
+          req_target = read_queue_target.pop_front();
+          req_timed  = 1'b0;
+          have       = 1'b1;
+        end else if (fill_reads) begin
+          address    = miss_address();
+          req_target = null;
+          req_timed  = 1'b0;
+          have       = 1'b1;
+        end
+      end
+      if (have) begin
+        tag_busy[tag]    = 1'b1;
+        tag_next         = (tag + 1) % 256;
+        plan_rd_req_addr = address;
+        plan_rd_req_id   = 8'(tag);
+        req_on_port      = 1'b1;
+      end
+    end
+    plan_rd_req_valid = req_on_port;
+    if (!req_on_port) begin
+      plan_rd_req_addr = random_address();
+      plan_rd_req_id   = 8'(rng.next());
+    end
+
+    // releases
+    if (!rel_on_port && release_queue.size() > 0 && !stalled(PORT_RELEASE)) begin
+      plan_rd_rel_id = 9'(release_queue.pop_front());
+      rel_on_port    = 1'b1;
+    end
+    plan_rd_rel_valid = rel_on_port;
+    if (!rel_on_port) begin
+      plan_rd_rel_id = 9'(rng.next());
+    end
+
+    // readies
+    plan_tail_ready   = !stalled(PORT_TAIL);
+    plan_desc_ready   = !stalled(PORT_DESC);
+    plan_rd_rsp_ready = !stalled(PORT_RSP);
+  endfunction
+
+  function automatic void plan_idle();
+    plan_ing_tvalid   = 1'b0;
+    plan_rd_req_valid = 1'b0;
+    plan_rd_rel_valid = 1'b0;
+    plan_tail_ready   = 1'b1;
+    plan_desc_ready   = 1'b1;
+    plan_rd_rsp_ready = 1'b1;
+  endfunction
+
+  function automatic void check_reset_outputs();
+    if (reset_start_cycle < 0 || cycle < reset_start_cycle + 4) begin
+      return;
+    end
+    if (!rst_n || cycle < reset_end_cycle + longint'(INIT_CYCLES)) begin
+      if (ing_tready || rd_req_ready || rd_rel_ready) begin
+        fail($sformatf("ready high %0d cycles after rst_n rose (ing %b req %b rel %b), initialisation takes %0d",
+                       rst_n ? cycle - reset_end_cycle : -1, ing_tready, rd_req_ready, rd_rel_ready, INIT_CYCLES));
+      end
+    end
+    if (reset_quiet && (tail_valid || desc_valid || rd_rsp_valid)) begin
+      fail($sformatf("output valid after reset with no traffic (tail %b desc %b rsp %b)", tail_valid,
+                     desc_valid, rd_rsp_valid));
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    cycle++;
+    model.now = cycle;
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run passed %0d cycles; %s; ports: ing %b%b desc %b%b tail %b%b req %b%b rsp %b%b rel %b%b cfg %b%b",
+                     cycle_limit, model.progress(), ing_tvalid, ing_tready, desc_valid, desc_ready,
+                     tail_valid, tail_ready, rd_req_valid, rd_req_ready, rd_rsp_valid, rd_rsp_ready,
+                     rd_rel_valid, rd_rel_ready, cfg_req, cfg_ack));
+    end
+    if (engine_on) begin
+      if (!rst_n) begin
+        reset_low_edges++;
+        if (reset_low_edges == 1) begin
+          reset_start_cycle = cycle;
+          reset_end_cycle   = cycle + 1000000;
+          reset_quiet       = 1'b1;
+          core_in_reset     = 1'b1;
+          model.core_reset();
+          drop_engine_state();
+        end
+        check_reset_outputs();
+        remember_outputs(1'b0);
+        ports_ready = 1'b0;
+      end else begin
+        if (reset_low_edges > 0) begin
+          reset_low_edges = 0;
+          reset_end_cycle = cycle;
+          core_in_reset   = 1'b0;
+        end
+        check_reset_outputs();
+        if (cycle >= reset_start_cycle + 4 && reset_start_cycle >= 0) begin
+          sample_core();
+          remember_outputs(1'b1);
+        end else begin
+          remember_outputs(1'b0);
+        end
+        ports_ready = ing_tready && rd_req_ready && rd_rel_ready;
+      end
+      if (cycle == window_start) begin
+        window_start_ns = $realtime;
+      end
+      if (cycle == window_end) begin
+        window_end_ns = $realtime;
+      end
+      if (core_reset_count > 0) begin
+        plan_idle();
+      end else begin
+        plan_core();
+      end
+    end
+    stop_on_errors();
+  end
+
+  always @(negedge clk) begin
+    if (core_reset_count > 0) begin
+      rst_n = 1'b0;
+      core_reset_count--;
+    end else begin
+      rst_n = 1'b1;
+    end
+    if (engine_on) begin
+      ing_tvalid   = plan_ing_tvalid;
+      ing_tdata    = plan_ing_tdata;
+      ing_tkeep    = plan_ing_tkeep;
+      ing_tlast    = plan_ing_tlast;
+      ing_tuser    = plan_ing_tuser;
+      tail_ready   = plan_tail_ready;
+      desc_ready   = plan_desc_ready;
+      rd_req_valid = plan_rd_req_valid;
+      rd_req_addr  = plan_rd_req_addr;
+      rd_req_id    = plan_rd_req_id;
+      rd_rsp_ready = plan_rd_rsp_ready;
+      rd_rel_valid = plan_rd_rel_valid;
+      rd_rel_id    = plan_rd_rel_id;
+    end
+  end
+
+  // ===============================================================
+  // Configuration-side engine
+  // ===============================================================
+  function automatic logic [31:0] field_mask(logic [15:0] address);
+    case (address)
+      ADDR_CTRL:       return 32'h0000_0003;
+      ADDR_BASE:       return 32'h0000_7FFF;
+      ADDR_INJECT:     return 32'h0000_0003;
+      ADDR_STATUS:     return 32'h0000_0001;
+      ADDR_ERR_CORR:   return 32'h0000_FFFF;
+      ADDR_ERR_UNCORR: return 32'h0000_FFFF;
+      ADDR_REL_DROP:   return 32'h0000_FFFF;
+      ADDR_TRUNC:      return 32'h0000_FFFF;
+      ADDR_PKT_COUNT:  return 32'h0000_FFFF;
+      default:         return 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
+  function automatic bit shapes_traffic(logic [15:0] address);
+    return address == ADDR_CTRL || address == ADDR_BASE || address == ADDR_INJECT;
+  endfunction
+
+  function automatic void apply_configuration();
+    model.hdr_lines = int'(reg_ctrl[1:0]);
+    model.base      = reg_base[14:0];
+    model.inject    = reg_inject[1:0];
+  endfunction
+
+  function automatic void finish_access(bit aborted);
+    int ticket;
+    ticket = cfg_queue_ticket.pop_front();
+    void'(cfg_queue_write.pop_front());
+    void'(cfg_queue_addr.pop_front());
+    void'(cfg_queue_data.pop_front());
+    cfg_aborted[ticket] = aborted;
+    cfg_finished++;
+  endfunction
+
+  always @(posedge cfg_clk) begin
+    cfg_cycle++;
+    if (!cfg_rst_n) begin
+      cfg_reset_low_edges++;
+      if (cfg_reset_low_edges == 1) begin
+        if (cfg_state != CFG_IDLE) begin
+          finish_access(1'b1);
+        end
+        cfg_state         = CFG_IDLE;
+        cfg_opened_window = 1'b0;
+        reg_ctrl          = 32'(RESET_HDR_LINES);
+        reg_base          = '0;
+        reg_inject        = '0;
+        cfg_reopen        = 1'b1;
+        model.window_open = 1'b1;
+      end
+      if (cfg_reset_low_edges >= 4 && cfg_ack) begin
+        fail("cfg_ack high while cfg_rst_n is low");
+      end
+    end else begin
+      if (cfg_reset_low_edges > 0) begin
+        cfg_reset_low_edges = 0;
+        cfg_checks_on       = 1'b1;
+      end
+      case (cfg_state)
+        CFG_IDLE: begin
+          if (cfg_ack && cfg_checks_on) begin
+            fail("cfg_ack high with no request");
+          end
+        end
+        CFG_REQUEST: begin
+          cfg_wait++;
+          if (cfg_ack) begin
+            cfg_result[cfg_queue_ticket[0]] = cfg_rdata;
+            if (cfg_queue_write[0]) begin
+              case (cfg_queue_addr[0])
+                ADDR_CTRL:   reg_ctrl   = cfg_queue_data[0];
+                ADDR_BASE:   reg_base   = cfg_queue_data[0];
+                ADDR_INJECT: reg_inject = cfg_queue_data[0];
+                default: begin
+                end
+              endcase
+            end
+            if (cfg_opened_window || cfg_reopen) begin
+              apply_configuration();
+              model.window_open = 1'b0;
+              cfg_opened_window = 1'b0;
+              cfg_reopen        = 1'b0;
+            end
+            cfg_state = CFG_ACK_WAIT;
+            cfg_wait  = 0;
+          end else if (cfg_wait > CFG_ACCESS_LIMIT) begin
+            fail($sformatf("configuration access to %h not acknowledged in %0d cycles of cfg_clk",
+                           cfg_queue_addr[0], CFG_ACCESS_LIMIT));
+          end
+        end
+        default: begin
+          cfg_wait++;
+          if (!cfg_ack) begin
+            finish_access(1'b0);
+            cfg_state = CFG_IDLE;
+          end else if (cfg_wait > CFG_ACCESS_LIMIT) begin
+            fail("cfg_ack stayed high after cfg_req fell");
+          end
+        end
+      endcase
+    end
+
+    // plan the next cycle
+    plan_cfg_req = 1'b0;
+    if (cfg_state == CFG_IDLE && cfg_reset_count == 0 && cfg_queue_addr.size() > 0) begin
+      cfg_state = CFG_REQUEST;
+      cfg_wait  = 0;
+      if (cfg_queue_write[0] && shapes_traffic(cfg_queue_addr[0])) begin
+        model.window_open = 1'b1;
+        cfg_opened_window = 1'b1;
+      end
+    end
+    if (cfg_state == CFG_REQUEST) begin
+      plan_cfg_req   = 1'b1;
+      plan_cfg_write = cfg_queue_write[0];
+      plan_cfg_addr  = cfg_queue_addr[0];
+      plan_cfg_wdata = cfg_queue_data[0];
+    end else begin
+      plan_cfg_write = 1'(rng.next());
+      plan_cfg_addr  = 16'(rng.next());
+      plan_cfg_wdata = rng.next();
+    end
+    stop_on_errors();
+  end
+
+  always @(negedge cfg_clk) begin
+    if (cfg_reset_count > 0) begin
+      cfg_rst_n = 1'b0;
+      cfg_reset_count--;
+    end else begin
+      cfg_rst_n = 1'b1;
+    end
+    cfg_req   = plan_cfg_req;
+    cfg_write = plan_cfg_write;
+    cfg_addr  = plan_cfg_addr;
+    cfg_wdata = plan_cfg_wdata;
+  end
+
+  // ===============================================================
+  // Test program steps
+  // ===============================================================
+  task automatic wait_core(int count);
+    repeat (count) @(posedge clk);
+    #0.1;
+  endtask
+
+  task automatic wait_cfg(int count);
+    repeat (count) @(posedge cfg_clk);
+    #0.5;
+  endtask
+
+  task automatic wait_ready(int limit);
+    int waited;
+    waited = 0;
+    while (!ports_ready || core_reset_count > 0 || core_in_reset) begin
+      wait_core(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("ports not ready %0d cycles after reset", limit));
+        wait_core(1);
+      end
+    end
+  endtask
+
+  function automatic int cfg_push(bit write, logic [15:0] address, logic [31:0] data);
+    cfg_queue_write.push_back(write);
+    cfg_queue_addr.push_back(address);
+    cfg_queue_data.push_back(data);
+    cfg_queue_ticket.push_back(cfg_tickets);
+    cfg_tickets++;
+    return cfg_tickets - 1;
+  endfunction
+
+  task automatic cfg_wait_done(int ticket);
+    while (cfg_finished <= ticket) begin
+      wait_cfg(1);
+    end
+  endtask
+
+  task automatic cfg_write_reg(logic [15:0] address, logic [31:0] data);
+    int ticket;
+    ticket = cfg_push(1'b1, address, data);
+    cfg_wait_done(ticket);
+  endtask
+
+  task automatic cfg_read_reg(logic [15:0] address, output logic [31:0] data);
+    int ticket;
+    ticket = cfg_push(1'b0, address, '0);
+    cfg_wait_done(ticket);
+    data = cfg_result.exists(ticket) ? cfg_result[ticket] : '0;
+  endtask
+
+  task automatic check_register(logic [15:0] address, logic [31:0] expected, string name);
+    logic [31:0] data;
+    logic [31:0] mask;
+    cfg_read_reg(address, data);
+    mask = field_mask(address);
+    if (data != (expected & mask)) begin
+      fail($sformatf("register %s (%h) read %h, expected %h (fields %h, other bits 0)", name, address, data,
+                     expected & mask, mask));
+    end
+  endtask
+
+  task automatic check_counters();
+    check_register(ADDR_STATUS, 32'h1, "STATUS");
+    check_register(ADDR_ERR_CORR, 32'((model.corrected > 65535) ? 65535 : model.corrected), "ERR_CORR");
+    check_register(ADDR_ERR_UNCORR, 32'((model.uncorrected > 65535) ? 65535 : model.uncorrected), "ERR_UNCORR");
+    check_register(ADDR_REL_DROP, 32'((model.rel_drop > 65535) ? 65535 : model.rel_drop), "REL_DROP");
+    check_register(ADDR_TRUNC, 32'((model.truncated_packets > 65535) ? 65535 : model.truncated_packets), "TRUNC");
+    check_register(ADDR_PKT_COUNT, 32'(model.packets_taken % 65536), "PKT_COUNT");
+  endtask
+
+  function automatic bit engine_idle();
+    return send_queue.size() == 0 && ing_packet == null && !ing_on_port && !req_on_port
+           && read_queue_addr.size() == 0 && due_addr.size() == 0 && !rel_on_port
+           && release_queue.size() == 0;
+  endfunction
+
+  task automatic drain(int limit);
+    int waited;
+    gen_mode   = GEN_NONE;
+    fill_reads = 1'b0;
+    waited     = 0;
+    while (!(engine_idle() && model.quiet())) begin
+      wait_core(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("traffic did not drain in %0d cycles: %s", limit, model.progress()));
+        wait_core(1);
+      end
+    end
+  endtask
+
+  task automatic send(pbc_packet packet);
+    send_queue.push_back(packet);
+  endtask
+
+  task automatic send_and_wait(pbc_packet packet, int limit);
+    int waited;
+    send(packet);
+    waited = 0;
+    while (!packet.desc_taken || packet.reads_open > 0) begin
+      wait_core(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("packet %s not through in %0d cycles: %s", packet.label, limit, model.progress()));
+        wait_core(1);
+      end
+    end
+  endtask
+
+  task automatic release_now(pbc_packet packet);
+    release_queue.push_back(packet.id);
+    packet.release_queued = 1'b1;
+  endtask
+
+  task automatic read_now(logic [39:0] address, pbc_packet target, bit timed, int delay);
+    due_addr.push_back(address);
+    due_target.push_back(target);
+    due_cycle.push_back(cycle + 1 + longint'(delay));
+    due_timed.push_back(timed);
+    if (target != null) begin
+      target.reads_open++;
+    end
+  endtask
+
+  task automatic wait_reads_done(int limit);
+    int waited;
+    waited = 0;
+    while (due_addr.size() > 0 || req_on_port || model.outstanding.size() > 0 || model.answered.size() > 0) begin
+      wait_core(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("reads not answered in %0d cycles: %s", limit, model.progress()));
+        wait_core(1);
+      end
+    end
+  endtask
+
+  // neutral packets carry the traffic while a configuration change is in flight
+  task automatic begin_neutral();
+    gen_neutral     = 1'b1;
+    neutral_started = 1'b0;
+    while (!neutral_started) begin
+      wait_core(1);
+    end
+  endtask
+
+  task automatic end_neutral();
+    gen_neutral = 1'b0;
+  endtask
+
+  task automatic power_up();
+    logic [31:0] data;
+    wait_ready(4000);
+    while (!cfg_checks_on || cfg_reset_count > 0 || !cfg_rst_n) begin
+      wait_cfg(1);
+    end
+    cfg_read_reg(ADDR_CTRL, data);
+    if (data[1:0] != 2'(RESET_HDR_LINES)) begin
+      fail($sformatf("CTRL after reset reads %h", data));
+    end
+  endtask
+
+  task automatic finish_run();
+    real lines_rate;
+    real reads_rate;
+    drain(40000);
+    check_counters();
+    $display("STATS test=%s cycles %0d lines %0d packets %0d stashed %0d reads %0d (hit %0d miss %0d, early %0d, after release %0d) responses %0d",
+             test_name, cycle, lines_accepted, packets_started, model.lines_stashed, reads_accepted,
+             model.reads_hit, model.reads_missed, model.reads_second_cycle, model.reads_after_release, responses);
+    if (window_end > window_start && cycle > window_end) begin
+      lines_rate = 1000.0 * real'(window_lines) / real'(window_end - window_start);
+      reads_rate = 1000.0 * real'(window_reads) / real'(window_end - window_start);
+      $display("FIGURE ingress_lines_per_kcycle %0.1f", lines_rate);
+      $display("FIGURE read_lines_per_kcycle %0.1f", reads_rate);
+      $display("FIGURE workload_start_ns %0.1f", window_start_ns);
+      $display("FIGURE workload_end_ns %0.1f", window_end_ns);
+    end
+    if (timed_reads > 0) begin
+      $display("FIGURE read_latency_idle_cycles %0d", latency_max);
+      $display("FIGURE tail_latency_idle_cycles %0d", tail_latency_max);
+    end
+    $display("FIGURE cycles %0d", cycle);
+    if (model.errors > 0) begin
+      $display("BENCH FAIL test=%s seed=%0d: %0d errors", test_name, seed, model.errors);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // ===============================================================
+  // Runs
+  // ===============================================================
+  // line-rate 65-byte packets, a read every cycle, release after the reads
+  task automatic run_workload();
+    power_up();
+    gen_mode     = GEN_WORKLOAD;
+    fill_reads   = 1'b1;
+    miss_percent = 10;
+    auto_read    = 1'b1;
+    auto_release = 1'b1;
+    window_start = cycle + 1000;
+    window_end   = window_start + 10000;
+    while (cycle <= window_end + 2) begin
+      wait_core(1);
+    end
+    finish_run();
+  endtask
+
+  // one packet at a time: reads timed against each line, latencies measured
+  task automatic run_idle();
+    header_plan_t plans[$];
+    int           lengths[$];
+    pbc_packet    packet;
+    pbc_packet    round_packets[$];
+    logic [39:0]  address;
+
+    power_up();
+    model.strict = 1'b1;
+    auto_read    = 1'b0;
+    auto_release = 1'b0;
+
+    plans.push_back(plan_of(0, 1, 5, 6, 5));    lengths.push_back(60);
+    plans.push_back(plan_of(2, 1, 15, 17, 5));  lengths.push_back(130);
+    plans.push_back(plan_of(0, 2, 5, 6, 5));    lengths.push_back(65);
+    plans.push_back(plan_of(1, 1, 5, 17, 5));   lengths.push_back(300);
+    plans.push_back(plan_of(2, 2, 5, 17, 5));   lengths.push_back(128);
+    plans.push_back(plan_of(0, 0, 5, 0, 5));    lengths.push_back(64);
+    plans.push_back(plan_of(1, 1, 10, 6, 12));  lengths.push_back(200);
+    plans.push_back(plan_of(0, 1, 9, 6, 15));   lengths.push_back(129);
+
+    for (int round = 0; round < 3; round++) begin
+      // the probes need IDs, which go in order only from reset to the first release
+      if (round > 0) begin
+        check_counters();
+        core_reset(8);
+        wait_ready(400);
+      end
+      round_packets.delete();
+
+      foreach (plans[k]) begin
+        packet      = make_packet(plans[k], lengths[k], $sformatf("idle %0d", k));
+        packet.hold = 1'b1;
+        if (model.hdr_lines > 0) begin
+          packet.probe_line = (line_stashed(1, model.hdr_lines, packet.line_count(),
+                                            parse_header(packet.lines[0])) && (k + round) % 2 == 1) ? 1 : 0;
+        end
+        send_and_wait(packet, 400);
+        wait_core(20);
+
+        // one read at a time, nothing else moving
+        for (int index = 0; index < 2; index++) begin
+          if (packet.stash[index]) begin
+            read_now(packet.read_address(index, 6'(rng.below(64))), packet, 1'b1, 0);
+            wait_reads_done(100);
+            wait_core(3);
+          end
+        end
+        read_now(miss_address(), null, 1'b1, 0);
+        wait_reads_done(100);
+        wait_core(3);
+        read_now({2'b00, line_addr(model.base, packet.id, 2 + rng.below(8)), 6'd0}, null, 1'b1, 0);
+        wait_reads_done(100);
+        wait_core(3);
+        round_packets.push_back(packet);
+      end
+
+      // reads racing each release, and after the invalidate bound
+      foreach (round_packets[k]) begin
+        packet = round_packets[k];
+        release_now(packet);
+        if (packet.stash[0]) begin
+          address = packet.read_address(0, 6'd0);
+          read_now(address, null, 1'b0, 0);
+          read_now(address, null, 1'b0, 4);
+          read_now(address, null, 1'b0, INVALIDATE_CYCLES);
+          read_now(address, null, 1'b0, INVALIDATE_CYCLES + 3);
+        end
+        wait_reads_done(100);
+        drain(200);
+      end
+      if (round == 0) begin
+        cfg_write_reg(ADDR_CTRL, 32'd1);
+      end else if (round == 1) begin
+        cfg_write_reg(ADDR_CTRL, 32'd2);
+        cfg_write_reg(ADDR_BASE, 32'(QUIET_BASE_B));
+      end
+    end
+    if (model.reads_second_cycle < 24) begin
+      fail($sformatf("only %0d reads landed exactly 2 cycles after their line", model.reads_second_cycle));
+    end
+    finish_run();
+  endtask
+
+  task automatic directed(header_plan_t plan, int length, int hdr_len, int vlans, int l3, int options,
+                          int l4, int length_min, string label);
+    pbc_packet packet;
+    header_t   expected;
+    header_t   parsed;
+    packet   = make_packet(plan, length, label);
+    expected = '0;
+    expected.hdr_len     = 7'(hdr_len);
+    expected.vlans       = 2'(vlans);
+    expected.l3          = 2'(l3);
+    expected.ip_options  = 1'(options);
+    expected.l4          = 2'(l4);
+    expected.hdr_len_min = 1'(length_min);
+    parsed = parse_header(packet.lines[0]);
+    if (parsed != expected || plan_header(plan) != expected) begin
+      fail($sformatf("case %s: table %h, model %h, plan %h", label, expected, parsed, plan_header(plan)));
+    end
+    send(packet);
+  endtask
+
+  task automatic directed_set();
+    directed(plan_of(0, 1, 5, 6, 5),    60,  54, 0, 1, 0, 1, 0, "ipv4 tcp");
+    directed(plan_of(1, 1, 5, 17, 5),   64,  46, 1, 1, 0, 2, 0, "vlan ipv4 udp");
+    directed(plan_of(2, 1, 5, 6, 5),    65,  62, 2, 1, 0, 1, 0, "two vlans ipv4 tcp");
+    directed(plan_of(0, 1, 8, 6, 10),   200, 86, 0, 1, 1, 1, 0, "ipv4 options tcp options");
+    directed(plan_of(2, 1, 15, 6, 9),   150, 102, 2, 1, 1, 1, 1, "offset byte at 94");
+    directed(plan_of(0, 1, 9, 6, 15),   128, 110, 0, 1, 1, 1, 0, "offset byte at 62");
+    directed(plan_of(0, 1, 10, 6, 15),  128, 74, 0, 1, 1, 1, 1, "offset byte at 66");
+    directed(plan_of(0, 2, 5, 6, 8),    100, 74, 0, 2, 0, 1, 1, "ipv6 tcp");
+    directed(plan_of(0, 2, 5, 17, 5),   62,  62, 0, 2, 0, 2, 0, "ipv6 udp");
+    directed(plan_of(2, 2, 5, 17, 5),   66,  70, 2, 2, 0, 2, 0, "two vlans ipv6 udp");
+    directed(plan_of(1, 2, 5, 0, 5),    90,  58, 1, 2, 0, 0, 0, "ipv6 extension header");
+    directed(plan_of(0, 1, 5, 1, 5),    98,  34, 0, 1, 0, 0, 0, "ipv4 icmp");
+    directed(plan_of(0, 0, 5, 6, 5),    60,  14, 0, 0, 0, 0, 0, "not ip");
+    directed(plan_of(1, 0, 5, 6, 5),    70,  18, 1, 0, 0, 0, 0, "vlan not ip");
+    directed(plan_of(3, 1, 5, 6, 5),    80,  22, 2, 0, 0, 0, 0, "three vlan tags");
+    directed(plan_of(0, 3, 5, 6, 5),    64,  14, 0, 0, 0, 0, 0, "ipv4 bad version");
+    directed(plan_of(0, 4, 5, 6, 5),    64,  14, 0, 0, 0, 0, 0, "ipv4 ihl below 5");
+    directed(plan_of(2, 5, 5, 17, 5),   64,  22, 2, 0, 0, 0, 0, "ipv6 bad version");
+    directed(plan_of(0, 1, 5, 6, 2),    64,  54, 0, 1, 0, 1, 0, "tcp offset 2");
+    directed(plan_of(0, 1, 5, 6, 15),   94,  94, 0, 1, 0, 1, 0, "tcp offset 15");
+    directed(plan_of(2, 1, 15, 17, 5),  90,  90, 2, 1, 1, 2, 0, "udp behind long ipv4");
+    directed(plan_of(0, 1, 5, 6, 5),    20,  54, 0, 1, 0, 1, 0, "header in disabled bytes");
+    directed(plan_of(1, 1, 5, 17, 5),   1,   46, 1, 1, 0, 2, 0, "one byte");
+    directed(plan_of(2, 1, 15, 17, 5),  60,  90, 2, 1, 1, 2, 0, "long header one line");
+    directed(plan_of(2, 1, 12, 6, 5),   65,  90, 2, 1, 1, 1, 1, "long header 65 bytes");
+    directed(plan_of(0, 2, 5, 17, 5),   128, 62, 0, 2, 0, 2, 0, "ipv6 udp two lines");
+    directed(plan_of(1, 1, 7, 6, 11),   16383, 90, 1, 1, 1, 1, 0, "16383 bytes");
+    directed(plan_of(0, 1, 5, 17, 5),   16384, 42, 0, 1, 0, 2, 0, "256 full lines");
+    directed(plan_of(2, 2, 5, 6, 5),    16640, 82, 2, 2, 0, 1, 1, "260 lines");
+    directed(plan_of(0, 1, 5, 6, 5),    192, 54, 0, 1, 0, 1, 0, "three lines");
+  endtask
+
+  // every parser path, each HDR_LINES setting, truncation
+  task automatic run_protocols();
+    power_up();
+    auto_read    = 1'b1;
+    auto_release = 1'b1;
+    fill_reads   = 1'b0;
+    for (int setting = 0; setting < 4; setting++) begin
+      cfg_write_reg(ADDR_CTRL, 32'((setting + 2) % 4));
+      directed_set();
+      drain(8000);
+    end
+    cfg_write_reg(ADDR_CTRL, 32'd2);
+    gen_mode = GEN_MIX;
+    while (packets_started < 4 * 30 + 250) begin
+      wait_core(1);
+    end
+    finish_run();
+  endtask
+
+  // long stretches of each ready low, across packet ends
+  task automatic run_backpressure();
+    power_up();
+    auto_read    = 1'b1;
+    auto_release = 1'b1;
+    fill_reads   = 1'b1;
+    miss_percent = 20;
+    gen_mode     = GEN_MIX;
+    set_stall(PORT_TAIL, 2, 10, 300);
+    set_stall(PORT_DESC, 2, 10, 300);
+    set_stall(PORT_RSP, 2, 10, 250);
+    set_stall(PORT_INGRESS, 5, 1, 20);
+    set_stall(PORT_READ, 5, 1, 30);
+    set_stall(PORT_RELEASE, 3, 1, 40);
+    wait_core(3000);
+
+    // each port held low alone, long enough to fill every queue behind it
+    stall_force[PORT_TAIL] = 1'b1;
+    wait_core(600);
+    stall_force[PORT_TAIL] = 1'b0;
+    wait_core(500);
+    stall_force[PORT_DESC] = 1'b1;
+    wait_core(600);
+    stall_force[PORT_DESC] = 1'b0;
+    wait_core(500);
+    stall_force[PORT_RSP] = 1'b1;
+    wait_core(600);
+    stall_force[PORT_RSP] = 1'b0;
+    wait_core(500);
+    stall_force[PORT_TAIL] = 1'b1;
+    stall_force[PORT_DESC] = 1'b1;
+    stall_force[PORT_RSP]  = 1'b1;
+    wait_core(800);
+    no_stalls();
+    set_stall(PORT_TAIL, 2, 10, 300);
+    set_stall(PORT_DESC, 2, 10, 300);
+    set_stall(PORT_RSP, 2, 10, 250);
+    wait_core(4000);
+    no_stalls();
+    finish_run();
+  endtask
+
+  // 512 packets in flight, full sets, one packet held while thousands pass
+  task automatic run_capacity();
+    pbc_packet held[$];
+    pbc_packet packet;
+    pbc_packet blocked;
+    pbc_packet waiting;
+    pbc_packet released;
+    pbc_packet second;
+    pbc_packet kept;
+    longint    stall_start;
+    int        index;
+
+    power_up();
+    auto_read    = 1'b1;
+    auto_release = 1'b1;
+    fill_reads   = 1'b0;
+
+    for (int count = 0; count < 512; count++) begin
+      packet      = make_packet(plan_of(2, 1, 15, 17, 5), (count == 511) ? 256 : rng.range(65, 128), "fill");
+      packet.hold = 1'b1;
+      held.push_back(packet);
+      send(packet);
+    end
+    blocked      = make_packet(plan_of(0, 1, 5, 6, 5), 100, "blocked");
+    blocked.hold = 1'b1;
+    send(blocked);
+
+    while (!held[511].complete) begin
+      wait_core(1);
+    end
+    stall_start = cycle;
+    wait_core(400);
+    if (blocked.started) begin
+      fail("a first line was accepted with all 512 IDs in flight");
+    end
+    drain_reads_of(held);
+    check_full_sets(held);
+    if (model.ids_in_flight() != 512) begin
+      fail($sformatf("%0d IDs in flight after 512 packets", model.ids_in_flight()));
+    end
+
+    // one release at a time lets one waiting packet in, on the released ID.
+    // The IDs cover every bit of a free-list word and every group of 32.
+    waiting = blocked;
+    for (int step = 0; step < 32; step++) begin
+      index = 32 * (step % 16) + step;
+      if (step > 0) begin
+        waiting      = make_packet(plan_of(0, 1, 5, 6, 5), 100, "refill");
+        waiting.hold = 1'b1;
+        send(waiting);
+      end
+      released = held[index];
+      release_now(released);
+      stall_start = cycle;
+      while (!waiting.desc_taken || waiting.reads_open > 0) begin
+        wait_core(1);
+        if (cycle > stall_start + 400) begin
+          fail($sformatf("waiting packet not admitted after the release of ID %0d", released.id));
+          wait_core(1);
+        end
+      end
+      if (waiting.id != released.id) begin
+        fail($sformatf("waiting packet got ID %0d, the released one was %0d", waiting.id, released.id));
+      end
+      held[index] = waiting;
+    end
+
+    // a second release of a reused ID releases the packet that holds it now
+    second      = make_packet(plan_of(1, 1, 5, 17, 5), 60, "second blocked");
+    second.hold = 1'b1;
+    send(second);
+    stall_start = cycle;
+    wait_core(100);
+    if (second.started) begin
+      fail("a first line was accepted with all 512 IDs in flight again");
+    end
+    release_queue.push_back(blocked.id);
+    blocked.release_queued = 1'b1;
+    while (!second.desc_taken) begin
+      wait_core(1);
+      if (cycle > stall_start + 3000) begin
+        fail("a second release of a reused ID did not free it");
+        wait_core(1);
+      end
+    end
+    if (second.id != blocked.id) begin
+      fail($sformatf("packet after the second release got ID %0d, the released one was %0d", second.id,
+                     blocked.id));
+    end
+    held[0] = second;
+
+    // keep one packet while the others go and thousands pass
+    kept = held[300];
+    foreach (held[k]) begin
+      if (k != 300) begin
+        held[k].hold = 1'b0;
+        release_now(held[k]);
+      end
+    end
+    gen_mode     = GEN_TWO_LINE;
+    fill_reads   = 1'b1;
+    miss_percent = 5;
+    while (packets_started < 513 + 2500) begin
+      wait_core(1);
+    end
+    gen_mode = GEN_NONE;
+    drain(4000);
+    read_now(kept.read_address(0, 6'd5), kept, 1'b0, 0);
+    read_now(kept.read_address(1, 6'd9), kept, 1'b0, 0);
+    wait_reads_done(200);
+    kept.hold = 1'b0;
+    release_now(kept);
+    finish_run();
+  endtask
+
+  // the 1024 header lines must fill every way of every set of every bank
+  task automatic check_full_sets(pbc_packet packets[$]);
+    bit          taken[4][64][4];
+    int          filled;
+    logic [33:0] address;
+    int          bank;
+    int          set;
+    int          way;
+    filled = 0;
+    foreach (taken[b, s, w]) begin
+      taken[b][s][w] = 1'b0;
+    end
+    foreach (packets[k]) begin
+      for (int index = 0; index < 2; index++) begin
+        if (packets[k].stash[index]) begin
+          address = {2'b00, line_addr(packets[k].base, packets[k].id, index)};
+          bank    = read_bank(address);
+          set     = read_set(address);
+          way     = header_way(packets[k].id, index);
+          if (taken[bank][set][way]) begin
+            fail($sformatf("two header lines in bank %0d set %0d way %0d", bank, set, way));
+          end
+          taken[bank][set][way] = 1'b1;
+          filled++;
+        end
+      end
+    end
+    if (filled != 1024) begin
+      fail($sformatf("%0d of 1024 ways hold a header line with 512 packets in flight", filled));
+    end
+  endtask
+
+  task automatic drain_reads_of(pbc_packet packets[$]);
+    int waited;
+    waited = 0;
+    foreach (packets[k]) begin
+      while (!packets[k].desc_taken || packets[k].reads_open > 0) begin
+        wait_core(1);
+        waited++;
+        if (waited > 6000) begin
+          fail($sformatf("packet %0d not read back: %s", k, model.progress()));
+          wait_core(1);
+        end
+      end
+    end
+  endtask
+
+  // reads against releases and reuse, releases of free IDs and early releases
+  task automatic run_races();
+    pbc_packet first;
+    pbc_packet again;
+    pbc_packet early;
+    pbc_packet later;
+    pbc_packet packet;
+    pbc_packet held[$];
+    pbc_packet newer[$];
+    pbc_packet low_half[$];
+    logic [39:0] address;
+
+    power_up();
+    model.strict = 1'b1;
+    auto_read    = 1'b1;
+    auto_release = 1'b0;
+
+    // IDs 0 to 255 stay in flight, so every later packet has ID bit 8 set and
+    // its header lines share the upper two ways
+    for (int count = 0; count < 256; count++) begin
+      packet      = make_packet(plan_of(0, 1, 5, 17, 5), 60, "low half");
+      packet.hold = 1'b1;
+      low_half.push_back(packet);
+      send(packet);
+    end
+    drain_reads_of(low_half);
+
+    // reads racing the release, and a new packet that may take the same ID
+    for (int gap = 0; gap < 12; gap++) begin
+      first      = make_packet(plan_of(2, 1, 15, 17, 5), 100, "first");
+      first.hold = 1'b1;
+      send_and_wait(first, 300);
+      address = first.read_address(gap % 2, 6'd0);
+      release_now(first);
+      for (int step = 0; step < 30; step++) begin
+        read_now(address, null, 1'b0, step);
+      end
+      wait_core(gap);
+      again      = make_packet(plan_of(2, 1, 15, 17, 5), 100, "again");
+      again.hold = 1'b1;
+      send_and_wait(again, 300);
+      wait_reads_done(200);
+      again.hold = 1'b0;
+      release_now(again);
+      drain(300);
+    end
+
+    // invalidates and stash writes in one bank and way, at each offset: four
+    // releases run against four packets that arrive at line rate
+    for (int gap = 0; gap < 12; gap++) begin
+      held.delete();
+      newer.delete();
+      for (int k = 0; k < 8; k++) begin
+        first      = make_packet(plan_of(2, 1, 15, 17, 5), 100, "way");
+        first.hold = 1'b1;
+        held.push_back(first);
+        send(first);
+      end
+      drain_reads_of(held);
+      for (int k = 0; k < 4; k++) begin
+        release_now(held[k]);
+      end
+      wait_core(gap);
+      for (int k = 0; k < 4; k++) begin
+        again      = make_packet(plan_of(2, 1, 15, 17, 5), 100, "way reuse");
+        again.hold = 1'b1;
+        newer.push_back(again);
+        send(again);
+      end
+      drain_reads_of(newer);
+      foreach (held[k]) begin
+        for (int index = 0; index < 2; index++) begin
+          if (held[k].stash[index]) begin
+            read_now(held[k].read_address(index, 6'd1), null, 1'b0, k % 4);
+          end
+        end
+      end
+      wait_reads_done(200);
+      for (int k = 4; k < 8; k++) begin
+        release_now(held[k]);
+      end
+      foreach (newer[k]) begin
+        release_now(newer[k]);
+      end
+      drain(400);
+    end
+
+    // releases of free IDs are dropped and counted
+    release_queue.push_back(511);
+    release_queue.push_back(300);
+    wait_core(40);
+    release_queue.push_back(511);
+    drain(200);
+
+    // a release before the descriptor is taken waits for it
+    stall_force[PORT_DESC] = 1'b1;
+    early      = make_packet(plan_of(0, 1, 5, 6, 5), 200, "early");
+    early.hold = 1'b1;
+    send(early);
+    while (early.id < 0) begin
+      wait_core(1);
+    end
+    release_now(early);
+    wait_core(30);
+    later = make_packet(plan_of(0, 1, 5, 17, 5), 60, "later");
+    send(later);
+    wait_core(100);
+    if (!later.started) begin
+      fail("packet not admitted while a release waits for a descriptor");
+    end
+    stall_force[PORT_DESC] = 1'b0;
+    drain(400);
+
+    // the waiting release took effect: its line misses
+    read_now(early.read_address(0, 6'd7), null, 1'b0, 0);
+    wait_reads_done(100);
+
+    // a core reset clears every tag, so the low half's lines, one in each set of each bank, miss
+    check_counters();
+    core_reset(4);
+    wait_ready(400);
+    foreach (low_half[k]) begin
+      read_now(low_half[k].read_address(0, 6'd2), null, 1'b0, 0);
+    end
+    wait_reads_done(1000);
+    finish_run();
+  endtask
+
+  // single and double errors through INJECT
+  task automatic run_ecc();
+    pbc_packet held[$];
+    pbc_packet packet;
+    int        modes[6];
+
+    power_up();
+    auto_read    = 1'b1;
+    auto_release = 1'b1;
+    modes[0] = 1;
+    modes[1] = 2;
+    modes[2] = 3;
+    modes[3] = 0;
+    modes[4] = 2;
+    modes[5] = 1;
+    foreach (modes[m]) begin
+      cfg_write_reg(ADDR_INJECT, 32'(modes[m]));
+      for (int count = 0; count < 24; count++) begin
+        packet = make_packet(random_plan(), rng.range(20, 300), $sformatf("inject %0d", modes[m]));
+        if (count < 3) begin
+          packet.hold = 1'b1;
+          held.push_back(packet);
+        end
+        send(packet);
+      end
+      drain(3000);
+    end
+    cfg_write_reg(ADDR_INJECT, 32'd0);
+
+    // lines written with errors keep them after INJECT is off
+    foreach (held[k]) begin
+      for (int index = 0; index < 2; index++) begin
+        if (held[k].stash[index]) begin
+          read_now(held[k].read_address(index, 6'd3), held[k], 1'b0, 0);
+        end
+      end
+    end
+    wait_reads_done(400);
+    foreach (held[k]) begin
+      held[k].hold = 1'b0;
+      release_now(held[k]);
+    end
+    if (model.corrected == 0 || model.uncorrected == 0) begin
+      fail($sformatf("error injection gave %0d corrected and %0d uncorrected reads", model.corrected,
+                     model.uncorrected));
+    end
+    finish_run();
+  endtask
+
+  // every register, unlisted addresses, writes under traffic
+  task automatic run_cfg();
+    logic [15:0] unlisted[6];
+    logic [15:0] readonly[6];
+    logic [31:0] values[4];
+    pbc_packet   held[$];
+    pbc_packet   packet;
+
+    power_up();
+    auto_read    = 1'b1;
+    auto_release = 1'b1;
+
+    // reset values
+    check_register(ADDR_CTRL, 32'h2, "CTRL");
+    check_register(ADDR_BASE, 32'h0, "BASE");
+    check_register(ADDR_INJECT, 32'h0, "INJECT");
+    check_counters();
+
+    unlisted[0] = 16'h0024;
+    unlisted[1] = 16'h0028;
+    unlisted[2] = 16'h0040;
+    unlisted[3] = 16'h0100;
+    unlisted[4] = 16'h8000;
+    unlisted[5] = 16'hFFFC;
+    readonly[0] = ADDR_STATUS;
+    readonly[1] = ADDR_ERR_CORR;
+    readonly[2] = ADDR_ERR_UNCORR;
+    readonly[3] = ADDR_REL_DROP;
+    readonly[4] = ADDR_TRUNC;
+    readonly[5] = ADDR_PKT_COUNT;
+
+    // read and write back
+    values[0] = 32'hFFFF_FFFD;
+    values[1] = 32'h0000_0000;
+    values[2] = 32'h1234_5673;
+    values[3] = 32'h0000_0002;
+    foreach (values[k]) begin
+      cfg_write_reg(ADDR_CTRL, values[k]);
+      check_register(ADDR_CTRL, values[k], "CTRL");
+      cfg_write_reg(ADDR_INJECT, values[k] ^ 32'h1);
+      check_register(ADDR_INJECT, values[k] ^ 32'h1, "INJECT");
+      cfg_write_reg(ADDR_BASE, values[k] ^ 32'h5A5A_A5A5);
+      check_register(ADDR_BASE, values[k] ^ 32'h5A5A_A5A5, "BASE");
+    end
+    cfg_write_reg(ADDR_INJECT, 32'h0);
+    cfg_write_reg(ADDR_BASE, 32'h0);
+    cfg_write_reg(ADDR_CTRL, 32'h2);
+
+    // unlisted and read-only addresses
+    foreach (unlisted[k]) begin
+      check_register(unlisted[k], 32'h0, "unlisted");
+      cfg_write_reg(unlisted[k], 32'hFFFF_FFFF);
+      check_register(unlisted[k], 32'h0, "unlisted");
+    end
+    foreach (readonly[k]) begin
+      cfg_write_reg(readonly[k], 32'hFFFF_FFFF);
+    end
+    check_register(ADDR_CTRL, 32'h2, "CTRL");
+    check_register(ADDR_BASE, 32'h0, "BASE");
+    check_register(ADDR_INJECT, 32'h0, "INJECT");
+    check_counters();
+
+    // each HDR_LINES and a few bases while idle
+    for (int setting = 0; setting < 4; setting++) begin
+      cfg_write_reg(ADDR_CTRL, 32'(setting));
+      cfg_write_reg(ADDR_BASE, 32'(rng.next()));
+      for (int count = 0; count < 20; count++) begin
+        send(make_packet(random_plan(), rng.range(14, 400), "idle setting"));
+      end
+      drain(4000);
+    end
+    cfg_write_reg(ADDR_BASE, 32'h0);
+    cfg_write_reg(ADDR_CTRL, 32'h2);
+
+    // a new base waits until no packet is in flight
+    for (int count = 0; count < 3; count++) begin
+      packet      = make_packet(random_plan(), rng.range(14, 200), "before base");
+      packet.hold = 1'b1;
+      held.push_back(packet);
+      send(packet);
+    end
+    drain_reads_of(held);
+    cfg_write_reg(ADDR_BASE, 32'(QUIET_BASE_A));
+    packet = make_packet(random_plan(), rng.range(14, 200), "new base");
+    send(packet);
+    wait_core(150);
+    if (packet.started) begin
+      fail("a first line with a new base was taken while 3 packets were in flight");
+    end
+    foreach (held[k]) begin
+      held[k].hold = 1'b0;
+      release_now(held[k]);
+    end
+    drain(1000);
+    cfg_write_reg(ADDR_BASE, 32'h0);
+
+    // writes against traffic apply from the next packet
+    gen_mode   = GEN_MIX;
+    fill_reads = 1'b1;
+    miss_percent = 30;
+    for (int step = 0; step < 6; step++) begin
+      wait_core(400);
+      begin_neutral();
+      case (step)
+        0: cfg_write_reg(ADDR_CTRL, 32'h1);
+        1: cfg_write_reg(ADDR_BASE, 32'(QUIET_BASE_A));
+        2: cfg_write_reg(ADDR_CTRL, 32'h3);
+        3: cfg_write_reg(ADDR_BASE, 32'(QUIET_BASE_B));
+        4: cfg_write_reg(ADDR_CTRL, 32'h2);
+        default: cfg_write_reg(ADDR_BASE, 32'h0);
+      endcase
+      end_neutral();
+    end
+    wait_core(400);
+    drain(6000);
+    check_register(ADDR_CTRL, 32'h2, "CTRL");
+    check_register(ADDR_BASE, 32'h0, "BASE");
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------
+  task automatic core_reset(int length);
+    core_reset_count = length;
+    while (!core_in_reset) begin
+      wait_core(1);
+    end
+  endtask
+
+  task automatic cfg_reset(int length);
+    cfg_reset_count = length;
+    while (cfg_reset_low_edges == 0) begin
+      wait_cfg(1);
+    end
+  endtask
+
+  // an access on every port in the first cycle after rst_n rises
+  task automatic offer_after_core_reset(int length);
+    pbc_packet   packet;
+    logic [31:0] data;
+    int          ticket;
+    gen_mode   = GEN_NONE;
+    fill_reads = 1'b0;
+    core_reset(length);
+    packet = make_packet(plan_of(1, 1, 5, 6, 5), 200, "after reset");
+    send(packet);
+    read_now({2'b00, line_addr(model.base, 0, 0), 6'd0}, null, 1'b0, 0);
+    release_queue.push_back(5);
+    while (!rst_n) begin
+      wait_core(1);
+    end
+    ticket = cfg_push(1'b0, ADDR_STATUS, '0);
+    cfg_wait_done(ticket);
+    wait_ready(400);
+    drain(3000);
+    if (model.rel_drop != 1 || model.packets_taken != 1) begin
+      fail($sformatf("after rst_n: %0d dropped releases and %0d descriptors, expected 1 and 1",
+                     model.rel_drop, model.packets_taken));
+    end
+    check_counters();
+  endtask
+
+  task automatic traffic_on();
+    auto_read    = 1'b1;
+    auto_release = 1'b1;
+    fill_reads   = 1'b1;
+    miss_percent = 20;
+    gen_mode     = GEN_MIX;
+  endtask
+
+  task automatic measure_transfer(output int core_cycles, output int cfg_cycles);
+    longint core_start;
+    longint cfg_start;
+    int     ticket;
+    ticket = cfg_push(1'b1, ADDR_CTRL, 32'h2);
+    while (!cfg_req) begin
+      @(posedge clk);
+    end
+    core_start = cycle;
+    cfg_start  = cfg_cycle;
+    while (cfg_finished <= ticket) begin
+      @(posedge clk);
+    end
+    core_cycles = int'(cycle - core_start);
+    cfg_cycles  = int'(cfg_cycle - cfg_start);
+    wait_core(1);
+  endtask
+
+  task automatic run_resets();
+    int          core_span;
+    int          cfg_span;
+    int          ticket;
+    logic [31:0] value;
+    logic [31:0] data;
+    pbc_packet   packet;
+
+    // from the start state, both at their minimum
+    power_up();
+    traffic_on();
+    wait_core(600 + rng.below(300));
+
+    // rst_n alone in mid-traffic, then an access on every port at once
+    offer_after_core_reset(4 + ((seed % 2 == 0) ? rng.below(4) : 0));
+    traffic_on();
+    wait_core(500 + rng.below(200));
+    offer_after_core_reset(4);
+
+    // cfg_rst_n alone in mid-traffic, a request in its first cycle after
+    cfg_write_reg(ADDR_CTRL, 32'h1);
+    cfg_write_reg(ADDR_BASE, 32'(QUIET_BASE_A));
+    traffic_on();
+    wait_core(400);
+    begin_neutral();
+    cfg_reset(4);
+    ticket = cfg_push(1'b0, ADDR_CTRL, '0);
+    cfg_wait_done(ticket);
+    end_neutral();
+    check_register(ADDR_CTRL, 32'h2, "CTRL");
+    check_register(ADDR_BASE, 32'h0, "BASE");
+    wait_core(300);
+    drain(4000);
+    check_counters();
+
+    // both together at their minimum
+    traffic_on();
+    wait_core(500);
+    begin_neutral();
+    fork
+      begin
+        #(real'(rng.below(40)));
+        core_reset(4);
+      end
+      begin
+        #(real'(rng.below(40)));
+        cfg_reset(4);
+      end
+    join
+    ticket = cfg_push(1'b0, ADDR_CTRL, '0);
+    cfg_wait_done(ticket);
+    end_neutral();
+    wait_ready(400);
+    traffic_on();
+    wait_core(400);
+    drain(4000);
+    check_counters();
+
+    // a reset in each cycle of a transfer between the clocks
+    measure_transfer(core_span, cfg_span);
+    $display("NOTE configuration write spans %0d cycles of clk and %0d of cfg_clk", core_span, cfg_span);
+    for (int offset = seed % 2; offset <= core_span + 2; offset += 2) begin
+      value  = 32'(1 + (offset / 2) % 2);
+      ticket = cfg_push(1'b1, ADDR_CTRL, value);
+      while (!cfg_req) begin
+        wait_core(1);
+      end
+      wait_core(offset);
+      core_reset(4);
+      cfg_wait_done(ticket);
+      wait_ready(400);
+      if (offset % 8 < 2) begin
+        check_register(ADDR_CTRL, value, "CTRL");
+      end
+
+      // the descriptor's stash1 shows the HDR_LINES that the core applies
+      packet = make_packet(plan_of(2, 1, 15, 17, 5), 100, "after transfer reset");
+      send_and_wait(packet, 400);
+    end
+    drain(400);
+    for (int offset = 0; offset <= cfg_span + 1; offset++) begin
+      ticket = cfg_push(1'b1, ADDR_CTRL, 32'h1);
+      while (!cfg_req) begin
+        wait_cfg(1);
+      end
+      if (offset > 0) begin
+        wait_cfg(offset - 1);
+      end
+      cfg_reset(4);
+      cfg_wait_done(ticket);
+      cfg_read_reg(ADDR_CTRL, data);
+      if (data[1:0] != 2'd2) begin
+        fail($sformatf("CTRL reads %h after cfg_rst_n in cycle %0d of a write", data, offset));
+      end
+      packet = make_packet(plan_of(2, 1, 15, 17, 5), 100, "after transfer cfg reset");
+      send_and_wait(packet, 400);
+      drain(400);
+    end
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Scan frames
+  // ---------------------------------------------------------------
+  // Without stitched chains the groups still clock their own registers, so
+  // a port register of group 4 changes only after a frame's last edge.
+  function automatic logic [1136:0] group4_ports();
+    return {ing_tready, tail_valid, tail_addr, tail_data, desc_valid, desc_data, rd_req_ready, rd_rsp_valid,
+            rd_rsp_data, rd_rsp_id, rd_rsp_status, rd_rel_ready, cfg_ack};
+  endfunction
+
+  task automatic run_shift();
+    int            frames;
+    int            checked;
+    int            changes;
+    bit            pattern[4];
+    logic [1136:0] ports_before;
+    logic [1136:0] ports_after;
+
+    pattern[0] = 1'b0;
+    pattern[1] = 1'b0;
+    pattern[2] = 1'b1;
+    pattern[3] = 1'b1;
+    frames = 800;
+    void'($value$plusargs("frames=%d", frames));
+
+    // enter test mode while the core domain still initialises
+    while (!cfg_rst_n || cfg_reset_count > 0) begin
+      wait_core(1);
+    end
+    engine_on   = 1'b0;
+    cfg_clk_run = 1'b0;
+    @(negedge clk);
+    ing_tvalid   = 1'b0;
+    rd_req_valid = 1'b0;
+    rd_rel_valid = 1'b0;
+    cfg_req      = 1'b0;
+    test_mode    = 1'b1;
+    scan_en      = 1'b1;
+    scan_in      = {40{pattern[0]}};
+
+    // edge 0 samples test_mode; frame n covers edges 5n+1 to 5n+5
+    @(posedge clk);
+    @(negedge clk);
+    ports_before = group4_ports();
+    checked      = 0;
+    changes      = 0;
+    for (int frame = 0; frame < frames; frame++) begin
+      for (int edge_in_frame = 1; edge_in_frame <= 5; edge_in_frame++) begin
+        @(posedge clk);
+        if (frame >= frames - 64) begin
+          if ($isunknown(scan_out)) begin
+            fail($sformatf("scan_out unknown in frame %0d", frame));
+          end
+          checked++;
+        end
+        @(negedge clk);
+        ports_after = group4_ports();
+        if (ports_after != ports_before) begin
+          changes++;
+          if (edge_in_frame != 5) begin
+            fail($sformatf("a port register of group 4 changed after edge %0d of frame %0d", edge_in_frame,
+                           frame));
+          end
+        end
+        ports_before = ports_after;
+
+        // register reads keep cfg_ack moving, as the configuration registers are in group 4
+        if (cfg_req == cfg_ack) begin
+          cfg_req   = !cfg_ack;
+          cfg_write = 1'b0;
+          cfg_addr  = ADDR_STATUS;
+        end
+      end
+
+      // blocks of 50 shift frames and 50 capture frames
+      scan_in = {40{pattern[(frame + 1) % 4]}};
+      scan_en = ((frame + 2) / 50) % 2 == 0;
+    end
+    if (changes == 0) begin
+      fail("no port register of group 4 changed in test mode, so the frame edges went unchecked");
+    end
+    $display("NOTE %0d frames at %0d ps, %0d port changes, scan_out checked on %0d edges", frames, period_ps,
+             changes, checked);
+    $display("FIGURE cycles %0d", cycle);
+    stop_on_errors();
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // ===============================================================
+  // Start
+  // ===============================================================
+  initial begin : main
+    logic [31:0] cfg_offset;
+
+    test_name = "workload";
+    seed      = 1;
+    period_ns = 0.833;
+    clk_ps    = 0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    max_errors = 1;
+    void'($value$plusargs("max_errors=%d", max_errors));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("clk_ps=%d", clk_ps));
+    period_ps = (clk_ps > 0) ? clk_ps : int'(period_ns * 1000.0);
+    if (test_name == "shift" && clk_ps == 0) begin
+      period_ps = 800;
+    end
+
+    model = new(test_name);
+    rng   = new(seed);
+    cfg_offset   = rng.next();
+    cfg_phase_ps = 1300 + int'(cfg_offset % 32'd7000);
+    cfg_clk_run  = 1'b1;
+    cycle_limit  = 60000;
+
+    // engine and port state, set before the first edge
+    cycle               = 0;
+    cfg_cycle           = 0;
+    engine_on           = 1'b1;
+    reset_low_edges     = 0;
+    reset_start_cycle   = -1;
+    reset_end_cycle     = 1000000;
+    reset_quiet         = 1'b1;
+    core_in_reset       = 1'b0;
+    ports_ready         = 1'b0;
+    ing_packet          = null;
+    ing_index           = 0;
+    ing_on_port         = 1'b0;
+    ing_wait            = 0;
+    gen_mode            = GEN_NONE;
+    gen_neutral         = 1'b0;
+    neutral_started     = 1'b0;
+    lines_accepted      = 0;
+    packets_started     = 0;
+    req_on_port         = 1'b0;
+    req_target          = null;
+    req_timed           = 1'b0;
+    req_wait            = 0;
+    tag_next            = 0;
+    fill_reads          = 1'b0;
+    miss_percent        = 10;
+    reads_accepted      = 0;
+    responses           = 0;
+    rel_on_port         = 1'b0;
+    rel_wait            = 0;
+    auto_read           = 1'b1;
+    auto_release        = 1'b1;
+    prev_normal         = 1'b0;
+    prev_tail_valid     = 1'b0;
+    prev_tail_ready     = 1'b0;
+    prev_tail_addr      = '0;
+    prev_tail_data      = '0;
+    prev_desc_valid     = 1'b0;
+    prev_desc_ready     = 1'b0;
+    prev_desc_data      = '0;
+    prev_rsp_valid      = 1'b0;
+    prev_rsp_ready      = 1'b0;
+    prev_rsp_data       = '0;
+    prev_rsp_id         = '0;
+    prev_rsp_status     = '0;
+    rsp_seen_cycle      = 0;
+    window_start        = 0;
+    window_end          = 0;
+    window_start_ns     = 0.0;
+    window_end_ns       = 0.0;
+    window_lines        = 0;
+    window_reads        = 0;
+    timed_reads         = 0;
+    latency_max         = 0;
+    tail_latency_max    = 0;
+    cfg_reset_low_edges = 0;
+    cfg_checks_on       = 1'b0;
+    cfg_reopen          = 1'b1;
+    cfg_state           = CFG_IDLE;
+    cfg_wait            = 0;
+    cfg_tickets         = 0;
+    cfg_finished        = 0;
+    cfg_opened_window   = 1'b0;
+    reg_ctrl            = 32'(RESET_HDR_LINES);
+    reg_base            = '0;
+    reg_inject          = '0;
+    model.window_open   = 1'b1;
+    drop_engine_state();
+    no_stalls();
+    plan_idle();
+    plan_ing_tdata      = '0;
+    plan_ing_tkeep      = '0;
+    plan_ing_tlast      = 1'b0;
+    plan_ing_tuser      = '0;
+    plan_rd_req_addr    = '0;
+    plan_rd_req_id      = '0;
+    plan_rd_rel_id      = '0;
+    plan_cfg_req        = 1'b0;
+    plan_cfg_write      = 1'b0;
+    plan_cfg_addr       = '0;
+    plan_cfg_wdata      = '0;
+
+    // ports: both resets low from the first edge
+    rst_n        = 1'b0;
+    cfg_rst_n    = 1'b0;
+    test_mode    = 1'b0;
+    scan_en      = 1'b0;
+    scan_in      = '0;
+    ing_tvalid   = 1'b0;
+    ing_tdata    = '0;
+    ing_tkeep    = '0;
+    ing_tlast    = 1'b0;
+    ing_tuser    = '0;
+    tail_ready   = 1'b0;
+    desc_ready   = 1'b0;
+    rd_req_valid = 1'b0;
+    rd_req_addr  = '0;
+    rd_req_id    = '0;
+    rd_rsp_ready = 1'b0;
+    rd_rel_valid = 1'b0;
+    rd_rel_id    = '0;
+    cfg_req      = 1'b0;
+    cfg_write    = 1'b0;
+    cfg_addr     = '0;
+    cfg_wdata    = '0;
+
+    // minimum lengths in the reset run, longer elsewhere
+    if (test_name == "resets") begin
+      core_reset_count = 3;
+      cfg_reset_count  = 3;
+      if (seed % 2 == 0) begin
+        cfg_rst_n       = 1'b1;
+        cfg_reset_count = 0;
+      end
+    end else begin
+      core_reset_count = 9;
+      cfg_reset_count  = 3;
+    end
+
+    $display("NOTE test=%s seed=%0d clk period %0d ps, cfg_clk 10 ns at phase %0d ps", test_name, seed,
+             period_ps, cfg_phase_ps);
+
+    // cfg_rst_n of the even reset runs comes later, from an unreset start
+    if (test_name == "resets" && seed % 2 == 0) begin
+      fork
+        begin
+          wait_cfg(2 + rng.below(8));
+          cfg_reset_count = 4;
+        end
+      join_none
+    end
+
+    case (test_name)
+      "workload":     begin cycle_limit = 30000;  run_workload();     end
+      "idle":         begin cycle_limit = 20000;  run_idle();         end
+      "protocols":    begin cycle_limit = 40000;  run_protocols();    end
+      "backpressure": begin cycle_limit = 40000;  run_backpressure(); end
+      "capacity":     begin cycle_limit = 30000;  run_capacity();     end
+      "races":        begin cycle_limit = 30000;  run_races();        end
+      "ecc":          begin cycle_limit = 20000;  run_ecc();          end
+      "cfg":          begin cycle_limit = 40000;  run_cfg();          end
+      "resets":       begin cycle_limit = 60000;  run_resets();       end
+      "shift":        begin cycle_limit = 20000;  run_shift();        end
+      default: begin
+        $display("BENCH FAIL unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+  end
+
+  // backstop for a stopped clock
+  initial begin : watchdog
+    #1.0;
+    #(real'(cycle_limit + 5000) * real'(period_ps) / 1000.0 + 100000.0);
+    $display("BENCH FAIL test=%s: simulation time ran out at cycle %0d", test_name, cycle);
+    $finish;
+  end
+
+endmodule
