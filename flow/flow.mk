@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# flow.mk: synthesis, floorplan and placement of both levels
+# flow.mk: synthesis and layout of both levels
 # ---------------------------------------------------------------
 FLOW_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 include $(FLOW_ROOT)/flow/kit.mk
@@ -48,7 +48,9 @@ FORCE:
 # Layout steps
 # ===============================================================
 # Each level runs the stock flow's steps one by one, by their do- targets,
-# which check no dates; the stamps above decide what runs.
+# which check no dates; the stamps above decide what runs. The flow drops
+# SDC_FILE after the floorplan, so the hooks that read the constraints
+# again find them under LAYOUT_SDC.
 orfs_steps = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
                WORK_HOME=$(FLOW_BUILD)/$(1) \
@@ -57,6 +59,7 @@ orfs_steps = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                NUM_CORES=$(PNR_THREADS) \
                DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
                SDC_FILE=$(2) \
+               LAYOUT_SDC=$(2) \
                VERILOG_FILES=$(FLOW_BUILD)/$(1)/synth/$(1).v \
                BANK_VIEWS_DIR=$(BANK_ABSTRACT) \
                $(3)
@@ -108,7 +111,7 @@ floorplan-$(1): $$($(2)_DIR)/floorplan.done
 # equivalence check
 $$($(2)_DIR)/stamps/gp.sha: $$($(2)_DIR)/floorplan.done FORCE
 	$$(call content_stamp,$$@,$$($(2)_RESULTS)/2_floorplan.odb $$($(2)_RESULTS)/2_floorplan.sdc \
-	  $(FLOW_ROOT)/flow/$(2)/config.mk $(FLOW_HOOKS)/flow_checks.tcl,$(LAYOUT_DONT_USE))
+	  $(FLOW_ROOT)/flow/$(2)/config.mk $(FLOW_HOOKS)/scan_stitch.tcl $(FLOW_HOOKS)/flow_checks.tcl,$(LAYOUT_DONT_USE))
 
 $$($(2)_DIR)/gp.done: $$($(2)_DIR)/stamps/gp.sha
 	$$(call orfs_steps,$(2),$(4),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
@@ -129,14 +132,48 @@ $$($(2)_DIR)/place.done: $$($(2)_DIR)/stamps/place.sha
 
 place-$(1): $$($(2)_DIR)/place.done
 
-.PHONY: synth-$(1) floorplan-$(1) gp-$(1) place-$(1)
+# Clock tree, with the SRAM clocks and the repair in its hooks
+$$($(2)_DIR)/stamps/cts.sha: $$($(2)_DIR)/place.done FORCE
+	$$(call content_stamp,$$@,$$($(2)_RESULTS)/3_place.odb $$($(2)_RESULTS)/3_place.sdc $(call sdc_inputs,$(4)) \
+	  $(FLOW_ROOT)/flow/$(2)/config.mk $(FLOW_HOOKS)/cts_prepare.tcl $(FLOW_HOOKS)/cts_repair.tcl,$(LAYOUT_DONT_USE))
+
+$$($(2)_DIR)/cts.done: $$($(2)_DIR)/stamps/cts.sha
+	$$(call orfs_steps,$(2),$(4),do-4_1_cts do-4_cts)
+	touch $$@
+
+cts-$(1): $$($(2)_DIR)/cts.done
+
+# Global route with its repair, then detailed route
+$$($(2)_DIR)/stamps/route.sha: $$($(2)_DIR)/cts.done FORCE
+	$$(call content_stamp,$$@,$$($(2)_RESULTS)/4_cts.odb $$($(2)_RESULTS)/4_cts.sdc \
+	  $(FLOW_ROOT)/flow/$(2)/config.mk,$(LAYOUT_DONT_USE))
+
+$$($(2)_DIR)/route.done: $$($(2)_DIR)/stamps/route.sha
+	$$(call orfs_steps,$(2),$(4),do-5_1_grt do-5_2_route)
+	touch $$@
+
+route-$(1): $$($(2)_DIR)/route.done
+
+# Filler cells, final database, DEF, netlist and report, then the GDS
+$$($(2)_DIR)/stamps/finish.sha: $$($(2)_DIR)/route.done FORCE
+	$$(call content_stamp,$$@,$$($(2)_RESULTS)/5_2_route.odb $$($(2)_RESULTS)/5_1_grt.sdc \
+	  $(FLOW_ROOT)/flow/$(2)/config.mk,$(LAYOUT_DONT_USE))
+
+$$($(2)_DIR)/finish.done: $$($(2)_DIR)/stamps/finish.sha
+	$$(call orfs_steps,$(2),$(4),do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
+	  do-6_final.sdc do-6_report do-gds)
+	touch $$@
+
+finish-$(1): $$($(2)_DIR)/finish.done
+
+.PHONY: synth-$(1) floorplan-$(1) gp-$(1) place-$(1) cts-$(1) route-$(1) finish-$(1)
 endef
 
 # ===============================================================
 # Levels
 # ===============================================================
 BANK_ABSTRACT  := $(FLOW_BUILD)/pbc_bank/abstract
-BANK_VIEWS     := $(BANK_ABSTRACT)/pbc_bank.lef $(BANK_ABSTRACT)/pbc_bank_slow.lib $(BANK_ABSTRACT)/pbc_bank_fast.lib
+BANK_VIEWS     := $(BANK_ABSTRACT)/pbc_bank.lef $(foreach corner,slow typical fast,$(BANK_ABSTRACT)/pbc_bank_$(corner).lib)
 BANK_FLOORPLAN := bank_macros.tcl bank_pins.tcl bank_pdn.tcl scan_swap.tcl
 TOP_FLOORPLAN  := top_macros.tcl top_regions.tcl top_pins.tcl top_pdn.tcl scan_swap.tcl
 
@@ -152,18 +189,21 @@ $(eval $(call level_stages,top,pbc_top,$(TOP_RTL),$(TOP_SDC),rst_n cfg_rst_n,$(T
 # ===============================================================
 # Bank abstract
 # ===============================================================
-# One session for each corner, each with only that corner's libraries, and
-# the constraints without their driving cells.
-$(FLOW_BUILD)/pbc_bank/stamps/abstract.sha: $(FLOW_BUILD)/pbc_bank/place.done FORCE
-	$(call content_stamp,$@,$(pbc_bank_RESULTS)/3_place.odb $(pbc_bank_RESULTS)/3_place.sdc $(FLOW_HOOKS)/abstract.tcl,)
+# The routed bank's LEF and one Liberty view for each corner. Each corner
+# runs in a session of its own, with only that corner's libraries, and the
+# constraints without their driving cells.
+BANK_CORNERS := slow typical fast
 
-$(BANK_ABSTRACT)/pbc_bank.lef $(BANK_ABSTRACT)/pbc_bank_slow.lib $(BANK_ABSTRACT)/pbc_bank_fast.lib: \
-  $(FLOW_BUILD)/pbc_bank/abstract.done
+$(FLOW_BUILD)/pbc_bank/stamps/abstract.sha: $(FLOW_BUILD)/pbc_bank/finish.done FORCE
+	$(call content_stamp,$@,$(pbc_bank_RESULTS)/6_final.odb $(pbc_bank_RESULTS)/6_final.sdc \
+	  $(FLOW_HOOKS)/abstract.tcl $(FLOW_ROOT)/flow/pbc_bank/config.mk,$(BANK_CORNERS))
+
+$(BANK_VIEWS): $(FLOW_BUILD)/pbc_bank/abstract.done
 
 $(FLOW_BUILD)/pbc_bank/abstract.done: $(FLOW_BUILD)/pbc_bank/stamps/abstract.sha
 	@mkdir -p $(BANK_ABSTRACT)
-	$(foreach corner,slow fast,$(call orfs_script,pbc_bank,$(BANK_SDC),$(FLOW_HOOKS)/abstract.tcl, \
-	  abstract_$(corner),CORNERS=$(corner) ABSTRACT_STAGE=3_place ABSTRACT_DIR=$(BANK_ABSTRACT)) &&) true
+	$(foreach corner,$(BANK_CORNERS),$(call orfs_script,pbc_bank,$(BANK_SDC),$(FLOW_HOOKS)/abstract.tcl, \
+	  abstract_$(corner),CORNERS=$(corner) ABSTRACT_STAGE=6_final ABSTRACT_DIR=$(BANK_ABSTRACT)) &&) true
 	touch $@
 
 abstract-bank: $(FLOW_BUILD)/pbc_bank/abstract.done

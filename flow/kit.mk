@@ -15,8 +15,9 @@ CELL_VTS       := LVT RVT
 KIT_LIB_NAMES  := AO_@_nldm_211120.lib.gz INVBUF_@_nldm_220122.lib.gz OA_@_nldm_211120.lib.gz \
                   SEQ_@_nldm_220123.lib SIMPLE_@_nldm_211120.lib.gz
 kit_libs        = $(foreach vt,$(CELL_VTS),$(addprefix $(ASAP7_LIB_DIR)/asap7sc7p5t_,$(subst @,$(vt)_$(1),$(KIT_LIB_NAMES))))
-SLOW_CELL_LIBS := $(call kit_libs,SS)
-FAST_CELL_LIBS := $(call kit_libs,FF)
+SLOW_CELL_LIBS    := $(call kit_libs,SS)
+TYPICAL_CELL_LIBS := $(call kit_libs,TT)
+FAST_CELL_LIBS    := $(call kit_libs,FF)
 CELL_LEFS      := $(foreach vt,$(CELL_VTS),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef)
 
 # SRAM macros

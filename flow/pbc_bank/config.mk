@@ -14,6 +14,8 @@ export CORNER           = WC
 export CORNERS          = slow fast
 export SLOW_LIB_FILES   = $(SLOW_CELL_LIBS) $(SRAM_LIBS)
 export FAST_LIB_FILES   = $(FAST_CELL_LIBS) $(SRAM_LIBS)
+# The typical libraries serve the bank's typical timing view alone.
+export TYPICAL_LIB_FILES = $(TYPICAL_CELL_LIBS) $(SRAM_LIBS)
 export ADDITIONAL_LEFS  = $(SRAM_LEFS)
 export ADDITIONAL_LIBS  = $(SRAM_LIBS)
 
@@ -37,7 +39,11 @@ export IO_PLACER_V      = M5
 export PDN_TCL          = $(FLOW_DIR)/scripts/bank_pdn.tcl
 
 # Scan
+# The flops are swapped for scan flops after the floorplan and stitched in
+# eight chains by their place after the first global placement, ahead of
+# pin placement, so the scan pins stand near the chains' ends.
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_ENABLE_NET  = scan_en
 
 # Routing
@@ -50,3 +56,21 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT  = 100
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
+
+# Clock tree
+# A BUFx12 tree on M5 wires. The skew bound keeps the boundary registers
+# well within 42 ps of their mean; a bound of 25 ps cost 60 ps of insertion
+# at the slow corner. Buffers 100 um apart save one level. The tree builder
+# balances the SRAM clock pins with the registers, so they stay on the
+# clock net. Timing is repaired once the port budgets have been set again
+# against the tree.
+export CTS_ARGS         = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -max_skew 40 -max_slew 60 \
+                          -distance_between_buffers 100
+export PRE_CTS_TCL      = $(FLOW_DIR)/scripts/cts_prepare.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL     = $(FLOW_DIR)/scripts/cts_repair.tcl
+
+# Every SRAM input holds 50 ps after the clock. The margin covers the
+# difference between the flow's estimate and extraction.
+export HOLD_SLACK_MARGIN = 15
+

@@ -24,7 +24,13 @@ close $sdc_in
 close $sdc_out
 read_sdc $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$corner.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Parasitics of the routed layout
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$corner.spef
+read_spef $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$corner.spef
+set_propagated_clock [all_clocks]
 
 # The top's tree gives the clock its source latency.
 set_clock_latency -source 0 [all_clocks]

@@ -1,0 +1,71 @@
+# ---------------------------------------------------------------
+# Makefile: build, checks and sign-off of Flense-PBC
+# ---------------------------------------------------------------
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+include $(ROOT)/tools/tools.mk
+include $(ROOT)/flow/flow.mk
+include $(ROOT)/tools/scan.mk
+include $(ROOT)/flow/scan.mk
+-include $(ROOT)/model/murphi/model.mk
+
+SIGNOFF       ?= signoff
+SIGNOFF_OUT   := $(ROOT)/build/signoff
+SIGNOFF_CORES ?= 4
+
+# ===============================================================
+# Continuous integration
+# ===============================================================
+# The function checks and the bank's flow run side by side; the early
+# checks need the placed bank and the synthesized top.
+ci:
+	$(MAKE) --no-print-directory -j 3 function-bank function-top flow-ci
+	$(MAKE) --no-print-directory early
+	@echo "ci: 5 passed, 0 failed"
+
+.PHONY: ci
+
+# ===============================================================
+# Function: lock, design files, testbench and mutants
+# ===============================================================
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+function-bank function-top: function-%:
+	$(SIGNOFF) run signoff/pbc_$*.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) \
+	  --out $(SIGNOFF_OUT)/function-$* > $(SIGNOFF_OUT)-function-$*.log 2>&1; \
+	  status=$$?; tail -40 $(SIGNOFF_OUT)-function-$*.log; exit $$status
+
+$(SIGNOFF_OUT):
+	mkdir -p $@
+
+function-bank function-top: | $(SIGNOFF_OUT)
+
+.PHONY: function-bank function-top
+
+# ===============================================================
+# Flow checks of the bank through global placement
+# ===============================================================
+flow-ci:
+	$(MAKE) --no-print-directory gp-bank eqcheck-bank check-floorplan-bank CHECK_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory scan-report-bank SCAN_STAGE=3_3_place_gp
+
+.PHONY: flow-ci
+
+# ===============================================================
+# Early sign-off of every level
+# ===============================================================
+BANK_GP_DEF := $(FLOW_BUILD)/pbc_bank/3_3_place_gp.def
+
+$(BANK_GP_DEF): $(FLOW_BUILD)/pbc_bank/gp.done
+	$(call orfs_script,pbc_bank,$(BANK_SDC),$(FLOW_HOOKS)/export_def.tcl,3_3_export_def, \
+	  EXPORT_ODB=$(pbc_bank_RESULTS)/3_3_place_gp.odb EXPORT_DEF=$@)
+
+early-bank: $(BANK_GP_DEF) | $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/pbc_bank.toml --early $(BANK_GP_DEF) --out $(SIGNOFF_OUT)/early-bank
+
+early-top: synth-top | $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/pbc_top.toml --early $(pbc_top_DIR)/synth/pbc_top.v --out $(SIGNOFF_OUT)/early-top
+
+early: early-bank early-top
+
+.PHONY: early early-bank early-top

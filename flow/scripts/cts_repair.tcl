@@ -1,0 +1,26 @@
+# ---------------------------------------------------------------
+# cts_repair.tcl: port budgets and timing repair after CTS
+# ---------------------------------------------------------------
+
+# ===============================================================
+# Port budgets against the built tree, then repair
+# ===============================================================
+# The constraints count the port budgets from the registers' mean clock
+# arrival once the tree stands. The flow has dropped SDC_FILE by now.
+set ::clock_tree_built 1
+source $::env(LAYOUT_SDC)
+estimate_parasitics -placement
+
+# The scan hops alone take about 3,000 hold buffers, over the default cap
+# of 20% of the instances.
+repair_timing_helper -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_clock_latency
+report_clock_skew
+report_clock_skew -hold
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
