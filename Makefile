@@ -20,7 +20,7 @@ SIGNOFF_CORES ?= 4
 # checks need the placed bank and the synthesized top.
 ci:
 	$(MAKE) --no-print-directory -j 3 function-bank function-top flow-ci
-	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory -j 1 early
 	@echo "ci: 5 passed, 0 failed"
 
 .PHONY: ci
@@ -45,9 +45,11 @@ function-bank function-top: | $(SIGNOFF_OUT)
 # ===============================================================
 # Flow checks of the bank through global placement
 # ===============================================================
+# The stock flow's step targets of one call have no order among them, so
+# the layout runs one job at a time while the function checks go beside it.
 flow-ci:
-	$(MAKE) --no-print-directory gp-bank eqcheck-bank check-floorplan-bank CHECK_STAGE=3_3_place_gp
-	$(MAKE) --no-print-directory scan-report-bank SCAN_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory -j 1 gp-bank eqcheck-bank check-floorplan-bank CHECK_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory -j 1 scan-report-bank SCAN_STAGE=3_3_place_gp
 
 .PHONY: flow-ci
 
