@@ -11,3 +11,6 @@ top-H,ceb9caa,pbc_top,3_place,-215.2,-4218.5,28.8,0.0984,,4184.6,38890,"group sc
 top-I,6360818,pbc_top,3_place,-32.9,-201.6,33.9,0.0987,,4271.6,38758,"allocator stage entry register; group scan enable bounded to 600 ps before the tree; rejected; uncommitted changes"
 top-J,6360818,pbc_top,3_place,0.0,0.0,4.3,0.0996,,4211.5,39500,"allocator stage entry register; group scan enable held before the tree; func SDC worst +18.7 ps, flow SDC +18.7 ps; 60.6% utilization; hold with ideal clocks; uncommitted changes"
 bank-2,6360818,pbc_bank,3_place,0.0,0.0,34.6,0.1000,,2489.4,16552,"bank-1 repeated with the final flow files; same figures; uncommitted changes"
+bank-3,3914ec5,pbc_bank,4_cts,-19.7,-84.5,14.9,,,,,"SRAM clock pins detached before the tree and hung on buffers fed from the nearest register leaves; u_data0 clocked 75 ps after the latest register; 6384 hold buffers; flow SDC, placement parasitics; rejected; uncommitted changes"
+bank-4,3914ec5,pbc_bank,6_final,0.0,0.0,10.7,2,0,2863.3,20990,"first routed bank, whole sign-off; worst setup +8.0 ps func SS; IR 1.02% VDD and 0.98% VSS at the tag macros against 0.5%; every other check passes; uncommitted changes"
+bank-5,a7ed54d,pbc_bank,6_final,0.0,0.0,9.1,1,0,2907.6,21411,"tag macro grid of M5 straps every 0.54 um, M6 straps every 2.7 um; IR 0.25%; worst setup +10.8 ps func SS; whole sign-off open on record alone; overflow counts gcell edges over the adjusted capacity, each with free tracks; uncommitted changes"
