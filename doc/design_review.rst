@@ -181,7 +181,8 @@ flow and sign-off runs are recorded with the other runs.
      - Every stash write and invalidate is compared with the set and way of
        each read between its tag read and its data read, held reads
        included. A match turns the read into a miss.
-     - ``model/murphi/pbc_bank_pipe.m``, ``+test=races``.
+     - ``model/murphi/pbc_bank_pipe.m``, ``+test=races`` (a read held after
+       its compare while a ``BASE`` change puts a new line in its way).
    * - R18
      - A release could overtake an earlier read, which then returned the next
        packet with that ID.

@@ -752,14 +752,14 @@ rule is needed. The results are given below.
 Rule removed               Counterexample                                          Bench case
 =========================  ======================================================  =====================================================
 equal latency              a stash write lands in a way that holds a live line     ``+test=races`` invalidate against stash write
-descriptor after write     the owner's read misses its own line                    ``+test=idle`` read one cycle after the descriptor
+descriptor after write     the owner's read misses its own line                    every run: no descriptor before a stashed line's write
 release after responses    the owner's read misses its own line                    interface rule for cores, no bench case
 ID freed after invalidate  a live line is lost                                     ``+test=capacity`` reuse of one ID
 ``BASE`` waits for idle    a stash write lands in a way that holds a live line     ``+test=cfg`` ``BASE`` written under traffic
-kill of a read in T1       a hit returns a line written after its compare          ``+test=races`` read against a ``BASE`` change
-kill of a read in H        a hit returns a line written after its compare          ``+test=races`` read held by ``rd_rsp_ready``
-tag-read stall             tag macros read and written in one cycle                ``+test=workload`` reads against line-rate writes
-data-read stall            data macros read and written in one cycle               ``+test=workload`` reads against line-rate writes
+kill of a read in T1       a hit returns a line written after its compare          none: at the ports the kill in H always follows it
+kill of a read in H        a hit returns a line written after its compare          ``+test=races`` held read across a ``BASE`` change
+tag-read stall             tag macros read and written in one cycle                ``+test=capacity`` reads into a crowded bank
+data-read stall            data macros read and written in one cycle               ``+test=capacity`` reads into a crowded bank
 response credit            the response queue overflows                            ``+test=backpressure`` held ``rd_rsp_ready``
 =========================  ======================================================  =====================================================
 

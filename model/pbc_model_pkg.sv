@@ -14,6 +14,9 @@ package pbc_model_pkg;
   // release accepted to its invalidates at the tag macros, without contention
   localparam int INVALIDATE_CYCLES = 8;
 
+  // ingress line accepted to its data-macro write edge, which nothing delays
+  localparam int STASH_CYCLES = 5;
+
   // The time from a release taking effect to its ID being back on the free
   // list is not specified. An ID counts as possibly free from the release on,
   // and as certainly free this many cycles later.
@@ -290,6 +293,9 @@ package pbc_model_pkg;
     bit           hold;
     bit           no_read;
     int           probe_line;
+    bit           desc_read;
+    int           desc_read_line;
+    bit           desc_read_miss;
     int           predicted_id;
     int           reads_open;
     bit           release_queued;
@@ -330,6 +336,9 @@ package pbc_model_pkg;
       hold            = 1'b0;
       no_read         = 1'b0;
       probe_line      = -1;
+      desc_read       = 1'b0;
+      desc_read_line  = -1;
+      desc_read_miss  = 1'b0;
       predicted_id    = -1;
       reads_open      = 0;
       release_queued  = 1'b0;
@@ -397,6 +406,7 @@ package pbc_model_pkg;
     logic [511:0] data;
     pbc_packet    target;
     bit           timed;
+    bit           must_miss;
 
     function new();
       addr           = '0;
@@ -409,6 +419,7 @@ package pbc_model_pkg;
       data           = '0;
       target         = null;
       timed          = 1'b0;
+      must_miss      = 1'b0;
     endfunction
   endclass
 
@@ -770,6 +781,15 @@ package pbc_model_pkg;
         fail($sformatf("descriptor of packet %0d shown after %0d of its %0d tail lines were taken",
                        packet.serial, packet.tail_seen, packet.tail_expected));
       end
+
+      // no stash write reaches its macros before edge STASH_CYCLES of its line
+      for (int index = 0; index < 2; index++) begin
+        if (!packet.neutral && packet.stash[index] && packet.line_cycle[index] >= 0
+            && now <= packet.line_cycle[index] + longint'(STASH_CYCLES)) begin
+          fail($sformatf("descriptor of packet %0d shown %0d cycles after its line %0d was accepted, not after the line's stash write, which reaches its macros at edge %0d at the earliest",
+                         packet.serial, now - packet.line_cycle[index], index, STASH_CYCLES));
+        end
+      end
     endfunction
 
     function pbc_packet desc_transfer(logic [63:0] word);
@@ -991,6 +1011,15 @@ package pbc_model_pkg;
         reads_missed++;
       end else begin
         reads_hit++;
+      end
+
+      // a line whose invalidate has certainly landed
+      if (read.must_miss) begin
+        if (read.status != RSP_MISS || read.data != '0) begin
+          fail($sformatf("read %0d of %h (accepted cycle %0d): status %0d, expected a miss, as the line was invalidated before the ID was reused",
+                         read.tag, read.addr, read.accept_cycle, read.status));
+        end
+        return;
       end
 
       if (certain != null) begin

@@ -118,6 +118,7 @@ module pbc_tb;
   localparam int TAIL_CYCLES      = 3;
   localparam int STALL_LIMIT      = 4000;
   localparam int CFG_ACCESS_LIMIT = 400;
+  localparam int CROWD_RELEASES   = 64;
 
   // bases whose bits fold to zero, so every header line keeps its own way
   localparam logic [14:0] QUIET_BASE_A = 15'h0101;
@@ -205,14 +206,23 @@ module pbc_tb;
   pbc_packet   due_target[$];
   longint      due_cycle[$];
   bit          due_timed[$];
+  bit          due_miss[$];
+  bit          due_mark[$];
+  pbc_packet   due_after[$];
   bit          req_on_port;
   pbc_packet   req_target;
   bit          req_timed;
+  bit          req_miss;
+  bit          req_mark;
+  pbc_packet   req_after;
   longint      req_wait;
+  pbc_read     marked_reads[$];
   bit          tag_busy[256];
   int          tag_next;
   bit          fill_reads;
+  int          fill_bank;
   int          miss_percent;
+  int          reads_after_desc;
   int          reads_accepted;
   int          responses;
 
@@ -516,6 +526,15 @@ module pbc_tb;
     return address;
   endfunction
 
+  // a line address above the slots, folded into one bank
+  function automatic logic [39:0] bank_miss_address(logic [1:0] bank);
+    logic [39:0] address;
+    address        = random_address();
+    address[39:38] = 2'(rng.range(1, 3));
+    address[7:6]   = address[7:6] ^ 2'(read_bank(address[39:6])) ^ bank;
+    return address;
+  endfunction
+
   // ===============================================================
   // Backpressure
   // ===============================================================
@@ -562,8 +581,13 @@ module pbc_tb;
     due_target.delete();
     due_cycle.delete();
     due_timed.delete();
+    due_miss.delete();
+    due_mark.delete();
+    due_after.delete();
+    marked_reads.delete();
     req_on_port = 1'b0;
     req_target  = null;
+    req_after   = null;
     rel_on_port = 1'b0;
     release_queue.delete();
     for (int tag = 0; tag < 256; tag++) begin
@@ -579,6 +603,37 @@ module pbc_tb;
         packet.reads_open++;
       end
     end
+  endfunction
+
+  function automatic void queue_due(logic [39:0] address, pbc_packet target, bit timed, longint due,
+                                    bit must_miss, bit mark, pbc_packet after);
+    due_addr.push_back(address);
+    due_target.push_back(target);
+    due_cycle.push_back(due);
+    due_timed.push_back(timed);
+    due_miss.push_back(must_miss);
+    due_mark.push_back(mark);
+    due_after.push_back(after);
+    if (target != null) begin
+      target.reads_open++;
+    end
+  endfunction
+
+  // offered at once, so the port takes it in the cycle after the descriptor
+  function automatic void read_after_descriptor(pbc_packet packet);
+    int index;
+    index = packet.desc_read_line;
+    if (index < 0) begin
+      if (packet.stash[0] && packet.stash[1]) begin
+        index = packet.serial % 2;
+      end else if (packet.stash[0] || packet.stash[1]) begin
+        index = packet.stash[0] ? 0 : 1;
+      end else begin
+        return;
+      end
+    end
+    queue_due(packet.read_address(index, 6'(rng.below(64))), packet, !packet.desc_read_miss, cycle + 1,
+              packet.desc_read_miss, 1'b1, packet);
   endfunction
 
   function automatic void consider_release(pbc_packet packet);
@@ -665,6 +720,9 @@ module pbc_tb;
     if (desc_valid && desc_ready) begin
       packet = model.desc_transfer(desc_data);
       if (packet != null) begin
+        if (packet.desc_read) begin
+          read_after_descriptor(packet);
+        end
         if (auto_read && !packet.neutral && !packet.no_read) begin
           queue_reads(packet);
         end
@@ -694,7 +752,14 @@ module pbc_tb;
       end
     end
     if (rd_req_valid && rd_req_ready) begin
-      void'(model.read_accepted(rd_req_addr, rd_req_id, req_target, req_timed));
+      read = model.read_accepted(rd_req_addr, rd_req_id, req_target, req_timed);
+      read.must_miss = req_miss;
+      if (req_mark) begin
+        marked_reads.push_back(read);
+      end
+      if (req_after != null && cycle == req_after.desc_cycle + 1) begin
+        reads_after_desc++;
+      end
       reads_accepted++;
       if (cycle > window_start && cycle <= window_end) begin
         window_reads++;
@@ -766,11 +831,8 @@ module pbc_tb;
     if (index == ing_packet.probe_line && ing_packet.predicted_id >= 0) begin
       // reads offered with the line and the two cycles after it
       for (int offset = 1; offset <= 3; offset++) begin
-        due_addr.push_back({2'b00, line_addr(model.base, ing_packet.predicted_id, index), 6'(rng.below(64))});
-        due_target.push_back(ing_packet);
-        due_cycle.push_back(cycle + longint'(offset));
-        due_timed.push_back(1'b0);
-        ing_packet.reads_open++;
+        queue_due({2'b00, line_addr(model.base, ing_packet.predicted_id, index), 6'(rng.below(64))}, ing_packet,
+                  1'b0, cycle + longint'(offset), 1'b0, 1'b0, null);
       end
     end
     ing_on_port = 1'b1;
@@ -815,20 +877,25 @@ module pbc_tb;
         address    = due_addr.pop_front();
         req_target = due_target.pop_front();
         req_timed  = due_timed.pop_front();
+        req_miss   = due_miss.pop_front();
+        req_mark   = due_mark.pop_front();
+        req_after  = due_after.pop_front();
         void'(due_cycle.pop_front());
         have = 1'b1;
       end else if (due_addr.size() == 0 && !stalled(PORT_READ)) begin
         if (read_queue_addr.size() > 0 && !(fill_reads && rng.chance(miss_percent))) begin
           address    = read_queue_addr.pop_front();
           req_target = read_queue_target.pop_front();
-          req_timed  = 1'b0;
           have       = 1'b1;
         end else if (fill_reads) begin
-          address    = miss_address();
+          address    = (fill_bank >= 0) ? bank_miss_address(2'(fill_bank)) : miss_address();
           req_target = null;
-          req_timed  = 1'b0;
           have       = 1'b1;
         end
+        req_timed = 1'b0;
+        req_miss  = 1'b0;
+        req_mark  = 1'b0;
+        req_after = null;
       end
       if (have) begin
         tag_busy[tag]    = 1'b1;
@@ -1223,13 +1290,7 @@ module pbc_tb;
   endtask
 
   task automatic read_now(logic [39:0] address, pbc_packet target, bit timed, int delay);
-    due_addr.push_back(address);
-    due_target.push_back(target);
-    due_cycle.push_back(cycle + 1 + longint'(delay));
-    due_timed.push_back(timed);
-    if (target != null) begin
-      target.reads_open++;
-    end
+    queue_due(address, target, timed, cycle + 1 + longint'(delay), 1'b0, 1'b0, null);
   endtask
 
   task automatic wait_reads_done(int limit);
@@ -1325,8 +1386,10 @@ module pbc_tb;
     pbc_packet    packet;
     pbc_packet    round_packets[$];
     logic [39:0]  address;
+    int           desc_reads;
 
     power_up();
+    desc_reads   = 0;
     model.strict = 1'b1;
     auto_read    = 1'b0;
     auto_release = 1'b0;
@@ -1350,13 +1413,17 @@ module pbc_tb;
       round_packets.delete();
 
       foreach (plans[k]) begin
-        packet      = make_packet(plans[k], lengths[k], $sformatf("idle %0d", k));
-        packet.hold = 1'b1;
+        packet           = make_packet(plans[k], lengths[k], $sformatf("idle %0d", k));
+        packet.hold      = 1'b1;
+        packet.desc_read = 1'b1;
         if (model.hdr_lines > 0) begin
           packet.probe_line = (line_stashed(1, model.hdr_lines, packet.line_count(),
                                             parse_header(packet.lines[0])) && (k + round) % 2 == 1) ? 1 : 0;
         end
         send_and_wait(packet, 400);
+        if (packet.stash[0] || packet.stash[1]) begin
+          desc_reads++;
+        end
         wait_core(20);
 
         // one read at a time, nothing else moving
@@ -1399,6 +1466,9 @@ module pbc_tb;
     end
     if (model.reads_second_cycle < 24) begin
       fail($sformatf("only %0d reads landed exactly 2 cycles after their line", model.reads_second_cycle));
+    end
+    if (reads_after_desc != desc_reads) begin
+      fail($sformatf("%0d of %0d reads landed in the cycle after their descriptor", reads_after_desc, desc_reads));
     end
     finish_run();
   endtask
@@ -1542,6 +1612,7 @@ module pbc_tb;
     end
     blocked      = make_packet(plan_of(0, 1, 5, 6, 5), 100, "blocked");
     blocked.hold = 1'b1;
+    reuse_probe(blocked);
     send(blocked);
 
     while (!held[511].complete) begin
@@ -1566,6 +1637,7 @@ module pbc_tb;
       if (step > 0) begin
         waiting      = make_packet(plan_of(0, 1, 5, 6, 5), 100, "refill");
         waiting.hold = 1'b1;
+        reuse_probe(waiting);
         send(waiting);
       end
       released = held[index];
@@ -1581,7 +1653,15 @@ module pbc_tb;
       if (waiting.id != released.id) begin
         fail($sformatf("waiting packet got ID %0d, the released one was %0d", waiting.id, released.id));
       end
+      if (!released.stash[1] || waiting.line_count() < 2 || waiting.stash[1]) begin
+        fail($sformatf("bench: reuse of ID %0d does not leave an old stashed line 1 under a new tail line 1",
+                       released.id));
+      end
       held[index] = waiting;
+    end
+    if (reads_after_desc != 32) begin
+      fail($sformatf("%0d of 32 reads of a reused ID's line 1 landed in the cycle after the descriptor",
+                     reads_after_desc));
     end
 
     // a second release of a reused ID releases the packet that holds it now
@@ -1607,6 +1687,7 @@ module pbc_tb;
                      blocked.id));
     end
     held[0] = second;
+    crowd_bank(held, 300);
 
     // keep one packet while the others go and thousands pass
     kept = held[300];
@@ -1630,6 +1711,145 @@ module pbc_tb;
     kept.hold = 1'b0;
     release_now(kept);
     finish_run();
+  endtask
+
+  // The new packet's line 1 goes to the tail port, so a read of it right
+  // after the descriptor finds the old packet's line 1 invalidated.
+  function automatic void reuse_probe(pbc_packet packet);
+    packet.desc_read      = 1'b1;
+    packet.desc_read_line = 1;
+    packet.desc_read_miss = 1'b1;
+  endfunction
+
+  // Stash writes and invalidates crowd bank 0 while reads stream to it. Each
+  // released packet has one header line in bank 0, and with every other ID in
+  // flight the new packets take the released IDs, so each new packet writes
+  // bank 0 once. The ports allow no denser writes: lines 0 and 1 of a packet
+  // go to different banks. Every read must answer once the writes stop.
+  task automatic crowd_bank(ref pbc_packet held[$], input int kept_index);
+    int          chosen[$];
+    pbc_packet   newer[$];
+    pbc_packet   packet;
+    pbc_read     pending[$];
+    logic [33:0] address;
+    int          index;
+    int          start_reads;
+    longint      start;
+    longint      writes_end;
+    longint      stop;
+    longint      last_answer;
+
+    // held packets with both header lines stashed, one of them in bank 0
+    foreach (held[k]) begin
+      address = {2'b00, line_addr(held[k].base, held[k].id, 0)};
+      if (k != kept_index && held[k].stash[0] && held[k].stash[1] && read_bank(address) < 2) begin
+        chosen.push_back(k);
+      end
+    end
+    if (chosen.size() < CROWD_RELEASES + 32) begin
+      fail($sformatf("bench: only %0d held packets have a header line in bank 0", chosen.size()));
+      return;
+    end
+
+    // reads of bank 0: the kept packets' lines and misses
+    for (int k = CROWD_RELEASES; k < chosen.size(); k++) begin
+      packet  = held[chosen[k]];
+      address = {2'b00, line_addr(packet.base, packet.id, 0)};
+      index   = (read_bank(address) == 0) ? 0 : 1;
+      read_queue_addr.push_back(packet.read_address(index, 6'(rng.below(64))));
+      read_queue_target.push_back(packet);
+      packet.reads_open++;
+    end
+    fill_bank    = 0;
+    fill_reads   = 1'b1;
+    miss_percent = 40;
+    start        = cycle;
+    start_reads  = reads_accepted;
+    wait_core(20);
+
+    // half the releases first, the rest against the new packets
+    for (int k = 0; k < CROWD_RELEASES / 2; k++) begin
+      release_now(held[chosen[k]]);
+    end
+    wait_core(CROWD_RELEASES);
+    for (int k = 0; k < CROWD_RELEASES; k++) begin
+      packet      = make_packet(plan_of(2, 1, 15, 17, 5), rng.range(65, 128), "crowd");
+      packet.hold = 1'b1;
+      newer.push_back(packet);
+      send(packet);
+    end
+    for (int k = CROWD_RELEASES / 2; k < CROWD_RELEASES; k++) begin
+      release_now(held[chosen[k]]);
+    end
+
+    // writes stop after the last line and the last invalidate land
+    while (!newer[CROWD_RELEASES - 1].complete || release_queue.size() > 0 || rel_on_port) begin
+      wait_core(1);
+      if (cycle > start + 2000) begin
+        fail("bench: crowd packets not taken in 2000 cycles");
+        return;
+      end
+    end
+    writes_end = cycle + longint'(STASH_CYCLES);
+    foreach (newer[k]) begin
+      if (newer[k].line_cycle[1] + longint'(STASH_CYCLES) > writes_end) begin
+        writes_end = newer[k].line_cycle[1] + longint'(STASH_CYCLES);
+      end
+    end
+    for (int k = 0; k < CROWD_RELEASES; k++) begin
+      if (held[chosen[k]].release_cycle + longint'(INVALIDATE_CYCLES) + 1 > writes_end) begin
+        writes_end = held[chosen[k]].release_cycle + longint'(INVALIDATE_CYCLES) + 1;
+      end
+    end
+    while (cycle < writes_end) begin
+      wait_core(1);
+    end
+
+    // no new reads from here, and every read taken must answer
+    fill_reads = 1'b0;
+    fill_bank  = -1;
+    read_queue_addr.delete();
+    foreach (read_queue_target[k]) begin
+      if (read_queue_target[k] != null) begin
+        read_queue_target[k].reads_open--;
+      end
+    end
+    read_queue_target.delete();
+    wait_core(1);
+    stop = cycle;
+    foreach (model.outstanding[tag]) begin
+      pending.push_back(model.outstanding[tag]);
+    end
+    last_answer = stop;
+    foreach (pending[k]) begin
+      while (pending[k].transfer_cycle < 0 && cycle <= stop + longint'(READ_BOUND) + 2 * longint'(pending.size())) begin
+        wait_core(1);
+      end
+      if (pending[k].transfer_cycle < 0) begin
+        fail($sformatf("read %0d of bank %0d, taken in cycle %0d, not answered %0d cycles after the writes to bank 0 stopped",
+                       pending[k].tag, pending[k].bank, pending[k].accept_cycle, READ_BOUND + 2 * pending.size()));
+        break;
+      end
+      if (pending[k].transfer_cycle > last_answer) begin
+        last_answer = pending[k].transfer_cycle;
+      end
+    end
+    wait_reads_done(400);
+    drain_reads_of(newer);
+    foreach (newer[k]) begin
+      address = {2'b00, line_addr(newer[k].base, newer[k].id, 0)};
+      if (read_bank(address) >= 2) begin
+        fail($sformatf("bench: crowd packet %0d took ID %0d, which has no header line in bank 0", newer[k].serial,
+                       newer[k].id));
+      end
+    end
+    $display("NOTE bank 0 crowded from cycle %0d for %0d cycles by %0d releases and %0d packets, %0d reads taken, %0d open at the stop, last answered %0d cycles after it",
+             start, writes_end - start, CROWD_RELEASES, CROWD_RELEASES, reads_accepted - start_reads, pending.size(),
+             last_answer - stop);
+
+    for (int k = 0; k < CROWD_RELEASES; k++) begin
+      held[chosen[k]] = newer[k];
+    end
   endtask
 
   // the 1024 header lines must fill every way of every set of every bank
@@ -1804,7 +2024,115 @@ module pbc_tb;
       read_now(low_half[k].read_address(0, 6'd2), null, 1'b0, 0);
     end
     wait_reads_done(1000);
+
+    // reads held after their tag compare while a new base rewrites their way,
+    // with the bank's response path filled to several depths
+    cfg_write_reg(ADDR_CTRL, 32'd1);
+    for (int fillers = 6; fillers <= 9; fillers++) begin
+      held_read_across_base(15'h0002, fillers, 2);
+      held_read_across_base(15'h0000, fillers, 3);
+    end
+    cfg_write_reg(ADDR_CTRL, 32'd2);
     finish_run();
+  endtask
+
+  // With one base every rewrite of a way carries the same tag, so only a new
+  // base lets another packet's header into the way that a held read matched.
+  // The read is taken after the release, so it may return the released line
+  // or a miss, never the new packet's line.
+  task automatic held_read_across_base(logic [14:0] new_base, int fillers, int release_gap);
+    pbc_packet   owner;
+    pbc_packet   packet;
+    pbc_packet   newer[$];
+    pbc_packet   landed;
+    pbc_read     held;
+    logic [33:0] address;
+    logic [33:0] other;
+    longint      start;
+
+    // one stashed line, its descriptor taken
+    owner         = make_packet(plan_of(0, 1, 5, 17, 5), 60, "held read owner");
+    owner.hold    = 1'b1;
+    owner.no_read = 1'b1;
+    send_and_wait(owner, 300);
+    address = {2'b00, line_addr(owner.base, owner.id, 0)};
+
+    // responses held, and the bank's response path filled
+    stall_force[PORT_RSP] = 1'b1;
+    for (int k = 0; k < fillers; k++) begin
+      read_now(bank_miss_address(2'(read_bank(address))), null, 1'b0, 0);
+    end
+    start = cycle;
+    while (due_addr.size() > 0 || req_on_port) begin
+      wait_core(1);
+      if (cycle > start + 200) begin
+        fail($sformatf("bench: %0d reads of bank %0d not taken in 200 cycles with rd_rsp_ready low", fillers,
+                       read_bank(address)));
+        return;
+      end
+    end
+    wait_core(16);
+
+    // the release, then a read of the released line that compares and waits
+    marked_reads.delete();
+    release_now(owner);
+    queue_due({address, 6'd0}, null, 1'b0, cycle + 1 + longint'(release_gap), 1'b0, 1'b1, null);
+    while (marked_reads.size() == 0) begin
+      wait_core(1);
+    end
+    held = marked_reads[0];
+    if (!owner.release_sent || held.accept_cycle <= owner.release_cycle) begin
+      fail($sformatf("bench: held read taken in cycle %0d, not after the release", held.accept_cycle));
+    end
+
+    // the new base applies once every ID is free
+    cfg_write_reg(ADDR_BASE, 32'(new_base));
+    start  = cycle;
+    landed = null;
+    while (landed == null) begin
+      for (int k = 0; k < 8; k++) begin
+        packet         = make_packet(plan_of(0, 1, 5, 6, 5), rng.range(14, 64), "new base");
+        packet.hold    = 1'b1;
+        packet.no_read = 1'b1;
+        newer.push_back(packet);
+        send(packet);
+      end
+      while (!newer[newer.size() - 1].desc_taken) begin
+        wait_core(1);
+        if (cycle > start + 4000) begin
+          fail($sformatf("bench: no packet reached bank %0d set %0d way %0d under base %h", read_bank(address),
+                         read_set(address), header_way(owner.id, 0), new_base));
+          return;
+        end
+      end
+      foreach (newer[k]) begin
+        other = {2'b00, line_addr(newer[k].base, newer[k].id, 0)};
+        if (landed == null && read_bank(other) == read_bank(address) && read_set(other) == read_set(address)
+            && header_way(newer[k].id, 0) == header_way(owner.id, 0)) begin
+          landed = newer[k];
+        end
+      end
+    end
+    if (held.transfer_cycle >= 0) begin
+      fail("bench: held read answered before the new packet's header was written");
+    end
+
+    // responses flow again
+    stall_force[PORT_RSP] = 1'b0;
+    wait_reads_done(400);
+    if (held.status != RSP_MISS && held.data == landed.lines[0]) begin
+      fail($sformatf("read %0d of packet %0d's line 0 (ID %0d base %h), held after its tag compare, returned packet %0d's header (ID %0d base %h) written %0d cycles after the read was taken",
+                     held.tag, owner.serial, owner.id, owner.base, landed.serial, landed.id, landed.base,
+                     landed.line_cycle[0] + longint'(STASH_CYCLES) - held.accept_cycle));
+    end
+    $display("NOTE held read %0d: %0d fillers, taken %0d cycles after the release, status %0d, %0d packets until one reached its way",
+             held.tag, fillers, held.accept_cycle - owner.release_cycle, held.status, newer.size());
+
+    foreach (newer[k]) begin
+      newer[k].hold = 1'b0;
+      release_now(newer[k]);
+    end
+    drain(2000);
   endtask
 
   // single and double errors through INJECT
@@ -2288,7 +2616,12 @@ module pbc_tb;
     req_wait            = 0;
     tag_next            = 0;
     fill_reads          = 1'b0;
+    fill_bank           = -1;
     miss_percent        = 10;
+    reads_after_desc    = 0;
+    req_miss            = 1'b0;
+    req_mark            = 1'b0;
+    req_after           = null;
     reads_accepted      = 0;
     responses           = 0;
     rel_on_port         = 1'b0;
