@@ -128,8 +128,8 @@ they are asserted. Their minimum lengths and effects are given below.
 ==============  ========================  ================================================
 Reset           Minimum                   After it rises
 ==============  ========================  ================================================
-``rst_n``       4 cycles of ``clk``       every bank clears its tags in 64 cycles and the
-                                          core domain fetches the configuration. The ports
+``rst_n``       4 cycles of ``clk``,      every bank clears its tags in 64 cycles and the
+                5 after power-up          core domain fetches the configuration. The ports
                                           stay not ready and ``STATUS.READY`` stays low
                                           until both are done.
 ``cfg_rst_n``   4 cycles of ``cfg_clk``   the configuration registers hold their reset

@@ -399,8 +399,10 @@ defined effect.
 ==============  ========================  ========================================================================
 Reset           Minimum                   Reason
 ==============  ========================  ========================================================================
-``rst_n``       4 cycles of ``clk``       The reset pipeline is three registers deep, so every register must see it
-                                          for at least one cycle after the pipeline has filled.
+``rst_n``       4 cycles of ``clk``,      The reset pipeline is three registers deep, so every register must see it
+                5 after power-up          for at least one cycle after the pipeline has filled. After power-up the
+                                          first edge only loads the group clock gates' enables and reaches no
+                                          register behind them.
 ``cfg_rst_n``   4 cycles of ``cfg_clk``   The core domain must see the configuration request fall and drop its
                                           acknowledge (about 3 cycles of ``clk``) before the configuration domain's
                                           acknowledge synchroniser leaves reset.
