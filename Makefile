@@ -7,6 +7,8 @@ include $(ROOT)/tools/tools.mk
 include $(ROOT)/flow/flow.mk
 include $(ROOT)/tools/scan.mk
 include $(ROOT)/flow/scan.mk
+include $(ROOT)/tools/xcheck.mk
+include $(ROOT)/flow/signoff.mk
 -include $(ROOT)/model/murphi/model.mk
 
 SIGNOFF       ?= signoff

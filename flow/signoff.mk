@@ -1,0 +1,154 @@
+# ---------------------------------------------------------------
+# signoff.mk: whole sign-off run and the project's own checks
+# ---------------------------------------------------------------
+FINAL_SIGNOFF := $(FLOW_ROOT)/build/signoff
+OWN_BUILD     := $(FLOW_ROOT)/build/ownchecks
+OWN_THREADS   ?= 4
+OWN_LEVELS    := bank top
+OWN_MODES     := func shift capture
+OWN_CORNERS   := slow fast
+
+# ===============================================================
+# Whole run
+# ===============================================================
+# Both levels are built to GDS, the bank's abstract between them, one
+# layout job at a time. Each level's sign-off then runs alone, the bank
+# first, since a whole run takes most of the machine's memory and the top's
+# run reads the bank's. The own checks follow on what the runs left. Every
+# step after the build runs even when one before it failed, so that one run
+# gives every figure. Only SIGNOFF PASS passes a level: OPEN exits 0 with
+# its pending items still failing.
+signoff:
+	$(MAKE) --no-print-directory -j 1 finish-bank abstract-bank finish-top
+	$(MAKE) --no-print-directory -k -j 1 signoff-bank signoff-top signoff-scripts
+
+signoff-bank signoff-top: signoff-%:
+	@mkdir -p $(FINAL_SIGNOFF)
+	$(SIGNOFF) run signoff/pbc_$*.toml -j $(SIGNOFF_CORES) --out $(FINAL_SIGNOFF)/pbc_$* > $(FINAL_SIGNOFF)/pbc_$*.log 2>&1; \
+	  status=$$?; tail -40 $(FINAL_SIGNOFF)/pbc_$*.log; \
+	  test $$status -eq 0 && tail -1 $(FINAL_SIGNOFF)/pbc_$*.log | grep -q '^SIGNOFF PASS'
+
+# Each family of checks runs all of its cases before it fails.
+OWN_CHECKS := own-scan xcheck check-vt-share check-outline flat-timing check-clock-slew
+
+signoff-scripts:
+	$(MAKE) --no-print-directory -k -j 1 $(OWN_CHECKS)
+
+.PHONY: signoff signoff-bank signoff-top signoff-scripts $(OWN_CHECKS)
+
+# ===============================================================
+# Final results
+# ===============================================================
+# The databases are the flow's; the netlists and parasitics are the ones
+# that each level's sign-off run wrote and timed.
+OWN_ODB_bank       ?= $(call results_of,pbc_bank)/6_final.odb
+OWN_ODB_top        ?= $(call results_of,pbc_top)/6_final.odb
+OWN_NETLIST_bank   ?= $(FINAL_SIGNOFF)/pbc_bank/layout/final.v
+OWN_NETLIST_top    ?= $(FINAL_SIGNOFF)/pbc_top/layout/final.v
+OWN_SPEF_bank_slow ?= $(FINAL_SIGNOFF)/pbc_bank/parasitics/SS.spef
+OWN_SPEF_bank_fast ?= $(FINAL_SIGNOFF)/pbc_bank/parasitics/FF.spef
+OWN_SPEF_top_slow  ?= $(FINAL_SIGNOFF)/pbc_top/parasitics/SS.spef
+OWN_SPEF_top_fast  ?= $(FINAL_SIGNOFF)/pbc_top/parasitics/FF.spef
+
+OWN_SDC_DIR        ?= $(FLOW_ROOT)/constraints
+OWN_LEFS           := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS)
+OWN_LIBS_bank_slow := $(SLOW_CELL_LIBS) $(SRAM_LIBS)
+OWN_LIBS_bank_fast := $(FAST_CELL_LIBS) $(SRAM_LIBS)
+OWN_LIBS_top_slow  := $(OWN_LIBS_bank_slow) $(BANK_ABSTRACT)/pbc_bank_slow.lib
+OWN_LIBS_top_fast  := $(OWN_LIBS_bank_fast) $(BANK_ABSTRACT)/pbc_bank_fast.lib
+
+# $(call own_word,N): the Nth word of a run's name, between dashes
+own_word = $(word $(1),$(subst -, ,$*))
+
+# $(call own_layout_run,LOG,SCRIPT,SETTINGS)
+# The layout tool runs a check script with its settings in the environment.
+define own_layout_run
+	@mkdir -p $(dir $(1))
+	@echo "$(notdir $(2)): $(1)"
+	@$(strip $(3)) $(PNR_EXE) -no_init -no_splash -exit -threads $(OWN_THREADS) $(2) > $(1) 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL|none) ' $(1); tail -1 $(1); exit $$status
+endef
+
+# ===============================================================
+# Scan chains
+# ===============================================================
+# Slot shares and chain lengths, then the shift through every chain, on
+# the final netlists
+own-scan:
+	$(MAKE) --no-print-directory scan SCAN_STAGE=6_final
+
+# ===============================================================
+# Four-state reset check
+# ===============================================================
+XCHECK_BENCH := $(FLOW_ROOT)/tests/xcheck/pbc_xcheck_tb.sv
+XCHECK_RTL   := $(BANK_RTL) $(filter-out $(BANK_RTL),$(TOP_RTL)) $(wildcard $(FLOW_ROOT)/sim/cells/*.sv) $(SCAN_MACROS)
+
+xcheck:
+	$(MAKE) --no-print-directory -k xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
+	$(call xcheck_simulate,$(OWN_BUILD)/xcheck/rtl,$(XCHECK_RTL) $(XCHECK_BENCH))
+
+xcheck-netlist: $(SCAN_BANK_NETLIST) $(SCAN_TOP_NETLIST) $(SCAN_CELLS)
+	$(call xcheck_simulate,$(OWN_BUILD)/xcheck/netlist, \
+	  $(SCAN_TOP_NETLIST) $(SCAN_BANK_NETLIST) $(SCAN_CELLS) $(SCAN_MACROS) $(XCHECK_BENCH))
+
+.PHONY: xcheck-rtl xcheck-netlist
+
+# ===============================================================
+# Threshold share and outline
+# ===============================================================
+check-vt-share:
+	$(MAKE) --no-print-directory -k $(OWN_LEVELS:%=check-vt-share-%)
+
+$(OWN_LEVELS:%=check-vt-share-%): check-vt-share-%:
+	$(call own_layout_run,$(OWN_BUILD)/vt_share/$*.log,$(FLOW_ROOT)/scripts/check_vt_share.tcl, \
+	  VT_LEVEL=$* VT_ODB=$(OWN_ODB_$*))
+
+check-outline:
+	$(MAKE) --no-print-directory -k $(OWN_LEVELS:%=check-outline-%)
+
+$(OWN_LEVELS:%=check-outline-%): check-outline-%:
+	$(call own_layout_run,$(OWN_BUILD)/outline/$*.log,$(FLOW_ROOT)/scripts/check_outline.tcl, \
+	  OUTLINE_LEVEL=$* OUTLINE_ODB=$(OWN_ODB_$*))
+
+.PHONY: $(OWN_LEVELS:%=check-vt-share-%) $(OWN_LEVELS:%=check-outline-%)
+
+# ===============================================================
+# Flat timing across the hierarchy
+# ===============================================================
+# One session for each mode and corner, named MODE-CORNER
+FLAT_RUNS := $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),flat-timing-$(mode)-$(corner)))
+
+flat-timing:
+	$(MAKE) --no-print-directory -k $(FLAT_RUNS)
+
+$(FLAT_RUNS): flat-timing-%:
+	$(call own_layout_run,$(OWN_BUILD)/flat_timing/$*.log,$(FLOW_ROOT)/scripts/flat_timing.tcl, \
+	  FLAT_MODE=$(call own_word,1) FLAT_CORNER=$(call own_word,2) \
+	  FLAT_SDC=$(OWN_SDC_DIR)/pbc_top_$(call own_word,1).sdc \
+	  FLAT_LEFS='$(OWN_LEFS)' FLAT_LIBS='$(OWN_LIBS_bank_$(call own_word,2))' \
+	  FLAT_TOP_NETLIST=$(OWN_NETLIST_top) FLAT_TOP_SPEF=$(OWN_SPEF_top_$(call own_word,2)) \
+	  FLAT_BANK_NETLIST=$(OWN_NETLIST_bank) FLAT_BANK_SPEF=$(OWN_SPEF_bank_$(call own_word,2)))
+
+.PHONY: $(FLAT_RUNS)
+
+# ===============================================================
+# Clock-tree slew
+# ===============================================================
+# One session for each level, mode and corner, named LEVEL-MODE-CORNER
+SLEW_RUNS := $(foreach level,$(OWN_LEVELS),$(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS), \
+               check-clock-slew-$(level)-$(mode)-$(corner))))
+
+check-clock-slew:
+	$(MAKE) --no-print-directory -k $(SLEW_RUNS)
+
+$(SLEW_RUNS): check-clock-slew-%:
+	$(call own_layout_run,$(OWN_BUILD)/clock_slew/$*.log,$(FLOW_ROOT)/scripts/check_clock_slew.tcl, \
+	  SLEW_LEVEL=$(call own_word,1) SLEW_MODE=$(call own_word,2) SLEW_CORNER=$(call own_word,3) \
+	  SLEW_ODB=$(OWN_ODB_$(call own_word,1)) \
+	  SLEW_SDC=$(OWN_SDC_DIR)/pbc_$(call own_word,1)_$(call own_word,2).sdc \
+	  SLEW_SPEF=$(OWN_SPEF_$(call own_word,1)_$(call own_word,3)) \
+	  SLEW_LIBS='$(OWN_LIBS_$(call own_word,1)_$(call own_word,3))')
+
+.PHONY: $(SLEW_RUNS)
