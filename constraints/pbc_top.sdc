@@ -25,8 +25,16 @@ source $constraints_dir/pbc_top_crossings.sdc
 # ===============================================================
 # test_mode and scan_en are left free, so that the group scan enable and
 # the shift paths are built and repaired at the functional clock.
-set_input_delay {*}$core -max 400 [get_ports {test_mode scan_en}]
-set_input_delay {*}$core -min 0   [get_ports {test_mode scan_en}]
+# The stagger controller samples both at the clock corner, so once the tree
+# stands their budget counts from its registers' clock pins, as in capture
+# mode, and not from the mean arrival at the port registers.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set controller [list -clock clk -reference_pin [get_pins {u_stagger.shift_frame_q*/CLK}]]
+} else {
+  set controller [list -clock clk]
+}
+set_input_delay {*}$controller -max 400 [get_ports {test_mode scan_en}]
+set_input_delay {*}$controller -min 0   [get_ports {test_mode scan_en}]
 
 # The stagger controller launches the group scan enable on the falling edge
 # of clk. With ideal clocks it would get half a period to reach every scan
@@ -35,8 +43,12 @@ set_input_delay {*}$core -min 0   [get_ports {test_mode scan_en}]
 # and placement and repair leave that path alone. Its net still gets a
 # buffer tree from the repair of load and wire length. Once
 # clock_tree_built is set the enable is free again and timed with the tree.
+# A session that read this file before the tree keeps the case analysis,
+# so it is removed again explicitly.
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
   set_case_analysis 1 [get_pins {u_stagger.group_scan_en_q*/QN}]
+} else {
+  unset_case_analysis [get_pins {u_stagger.group_scan_en_q*/QN}]
 }
 
 # ===============================================================

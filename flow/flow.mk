@@ -132,10 +132,12 @@ $$($(2)_DIR)/place.done: $$($(2)_DIR)/stamps/place.sha
 
 place-$(1): $$($(2)_DIR)/place.done
 
-# Clock tree, with the SRAM clocks and the repair in its hooks
+# Clock tree, with the SRAM clocks, the level's own trunks and scan enable
+# tree and the repair in its hooks
 $$($(2)_DIR)/stamps/cts.sha: $$($(2)_DIR)/place.done FORCE
 	$$(call content_stamp,$$@,$$($(2)_RESULTS)/3_place.odb $$($(2)_RESULTS)/3_place.sdc $(call sdc_inputs,$(4)) \
-	  $(FLOW_ROOT)/flow/$(2)/config.mk $(FLOW_HOOKS)/cts_prepare.tcl $(FLOW_HOOKS)/cts_repair.tcl,$(LAYOUT_DONT_USE))
+	  $(FLOW_ROOT)/flow/$(2)/config.mk $(FLOW_HOOKS)/cts_prepare.tcl $(FLOW_HOOKS)/cts_repair.tcl \
+	  $(wildcard $(FLOW_HOOKS)/$(1)_clock_*.tcl $(FLOW_HOOKS)/$(1)_scan_*.tcl),$(LAYOUT_DONT_USE))
 
 $$($(2)_DIR)/cts.done: $$($(2)_DIR)/stamps/cts.sha
 	$$(call orfs_steps,$(2),$(4),do-4_1_cts do-4_cts)

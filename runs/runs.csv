@@ -14,3 +14,15 @@ bank-2,6360818,pbc_bank,3_place,0.0,0.0,34.6,0.1000,,2489.4,16552,"bank-1 repeat
 bank-3,3914ec5,pbc_bank,4_cts,-19.7,-84.5,14.9,,,,,"SRAM clock pins detached before the tree and hung on buffers fed from the nearest register leaves; u_data0 clocked 75 ps after the latest register; 6384 hold buffers; flow SDC, placement parasitics; rejected; uncommitted changes"
 bank-4,3914ec5,pbc_bank,6_final,0.0,0.0,10.7,2,0,2863.3,20990,"first routed bank, whole sign-off; worst setup +8.0 ps func SS; IR 1.02% VDD and 0.98% VSS at the tag macros against 0.5%; every other check passes; uncommitted changes"
 bank-5,a7ed54d,pbc_bank,6_final,0.0,0.0,9.1,1,0,2907.6,21411,"tag macro grid of M5 straps every 0.54 um, M6 straps every 2.7 um; IR 0.25%; worst setup +10.8 ps func SS; whole sign-off open on record alone; overflow counts gcell edges over the adjusted capacity, each with free tracks; uncommitted changes"
+top-K,a7ed54d,pbc_top,3_place,-30.0,-30.0,,,,4115.8,38455,"chains stitched at the top on scan bits 32 to 39 and the bank views of a stitched bank; flow SDC; test_mode from x = 216 um on the north edge to u_stagger.gate_enable_q[3]; uncommitted changes"
+top-L,a7ed54d,pbc_top,3_place,0.0,0.0,,,,,38797,"stagger controller held at the southwest corner, test_mode and scan_en at the west end of the north edge; flow SDC worst +20.5 ps; uncommitted changes"
+top-M,a7ed54d,pbc_top,4_cts,-644.5,-177142.1,,,,,,"trunks of 4 x 102 um, one tree call on the tap, the gate outputs and the mux output; top registers 601 to 909 ps at SS; hold repair stopped at the buffer cap (RSZ-0060); rejected; uncommitted changes"
+top-N,a7ed54d,pbc_top,6_final,-173.9,-14312.8,7.3,3357,0,,,"resynthesis on the new bank views; gate trees first, bank trunks of 11 steps; top registers up to 796 ps at SS; func SDC at SS, hold at FF; final report stopped at PSM-0021 and the GDS merge found no bank GDS; uncommitted changes"
+top-P,a7ed54d,pbc_top,4_cts,-142.5,-1665.5,2.1,,,,,"clock gates moved to their registers, one tree behind the kept trunks, BUFx24 root, steps up to 150 um, bank trunks of 5 steps; top registers 528 to 562 ps at SS; flow SDC; uncommitted changes"
+top-Q,a7ed54d,pbc_top,4_cts,-178.4,-4516.6,10.4,,,,,"a copy of each clock gate for every 80 um of its registers; gate enables worse; rejected; uncommitted changes"
+top-R,a7ed54d,pbc_top,4_cts,-142.5,-1665.5,2.1,,,,,"-useful_skew 60 on top-P; no change; rejected; uncommitted changes"
+top-S,a7ed54d,pbc_top,6_final,-100.0,-2102.3,-8.2,2033,0,,,"top-P routed to GDS with the bank GDS merged; func SDC at SS, hold at FF; capture at SS -2170.2 ps at u_bank0/scan_en through the placement's enable tree of 22 levels; uncommitted changes"
+top-T,a7ed54d,pbc_top,4_cts,-215.2,-5148.4,8.8,,,,,"enable's case analysis removed after the tree, the placement's enable tree repaired in place; rejected; uncommitted changes"
+top-U,a7ed54d,pbc_top,4_cts,-92.4,-1153.4,2.5,,,,,"group scan enable tree built after the tree: two spines, 17 buffers, 98 groups; capture at SS -60.9 ps; flow SDC; uncommitted changes"
+top-V,a7ed54d,pbc_top,4_cts,-176.5,-2813.6,10.3,,,,,"enable spines with steps of 70 um; rejected; uncommitted changes"
+top-W,a7ed54d,pbc_top,6_final,-132.6,-2279.0,-2.0,1841,0,6902.4,63651,"top-U routed to GDS with the bank GDS merged; func SDC at SS, hold at FF; capture SS -51.7 ps, shift SS -52.5 ps, test-mode hold FF -4.7 ps; insertion 590 ps and spread 71 ps at SS with the bank view; overflow counts gcell edges over the adjusted capacity, each with free tracks; no sign-off run; uncommitted changes"

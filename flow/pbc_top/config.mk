@@ -8,7 +8,7 @@ export DESIGN_NAME      = pbc_top
 export DESIGN_NICKNAME  = pbc_top
 export PLATFORM         = asap7
 
-# Partition views from the bank's placed database
+# Partition views from the bank's routed database
 BANK_VIEWS_DIR ?= $(FLOW_DIR)/../build/flow/pbc_bank/abstract
 
 # Corners
@@ -19,6 +19,8 @@ export SLOW_LIB_FILES   = $(SLOW_CELL_LIBS) $(SRAM_LIBS) $(BANK_VIEWS_DIR)/pbc_b
 export FAST_LIB_FILES   = $(FAST_CELL_LIBS) $(SRAM_LIBS) $(BANK_VIEWS_DIR)/pbc_bank_fast.lib
 export ADDITIONAL_LEFS  = $(SRAM_LEFS) $(BANK_VIEWS_DIR)/pbc_bank.lef
 export ADDITIONAL_LIBS  = $(SRAM_LIBS) $(BANK_VIEWS_DIR)/pbc_bank_slow.lib
+# The routed bank's layout, merged into the top's GDS
+export ADDITIONAL_GDS   = $(BANK_VIEWS_DIR)/../results/asap7/pbc_bank/base/6_final.gds
 
 # Floorplan
 # The die is 452.304 x 282.69 um, 1.6:1. Its core height is the bank's die
@@ -44,17 +46,16 @@ export IO_PLACER_V      = M5
 export PDN_TCL          = $(FLOW_DIR)/scripts/top_pdn.tcl
 
 # Scan
+# The flops are swapped for scan flops after the floorplan and stitched in
+# eight chains by their place after the first global placement. The top's
+# chains take scan_in and scan_out bits 32 to 39, above the banks' 32 bits.
 # The top's flops take the group scan enable that also feeds the banks; the
 # stagger controller's own registers make the group clocks and stay plain.
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_ENABLE_NET  = u_bank0/scan_en
+export SCAN_CHAIN_BASE  = 32
 export NON_SCAN_FLOPS   = u_stagger.*
-
-# Until the chains are stitched each bank ties its scan outputs low, so its
-# timing view has no arc to them and the top's scan_out[31:0] stay
-# unconstrained. The flow's checks accept exactly these ports.
-export UNTIMED_OUTPUTS  = $(foreach bit,$(shell seq 0 31),scan_out[$(bit)])
-export UNTIMED_REASON   = the banks tie their scan outputs low until the chains are stitched, so no arc reaches scan_out[31:0]
 
 # Routing
 export MIN_ROUTING_LAYER = M2
@@ -66,3 +67,46 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT  = 100
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
+
+# Clock tree
+# The trunks from the stagger controller are built by script ahead of the
+# tree, in BUFx12 on M5. Each bank trunk is 410 um long in five steps,
+# enough to reach bank 3's clock pin from the corner, and the nearer trunks
+# fold back on their lanes. The top's trunk runs 245 um in three steps to
+# the tap in the middle of the south strip. The tree builder then makes the
+# top's tree behind the tap, which ends about 260 ps after it, so the banks'
+# registers, about 230 ps behind their clock pins, come level with the
+# top's. BUFx24 at the root and steps of up to 150 um took about 120 ps off
+# that tree against BUFx12 alone and steps of 100 um. Timing is repaired
+# once the port budgets have been set again against the tree.
+export CLOCK_TRUNK_CELL = BUFx12_ASAP7_75t_L
+export CLOCK_TRUNK_LENGTH = 410
+export CLOCK_TRUNK_STEPS = 5
+export CLOCK_TRUNK_LANES = 8.1 12.15 16.2 20.25 24.3
+export CLOCK_TOP_TRUNK_LENGTH = 245
+export CLOCK_TOP_TRUNK_STEPS = 3
+export CLOCK_TAP_X      = 226
+export CTS_ARGS         = -buf_list "BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L" \
+                          -root_buf BUFx24_ASAP7_75t_L -max_skew 40 -max_slew 60 -distance_between_buffers 150
+export PRE_CTS_TCL      = $(FLOW_DIR)/scripts/top_clock_trunks.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Scan enable tree
+# The group scan enable is held until the tree stands. It then gets a tree
+# of its own, two spines of BUFx12 at most 100 um apart from an inverter at
+# the controller, and from the nearest spine buffer a chain to each group
+# of at most 64 sinks within a square of 40 um. The hook then runs the
+# repair.
+export SCAN_ENABLE_ROOT_CELL = INVx8_ASAP7_75t_L
+export SCAN_ENABLE_CELL = BUFx12_ASAP7_75t_L
+export SCAN_ENABLE_STEP = 100
+export SCAN_ENABLE_REGION = 40
+export SCAN_ENABLE_FANOUT = 64
+export POST_CTS_TCL     = $(FLOW_DIR)/scripts/top_scan_enable.tcl
+
+# Every SRAM input holds 50 ps after the clock. The margin covers the
+# difference between the flow's estimate and extraction.
+export HOLD_SLACK_MARGIN = 15
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/top_final_report.tcl

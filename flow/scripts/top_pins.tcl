@@ -14,13 +14,15 @@ set west_ports  [lmap port [get_ports {ing_*}] {get_full_name $port}]
 set south_ports [lmap port [get_ports {tail_*}] {get_full_name $port}]
 set east_ports  [lmap port [get_ports {rd_*}] {get_full_name $port}]
 set desc_ports  [lmap port [get_ports {desc_*}] {get_full_name $port}]
-set north_ports [lmap port [get_ports {cfg_* test_mode scan_*}] {get_full_name $port}]
+set north_ports [lmap port [get_ports {cfg_* scan_in* scan_out*}] {get_full_name $port}]
+set test_ports  {test_mode scan_en}
 set corner_ports {clk rst_n}
 
 foreach port [get_ports *] {
   set name [get_full_name $port]
   if {$name ni $corner_ports && $name ni $west_ports && $name ni $south_ports
-      && $name ni $east_ports && $name ni $desc_ports && $name ni $north_ports} {
+      && $name ni $east_ports && $name ni $desc_ports && $name ni $north_ports
+      && $name ni $test_ports} {
     error "top_pins: port $name has no edge"
   }
 }
@@ -40,6 +42,12 @@ set_io_pin_constraint -pin_names $south_ports -region bottom:$tail_lx-$tail_ux
 set_io_pin_constraint -pin_names $east_ports  -region right:*
 set_io_pin_constraint -pin_names $desc_ports  -region right:$die_ly-$desc_uy
 set_io_pin_constraint -pin_names $north_ports -region top:*
+
+# The stagger controller stands at the clock corner and samples scan_en
+# and test_mode there, so both pins stand at the west end of the north
+# edge, where the way down the west column is shortest.
+set test_ux [expr {$die_lx + 12.0}]
+set_io_pin_constraint -pin_names $test_ports  -region top:$die_lx-$test_ux
 
 # Clock and reset at the southwest corner, where the cluster spine enters
 place_pin -pin_name clk   -layer M5 -location [list [expr {$die_lx + 2.0}] $die_ly] -force_to_die_boundary

@@ -1,0 +1,215 @@
+# ---------------------------------------------------------------
+# top_clock_trunks.tcl: clock trunks from the stagger controller
+# ---------------------------------------------------------------
+# The flow sources its hooks inside a procedure, so the names that the
+# procedures below share are global.
+global block dbu trunk_cell trunk_nets lanes
+
+set block      [ord::get_db_block]
+set dbu        [$block getDbUnitsPerMicron]
+set trunk_cell [[ord::get_db] findMaster $::env(CLOCK_TRUNK_CELL)]
+
+# The platform estimates clock wires at 51 ohm/um, and the trunks and the
+# tree run on M5, which has 19.
+set_wire_rc -clock -layer M5
+
+proc find_inst {name} {
+  global block
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "top_clock_trunks: no instance $name"
+  }
+  return $inst
+}
+
+proc center_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# One trunk buffer at a point in microns, driven from a net; returns its
+# output net.
+proc trunk_buffer {name point input} {
+  global block dbu trunk_cell
+  lassign $point x y
+  set inst [odb::dbInst_create $block $trunk_cell $name]
+  set half_width [expr {[$trunk_cell getWidth] / 2}]
+  $inst setLocation [expr {round($x * $dbu) - $half_width}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# Points at equal steps along a path of straight runs. The path is a list of
+# corners in microns; the points lie at lengths step, 2 step, ... short of
+# its end.
+proc points_along {path step count} {
+  set points {}
+  set walked 0.0
+  set target $step
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set run [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    while {[llength $points] < $count && $target <= $walked + $run + 1e-6} {
+      set share [expr {$run > 0 ? ($target - $walked) / $run : 0.0}]
+      lappend points [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+      set target [expr {$target + $step}]
+    }
+    set walked [expr {$walked + $run}]
+  }
+  return $points
+}
+
+# A path of the given length from a start point along a lane to an end
+# point. Where the end is nearer than the length, the path runs east past
+# it and folds back, so every trunk has the same length of wire.
+proc lane_path {start lane end length} {
+  lassign $start xs ys
+  lassign $end xe ye
+  set direct [expr {abs($lane - $ys) + abs($xe - $xs) + abs($ye - $lane)}]
+  if {$length < $direct - 1e-6} {
+    error "top_clock_trunks: a trunk of $length um cannot reach ($xe, $ye), which lies $direct um away"
+  }
+  set fold [expr {max($xs, $xe) + ($length - $direct) / 2.0}]
+  return [list $start [list $xs $lane] [list $fold $lane] [list $xe $lane] $end]
+}
+
+# ===============================================================
+# Root
+# ===============================================================
+# One buffer beside the clk pin drives the controller's registers and the
+# five root gates.
+set clock_port [$block findBTerm clk]
+set clock_net  [$clock_port getNet]
+set port_box   [$clock_port getBBox]
+set root_point [list [expr {[$port_box xMin] / double($dbu)}] [expr {[$port_box yMax] / double($dbu) + 2.0}]]
+
+set root_loads [$clock_net getITerms]
+set root_net   [trunk_buffer clock_root $root_point $clock_net]
+foreach iterm $root_loads {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+set trunk_nets [list $root_net]
+
+# ===============================================================
+# Trunks
+# ===============================================================
+# Each root gate drives a buffer beside it, then a trunk of equal steps along
+# its own lane of the south strip to a last buffer at its end. A bank
+# trunk ends under its bank's clock pin, at the middle of the bank's south
+# edge. The four bank trunks have the same length and the same buffers, so
+# they match at every corner; the nearer ones run east past their bank and
+# fold back.
+set lanes $::env(CLOCK_TRUNK_LANES)
+
+proc root_gate {group} {
+  return [find_inst "u_stagger.g_group\[$group\].u_gate.u_icg"]
+}
+
+# One trunk from a root gate to an end point; returns its last net.
+proc build_trunk {group end length trunk_steps} {
+  global dbu lanes trunk_nets
+  set gate [root_gate $group]
+  lassign [center_of $gate] x y
+  set start [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set path  [lane_path $start [lindex $lanes $group] $end $length]
+  set step_length [expr {double($length) / $trunk_steps}]
+
+  set net [trunk_buffer clock_trunk${group}_0 $start [[$gate findITerm GCLK] getNet]]
+  set step 1
+  foreach point [concat [points_along $path $step_length [expr {$trunk_steps - 1}]] [list $end]] {
+    lappend trunk_nets $net
+    set net [trunk_buffer clock_trunk${group}_$step $point $net]
+    incr step
+  }
+  return $net
+}
+
+set trunk_length $::env(CLOCK_TRUNK_LENGTH)
+for {set group 0} {$group < 4} {incr group} {
+  set gate_net [[[root_gate $group] findITerm GCLK] getNet]
+  set bank_pin [[find_inst u_bank$group] findITerm clk]
+  if {[$bank_pin getNet] ne $gate_net || [llength [$gate_net getITerms]] != 2} {
+    error "top_clock_trunks: group $group's root gate does not drive u_bank$group/clk alone"
+  }
+  $bank_pin disconnect
+
+  # The last buffer stands 2.16 um below the pin, in the rows below the
+  # bank's keep-out.
+  set pin_box [$bank_pin getBBox]
+  set end [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
+    [expr {[$pin_box yMin] / double($dbu) - 2.16}]]
+  set net [build_trunk $group $end $trunk_length $::env(CLOCK_TRUNK_STEPS)]
+  lappend trunk_nets $net
+  $bank_pin connect $net
+}
+
+# ===============================================================
+# Top trunk and tap
+# ===============================================================
+# Group 4's trunk ends at the tap in the middle of the south strip. Every
+# sink of the top's group clock moves to the tap, from which the tree
+# builder makes the top's own tree. Its length and steps bring the top's
+# registers level with the banks'.
+set gate      [root_gate 4]
+set top_loads [[[$gate findITerm GCLK] getNet] getITerms]
+set tap_net   [build_trunk 4 [list $::env(CLOCK_TAP_X) [lindex $lanes 4]] $::env(CLOCK_TOP_TRUNK_LENGTH) \
+  $::env(CLOCK_TOP_TRUNK_STEPS)]
+$tap_net rename clock_tap
+
+foreach iterm $top_loads {
+  if {[$iterm getInst] ne $gate} {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+}
+
+# ===============================================================
+# Clock gates
+# ===============================================================
+# Placement pulls each clock gate toward the logic of its enable, up to
+# 200 um from its registers. Each of the top's clock gates moves to the
+# median place of its registers, so that its branch starts among them.
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match u_stagger.* [$inst getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lassign [center_of [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] > 0} {
+    $inst setLocation [expr {round([median $xs]) - [[$inst getMaster] getWidth] / 2}] [expr {round([median $ys])}]
+    incr moved
+  }
+}
+detailed_placement
+
+# ===============================================================
+# Trunks kept
+# ===============================================================
+# The tree builder and repair keep the root and the trunks as built. The
+# tree builder then makes the rest of the tree, behind the tap and the
+# clock gates, as one balanced tree.
+set_dont_touch [get_nets [$clock_net getName]]
+foreach net $trunk_nets {
+  set_dont_touch [get_nets [$net getName]]
+  set_dont_touch [get_cells [[[$net getFirstOutput] getInst] getName]]
+}
+puts "top_clock_trunks: [llength $trunk_nets] trunk nets, $moved clock gates moved to their registers"

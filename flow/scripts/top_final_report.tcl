@@ -1,0 +1,8 @@
+# ---------------------------------------------------------------
+# top_final_report.tcl: resistance of the top's power layers
+# ---------------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance, which stops the final
+# report's power grid analysis; take the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
