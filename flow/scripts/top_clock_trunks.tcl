@@ -28,11 +28,12 @@ proc center_of {inst} {
 }
 
 # One trunk buffer at a point in microns, driven from a net; returns its
-# output net.
+# output net. The buffer takes the net's name with _buffer added, since a
+# netlist cannot hold a cell and a net of one name.
 proc trunk_buffer {name point input} {
   global block dbu trunk_cell
   lassign $point x y
-  set inst [odb::dbInst_create $block $trunk_cell $name]
+  set inst [odb::dbInst_create $block $trunk_cell ${name}_buffer]
   set half_width [expr {[$trunk_cell getWidth] / 2}]
   $inst setLocation [expr {round($x * $dbu) - $half_width}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED

@@ -74,10 +74,12 @@ puts "top_scan_enable: [llength $tree_cells] cells of the old tree removed, [lle
 # Tree cells
 # ===============================================================
 # One cell at a point in microns, driven from a net; returns its output net.
+# The cell takes the net's name with _cell added, since a netlist cannot hold
+# a cell and a net of one name.
 proc enable_cell_at {name master point input} {
   global block dbu
   lassign $point x y
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master ${name}_cell]
   $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2.0)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
