@@ -49,7 +49,7 @@ POPPY_VERILATE = $(POPPY) verilate
 EQ_BANK_DIR    = $(FLOW_BUILD)/pbc_bank/eqcheck
 EQ_BANK_BUDGET ?= 1800
 
-eqcheck-bank: gp-bank
+equiv-bank: gp-bank
 	rm -rf $(EQ_BANK_DIR)
 	mkdir -p $(EQ_BANK_DIR)/in
 	$(GATESYN) ref --top pbc_bank $(foreach lib,$(SLOW_CELL_LIBS) $(SRAM_LIBS),--lib $(lib)) \
@@ -64,4 +64,4 @@ eqcheck-bank: gp-bank
 	cd "$$(realpath $(EQ_BANK_DIR))" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -15 eqcheck.log; exit $$status
 
-.PHONY: eqcheck-bank
+.PHONY: equiv-bank
