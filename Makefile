@@ -50,7 +50,7 @@ function-bank function-top: | $(SIGNOFF_OUT)
 # The stock flow's step targets of one call have no order among them, so
 # the layout runs one job at a time while the function checks go beside it.
 flow-ci:
-	$(MAKE) --no-print-directory -j 1 gp-bank eqcheck-bank check-floorplan-bank CHECK_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory -j 1 gp-bank equiv-bank check-floorplan-bank CHECK_STAGE=3_3_place_gp
 	$(MAKE) --no-print-directory -j 1 scan-report-bank SCAN_STAGE=3_3_place_gp
 
 .PHONY: flow-ci

@@ -14,7 +14,7 @@ trunks and tree, the group scan enable tree, global and detailed routing,
 filler cells and GDS, on the bank's routed views (LEF and slow, typical and
 fast Liberty) and with the bank's GDS merged. Every stage from synthesis to
 GDS takes about 3 minutes of wall time on 8 threads. The figures of this
-record come from laypnr sessions of one corner each on the final database,
+record come from layout sessions of one corner each on the final database,
 with parasitics extracted by the platform's rules and the sign-off
 constraints of each mode. No sign-off run was made.
 

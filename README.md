@@ -53,7 +53,7 @@ The rows below name the run and commit of each figure.
 | Placed instances, bank | planned 25,000 | 16,552 placed, 21,411 final | runs/001, runs/006 |
 | Placed instances, top's own | planned 16,000 | 38,478 placed, 63,651 final | runs/007 |
 | Mutants, top and bank | 26 of 30 and 14 of 20 | top 29/30, 19/20; bank 28/30, 20/20 | sign-off `mutants`, ba28b8a |
-| Equivalence, bank netlist of CI | proved | proved | `make eqcheck-bank` |
+| Equivalence, bank netlist of CI | proved | proved | `make equiv-bank` |
 
 Closed: specification, models, RTL, testbench, constraints by mode, the flow
 through placement at both levels, scan stitching and its checks, and the
