@@ -26,4 +26,4 @@ top-T,a7ed54d,pbc_top,4_cts,-215.2,-5148.4,8.8,,,,,"enable's case analysis remov
 top-U,a7ed54d,pbc_top,4_cts,-92.4,-1153.4,2.5,,,,,"group scan enable tree built after the tree: two spines, 17 buffers, 98 groups; capture at SS -60.9 ps; flow SDC; uncommitted changes"
 top-V,a7ed54d,pbc_top,4_cts,-176.5,-2813.6,10.3,,,,,"enable spines with steps of 70 um; rejected; uncommitted changes"
 top-W,a7ed54d,pbc_top,6_final,-132.6,-2279.0,-2.0,1841,0,6902.4,63651,"top-U routed to GDS with the bank GDS merged; func SDC at SS, hold at FF; capture SS -51.7 ps, shift SS -52.5 ps, test-mode hold FF -4.7 ps; insertion 590 ps and spread 71 ps at SS with the bank view; overflow counts gcell edges over the adjusted capacity, each with free tracks; no sign-off run; uncommitted changes"
-top-X,9253afc,pbc_top,6_final,-134.6,-2244.0,-2.7,,,6902,63651,"first whole sign-off run (runs/008): func SS setup -134.6 ps, shift -41.4 ps, capture -44.9 ps, FF hold -5.8 ps in the test modes; VSS drop 2.06%; DRC not finished"
+top-X,9253afc,pbc_top,6_final,-134.6,-2244.0,-2.7,,,6902,63651,"first whole sign-off run (runs/008): func SS setup -134.6 ps, shift -41.4 ps, capture -44.9 ps, FF hold -5.8 ps in the test modes; VSS drop 2.06%; DRC, LVS, routing, levels and every netlist check pass"

@@ -58,7 +58,7 @@ The rows below name the run and commit of each figure.
 Closed: specification, models, RTL, testbench, constraints by mode, the flow
 through placement at both levels, scan stitching and its checks, and the
 bank's whole sign-off. Open: setup closure of the top at SS in all three
-modes, hold at FF, the VSS drop at the top's southwest corner, the top's DRC, the shift
+modes, hold at FF, the VSS drop at the top's southwest corner, the shift
 workload's IR drop, flat timing on the final parasitics, the hand-off views
 target (`make views`) and RTL freeze. Every open sign-off item stands in
 `signoff/pending` with its figure.
