@@ -243,9 +243,10 @@ stash write to the same bank and way leaves W in that cycle.
 
 Releases arrive on their own channel and have no response. A release waits
 while its ID is the packet being received or its descriptor has not been taken.
-It then reads the line map, issues an invalidate for each stashed header line
-(always to two different banks), and returns the ID to the free list once the
-invalidates have left. A released packet's invalidates reach the tag macros at
+It then reads the line map into a capture register, issues an invalidate for
+each stashed header line (always to two different banks) in the cycle after,
+and returns the ID to the free list once the invalidates have left. The capture
+register keeps the map macros' read data away from the release queue's count. A released packet's invalidates reach the tag macros at
 most 8 cycles after the release is taken. A new packet with the same ID is
 stashed through the same W stage later, so its writes land after those
 invalidates.

@@ -274,6 +274,8 @@ module pbc_alloc (
   logic         head_drop;
   logic         head_wait;
   logic         head_go;
+  logic         capture_valid_q;
+  logic [8:0]   capture_id_q;
   logic         stage_valid_q;
   logic [8:0]   stage_id_q;
 
@@ -297,7 +299,8 @@ module pbc_alloc (
     end
   end
 
-  assign head_in_flight = (stage_valid_q && (stage_id_q == head_id))
+  assign head_in_flight = (capture_valid_q && (capture_id_q == head_id))
+                          || (stage_valid_q && (stage_id_q == head_id))
                           || (release_done_q && (release_done_id_q == head_id));
   assign head_drop      = head_valid
                           && (head_free || |(head_prefetched & ~prefetch_reserved) || head_in_flight);
@@ -305,17 +308,21 @@ module pbc_alloc (
   assign head_go        = head_valid && !head_drop && !head_wait;
 
   // ---------------------------------------------------------------
-  // Invalidate stage
+  // Capture and invalidate stages
   // ---------------------------------------------------------------
-  // A read output is valid only in the cycle after the read, so the stage
-  // keeps the header line fields of its entry in a register of its own
-  // until both invalidates are issued. The map macros are then read only
-  // for the head of the release queue, and their enables and addresses
-  // never wait for a read output.
+  // A read output is valid only in the cycle after the read, so the capture
+  // stage takes the header line fields of its entry into a register of its
+  // own, and keeps them there while the invalidate stage holds. The
+  // invalidate stage works from a register alone: no map read output
+  // reaches the stash write compare, the stage's hold or the release queue.
+  // The map macros are read only for the head of the release queue, and
+  // their enables and addresses never wait for a read output.
+  logic             capture_fresh_q;
+  logic [21:0]      capture_entry_q;
+  logic [21:0]      capture_entry;
+  logic             capture_free;
   logic [1:0]       stage_done_q;
-  logic             stage_fresh_q;
   logic [21:0]      stage_entry_q;
-  logic [21:0]      stage_entry;
   logic [1:0]       line_valid;
   logic [1:0]       line_clash;
   logic [1:0]       line_issue;
@@ -334,19 +341,19 @@ module pbc_alloc (
   logic [1:0][63:0] map_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign stage_entry = stage_fresh_q ? map_rdata[stage_id_q[0]][21:0] : stage_entry_q;
+  assign capture_entry = capture_fresh_q ? map_rdata[capture_id_q[0]][21:0] : capture_entry_q;
 
   always_ff @(posedge clk) begin
-    if (stage_fresh_q) begin
-      stage_entry_q <= map_rdata[stage_id_q[0]][21:0];
+    if (capture_fresh_q) begin
+      capture_entry_q <= map_rdata[capture_id_q[0]][21:0];
     end
   end
 
   for (genvar j = 0; j < 2; j++) begin : g_line
-    assign line_valid[j] = stage_entry[11*j];
-    assign line_bank[j]  = stage_entry[11*j+1 +: 2];
-    assign line_set[j]   = stage_entry[11*j+3 +: 6];
-    assign line_way[j]   = stage_entry[11*j+9 +: 2];
+    assign line_valid[j] = stage_entry_q[11*j];
+    assign line_bank[j]  = stage_entry_q[11*j+1 +: 2];
+    assign line_set[j]   = stage_entry_q[11*j+3 +: 6];
+    assign line_way[j]   = stage_entry_q[11*j+9 +: 2];
 
     // No invalidate enters the same bank and way as a stash write
     assign line_clash[j]   = stash_load && (stash_bank == line_bank[j]) && (stash_way == line_way[j]);
@@ -355,33 +362,50 @@ module pbc_alloc (
   end
 
   // The head's map read waits neither for the release check nor for the
-  // stage, which keeps both off the macro pins. A read for a release that
-  // is dropped or waits, or that meets a stage still issuing, is discarded.
+  // stages, which keeps both off the macro pins. A read for a release that
+  // is dropped or waits, or that meets a full capture stage, is discarded.
   assign stage_finish = stage_valid_q && (&line_settled);
   assign stage_hold   = stage_valid_q && !stage_finish;
+  assign capture_free = !capture_valid_q || !stage_hold;
   assign read_blocked = map_write_q && (map_id_q[0] == head_id[0]);
   assign read_enable  = head_valid && !read_blocked;
-  assign head_read    = head_go && read_enable && !stage_hold;
+  assign head_read    = head_go && read_enable && capture_free;
   assign release_pop  = head_drop || head_read;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      capture_valid_q <= 1'b0;
+      capture_fresh_q <= 1'b0;
+    end else if (capture_free) begin
+      capture_valid_q <= head_read;
+      capture_fresh_q <= head_read;
+    end else begin
+      capture_fresh_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_free) begin
+      capture_id_q <= head_id;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       stage_valid_q <= 1'b0;
-      stage_fresh_q <= 1'b0;
       stage_done_q  <= '0;
     end else if (stage_hold) begin
-      stage_fresh_q <= 1'b0;
       stage_done_q  <= stage_done_q | line_issue;
     end else begin
-      stage_valid_q <= head_read;
-      stage_fresh_q <= head_read;
+      stage_valid_q <= capture_valid_q;
       stage_done_q  <= '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!stage_hold) begin
-      stage_id_q <= head_id;
+      stage_id_q    <= capture_id_q;
+      stage_entry_q <= capture_entry;
     end
   end
 
