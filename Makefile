@@ -8,6 +8,7 @@ include $(ROOT)/flow/flow.mk
 include $(ROOT)/tools/scan.mk
 include $(ROOT)/flow/scan.mk
 include $(ROOT)/tools/xcheck.mk
+include $(ROOT)/tools/stagger.mk
 include $(ROOT)/flow/signoff.mk
 -include $(ROOT)/model/murphi/model.mk
 
@@ -19,18 +20,19 @@ SIGNOFF_CORES ?= 4
 # Continuous integration
 # ===============================================================
 # The function checks and the bank's flow run side by side; the early
-# checks need the placed bank and the synthesized top.
+# checks need the placed bank and the synthesized top. The stagger
+# controller's bench runs on good and bad inputs.
 ci:
 	$(MAKE) --no-print-directory -j 3 function-bank function-top flow-ci
-	$(MAKE) --no-print-directory -j 1 early
-	@echo "ci: 5 passed, 0 failed"
+	$(MAKE) --no-print-directory -j 1 early stagger-check stagger-check-negative
+	@echo "ci: 7 passed, 0 failed"
 
 .PHONY: ci
 
 # ===============================================================
-# Function: lock, design files, testbench and mutants
+# Function: lock, design files, testbench, coverage and mutants
 # ===============================================================
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 function-bank function-top: function-%:
 	$(SIGNOFF) run signoff/pbc_$*.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) \

@@ -29,7 +29,7 @@ signoff-bank signoff-top: signoff-%:
 	  test $$status -eq 0 && tail -1 $(FINAL_SIGNOFF)/pbc_$*.log | grep -q '^SIGNOFF PASS'
 
 # Each family of checks runs all of its cases before it fails.
-OWN_CHECKS := own-scan xcheck check-vt-share check-outline flat-timing check-clock-slew
+OWN_CHECKS := own-scan xcheck stagger-check check-vt-share check-outline flat-timing check-clock-slew
 
 signoff-scripts:
 	$(MAKE) --no-print-directory -k -j 1 $(OWN_CHECKS)

@@ -97,7 +97,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, the
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 bank's flow through global placement with its equivalence proof, floorplan
 check and scan report, and `signoff run --early` on both levels. Other
 targets: `make model` (Murphi models, outside CI), `make place-bank`,
