@@ -53,3 +53,19 @@ source $constraints_dir/pbc_top_test_ports.sdc
 set reference [at_mean_arrival clk]
 set_input_delay {*}$reference -max 400 [get_ports scan_en]
 set_input_delay {*}$reference -min 0   [get_ports scan_en]
+
+# ===============================================================
+# Group scan enable
+# ===============================================================
+# The controller changes the group scan enable only at the falling edge
+# after a frame's last edge. Group g's clock then next rises 400 + 800g ps
+# later, in a shift frame as in a capture frame, while the timer takes the
+# group edge 400 ps after any falling edge. The launch edge moves back g
+# reference periods for group g, and hold keeps its own edges. The stagger
+# controller's bench asserts that spacing after every change of the enable.
+set scan_enable_register [get_cells {u_stagger.group_scan_en_q*}]
+foreach group {1 2 3 4} {
+  set group_clock [get_clocks [lindex $group_clocks $group]]
+  set_multicycle_path -setup [expr {$group + 1}] -start -from $scan_enable_register -to $group_clock
+  set_multicycle_path -hold  $group              -start -from $scan_enable_register -to $group_clock
+}

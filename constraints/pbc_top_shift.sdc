@@ -38,9 +38,7 @@ set group_clocks {shift_g0 shift_g1 shift_g2 shift_g3 shift_g4}
 # take group 4's clock through the test clock mux.
 set_case_analysis 1 [get_ports test_mode]
 
-# Every frame of this mode is a shift frame. The kit's scan register keeps
-# its D setup check all the same, so functional paths from group 4 to bank 0
-# and from bank 3 to group 4 stay timed here, at 800 ps.
+# Every frame of this mode is a shift frame.
 set_case_analysis 1 [get_ports scan_en]
 
 # The controller registers the group scan enable, and case analysis does
@@ -52,3 +50,21 @@ set_case_analysis 0 [get_ports cfg_clk]
 
 source $constraints_dir/pbc_environment.sdc
 source $constraints_dir/pbc_top_test_ports.sdc
+
+# ===============================================================
+# Paths between groups
+# ===============================================================
+# No chain leaves its group, and in a shift frame every scan register takes
+# its scan input, so a path from one group to another carries nothing that
+# shift uses. The kit's scan register keeps its D setup check under SE all
+# the same, which would time functional paths from group 4 to bank 0 and
+# from bank 3 to group 4 at 800 ps. Bound them by the frame instead. Hold
+# stays timed. The stagger controller's bench asserts that the group scan
+# enable is high at every group edge of a shift frame.
+foreach launch $group_clocks {
+  foreach capture $group_clocks {
+    if {$launch ne $capture} {
+      set_max_delay 4000 -from [get_clocks $launch] -to [get_clocks $capture]
+    }
+  }
+}

@@ -24,9 +24,11 @@ TOP_RTL    := $(addprefix $(RTL_DIR)/, \
 BANK_SDC   ?= $(FLOW_ROOT)/constraints/pbc_bank.sdc
 TOP_SDC    ?= $(FLOW_ROOT)/constraints/pbc_top.sdc
 
-# The flow's constraints source their neighbours and the sign-off helper,
-# so a stage counts every constraint file of their folder among its inputs.
-sdc_inputs  = $(sort $(wildcard $(dir $(1))*.sdc) $(1)) /opt/signoff/sdc.tcl
+# The flow's constraints source neighbours from their own folder and the
+# sign-off helper, so a stage counts those files among its inputs, and no
+# other level's or mode's constraints.
+sdc_sourced = $(addprefix $(dir $(1)),$(shell sed -n 's/^source [$$]constraints_dir\/\([^ ]*\)$$/\1/p' $(1)))
+sdc_inputs  = $(sort $(1) $(call sdc_sourced,$(1))) /opt/signoff/sdc.tcl
 
 # ===============================================================
 # Content stamps
