@@ -146,6 +146,9 @@ section 5, gives what each reset clears.
 The design is fed by VDD and VSS bumps on its M9 straps. Each rail's bumps are
 on a 50 um pitch over the whole top, and the VSS bumps are offset from the VDD
 bumps by 25 um in both directions. The positions are given with the views.
+Each bump is taken as a 16 um pad centred on a crossing of its rail's M8 and
+M9 straps, and sign-off feeds the rail at points 2 um apart along the M9
+strap under the pad.
 
 The static drop of each rail stays within 3% at 1.25 times the power of each
 workload, which is 2.4% at the workload's own power. The design shares it as

@@ -125,7 +125,7 @@ flat-timing:
 
 $(FLAT_RUNS): flat-timing-%:
 	$(call own_layout_run,$(OWN_BUILD)/flat_timing/$*.log,$(FLOW_ROOT)/scripts/flat_timing.tcl, \
-	  FLAT_MODE=$(call own_word,1) FLAT_CORNER=$(call own_word,2) \
+	  FLAT_MODE=$(call own_word,1) FLAT_CORNER=$(call own_word,2) FLAT_CONTROLLER='u_stagger.*' \
 	  FLAT_SDC=$(OWN_SDC_DIR)/pbc_top_$(call own_word,1).sdc \
 	  FLAT_LEFS='$(OWN_LEFS)' FLAT_LIBS='$(OWN_LIBS_bank_$(call own_word,2))' \
 	  FLAT_TOP_NETLIST=$(OWN_NETLIST_top) FLAT_TOP_SPEF=$(OWN_SPEF_top_$(call own_word,2)) \
@@ -152,3 +152,15 @@ $(SLEW_RUNS): check-clock-slew-%:
 	  SLEW_LIBS='$(OWN_LIBS_$(call own_word,1)_$(call own_word,3))')
 
 .PHONY: $(SLEW_RUNS)
+
+# ===============================================================
+# Bump feed points
+# ===============================================================
+# The top's sign-off includes the feed points of its bumps, which follow
+# the die in the top's settings.
+bumps: $(FLOW_ROOT)/signoff/pbc_top.bumps.toml
+
+$(FLOW_ROOT)/signoff/pbc_top.bumps.toml: $(FLOW_ROOT)/scripts/bump_sources.py $(FLOW_ROOT)/flow/pbc_top/config.mk
+	python3 $< --config $(FLOW_ROOT)/flow/pbc_top/config.mk --out $@
+
+.PHONY: bumps

@@ -224,12 +224,15 @@ check {[llength $core_clocks] > 0} "clocks of the clk port found ([join $core_cl
 # the clock reaches only through a branch cut by case analysis (the
 # configuration registers behind the test clock mux in func) has no arrival
 # and is no sink of that clock.
+# The stagger controller's registers sit at the root, ahead of the root
+# gates, and make the group clocks and the group scan enable. Skew is
+# given over the tree's sinks behind the gates, and again over every sink.
+set controller $::env(FLAT_CONTROLLER)
 set examined  [dict create]
 set reached   [dict create]
 set ambiguous {}
 set latest    {-1e9 ""}
-set highest   {-1e9 ""}
-set lowest    {1e9 ""}
+set spread    [dict create tree {{-1e9 ""} {1e9 ""}} every {{-1e9 ""} {1e9 ""}}]
 foreach clock $core_clocks {
   if {![dict exists $edges $clock]} {
     error "flat_timing: report_clock_properties gives no waveform of $clock"
@@ -264,11 +267,19 @@ foreach clock $core_clocks {
       if {$insertion > [lindex $latest 0]} {
         set latest [list $insertion $name]
       }
-      if {$middle > [lindex $highest 0]} {
-        set highest [list $middle $name]
+      set scopes {every}
+      if {![string match $controller $name]} {
+        lappend scopes tree
       }
-      if {$middle < [lindex $lowest 0]} {
-        set lowest [list $middle $name]
+      foreach scope $scopes {
+        lassign [dict get $spread $scope] highest lowest
+        if {$middle > [lindex $highest 0]} {
+          set highest [list $middle $name]
+        }
+        if {$middle < [lindex $lowest 0]} {
+          set lowest [list $middle $name]
+        }
+        dict set spread $scope [list $highest $lowest]
       }
       dict set reached $name 1
     }
@@ -281,9 +292,16 @@ check {$sinks > 0} "register and macro clock pins found ($sinks, and $unreached 
 if {$sinks > 0} {
   lassign $latest insertion sink
   check {$insertion <= $max_insertion} [format "insertion %.1f ps at most %.0f ps (%s)" $insertion $max_insertion $sink]
-  set skew [expr {[lindex $highest 0] - [lindex $lowest 0]}]
-  check {$skew <= $max_skew} [format "skew %.1f ps at most %.0f ps over %d sinks (%.1f ps at %s to %.1f ps at %s)" \
-    $skew $max_skew $sinks {*}$lowest {*}$highest]
+  foreach scope {tree every} text {{behind the root gates} {with the stagger controller's}} {
+    lassign [dict get $spread $scope] highest lowest
+    if {[lindex $highest 1] eq ""} {
+      check {0} "skew $text: no sink"
+      continue
+    }
+    set skew [expr {[lindex $highest 0] - [lindex $lowest 0]}]
+    check {$skew <= $max_skew} [format "skew %s %.1f ps at most %.0f ps (%.1f ps at %s to %.1f ps at %s)" \
+      $text $skew $max_skew {*}$lowest {*}$highest]
+  }
 }
 
 # ===============================================================

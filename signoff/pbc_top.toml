@@ -1,6 +1,6 @@
 # Flense-PBC cluster top: sign-off of the implementation
 
-include = "signoff/pbc_top.limits.toml"
+include = ["signoff/pbc_top.limits.toml", "signoff/pbc_top.bumps.toml"]
 design  = "design.json"
 
 [files]
@@ -134,9 +134,7 @@ reason = "the scan flops are swapped in after the floorplan and stitched after g
 [power]
 workload = "test=workload"
 
-# Bumps on a 50 um pitch per rail, VSS offset by 25 um in both directions;
-# each point stands on a crossing of its own net's M8 and M9 straps
-# (flow/scripts/top_pdn.tcl): VDD at (25.28 + 50i, 25.28 + 50j) um and VSS at
-# (50.28 + 50i, 50.28 + 50j) um, every such point inside the die.
-sources.VDD = [["M9", 25.28, 25.28], ["M9", 25.28, 75.28], ["M9", 25.28, 125.28], ["M9", 25.28, 175.28], ["M9", 25.28, 225.28], ["M9", 25.28, 275.28], ["M9", 75.28, 25.28], ["M9", 75.28, 75.28], ["M9", 75.28, 125.28], ["M9", 75.28, 175.28], ["M9", 75.28, 225.28], ["M9", 75.28, 275.28], ["M9", 125.28, 25.28], ["M9", 125.28, 75.28], ["M9", 125.28, 125.28], ["M9", 125.28, 175.28], ["M9", 125.28, 225.28], ["M9", 125.28, 275.28], ["M9", 175.28, 25.28], ["M9", 175.28, 75.28], ["M9", 175.28, 125.28], ["M9", 175.28, 175.28], ["M9", 175.28, 225.28], ["M9", 175.28, 275.28], ["M9", 225.28, 25.28], ["M9", 225.28, 75.28], ["M9", 225.28, 125.28], ["M9", 225.28, 175.28], ["M9", 225.28, 225.28], ["M9", 225.28, 275.28], ["M9", 275.28, 25.28], ["M9", 275.28, 75.28], ["M9", 275.28, 125.28], ["M9", 275.28, 175.28], ["M9", 275.28, 225.28], ["M9", 275.28, 275.28], ["M9", 325.28, 25.28], ["M9", 325.28, 75.28], ["M9", 325.28, 125.28], ["M9", 325.28, 175.28], ["M9", 325.28, 225.28], ["M9", 325.28, 275.28], ["M9", 375.28, 25.28], ["M9", 375.28, 75.28], ["M9", 375.28, 125.28], ["M9", 375.28, 175.28], ["M9", 375.28, 225.28], ["M9", 375.28, 275.28], ["M9", 425.28, 25.28], ["M9", 425.28, 75.28], ["M9", 425.28, 125.28], ["M9", 425.28, 175.28], ["M9", 425.28, 225.28], ["M9", 425.28, 275.28]]
-sources.VSS = [["M9", 50.28, 50.28], ["M9", 50.28, 100.28], ["M9", 50.28, 150.28], ["M9", 50.28, 200.28], ["M9", 50.28, 250.28], ["M9", 100.28, 50.28], ["M9", 100.28, 100.28], ["M9", 100.28, 150.28], ["M9", 100.28, 200.28], ["M9", 100.28, 250.28], ["M9", 150.28, 50.28], ["M9", 150.28, 100.28], ["M9", 150.28, 150.28], ["M9", 150.28, 200.28], ["M9", 150.28, 250.28], ["M9", 200.28, 50.28], ["M9", 200.28, 100.28], ["M9", 200.28, 150.28], ["M9", 200.28, 200.28], ["M9", 200.28, 250.28], ["M9", 250.28, 50.28], ["M9", 250.28, 100.28], ["M9", 250.28, 150.28], ["M9", 250.28, 200.28], ["M9", 250.28, 250.28], ["M9", 300.28, 50.28], ["M9", 300.28, 100.28], ["M9", 300.28, 150.28], ["M9", 300.28, 200.28], ["M9", 300.28, 250.28], ["M9", 350.28, 50.28], ["M9", 350.28, 100.28], ["M9", 350.28, 150.28], ["M9", 350.28, 200.28], ["M9", 350.28, 250.28], ["M9", 400.28, 50.28], ["M9", 400.28, 100.28], ["M9", 400.28, 150.28], ["M9", 400.28, 200.28], ["M9", 400.28, 250.28], ["M9", 450.28, 50.28], ["M9", 450.28, 100.28], ["M9", 450.28, 150.28], ["M9", 450.28, 200.28], ["M9", 450.28, 250.28]]
+# Bumps on a 50 um pitch per rail, VSS offset by 25 um in both directions:
+# VDD at (25.28 + 50i, 25.28 + 50j) um and VSS at (50.28 + 50i, 50.28 + 50j)
+# um, every such point inside the die, each on an M9 strap of its own net
+# (flow/scripts/top_pdn.tcl). The feed points are in signoff/pbc_top.bumps.toml.
