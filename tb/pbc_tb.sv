@@ -2488,6 +2488,8 @@ module pbc_tb;
     int            frames;
     int            checked;
     int            changes;
+    bit            shift_only;
+    int            steady_frame;
     bit            pattern[4];
     logic [1136:0] ports_before;
     logic [1136:0] ports_after;
@@ -2498,6 +2500,8 @@ module pbc_tb;
     pattern[3] = 1'b1;
     frames = 800;
     void'($value$plusargs("frames=%d", frames));
+    shift_only   = $test$plusargs("shift_only");
+    steady_frame = frames / 8 * 4;
 
     // enter test mode while the core domain still initialises
     while (!cfg_rst_n || cfg_reset_count > 0) begin
@@ -2521,6 +2525,11 @@ module pbc_tb;
     checked      = 0;
     changes      = 0;
     for (int frame = 0; frame < frames; frame++) begin
+      // the second half of a pure shift run, once the pattern fills every chain
+      if (shift_only && frame == steady_frame) begin
+        $display("FIGURE shift_steady_ns %0.1f", $realtime);
+      end
+
       for (int edge_in_frame = 1; edge_in_frame <= 5; edge_in_frame++) begin
         @(posedge clk);
         if (frame >= frames - 64) begin
@@ -2548,9 +2557,9 @@ module pbc_tb;
         end
       end
 
-      // blocks of 50 shift frames and 50 capture frames
+      // blocks of 50 shift frames and 50 capture frames, or shift alone
       scan_in = {40{pattern[(frame + 1) % 4]}};
-      scan_en = ((frame + 2) / 50) % 2 == 0;
+      scan_en = shift_only || ((frame + 2) / 50) % 2 == 0;
     end
     if (changes == 0) begin
       fail("no port register of group 4 changed in test mode, so the frame edges went unchecked");
