@@ -10,6 +10,9 @@ EQCHECK       ?= eqcheck
 
 SYNTH_THREADS ?= 8
 PNR_THREADS   ?= 8
+# The top's layout was closed at 6 threads, and its steps repeat exactly only
+# at the count they ran with.
+PNR_THREADS_pbc_top ?= 6
 EQ_THREADS    ?= 8
 
 # ===============================================================
@@ -18,6 +21,10 @@ EQ_THREADS    ?= 8
 # The stock flow runs every layout step in laypnr, which reads OpenROAD's
 # commands and Tcl.
 PNR_EXE       := $(LAYPNR)
+
+# The ECO's hold repair fixes only the ends that miss, moves no cell and
+# places nothing again; these are laypnr's own options of repair_timing.
+ECO_HOLD_REPAIR_OPTIONS := -hold_missed_only -skip_cell_moves -skip_placing_again
 
 # ===============================================================
 # Synthesis
