@@ -59,7 +59,7 @@ Unit                   Level  Function
 ``pbc_alloc``          top    packet ID free list (512), line map macros, release queue,
                               invalidates
 ``pbc_write_bus``      top    shared stash-write register and the per-bank invalidate registers
-``pbc_tail``           top    tail port register, held by a clock gate
+``pbc_tail``           top    tail port register, held by its enable
 ``pbc_desc``           top    descriptor queue (4 entries), output register and its skid
 ``pbc_read_dispatch``  top    read request register and skid, index fold, dispatch by each
                               bank's ready, release channel input
@@ -241,13 +241,16 @@ stash write to the same bank and way leaves W in that cycle.
 4.4 Release and invalidate
 --------------------------
 
-Releases arrive on their own channel and have no response. A release waits
+Releases arrive on their own channel and have no response. They enter a
+queue of four entries, and each entry reads the free list for its ID in the
+cycle after it enters and follows that ID's state from then on. A release waits
 while its ID is the packet being received or its descriptor has not been taken.
 It then reads the line map into a capture register, issues an invalidate for
 each stashed header line (always to two different banks) in the cycle after,
-and returns the ID to the free list once the invalidates have left. The capture
-register keeps the map macros' read data away from the release queue's count. A released packet's invalidates reach the tag macros at
-most 8 cycles after the release is taken. A new packet with the same ID is
+and returns the ID to the free list once the invalidates have left. Neither the
+free list nor the map macros' read data reaches the queue's count in the same
+cycle. A released packet's invalidates reach the tag macros at most 8 cycles
+after the release is taken. A new packet with the same ID is
 stashed through the same W stage later, so its writes land after those
 invalidates.
 
@@ -498,8 +501,11 @@ total                                                                   5,443
 ======================================================================  =======
 
 Two choices keep the top within its budget. Line data does not travel with
-the splitter's stages, and the tail port holds by a clock gate rather than a
-skid buffer. Address-determined ways (section 3.3) also remove the 1,024
+the splitter's stages, and the tail port holds its register rather than
+adding a skid buffer. The ingress, staging, tail and response output
+registers hold by register enables, not clock gates, because their enables
+depend on a port's ready and a gate's clock comes about 200 ps ahead of the
+port registers' mean arrival. Address-determined ways (section 3.3) also remove the 1,024
 way-occupancy bits that the allocator would otherwise keep.
 
 9. Floorplan
@@ -766,7 +772,7 @@ response credit            the response queue overflows                         
 
 The models also showed two limits of the rules. A release of an ID whose
 descriptor has not been taken is always a stray or a duplicate, because a core
-learns IDs from descriptors. If such releases wait, two of them fill the
+learns IDs from descriptors. If such releases wait, four of them fill the
 release queue, and a core at its capacity that waits for its own release to be
 accepted stops the channel. And with one ``BASE``, every rewrite of a way
 carries the same tag, so a missing kill shows at the ports only across a

@@ -229,28 +229,36 @@ module pbc_alloc (
   // ---------------------------------------------------------------
   // Release queue
   // ---------------------------------------------------------------
-  logic [1:0][8:0] release_q;
-  logic [1:0]      release_count_q;
-  logic [1:0]      release_count_next;
-  logic            release_read_q;
-  logic            release_write_q;
-  logic            release_push;
-  logic            release_pop;
+  logic [511:0] free_flat;
+
+  assign free_flat = free_q;
+
+  localparam int RELEASE_DEPTH = 4;
+
+  logic [RELEASE_DEPTH-1:0][8:0] release_q;
+  logic [RELEASE_DEPTH-1:0]      release_fresh_q;
+  logic [RELEASE_DEPTH-1:0]      release_free_q;
+  logic [2:0]                    release_count_q;
+  logic [2:0]                    release_count_next;
+  logic [1:0]                    release_read_q;
+  logic [1:0]                    release_write_q;
+  logic                          release_push;
+  logic                          release_pop;
 
   assign release_push       = release_valid && release_ready;
-  assign release_count_next = release_count_q + 2'(release_push) - 2'(release_pop);
+  assign release_count_next = release_count_q + 3'(release_push) - 3'(release_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_count_q <= '0;
-      release_read_q  <= 1'b0;
-      release_write_q <= 1'b0;
+      release_read_q  <= '0;
+      release_write_q <= '0;
       release_ready   <= 1'b0;
     end else begin
       release_count_q <= release_count_next;
-      release_read_q  <= release_read_q ^ release_pop;
-      release_write_q <= release_write_q ^ release_push;
-      release_ready   <= init_done && (release_count_next != 2'd2);
+      release_read_q  <= release_read_q + 2'(release_pop);
+      release_write_q <= release_write_q + 2'(release_push);
+      release_ready   <= init_done && (release_count_next != 3'(RELEASE_DEPTH));
     end
   end
 
@@ -260,10 +268,69 @@ module pbc_alloc (
     end
   end
 
+  // Free state of each queued ID
+  // An entry reads the free vector for its ID in the cycle after it enters
+  // the queue. Its copy then lags the vector by one edge, and the prefetch
+  // push and the return of the edge before, both held in registers, bring
+  // it up to date. The release check thus reads registers alone, never the
+  // 512-bit vector or the push's priority encoder.
+  logic                     lookup_valid_q;
+  logic [1:0]               lookup_slot_q;
+  logic                     lookup_free;
+  logic                     taken_q;
+  logic [8:0]               taken_id_q;
+  logic                     returned_q;
+  logic [8:0]               returned_id_q;
+  logic [RELEASE_DEPTH-1:0] release_free;
+
+  assign lookup_free = free_flat[release_q[lookup_slot_q]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_valid_q  <= 1'b0;
+      release_fresh_q <= '0;
+      taken_q         <= 1'b0;
+      returned_q      <= 1'b0;
+    end else begin
+      lookup_valid_q <= release_push;
+      taken_q        <= push;
+      returned_q     <= release_done_q;
+      for (int k = 0; k < RELEASE_DEPTH; k++) begin
+        if (release_push && (release_write_q == 2'(k))) begin
+          release_fresh_q[k] <= 1'b1;
+        end else if (lookup_valid_q && (lookup_slot_q == 2'(k))) begin
+          release_fresh_q[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_push) begin
+      lookup_slot_q <= release_write_q;
+    end
+    taken_id_q    <= {group_q, candidate_bit};
+    returned_id_q <= release_done_id_q;
+  end
+
+  for (genvar k = 0; k < RELEASE_DEPTH; k++) begin : g_release_free
+    assign release_free[k] = (release_free_q[k] && !(taken_q && (taken_id_q == release_q[k])))
+                             || (returned_q && (returned_id_q == release_q[k]));
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < RELEASE_DEPTH; k++) begin
+      if (lookup_valid_q && (lookup_slot_q == 2'(k))) begin
+        release_free_q[k] <= lookup_free;
+      end else begin
+        release_free_q[k] <= release_free[k];
+      end
+    end
+  end
+
   // ---------------------------------------------------------------
   // Release check
   // ---------------------------------------------------------------
-  logic [511:0] free_flat;
   logic [8:0]   head_id;
   logic         head_valid;
   logic         head_free;
@@ -279,10 +346,9 @@ module pbc_alloc (
   logic         stage_valid_q;
   logic [8:0]   stage_id_q;
 
-  assign free_flat  = free_q;
   assign head_id    = release_q[release_read_q];
-  assign head_valid = (release_count_q != 2'd0);
-  assign head_free  = free_flat[head_id];
+  assign head_valid = (release_count_q != 3'd0) && !release_fresh_q[release_read_q];
+  assign head_free  = release_free[release_read_q];
 
   // The first pending_starts prefetched IDs belong to accepted first lines
   for (genvar k = 0; k < 2; k++) begin : g_prefetch_match

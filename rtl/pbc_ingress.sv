@@ -133,55 +133,48 @@ module pbc_ingress (
   logic r1_enable;
   logic skid_load;
   logic skid_valid_next;
-  logic r1_clk;
-  logic skid_clk;
 
   assign accept    = ing_tvalid && ready_q;
   assign take      = accept && next_first_q;
   assign r1_move   = r1_valid && r2_free;
   assign r1_free   = !r1_valid || r2_free;
-  assign r1_enable = r1_free && (skid_valid || accept);
+  // The ingress register and the skid entry take the port's data whenever
+  // they may, whether a line arrives or not; the valid bits say whether the
+  // data is a line. Their holds are register enables, not clock gates: the
+  // enables depend on tail_ready and a gate's clock comes about 200 ps ahead
+  // of the port registers' mean arrival, which the port budgets count from.
+  assign r1_enable = r1_free;
 
   // A line arrives only while the skid entry is empty
-  assign skid_load       = accept && !r1_free;
+  assign skid_load       = !r1_free && !skid_valid;
   assign skid_valid_next = !r1_free && (skid_valid || accept);
 
-  pbc_clock_gate u_r1_gate (
-    .clk         (clk),
-    .enable      (r1_enable),
-    .test_enable (scan_en),
-    .gated_clk   (r1_clk)
-  );
-
-  pbc_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_load),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
-  always_ff @(posedge r1_clk) begin
-    if (skid_valid) begin
-      r1_first <= skid_first;
-      r1_data  <= skid_data;
-      r1_keep  <= skid_keep;
-      r1_last  <= skid_last;
-      r1_user  <= skid_user;
-    end else begin
-      r1_first <= next_first_q;
-      r1_data  <= ing_tdata;
-      r1_keep  <= ing_tkeep;
-      r1_last  <= ing_tlast;
-      r1_user  <= ing_tuser;
+  always_ff @(posedge clk) begin
+    if (r1_enable) begin
+      if (skid_valid) begin
+        r1_first <= skid_first;
+        r1_data  <= skid_data;
+        r1_keep  <= skid_keep;
+        r1_last  <= skid_last;
+        r1_user  <= skid_user;
+      end else begin
+        r1_first <= next_first_q;
+        r1_data  <= ing_tdata;
+        r1_keep  <= ing_tkeep;
+        r1_last  <= ing_tlast;
+        r1_user  <= ing_tuser;
+      end
     end
   end
 
-  always_ff @(posedge skid_clk) begin
-    skid_first <= next_first_q;
-    skid_data  <= ing_tdata;
-    skid_keep  <= ing_tkeep;
-    skid_last  <= ing_tlast;
-    skid_user  <= ing_tuser;
+  always_ff @(posedge clk) begin
+    if (skid_load) begin
+      skid_first <= next_first_q;
+      skid_data  <= ing_tdata;
+      skid_keep  <= ing_tkeep;
+      skid_last  <= ing_tlast;
+      skid_user  <= ing_tuser;
+    end
   end
 
   // ---------------------------------------------------------------
@@ -260,7 +253,6 @@ module pbc_ingress (
   // ---------------------------------------------------------------
   // Staging register
   // ---------------------------------------------------------------
-  logic        r2_clk;
   logic [64:0] keep_extended;
   logic [5:0]  last_byte;
 
@@ -276,23 +268,19 @@ module pbc_ingress (
     end
   end
 
-  pbc_clock_gate u_r2_gate (
-    .clk         (clk),
-    .enable      (r1_move),
-    .test_enable (scan_en),
-    .gated_clk   (r2_clk)
-  );
-
-  // The line count needs no reset, as every packet's first line sets it
-  always_ff @(posedge r2_clk) begin
-    line_count_q <= r1_first ? 9'd1 : line_count_q + 9'(!line_count_q[8]);
-    r2_first     <= r1_first;
-    r2_second    <= !r1_first && (line_count_q == 9'd1);
-    r2_drop      <= !r1_first && line_count_q[8];
-    r2_last      <= r1_last;
-    r2_index     <= r1_first ? 8'd0 : line_count_q[7:0];
-    r2_last_byte <= last_byte;
-    r2_data      <= r1_data;
+  // The line count needs no reset, as every packet's first line sets it.
+  // The staging register holds by its enable, which depends on tail_ready.
+  always_ff @(posedge clk) begin
+    if (r1_move) begin
+      line_count_q <= r1_first ? 9'd1 : line_count_q + 9'(!line_count_q[8]);
+      r2_first     <= r1_first;
+      r2_second    <= !r1_first && (line_count_q == 9'd1);
+      r2_drop      <= !r1_first && line_count_q[8];
+      r2_last      <= r1_last;
+      r2_index     <= r1_first ? 8'd0 : line_count_q[7:0];
+      r2_last_byte <= last_byte;
+      r2_data      <= r1_data;
+    end
   end
 
   always_ff @(posedge clk) begin

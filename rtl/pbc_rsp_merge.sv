@@ -4,7 +4,6 @@
 module pbc_rsp_merge (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              scan_en,
 
   input  logic [3:0]        bank_rsp_valid,
   output logic [3:0]        bank_rsp_ready,
@@ -135,31 +134,22 @@ module pbc_rsp_merge (
   // Output register and skid
   // ===============================================================
 
-  logic         output_clk;
-  logic         output_skid_clk;
+  // Both registers hold by their enables rather than clock gates, since
+  // the enables depend on rd_rsp_ready and a gate's clock leads the port
+  // registers' mean arrival by about 200 ps.
   logic [521:0] output_q;
   logic [521:0] output_skid_q;
 
-  pbc_clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (output_free),
-    .test_enable (scan_en),
-    .gated_clk   (output_clk)
-  );
-
-  pbc_clock_gate u_output_skid_gate (
-    .clk         (clk),
-    .enable      (~output_skid_valid_q | rd_rsp_ready),
-    .test_enable (scan_en),
-    .gated_clk   (output_skid_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
-    output_q <= output_skid_valid_q ? output_skid_q : merged;
+  always_ff @(posedge clk) begin
+    if (output_free) begin
+      output_q <= output_skid_valid_q ? output_skid_q : merged;
+    end
   end
 
-  always_ff @(posedge output_skid_clk) begin
-    output_skid_q <= merged;
+  always_ff @(posedge clk) begin
+    if (~output_skid_valid_q | rd_rsp_ready) begin
+      output_skid_q <= merged;
+    end
   end
 
   assign rd_rsp_valid  = output_valid_q;

@@ -4,7 +4,6 @@
 module pbc_tail (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
 
   // Line from the staging register
   input  logic         tail_load,
@@ -19,23 +18,19 @@ module pbc_tail (
   output logic [511:0] tail_data
 );
 
-  logic tail_clk;
-
   // The register takes a line when empty or being taken. tail_free
-  // starts the hold path back to the staging and ingress clock gates,
+  // starts the hold path back to the staging and ingress register enables,
   // so it stays one gate deep.
   assign tail_free = !tail_valid || tail_ready;
 
-  pbc_clock_gate u_tail_gate (
-    .clk         (clk),
-    .enable      (tail_load),
-    .test_enable (scan_en),
-    .gated_clk   (tail_clk)
-  );
-
-  always_ff @(posedge tail_clk) begin
-    tail_addr <= tail_load_addr;
-    tail_data <= tail_load_data;
+  // The register holds by its enable rather than a clock gate, since
+  // tail_load depends on tail_ready and a gate's clock leads the port
+  // registers' mean arrival by about 200 ps.
+  always_ff @(posedge clk) begin
+    if (tail_load) begin
+      tail_addr <= tail_load_addr;
+      tail_data <= tail_load_data;
+    end
   end
 
   always_ff @(posedge clk) begin

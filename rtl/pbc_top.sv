@@ -316,7 +316,6 @@ module pbc_top (
   pbc_tail u_tail (
     .clk            (top_clk),
     .rst_n          (core_rst_n),
-    .scan_en        (group_scan_en),
     .tail_load      (tail_load),
     .tail_load_addr (tail_line_addr),
     .tail_load_data (staged_line),
@@ -395,7 +394,6 @@ module pbc_top (
   pbc_rsp_merge u_rsp_merge (
     .clk                    (top_clk),
     .rst_n                  (core_rst_n),
-    .scan_en                (group_scan_en),
     .bank_rsp_valid         (bank_rsp_valid),
     .bank_rsp_ready         (bank_rsp_ready),
     .bank_rsp_data          (bank_rsp_data),
