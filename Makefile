@@ -5,6 +5,7 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/flow/flow.mk
+include $(ROOT)/flow/eco.mk
 include $(ROOT)/tools/scan.mk
 include $(ROOT)/flow/scan.mk
 include $(ROOT)/tools/xcheck.mk

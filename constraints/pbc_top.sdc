@@ -51,6 +51,21 @@ if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
   unset_case_analysis [get_pins {u_stagger.group_scan_en_q*/QN}]
 }
 
+# The controller changes the enable only at the falling edge after a
+# frame's last edge, and group g's clock next rises 400 + 800g ps later,
+# as the capture constraints take it. Here every group runs on clk, so the
+# launch edge moves back g periods for bank g and 4 for the top's
+# registers, and bank 0 keeps the half period. The stagger controller's
+# bench asserts that spacing after every change of the enable.
+set scan_enable_register [get_cells {u_stagger.group_scan_en_q*}]
+set_multicycle_path -setup 5 -start -from $scan_enable_register -to [get_clocks clk]
+set_multicycle_path -hold  4 -start -from $scan_enable_register -to [get_clocks clk]
+foreach bank {0 1 2 3} {
+  set bank_enable [get_pins u_bank$bank/scan_en]
+  set_multicycle_path -setup [expr {$bank + 1}] -start -from $scan_enable_register -to $bank_enable
+  set_multicycle_path -hold  $bank              -start -from $scan_enable_register -to $bank_enable
+}
+
 # ===============================================================
 # Core reset
 # ===============================================================

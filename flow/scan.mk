@@ -16,14 +16,16 @@ SCAN_TOP_NETLIST  := $(SCAN_BUILD)/pbc_top/$(SCAN_STAGE).v
 # ===============================================================
 # The flow writes the netlists of global placement and of the final
 # layout; any other step's netlist is written from its database.
+scan_results = $(if $(filter 6_final,$(SCAN_STAGE)),$(call final_of,$(1)),$(call results_of,$(1)))
+
 define scan_netlist
 $(SCAN_BUILD)/$(1)/$(SCAN_STAGE).v: FORCE
 	@mkdir -p $$(@D)
-	if [ -f $(call results_of,$(1))/$(SCAN_STAGE).v ]; then \
-	  cp $(call results_of,$(1))/$(SCAN_STAGE).v $$@; \
+	if [ -f $(call scan_results,$(1))/$(SCAN_STAGE).v ]; then \
+	  cp $(call scan_results,$(1))/$(SCAN_STAGE).v $$@; \
 	else \
 	  $(call orfs_script,$(1),$(2),$(FLOW_HOOKS)/export_verilog.tcl,scan_netlist, \
-	    EXPORT_ODB=$(call results_of,$(1))/$(SCAN_STAGE).odb EXPORT_VERILOG=$$@); \
+	    EXPORT_ODB=$(call scan_results,$(1))/$(SCAN_STAGE).odb EXPORT_VERILOG=$$@); \
 	fi
 endef
 

@@ -19,7 +19,7 @@ OWN_CORNERS   := slow fast
 # gives every figure. Only SIGNOFF PASS passes a level: OPEN exits 0 with
 # its pending items still failing.
 signoff:
-	$(MAKE) --no-print-directory -j 1 finish-bank abstract-bank finish-top
+	$(MAKE) --no-print-directory -j 1 finish-bank abstract-bank finish-top eco-top
 	$(MAKE) --no-print-directory -k -j 1 signoff-bank signoff-top signoff-scripts
 
 signoff-bank signoff-top: signoff-%:
@@ -42,7 +42,7 @@ signoff-scripts:
 # The databases are the flow's; the netlists and parasitics are the ones
 # that each level's sign-off run wrote and timed.
 OWN_ODB_bank       ?= $(call results_of,pbc_bank)/6_final.odb
-OWN_ODB_top        ?= $(call results_of,pbc_top)/6_final.odb
+OWN_ODB_top        ?= $(ECO_RESULTS)/6_final.odb
 OWN_NETLIST_bank   ?= $(FINAL_SIGNOFF)/pbc_bank/layout/final.v
 OWN_NETLIST_top    ?= $(FINAL_SIGNOFF)/pbc_top/layout/final.v
 OWN_SPEF_bank_slow ?= $(FINAL_SIGNOFF)/pbc_bank/parasitics/SS.spef

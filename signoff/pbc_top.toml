@@ -5,8 +5,15 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/pbc_top/synth/pbc_top.v"
-def   = "build/flow/pbc_top/results/asap7/pbc_top/base/6_final.def"
-gds   = "build/flow/pbc_top/results/asap7/pbc_top/base/6_final.gds"
+def   = "build/flow/pbc_top/results/asap7/pbc_top/eco/6_final.def"
+gds   = "build/flow/pbc_top/results/asap7/pbc_top/eco/6_final.gds"
+
+# The ECO stage on the routed top (flow/eco.mk) buffers input ports again
+# and repairs hold in every mode at the fast corner; it adds cells only.
+[frozen]
+start  = "build/flow/pbc_top/results/asap7/pbc_top/base/6_final.def"
+keep   = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "the ECO stage adds port and hold buffers on the routed top; every other cell stays in place"
 
 # Modes
 

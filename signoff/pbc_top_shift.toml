@@ -5,8 +5,8 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/pbc_top/synth/pbc_top.v"
-def   = "build/flow/pbc_top/results/asap7/pbc_top/base/6_final.def"
-gds   = "build/flow/pbc_top/results/asap7/pbc_top/base/6_final.gds"
+def   = "build/flow/pbc_top/results/asap7/pbc_top/eco/6_final.def"
+gds   = "build/flow/pbc_top/results/asap7/pbc_top/eco/6_final.gds"
 
 # Modes
 

@@ -104,6 +104,21 @@ export SCAN_ENABLE_REGION = 40
 export SCAN_ENABLE_FANOUT = 64
 export POST_CTS_TCL     = $(FLOW_DIR)/scripts/top_scan_enable.tcl
 
+# Global route
+# The repair after global routing buffered 23,000 nets again for their
+# length and left the long buses to the banks and the read dispatch with
+# chains of 25 to 30 buffers, 600 ps where the best wire takes 100, which
+# took the worst setup slack from -38 ps after the tree to -368 ps. The
+# repair after the tree stands, and the ECO stage repairs the routed
+# layout.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Setup repair after the tree works to a margin, since routed wires take
+# longer than the placement's estimate: the write bus's branch to bank 3
+# lost about 100 ps on the way. Margins of 0, 60 and 100 ps left the
+# routed flow report at -87, -37 and +2 ps.
+export SETUP_SLACK_MARGIN = 100
+
 # Every SRAM input holds 50 ps after the clock. The margin covers the
 # difference between the flow's estimate and extraction.
 export HOLD_SLACK_MARGIN = 15

@@ -15,14 +15,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # 15.28 + 10n um and VSS at 10.28 + 10n um from the die origin, so that the
 # VDD bumps at (25.28 + 50i, 25.28 + 50j) um and the VSS bumps 25 um further
 # in both directions each stand on a crossing of their own net's straps.
+# The south strip carries the clock trunks and has no VSS bump nearer than
+# 20 um, so the M8 and M9 straps take the layers' widest 2.0 um: at 1.6 um
+# its VSS drop was 1.94% against the top's share of 1.9%.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 1.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.456 -pitch 10.0 -offset 9.728 -starts_with GROUND
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 3.400 -pitch 10.0 -offset 9.200 -starts_with GROUND
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 3.400 -pitch 10.0 -offset 9.200 -starts_with GROUND
+add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 3.000 -pitch 10.0 -offset 9.000 -starts_with GROUND
+add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 3.000 -pitch 10.0 -offset 9.000 -starts_with GROUND
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
