@@ -164,3 +164,27 @@ $(FLOW_ROOT)/signoff/pbc_top.bumps.toml: $(FLOW_ROOT)/scripts/bump_sources.py $(
 	python3 $< --config $(FLOW_ROOT)/flow/pbc_top/config.mk --out $@
 
 .PHONY: bumps
+
+# ===============================================================
+# Layout pictures
+# ===============================================================
+# OpenROAD draws the final DEF of each level into doc/figures.
+IMAGE_LEFS_bank := $(OWN_LEFS)
+IMAGE_LEFS_top  := $(OWN_LEFS) $(BANK_ABSTRACT)/pbc_bank.lef
+IMAGE_DEF_bank  := $(call results_of,pbc_bank)/6_final.def
+IMAGE_DEF_top   := $(ECO_RESULTS)/6_final.def
+
+layout-images: $(OWN_LEVELS:%=layout-image-%)
+
+$(OWN_LEVELS:%=layout-image-%): layout-image-%:
+	@mkdir -p $(OWN_BUILD)/layout_image
+	awk '/^SPECIALNETS/ { skip = 1 } !skip { print } /^END SPECIALNETS/ { skip = 0 }' $(IMAGE_DEF_$*) \
+	  > $(OWN_BUILD)/layout_image/$*.def
+	rm -f $(OWN_BUILD)/layout_image/$*.png
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(IMAGE_LEFS_$*)' IMAGE_DEF=$(OWN_BUILD)/layout_image/$*.def \
+	  IMAGE_RESOLUTION=0.4 IMAGE_PNG=$(OWN_BUILD)/layout_image/$*.png \
+	  openroad -no_init -no_splash -exit $(FLOW_HOOKS)/layout_image.tcl > $(OWN_BUILD)/layout_image/$*.log 2>&1 \
+	  || { tail -20 $(OWN_BUILD)/layout_image/$*.log; exit 1; }
+	cp $(OWN_BUILD)/layout_image/$*.png $(FLOW_ROOT)/doc/figures/pbc_$*_layout.png
+
+.PHONY: layout-images $(OWN_LEVELS:%=layout-image-%)
