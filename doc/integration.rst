@@ -15,9 +15,10 @@ specification.
 1. Views
 ========
 
-The Makefile builds every view below from a clean checkout. The corners are
-SS (0.63 V, 100 C, maximum RC) and FF (0.77 V, 0 C, minimum RC), and the modes
-are func, shift and capture.
+The Makefile builds every view below from a clean checkout (``make views``,
+into ``build/views``, with a manifest of sizes and checksums). The corners are
+SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C), all with the kit's one set of
+extraction rules, and the modes are func, shift and capture.
 
 =================  ==========================================================
 View               Content
@@ -25,7 +26,8 @@ View               Content
 GDS                the top with the four banks merged in
 LEF                abstract of the top, with signal pins on their edges and
                    the power pins for the bumps
-Liberty            timing model of the top, one for each corner and mode
+Liberty            timing model of the top, one for each corner, from the
+                   functional constraints
 netlist            final Verilog of the top and of the bank
 SPEF               parasitics of each level at each corner
 SDC                constraints of the top for each mode
@@ -172,7 +174,8 @@ LEF                abstract with stash-write pins on the south edge, read,
                    status and scan pins on the north edge, the clock pin at the
                    middle of the south edge, and power pins on M6. The bank
                    uses M1 to M6 only.
-Liberty            timing model at each corner and mode
+Liberty            timing model at each corner, from the functional
+                   constraints
 netlist            final Verilog
 SPEF               parasitics at each corner
 SDC                constraints of the bank for each mode

@@ -27,3 +27,10 @@ top-U,a7ed54d,pbc_top,4_cts,-92.4,-1153.4,2.5,,,,,"group scan enable tree built 
 top-V,a7ed54d,pbc_top,4_cts,-176.5,-2813.6,10.3,,,,,"enable spines with steps of 70 um; rejected; uncommitted changes"
 top-W,a7ed54d,pbc_top,6_final,-132.6,-2279.0,-2.0,1841,0,6902.4,63651,"top-U routed to GDS with the bank GDS merged; func SDC at SS, hold at FF; capture SS -51.7 ps, shift SS -52.5 ps, test-mode hold FF -4.7 ps; insertion 590 ps and spread 71 ps at SS with the bank view; overflow counts gcell edges over the adjusted capacity, each with free tracks; no sign-off run; uncommitted changes"
 top-X,9253afc,pbc_top,6_final,-134.6,-2244.0,-2.7,,,6902,63651,"first whole sign-off run (runs/008): func SS setup -134.6 ps, shift -41.4 ps, capture -44.9 ps, FF hold -5.8 ps in the test modes; VSS drop 2.06%; DRC, LVS, routing, levels and every netlist check pass"
+top-Y,68c5d28,pbc_top,6_final,-100.5,,-4.7,,,,,"map read through a capture register; sign-off timing only: func SS -100.5 ps on ing_tvalid to the ingress clock gate, 107 ends; shift and capture pass with the new exceptions; uncommitted changes"
+top-exp3,047d325,pbc_top,6_final,-92.5,,-6.7,,,,,"port readies off clock gates, free list copies, M8 and M9 at 2.0 um, soft channel blockages; sign-off timing: func SS -92.5 ps (ing_tlast to ready_q), capture SS -66.0 ps (bank 0's enable); uncommitted changes"
+top-exp4,047d325,pbc_top,3_place,,,,,,,,"write bus registers fenced between the banks' middles; global routing overflowed at the channels (950 to 1,175 nets against 808 tracks); rejected; uncommitted changes"
+top-exp15,047d325,pbc_top,6_final,-51.1,,-19.7,0,,,,"repair after global routing skipped; sign-off timing func SS -51.1 ps (write bus to bank 3), 41 ends; VSS drop 1.185%; uncommitted changes"
+top-exp20,047d325,pbc_top,eco,-29.1,,,0,,,,"setup margin 60 ps after the tree, hold ECO; sign-off func SS -29.1 ps, 13 ends; uncommitted changes"
+top-exp21,047d325,pbc_top,eco,4.8,0.0,2.8,0,0,,34565,"setup margin 100 ps after the tree, hold ECO at 6 threads; sign-off slack passes in every mode and corner; the committed build (67e83a2) gave an equal DEF"
+top-exp22,047d325,pbc_top,6_final,-160.0,-10383.5,,,,,,"registered head of the release queue on top of exp21; flow report only; rejected; uncommitted changes"
