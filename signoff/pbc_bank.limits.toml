@@ -24,3 +24,10 @@ name           = "clk"
 modes          = ["shift", "capture"]
 period_ns      = 4.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline
+
+# the partition's outline at 54% utilization, fixed at RTL freeze: 80.622 x 220.05 um
+[[goal]]
+figure = "die_area_um2"
+max    = 17741

@@ -95,3 +95,8 @@ min    = 983.4
 [[goal]]
 figure = "bench_read_latency_idle_cycles"
 max    = 13
+
+# the top's outline at 1.6:1 around four partitions, fixed at RTL freeze: 452.304 x 282.690 um
+[[goal]]
+figure = "die_area_um2"
+max    = 127862
