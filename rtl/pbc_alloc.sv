@@ -11,7 +11,6 @@ module pbc_alloc (
   output logic [1:0]      id_count,
   output logic [8:0]      id_head,
   input  logic            id_take,
-  input  logic [1:0]      pending_starts,
 
   // Release
   input  logic            release_valid,
@@ -335,11 +334,9 @@ module pbc_alloc (
   logic         head_valid;
   logic         head_free;
   logic [1:0]   head_prefetched;
-  logic [1:0]   prefetch_reserved;
   logic         head_busy;
   logic         head_in_flight;
   logic         head_drop;
-  logic         head_wait;
   logic         head_go;
   logic         capture_valid_q;
   logic [8:0]   capture_id_q;
@@ -350,10 +347,9 @@ module pbc_alloc (
   assign head_valid = (release_count_q != 3'd0) && !release_fresh_q[release_read_q];
   assign head_free  = release_free[release_read_q];
 
-  // The first pending_starts prefetched IDs belong to accepted first lines
+  // A prefetched ID is free or belongs to a packet being received
   for (genvar k = 0; k < 2; k++) begin : g_prefetch_match
-    assign head_prefetched[k]   = (prefetch_count_q > 2'(k)) && (prefetch_in_order[k] == head_id);
-    assign prefetch_reserved[k] = (pending_starts > 2'(k));
+    assign head_prefetched[k] = (prefetch_count_q > 2'(k)) && (prefetch_in_order[k] == head_id);
   end
 
   always_comb begin
@@ -368,10 +364,11 @@ module pbc_alloc (
   assign head_in_flight = (capture_valid_q && (capture_id_q == head_id))
                           || (stage_valid_q && (stage_id_q == head_id))
                           || (release_done_q && (release_done_id_q == head_id));
-  assign head_drop      = head_valid
-                          && (head_free || |(head_prefetched & ~prefetch_reserved) || head_in_flight);
-  assign head_wait      = head_busy || |(head_prefetched & prefetch_reserved);
-  assign head_go        = head_valid && !head_drop && !head_wait;
+  // Only a packet whose descriptor has been taken is held by a core. A
+  // release of any other ID is dropped at once, so that it can neither free
+  // a later packet with that ID nor hold up the queue.
+  assign head_drop      = head_valid && (head_free || |head_prefetched || head_busy || head_in_flight);
+  assign head_go        = head_valid && !head_drop;
 
   // ---------------------------------------------------------------
   // Capture and invalidate stages
@@ -528,12 +525,13 @@ module pbc_alloc (
     assign map_macro_read  = read_enable && (head_id[0] == 1'(m));
 
     pbc_sram_256x64 u_map (
-      .clk   (clk),
-      .ce    (map_macro_write || map_macro_read),
-      .we    (map_macro_write),
-      .addr  (map_macro_write ? map_id_q[8:1] : head_id[8:1]),
-      .wdata (map_entry),
-      .rdata (map_rdata[m])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (map_macro_write || map_macro_read),
+      .we      (map_macro_write),
+      .addr    (map_macro_write ? map_id_q[8:1] : head_id[8:1]),
+      .wdata   (map_entry),
+      .rdata   (map_rdata[m])
     );
   end
 

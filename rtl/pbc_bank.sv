@@ -235,39 +235,43 @@ module pbc_bank
   end
 
   pbc_sram_64x28 u_tag0 (
-    .clk   (clk),
-    .ce    (tag_enable[0]),
-    .we    (tag_write[0]),
-    .addr  (tag_address[0]),
-    .wdata (tag_write_entry[0]),
-    .rdata (tag_entry[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (tag_enable[0]),
+    .we      (tag_write[0]),
+    .addr    (tag_address[0]),
+    .wdata   (tag_write_entry[0]),
+    .rdata   (tag_entry[0])
   );
 
   pbc_sram_64x28 u_tag1 (
-    .clk   (clk),
-    .ce    (tag_enable[1]),
-    .we    (tag_write[1]),
-    .addr  (tag_address[1]),
-    .wdata (tag_write_entry[1]),
-    .rdata (tag_entry[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (tag_enable[1]),
+    .we      (tag_write[1]),
+    .addr    (tag_address[1]),
+    .wdata   (tag_write_entry[1]),
+    .rdata   (tag_entry[1])
   );
 
   pbc_sram_64x28 u_tag2 (
-    .clk   (clk),
-    .ce    (tag_enable[2]),
-    .we    (tag_write[2]),
-    .addr  (tag_address[2]),
-    .wdata (tag_write_entry[2]),
-    .rdata (tag_entry[2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (tag_enable[2]),
+    .we      (tag_write[2]),
+    .addr    (tag_address[2]),
+    .wdata   (tag_write_entry[2]),
+    .rdata   (tag_entry[2])
   );
 
   pbc_sram_64x28 u_tag3 (
-    .clk   (clk),
-    .ce    (tag_enable[3]),
-    .we    (tag_write[3]),
-    .addr  (tag_address[3]),
-    .wdata (tag_write_entry[3]),
-    .rdata (tag_entry[3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (tag_enable[3]),
+    .we      (tag_write[3]),
+    .addr    (tag_address[3]),
+    .wdata   (tag_write_entry[3]),
+    .rdata   (tag_entry[3])
   );
 
   // ---------------------------------------------------------------
@@ -309,48 +313,53 @@ module pbc_bank
   assign data_address = write_valid ? {write_set, write_way} : {hold_set, hold_way};
 
   pbc_sram_256x128 u_data0 (
-    .clk   (clk),
-    .ce    (data_enable),
-    .we    (write_valid),
-    .addr  (data_address),
-    .wdata (write_data[127:0]),
-    .rdata (macro_data[127:0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (data_enable),
+    .we      (write_valid),
+    .addr    (data_address),
+    .wdata   (write_data[127:0]),
+    .rdata   (macro_data[127:0])
   );
 
   pbc_sram_256x128 u_data1 (
-    .clk   (clk),
-    .ce    (data_enable),
-    .we    (write_valid),
-    .addr  (data_address),
-    .wdata (write_data[255:128]),
-    .rdata (macro_data[255:128])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (data_enable),
+    .we      (write_valid),
+    .addr    (data_address),
+    .wdata   (write_data[255:128]),
+    .rdata   (macro_data[255:128])
   );
 
   pbc_sram_256x128 u_data2 (
-    .clk   (clk),
-    .ce    (data_enable),
-    .we    (write_valid),
-    .addr  (data_address),
-    .wdata (write_data[383:256]),
-    .rdata (macro_data[383:256])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (data_enable),
+    .we      (write_valid),
+    .addr    (data_address),
+    .wdata   (write_data[383:256]),
+    .rdata   (macro_data[383:256])
   );
 
   pbc_sram_256x128 u_data3 (
-    .clk   (clk),
-    .ce    (data_enable),
-    .we    (write_valid),
-    .addr  (data_address),
-    .wdata (write_data[511:384]),
-    .rdata (macro_data[511:384])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (data_enable),
+    .we      (write_valid),
+    .addr    (data_address),
+    .wdata   (write_data[511:384]),
+    .rdata   (macro_data[511:384])
   );
 
   pbc_sram_256x64 u_check (
-    .clk   (clk),
-    .ce    (data_enable),
-    .we    (write_valid),
-    .addr  (data_address),
-    .wdata (write_check),
-    .rdata (macro_check)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (data_enable),
+    .we      (write_valid),
+    .addr    (data_address),
+    .wdata   (write_check),
+    .rdata   (macro_check)
   );
 
   // ---------------------------------------------------------------

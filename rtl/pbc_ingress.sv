@@ -24,7 +24,6 @@ module pbc_ingress (
   input  logic [1:0]   id_count,
   input  logic [8:0]   id_head,
   input  logic [2:0]   slot_count,
-  output logic [1:0]   pending_starts,
   output logic         start_held,
   output logic         start_valid,
   output logic [15:0]  start_flow,
@@ -247,7 +246,6 @@ module pbc_ingress (
   end
 
   assign ing_tready     = ready_q;
-  assign pending_starts = pending_q;
   assign start_flow     = r1_user;
 
   // ---------------------------------------------------------------

@@ -141,7 +141,6 @@ module pbc_top (
   logic [1:0]   id_count;
   logic [8:0]   id_head;
   logic [2:0]   slot_count;
-  logic [1:0]   pending_starts;
   logic         start_held;
   logic         start_valid;
   logic [15:0]  start_flow;
@@ -189,7 +188,6 @@ module pbc_top (
     .id_count         (id_count),
     .id_head          (id_head),
     .slot_count       (slot_count),
-    .pending_starts   (pending_starts),
     .start_held       (start_held),
     .start_valid      (start_valid),
     .start_flow       (start_flow),
@@ -263,7 +261,6 @@ module pbc_top (
     .id_count         (id_count),
     .id_head          (id_head),
     .id_take          (start_valid),
-    .pending_starts   (pending_starts),
     .release_valid    (release_valid),
     .release_ready    (release_ready),
     .release_id       (release_id),
