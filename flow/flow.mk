@@ -60,6 +60,7 @@ orfs_steps = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                OPENROAD_EXE=$(PNR_EXE) \
                NUM_CORES=$(or $(PNR_THREADS_$(1)),$(PNR_THREADS)) \
                DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+               RTL_CELLS='$(RTL_CELLS)' \
                SDC_FILE=$(2) \
                LAYOUT_SDC=$(2) \
                VERILOG_FILES=$(FLOW_BUILD)/$(1)/synth/$(1).v \
@@ -113,7 +114,7 @@ floorplan-$(1): $$($(2)_DIR)/floorplan.done
 # equivalence check
 $$($(2)_DIR)/stamps/gp.sha: $$($(2)_DIR)/floorplan.done FORCE
 	$$(call content_stamp,$$@,$$($(2)_RESULTS)/2_floorplan.odb $$($(2)_RESULTS)/2_floorplan.sdc \
-	  $(FLOW_ROOT)/flow/$(2)/config.mk $(FLOW_HOOKS)/scan_stitch.tcl $(FLOW_HOOKS)/flow_checks.tcl,$(LAYOUT_DONT_USE))
+	  $(FLOW_ROOT)/flow/$(2)/config.mk $(FLOW_HOOKS)/scan_stitch.tcl $(FLOW_HOOKS)/flow_checks.tcl,$(LAYOUT_DONT_USE) $(RTL_CELLS))
 
 $$($(2)_DIR)/gp.done: $$($(2)_DIR)/stamps/gp.sha
 	$$(call orfs_steps,$(2),$(4),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
@@ -178,8 +179,8 @@ endef
 # ===============================================================
 BANK_ABSTRACT  := $(FLOW_BUILD)/pbc_bank/abstract
 BANK_VIEWS     := $(BANK_ABSTRACT)/pbc_bank.lef $(foreach corner,slow typical fast,$(BANK_ABSTRACT)/pbc_bank_$(corner).lib)
-BANK_FLOORPLAN := bank_macros.tcl bank_pins.tcl bank_pdn.tcl scan_swap.tcl
-TOP_FLOORPLAN  := top_macros.tcl top_regions.tcl top_pins.tcl top_pdn.tcl scan_swap.tcl
+BANK_FLOORPLAN := barred_cells.tcl bank_macros.tcl bank_pins.tcl bank_pdn.tcl scan_swap.tcl
+TOP_FLOORPLAN  := barred_cells.tcl top_macros.tcl top_regions.tcl top_pins.tcl top_pdn.tcl scan_swap.tcl
 
 SYNTH_CELL_LIBS_pbc_bank  = $(SLOW_CELL_LIBS)
 SYNTH_MACRO_LIBS_pbc_bank = $(SRAM_LIBS)

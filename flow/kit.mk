@@ -29,7 +29,14 @@ SRAM_LIBS      := $(SRAM_NAMES:%=$(ASAP7_LIB_DIR)/%.lib)
 # DFFHQx4 and the asynchronous, negative-edge and latch cells have no SDFH
 # twin, so the scan swap after the floorplan could not replace them.
 # Layout may size the SDFH flops that the swap puts in.
+# The platform also bars its cells of fractional drive (*xp*). Synthesis
+# keeps that bar, so that logic maps to cells of full drive. Layout does
+# not: the HB1xp67 delay cells are the hold cells, and the INVxp and xp
+# gates serve resizing off the critical paths. Every one of them has views
+# at the three corners, and layouts that held about 4,500 of them routed
+# and passed the kit's DRC and LVS.
+# The RTL instantiates the clock gate and clock mux cells by name.
 NO_SCAN_TWIN    := DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHLx* DLLx*
-KIT_DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7*
-SYNTH_DONT_USE  := $(KIT_DONT_USE) $(NO_SCAN_TWIN) SDF* ICG*
-LAYOUT_DONT_USE := $(KIT_DONT_USE) $(NO_SCAN_TWIN) SDFL* ICG*
+SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* $(NO_SCAN_TWIN) SDF* ICG*
+LAYOUT_DONT_USE := *x1p*_ASAP7* $(NO_SCAN_TWIN) SDFL* ICG*
+RTL_CELLS       := ICGx1_ASAP7_75t_R INVx1_ASAP7_75t_R AO22x1_ASAP7_75t_R

@@ -29,6 +29,7 @@ export ADDITIONAL_LIBS  = $(SRAM_LIBS)
 # for 0.4 points. The die adds 1.08 um all round for the edge pins.
 export DIE_AREA         = 0 0 80.622 220.05
 export CORE_AREA        = 1.08 1.08 79.542 218.97
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/barred_cells.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/bank_macros.tcl
 export MACRO_PLACE_HALO = 2.0 1.08
 export MACRO_ROWS_HALO_X = 2.0

@@ -35,6 +35,7 @@ export CORE_AREA        = 1.08 1.08 451.224 281.61
 export TOP_WEST_COLUMN  = 72.9
 export TOP_SOUTH_STRIP  = 30.24
 export TOP_CHANNEL      = 9.378
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/barred_cells.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/top_macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/top_regions.tcl
 export MACRO_PLACE_HALO = 4.0 1.08

@@ -145,6 +145,31 @@ foreach net [$block getNets] {
 }
 
 # ===============================================================
+# Barred cells
+# ===============================================================
+# No step of the layout may choose a barred cell. The cells that the RTL
+# instantiates through its wrappers (RTL_CELLS) are the only exception.
+set barred_count 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in $::env(RTL_CELLS)} {
+    continue
+  }
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $master]} {
+      incr barred_count
+      if {$barred_count <= 10} {
+        fail "barred cell: [$inst getName] is $master, which $pattern bars"
+      }
+      break
+    }
+  }
+}
+if {$barred_count > 10} {
+  fail "$barred_count instances in all are barred cells"
+}
+
+# ===============================================================
 # Timing at this stage
 # ===============================================================
 estimate_parasitics -placement
