@@ -86,7 +86,7 @@ $(2)_RESULTS := $(call results_of,$(2))
 # Synthesis
 $$($(2)_DIR)/stamps/synth.sha: $(7) FORCE
 	$$(call content_stamp,$$@,$(3) $(call sdc_inputs,$(4)) $(FLOW_ROOT)/tools/synth.tcl $(FLOW_ROOT)/flow/kit.mk $(7), \
-	  $(CELL_VTS) $(SYNTH_DONT_USE) $(5))
+	  $(SYNTH_VTS) $(SYNTH_DONT_USE) $(5))
 
 $$($(2)_DIR)/synth/$(2).v: $$($(2)_DIR)/stamps/synth.sha
 	@mkdir -p $$(@D)
@@ -182,9 +182,9 @@ BANK_VIEWS     := $(BANK_ABSTRACT)/pbc_bank.lef $(foreach corner,slow typical fa
 BANK_FLOORPLAN := barred_cells.tcl bank_macros.tcl bank_pins.tcl bank_pdn.tcl scan_swap.tcl
 TOP_FLOORPLAN  := barred_cells.tcl top_macros.tcl top_regions.tcl top_pins.tcl top_pdn.tcl scan_swap.tcl
 
-SYNTH_CELL_LIBS_pbc_bank  = $(SLOW_CELL_LIBS)
+SYNTH_CELL_LIBS_pbc_bank  = $(SYNTH_CELL_LIBS)
 SYNTH_MACRO_LIBS_pbc_bank = $(SRAM_LIBS)
-SYNTH_CELL_LIBS_pbc_top   = $(SLOW_CELL_LIBS)
+SYNTH_CELL_LIBS_pbc_top   = $(SYNTH_CELL_LIBS)
 # The bank's timing view makes it a library cell of the top's synthesis.
 SYNTH_MACRO_LIBS_pbc_top  = $(SRAM_LIBS) $(BANK_ABSTRACT)/pbc_bank_slow.lib
 

@@ -7,14 +7,16 @@ ASAP7_LIB_DIR  := $(ASAP7_DIR)/lib/NLDM
 
 # Threshold flavours
 # LVT is the platform's first flavour, which sets the taps, fill and tie
-# cells; synthesis and repair choose freely between LVT and RVT, and the RTL
-# instantiates RVT clock gates and clock mux cells. SLVT is left out, so its
-# share of the instances stays at 0% against the limit of 28%.
-CELL_VTS       := LVT RVT
+# cells. Synthesis maps to LVT and RVT, and the RTL instantiates RVT clock
+# gates and clock mux cells. Layout also has SLVT, for the clock trees and
+# for repair where timing needs it, within the limit of 28% of instances.
+CELL_VTS       := LVT RVT SLVT
+SYNTH_VTS      := LVT RVT
 
 KIT_LIB_NAMES  := AO_@_nldm_211120.lib.gz INVBUF_@_nldm_220122.lib.gz OA_@_nldm_211120.lib.gz \
                   SEQ_@_nldm_220123.lib SIMPLE_@_nldm_211120.lib.gz
-kit_libs        = $(foreach vt,$(CELL_VTS),$(addprefix $(ASAP7_LIB_DIR)/asap7sc7p5t_,$(subst @,$(vt)_$(1),$(KIT_LIB_NAMES))))
+kit_libs        = $(foreach vt,$(or $(2),$(CELL_VTS)),$(addprefix $(ASAP7_LIB_DIR)/asap7sc7p5t_,$(subst @,$(vt)_$(1),$(KIT_LIB_NAMES))))
+SYNTH_CELL_LIBS   := $(call kit_libs,SS,$(SYNTH_VTS))
 SLOW_CELL_LIBS    := $(call kit_libs,SS)
 TYPICAL_CELL_LIBS := $(call kit_libs,TT)
 FAST_CELL_LIBS    := $(call kit_libs,FF)
