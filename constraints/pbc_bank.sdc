@@ -9,6 +9,7 @@ set constraints_dir [file dirname [info script]]
 create_clock -name clk -period 833 [get_ports clk]
 
 source $constraints_dir/pbc_environment.sdc
+source $constraints_dir/pbc_clock_transition.sdc
 source $constraints_dir/pbc_bank_ports.sdc
 
 # ===============================================================

@@ -10,15 +10,17 @@ set constraints_dir [file dirname [info script]]
 create_clock -name clk -period 4000 [get_ports clk]
 
 source $constraints_dir/pbc_environment.sdc
+source $constraints_dir/pbc_clock_transition.sdc
 source $constraints_dir/pbc_bank_ports.sdc
 
 # ===============================================================
 # Scan enable
 # ===============================================================
-# The group scan enable leaves the stagger controller on the falling
-# reference edge 400 ps before the capture edge, from the root of the clock,
-# so it reaches the bank's edge about 3.6 ns after the bank's previous edge.
-set_input_delay  {*}$outside -max 3600 [get_ports scan_en]
+# The group scan enable changes at a frame's last edge. Bank 0's next edge
+# can come one reference period later, after a capture frame, and the top
+# takes up to 200 ps of that period to the bank's pin, so the bank gets
+# 600 ps of its 4 ns frame.
+set_input_delay  {*}$outside -max 3400 [get_ports scan_en]
 set_input_delay  {*}$outside -min 0    [get_ports scan_en]
 
 # ===============================================================

@@ -16,6 +16,7 @@ create_clock -name clk -period 833 [get_ports clk]
 set_case_analysis 0 [get_ports scan_en]
 
 source $constraints_dir/pbc_environment.sdc
+source $constraints_dir/pbc_clock_transition.sdc
 source $constraints_dir/pbc_bank_ports.sdc
 
 # ===============================================================

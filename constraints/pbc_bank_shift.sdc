@@ -17,6 +17,7 @@ create_clock -name clk -period 4000 [get_ports clk]
 set_case_analysis 1 [get_ports scan_en]
 
 source $constraints_dir/pbc_environment.sdc
+source $constraints_dir/pbc_clock_transition.sdc
 source $constraints_dir/pbc_bank_ports.sdc
 
 # ===============================================================

@@ -17,6 +17,7 @@ create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_disable_timing -from B1 -to Y [get_cells u_cfg_clock_mux.u_mux]
 
 source $constraints_dir/pbc_environment.sdc
+source $constraints_dir/pbc_clock_transition.sdc
 source $constraints_dir/pbc_top_ports.sdc
 source $constraints_dir/pbc_top_crossings.sdc
 
@@ -36,27 +37,25 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_input_delay {*}$controller -max 400 [get_ports {test_mode scan_en}]
 set_input_delay {*}$controller -min 0   [get_ports {test_mode scan_en}]
 
-# The stagger controller launches the group scan enable on the falling edge
-# of clk. With ideal clocks it would get half a period to reach every scan
-# register on the die, where the built tree adds the groups' insertion
-# delay, so until the tree is built it is held low, as in functional mode,
-# and placement and repair leave that path alone. Its net still gets a
-# buffer tree from the repair of load and wire length. Once
-# clock_tree_built is set the enable is free again and timed with the tree.
-# A session that read this file before the tree keeps the case analysis,
-# so it is removed again explicitly.
+# The group scan enable gets a buffer tree of its own once the clock tree
+# stands, so until then it is held low, as in functional mode, and
+# placement and repair leave that path alone. Its net still gets a buffer
+# tree from the repair of load and wire length. Once clock_tree_built is
+# set the enable is free again and timed with the tree. A session that read
+# this file before the tree keeps the case analysis, so it is removed again
+# explicitly.
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
   set_case_analysis 1 [get_pins {u_stagger.group_scan_en_q*/QN}]
 } else {
   unset_case_analysis [get_pins {u_stagger.group_scan_en_q*/QN}]
 }
 
-# The controller changes the enable only at the falling edge after a
-# frame's last edge, and group g's clock next rises 400 + 800g ps later,
-# as the capture constraints take it. Here every group runs on clk, so the
-# launch edge moves back g periods for bank g and 4 for the top's
-# registers, and bank 0 keeps the half period. The stagger controller's
-# bench asserts that spacing after every change of the enable.
+# The controller changes the enable only at a frame's last edge, and
+# group g's clock next rises 800 (g + 1) ps later, as the capture
+# constraints take it. Here every group runs on clk, so the launch edge
+# moves back g periods for bank g and 4 for the top's registers, and bank 0
+# keeps one period. The stagger controller's bench asserts that spacing
+# after every change of the enable.
 set scan_enable_register [get_cells {u_stagger.group_scan_en_q*}]
 set_multicycle_path -setup 5 -start -from $scan_enable_register -to [get_clocks clk]
 set_multicycle_path -hold  4 -start -from $scan_enable_register -to [get_clocks clk]

@@ -42,27 +42,37 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports cfg_clk]
 
 source $constraints_dir/pbc_environment.sdc
+source $constraints_dir/pbc_clock_transition.sdc
 source $constraints_dir/pbc_top_test_ports.sdc
 
 # ===============================================================
 # Scan enable
 # ===============================================================
-# scan_en is free in this mode, and the stagger controller samples it on
-# the reference clock. The tester changes it within 400 ps of a reference
-# edge, and never across the last edge of a frame.
-set reference [at_mean_arrival clk]
-set_input_delay {*}$reference -max 400 [get_ports scan_en]
-set_input_delay {*}$reference -min 0   [get_ports scan_en]
+# scan_en is free in this mode. Only the stagger controller reads it, and
+# only at the last edge of a frame. The tester changes it, against the clk
+# pin, between the first edge of the frame before the one it selects and
+# 400 ps after that frame's fourth edge, so from 800 to 3,600 ps after the
+# last edge of the frame before. The controller's registers hang on a
+# branch balanced with the leaves, about one insertion delay behind the
+# pin, so the budget counts from the pin. The controller takes the value
+# five edges on, and hold stays against the earlier frame's last edge. The
+# stagger controller's bench asserts that the controller acts on scan_en
+# at frame ends alone and that its tester keeps this rule.
+set_input_delay -clock clk -max 3600 [get_ports scan_en]
+set_input_delay -clock clk -min 800  [get_ports scan_en]
+set_multicycle_path -setup 5 -from [get_ports scan_en]
+set_multicycle_path -hold  4 -from [get_ports scan_en]
 
 # ===============================================================
 # Group scan enable
 # ===============================================================
-# The controller changes the group scan enable only at the falling edge
-# after a frame's last edge. Group g's clock then next rises 400 + 800g ps
-# later, in a shift frame as in a capture frame, while the timer takes the
-# group edge 400 ps after any falling edge. The launch edge moves back g
-# reference periods for group g, and hold keeps its own edges. The stagger
-# controller's bench asserts that spacing after every change of the enable.
+# The controller changes the group scan enable only at a frame's last
+# edge, whose own pulses still take the old value. Group g's clock then
+# next rises 800 (g + 1) ps later, in a shift frame as in a capture frame,
+# while the timer takes the group edge one reference period after any
+# edge. The launch edge moves back g reference periods for group g, and
+# hold keeps its own edges. The stagger controller's bench asserts that
+# spacing after every change of the enable.
 set scan_enable_register [get_cells {u_stagger.group_scan_en_q*}]
 foreach group {1 2 3 4} {
   set group_clock [get_clocks [lindex $group_clocks $group]]

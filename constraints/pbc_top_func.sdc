@@ -25,6 +25,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 1 [get_pins {u_stagger.group_scan_en_q*/QN}]
 
 source $constraints_dir/pbc_environment.sdc
+source $constraints_dir/pbc_clock_transition.sdc
 source $constraints_dir/pbc_top_ports.sdc
 source $constraints_dir/pbc_top_crossings.sdc
 

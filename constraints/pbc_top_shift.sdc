@@ -49,6 +49,7 @@ set_case_analysis 0 [get_pins {u_stagger.group_scan_en_q*/QN}]
 set_case_analysis 0 [get_ports cfg_clk]
 
 source $constraints_dir/pbc_environment.sdc
+source $constraints_dir/pbc_clock_transition.sdc
 source $constraints_dir/pbc_top_test_ports.sdc
 
 # ===============================================================

@@ -89,12 +89,11 @@ module pbc_stagger (
   // Group scan enable
   // ===============================================================
 
-  // Launched on the falling edge that follows the frame's last edge, while
-  // every group clock is low. The change then lands half a reference period
-  // from the group edges on either side, also after a capture frame, whose
-  // last edge is followed at once by group 0's first shift edge.
-  always_ff @(negedge clk) begin
-    group_scan_en_q <= shift_frame_q;
+  // A copy of the frame kind for the scan enable tree alone. It changes at
+  // the frame's last edge, whose own pulses still take the old value, and
+  // has one reference period to reach every group before the next pulse.
+  always_ff @(posedge clk) begin
+    group_scan_en_q <= shift_frame_d;
   end
 
   assign group_scan_en = group_scan_en_q;

@@ -46,10 +46,13 @@ modes     = ["shift", "capture"]
 input_ns  = [1.0, 3.0]
 output_ns = [0.0, 1.0]
 
+# the tester changes scan_en between the first and fourth edge (plus
+# 400 ps) of the frame before the one it selects, against the clk pin
 [[timing.port]]
 name     = ["scan_en"]
 modes    = ["capture"]
-input_ns = [0.0, 0.4]
+input_ns = [0.8, 3.6]
+against  = "pin"
 
 # Hardened bank and memories
 

@@ -21,8 +21,9 @@ proc center_of {inst} {
 # ===============================================================
 # The enable leaves the controller's register on QN. Every buffer and
 # inverter behind it belongs to the tree that the repair of load and wire
-# length built during placement; every other pin is a sink. Each sink must
-# see the register's Q, so an odd number of inversions.
+# length built during placement; every other pin is a sink. Most sinks see
+# the register's Q, through an odd number of inversions. The few that take
+# the enable inverted (the memory wrappers' chip enables) stay on QN itself.
 set register {}
 foreach inst [$block getInsts] {
   if {[string match {u_stagger.group_scan_en_q*} [$inst getName]]} {
@@ -34,8 +35,9 @@ if {[llength $register] != 1} {
 }
 set source_net [[$register findITerm QN] getNet]
 
-set tree_cells {}
-set sinks      {}
+set tree_cells     {}
+set sinks          {}
+set inverted_sinks {}
 set queue      [list [list $source_net 0]]
 while {[llength $queue] > 0} {
   lassign [lindex $queue 0] net inversions
@@ -58,7 +60,7 @@ while {[llength $queue] > 0} {
     } elseif {$inversions % 2 == 1} {
       lappend sinks $iterm
     } else {
-      error "top_scan_enable: [$inst getName]/[[$iterm getMTerm] getName] takes the enable inverted"
+      lappend inverted_sinks $iterm
     }
   }
 }
@@ -68,7 +70,12 @@ foreach inst $tree_cells {
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
 }
-puts "top_scan_enable: [llength $tree_cells] cells of the old tree removed, [llength $sinks] sinks"
+foreach iterm $inverted_sinks {
+  $iterm disconnect
+  $iterm connect $source_net
+}
+puts "top_scan_enable: [llength $tree_cells] cells of the old tree removed, [llength $sinks] sinks,\
+  [llength $inverted_sinks] on QN"
 
 # ===============================================================
 # Tree cells

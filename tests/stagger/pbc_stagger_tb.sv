@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------
-// pbc_stagger_tb.sv: group scan enable timing of the stagger controller
+// pbc_stagger_tb.sv: scan enable timing of the stagger controller
 // ---------------------------------------------------------------
 `timescale 1ps / 1ps
 
@@ -7,27 +7,53 @@ module pbc_stagger_tb;
 
   localparam int GROUPS         = 5;
   localparam int PERIOD_PS      = 800;
-  localparam int INPUT_MAX_PS   = 400;
+  localparam int FRAME_PS       = GROUPS * PERIOD_PS;
   localparam int FRAMES         = 4000;
   localparam int SHOWN_FAILURES = 5;
+
+  // Tester window, from the pin's last edge of the frame before
+  localparam int WINDOW_OPEN_PS  = PERIOD_PS;
+  localparam int WINDOW_CLOSE_PS = 4 * PERIOD_PS + PERIOD_PS / 2;
 
   // ===============================================================
   // Design under test
   // ===============================================================
-  logic       clk       = 1'b0;
-  logic       test_mode = 1'b0;
-  logic       scan_en   = 1'b0;
+  // The controller's registers hang on a branch balanced with the leaves,
+  // so the controller and every group see the clock one insertion delay
+  // (+clock_delay_ps) behind the clk pin, where the tester acts.
+  int         clock_delay_ps = 450;
+  logic       clk            = 1'b0;
+  logic       controller_clk = 1'b0;
+  logic       test_mode      = 1'b0;
+  logic       scan_en        = 1'b0;
   logic [4:0] group_clk;
   logic       group_scan_en;
 
-`ifdef STAGGER_RISING_COPY
-  pbc_stagger_rising dut (.*);
-`else
-  pbc_stagger dut (.*);
-`endif
+  pbc_stagger dut (
+    .clk           (controller_clk),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .group_clk     (group_clk),
+    .group_scan_en (group_scan_en)
+  );
 
-  // Test reference clock
+  // Reference clock at the pin
   always #(PERIOD_PS / 2) clk = ~clk;
+
+  // Reference clock at the controller
+  initial begin : controller_clock
+    void'($value$plusargs("clock_delay_ps=%d", clock_delay_ps));
+    if (clock_delay_ps < 0 || clock_delay_ps >= PERIOD_PS) begin
+      $display("STAGGER FAIL: clock delay %0d ps, the tester window needs 0 to %0d ps", clock_delay_ps,
+               PERIOD_PS - 1);
+      $error("stagger check failed");
+      $finish;
+    end
+    #(clock_delay_ps);
+    forever begin
+      #(PERIOD_PS / 2) controller_clk = ~controller_clk;
+    end
+  end
 
   // ===============================================================
   // Frame plan
@@ -64,90 +90,201 @@ module pbc_stagger_tb;
   // ===============================================================
   // Tester
   // ===============================================================
-  // The tester changes its inputs 1 to 400 ps after a reference edge. It
-  // selects frame n + 1 during frame n, at or after the edge that began
-  // frame n, so scan_en never changes across the last edge of a frame. With
-  // +late_tester it breaks that rule and changes scan_en just after the
-  // last edge of frame n instead.
-  int seed;
-  bit late_tester;
-  bit tester_done = 1'b0;
+  // The tester selects frame n + 1 during frame n, 800 to 3,600 ps after
+  // the pin's last edge of frame n - 1, and holds scan_en over the last
+  // edge of frame n. Some changes land on an end of that window or exactly
+  // on one of the controller's inner edges of the frame, where the
+  // controller must ignore scan_en.
+  int  seed;
+  time pin_edge_zero;
+  bit  tester_started = 1'b0;
+  bit  tester_done    = 1'b0;
 
-  task automatic drive_scan_en(int delay_ps, bit value);
-    fork
-      begin
-        #(delay_ps);
-        scan_en = value;
+  function automatic int window_offset();
+    int inner_edges;
+    case ($urandom_range(7, 0))
+      0: return WINDOW_OPEN_PS;
+      1: return WINDOW_CLOSE_PS;
+      2: begin
+        inner_edges = (WINDOW_CLOSE_PS - clock_delay_ps) / PERIOD_PS;
+        return clock_delay_ps + PERIOD_PS * $urandom_range(inner_edges, 1);
       end
-    join_none
+      default: return $urandom_range(WINDOW_CLOSE_PS, WINDOW_OPEN_PS);
+    endcase
+  endfunction
+
+  task automatic wait_until(time moment);
+    if (moment > $time) begin
+      #(moment - $time);
+    end
   endtask
 
   initial begin : tester
-    int functional_edges;
-    bit selected;
+    bit  selected;
+    time entry_edge;
+    int  entry_delay;
 
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     process::self().srandom(seed);
-    late_tester = $test$plusargs("late_tester");
     plan_frames();
 
-    functional_edges = $urandom_range(20, 3);
-    repeat (functional_edges) @(posedge clk);
+    // Functional mode
+    repeat ($urandom_range(20, 3)) @(posedge clk);
+    #($urandom_range(PERIOD_PS - 1, 1));
     selected = planned_shift[1];
-    drive_scan_en($urandom_range(INPUT_MAX_PS, 1), selected);
-    #($urandom_range(INPUT_MAX_PS, 1));
-    test_mode = 1'b1;
+    scan_en  = selected;
 
+    // test_mode is static, so it rises at least 100 ps away from the
+    // controller's edges, and the pin's edge 0 is known.
     @(posedge clk);
+    entry_edge  = $time;
+    entry_delay = (clock_delay_ps + $urandom_range(PERIOD_PS - 100, 100)) % PERIOD_PS;
+    #(entry_delay);
+    test_mode      = 1'b1;
+    pin_edge_zero  = (entry_delay < clock_delay_ps) ? entry_edge : entry_edge + PERIOD_PS;
+    tester_started = 1'b1;
+
+    // Frames
     for (int frame = 1; frame <= FRAMES; frame++) begin
       if (planned_shift[frame + 1] != selected) begin
-        int edge_offset;
-        selected    = planned_shift[frame + 1];
-        edge_offset = late_tester ? GROUPS : $urandom_range(GROUPS - 1, 0);
-        drive_scan_en(edge_offset * PERIOD_PS + $urandom_range(INPUT_MAX_PS, 1), selected);
+        selected = planned_shift[frame + 1];
+        wait_until(pin_edge_zero + (frame - 1) * FRAME_PS + window_offset());
+        scan_en = selected;
       end
-      repeat (GROUPS) @(posedge clk);
     end
-    @(negedge clk);
+    wait_until(pin_edge_zero + FRAMES * FRAME_PS + PERIOD_PS + clock_delay_ps);
     tester_done = 1'b1;
   end
 
   // ===============================================================
-  // Reference edges in test mode
+  // Tester window
   // ===============================================================
-  // Edge 0 is the first edge that samples test_mode high, and its group
-  // pulses still come from functional enables. Frame n covers edges 5n - 4
-  // to 5n, and scan_en at edge 5n decides the kind of frame n + 1.
+  // The tester checks itself against the rule that it follows.
+  int  window_changes  = 0;
+  int  window_failures = 0;
+  int  window_ends     = 0;
+  int  inner_edge_hits = 0;
+  time earliest_offset = '1;
+  time latest_offset   = 0;
+
+  always @(scan_en) begin
+    if (tester_started) begin
+      time offset;
+      offset = ($time - pin_edge_zero) % FRAME_PS;
+      window_changes++;
+      if ($time < pin_edge_zero || offset < WINDOW_OPEN_PS || offset > WINDOW_CLOSE_PS || $isunknown(scan_en)) begin
+        if (window_failures < SHOWN_FAILURES) begin
+          $display("scan_en went %b at %0t ps, %0d ps after the pin's frame edge, window %0d to %0d ps", scan_en,
+                   $time, offset, WINDOW_OPEN_PS, WINDOW_CLOSE_PS);
+        end
+        window_failures++;
+      end
+      if (offset == WINDOW_OPEN_PS || offset == WINDOW_CLOSE_PS) begin
+        window_ends++;
+      end
+      if (offset % PERIOD_PS == clock_delay_ps) begin
+        inner_edge_hits++;
+      end
+      if (offset < earliest_offset) begin
+        earliest_offset = offset;
+      end
+      if (offset > latest_offset) begin
+        latest_offset = offset;
+      end
+    end
+  end
+
+  // ===============================================================
+  // Controller edges in test mode
+  // ===============================================================
+  // Edge 0 is the first edge at which the controller samples test_mode
+  // high, and its group pulses still come from functional enables. Frame n
+  // covers edges 5n - 4 to 5n, and scan_en at edge 5n decides the kind of
+  // frame n + 1.
   int  edge_number   = -1;
   bit  edge_zero_set = 1'b0;
   time edge_zero;
   bit  sampled_shift [FRAMES + 2];
 
-  always @(posedge clk) begin
+  int kind_checks   = 0;
+  int kind_failures = 0;
+
+  function automatic void report_kind(string message);
+    if (kind_failures < SHOWN_FAILURES) begin
+      $display("%s", message);
+    end
+    kind_failures++;
+  endfunction
+
+  function automatic bit at_frame_end(time moment);
+    return edge_zero_set && moment >= edge_zero && (moment - edge_zero) % FRAME_PS == 0;
+  endfunction
+
+  function automatic int frame_of(int edge_index);
+    return (edge_index - 1) / GROUPS + 1;
+  endfunction
+
+  always @(posedge controller_clk) begin
     if (edge_zero_set) begin
       edge_number++;
     end else if (test_mode === 1'b1) begin
       edge_number   = 0;
       edge_zero     = $time;
       edge_zero_set = 1'b1;
+      if (edge_zero != pin_edge_zero + clock_delay_ps) begin
+        $display("controller edge 0 at %0t ps, the tester took it for %0t ps", edge_zero,
+                 pin_edge_zero + clock_delay_ps);
+        window_failures++;
+      end
     end
     if (edge_zero_set && edge_number % GROUPS == 0 && edge_number / GROUPS + 1 <= FRAMES + 1) begin
       sampled_shift[edge_number / GROUPS + 1] = (scan_en === 1'b1);
     end
+
+    // Inner edges must ignore scan_en
+    if (edge_zero_set && edge_number % GROUPS != 0 && frame_of(edge_number) <= FRAMES) begin
+      kind_checks++;
+      if (dut.shift_frame_d !== dut.shift_frame_q) begin
+        report_kind($sformatf("edge %0d of frame %0d would load the frame kind from scan_en (%b)",
+                              (edge_number - 1) % GROUPS + 1, frame_of(edge_number), scan_en));
+      end
+    end
   end
 
-  function automatic int frame_of(int edge_index);
-    return (edge_index - 1) / GROUPS + 1;
-  endfunction
+  // ===============================================================
+  // Frame kind
+  // ===============================================================
+  // The capture constraints give scan_en a multicycle of five from the pin,
+  // which holds only if the controller reads it at frame ends alone. The
+  // frame kind register changes only there, and after each frame end it
+  // holds the kind that the tester selected.
+  always @(dut.shift_frame_q) begin
+    if (edge_zero_set && !at_frame_end($time)) begin
+      report_kind($sformatf("frame kind went %b at %0t ps, not at a frame's last edge", dut.shift_frame_q,
+                            $time));
+    end
+  end
+
+  always @(negedge controller_clk) begin
+    if (edge_zero_set && edge_number % GROUPS == 0 && frame_of(edge_number + 1) <= FRAMES) begin
+      kind_checks++;
+      if (dut.shift_frame_q !== planned_shift[frame_of(edge_number + 1)]) begin
+        report_kind($sformatf("frame %0d is a %s frame, the tester selected %s", frame_of(edge_number + 1),
+                              dut.shift_frame_q ? "shift" : "capture",
+                              planned_shift[frame_of(edge_number + 1)] ? "shift" : "capture"));
+      end
+    end
+  end
 
   // ===============================================================
   // Enable settling
   // ===============================================================
-  // The paths from the enable register, on the falling edge of clk, to
-  // group g carry a setup multicycle of g + 1, so group g must not rise
-  // sooner than 400 + 800 g ps after a change. An edge in the same time
-  // step as the change counts as 0 ps, whichever of the two runs first.
+  // The group scan enable changes only at a frame's last edge, whose own
+  // pulses still take the old value. Its paths to group g carry a setup
+  // multicycle of g + 1, so group g must not rise again sooner than
+  // 800 (g + 1) ps after the change. A pulse in the same time step that
+  // sees the new value counts as 0 ps.
   time last_change;
   bit  enable_changed = 1'b0;
   bit  last_direction;
@@ -160,17 +297,21 @@ module pbc_stagger_tb;
   int  first_edges    [GROUPS][2] = '{default: 0};
 
   function automatic time settle_limit(int group);
-    return PERIOD_PS / 2 + PERIOD_PS * group;
+    return PERIOD_PS * (group + 1);
+  endfunction
+
+  function automatic void report_settling(string message);
+    if (settle_failures < SHOWN_FAILURES) begin
+      $display("%s", message);
+    end
+    settle_failures++;
   endfunction
 
   function automatic void record_settling(int group, time distance);
     settle_checks++;
     if (distance < settle_limit(group)) begin
-      if (settle_failures < SHOWN_FAILURES) begin
-        $display("group %0d rose %0d ps after group_scan_en went %0b at %0t ps, limit %0d ps", group, distance,
-                 last_direction, last_change, settle_limit(group));
-      end
-      settle_failures++;
+      report_settling($sformatf("group %0d rose %0d ps after group_scan_en went %0b at %0t ps, limit %0d ps",
+                                group, distance, last_direction, last_change, settle_limit(group)));
     end
     if (awaiting_first[group]) begin
       awaiting_first[group] = 1'b0;
@@ -188,38 +329,42 @@ module pbc_stagger_tb;
       enable_changed = 1'b1;
       last_direction = (group_scan_en === 1'b1);
       if ($isunknown(group_scan_en)) begin
-        $display("STAGGER FAIL: group_scan_en unknown at %0t ps", $time);
-        settle_failures++;
+        report_settling($sformatf("group_scan_en unknown at %0t ps", $time));
+      end
+      if (!at_frame_end($time)) begin
+        report_settling($sformatf("group_scan_en went %b at %0t ps, %0d ps after edge %0d of frame %0d",
+                                  group_scan_en, $time, $time - edge_zero - edge_number * PERIOD_PS,
+                                  (edge_number - 1) % GROUPS + 1, frame_of(edge_number)));
       end
       for (int group = 0; group < GROUPS; group++) begin
         awaiting_first[group] = 1'b1;
-        if (last_rise[group] == $time) begin
-          record_settling(group, 0);
-        end
       end
     end
   end
 
   // ===============================================================
-  // Shift enable
+  // Enable at pulses
   // ===============================================================
-  // Every edge of a frame that the tester selected as a shift frame must
-  // find group_scan_en high, so that every scan register takes its scan
-  // input.
-  int shift_checks   = 0;
-  int shift_failures = 0;
+  // Every pulse of a frame that the tester selected as a shift frame must
+  // find the group scan enable high, and every pulse of a capture frame
+  // must find it low.
+  int pulse_checks   = 0;
+  int pulse_failures = 0;
 
-  function automatic void check_shift_enable(int group, int edge_index);
-    if (edge_index < 1 || frame_of(edge_index) > FRAMES || !planned_shift[frame_of(edge_index)]) begin
+  function automatic void check_pulse_enable(int group, int edge_index);
+    bit expected;
+    if (edge_index < 1 || frame_of(edge_index) > FRAMES) begin
       return;
     end
-    shift_checks++;
-    if (group_scan_en !== 1'b1) begin
-      if (shift_failures < SHOWN_FAILURES) begin
-        $display("group %0d rose at edge %0d of shift frame %0d with group_scan_en %b", group,
-                 (edge_index - 1) % GROUPS + 1, frame_of(edge_index), group_scan_en);
+    expected = planned_shift[frame_of(edge_index)];
+    pulse_checks++;
+    if (group_scan_en !== expected) begin
+      if (pulse_failures < SHOWN_FAILURES) begin
+        $display("group %0d rose at edge %0d of %s frame %0d with group_scan_en %b", group,
+                 (edge_index - 1) % GROUPS + 1, expected ? "shift" : "capture", frame_of(edge_index),
+                 group_scan_en);
       end
-      shift_failures++;
+      pulse_failures++;
     end
   endfunction
 
@@ -234,14 +379,14 @@ module pbc_stagger_tb;
       if (edge_zero_set && $time > edge_zero) begin
         if (($time - edge_zero) % PERIOD_PS != 0) begin
           if (off_edge_failures < SHOWN_FAILURES) begin
-            $display("group %0d rose at %0t ps, off the reference edges", g, $time);
+            $display("group %0d rose at %0t ps, off the controller's edges", g, $time);
           end
           off_edge_failures++;
         end
         if (enable_changed) begin
           record_settling(g, $time - last_change);
         end
-        check_shift_enable(g, int'(($time - edge_zero) / PERIOD_PS));
+        check_pulse_enable(g, int'(($time - edge_zero) / PERIOD_PS));
       end
     end
   end
@@ -251,11 +396,12 @@ module pbc_stagger_tb;
   // ===============================================================
   // In a shift frame group g pulses at edge g + 1 of the frame, in a capture
   // frame every group pulses at edge 5. The frame kind is the one that the
-  // controller sampled, so that this check holds also for a late tester.
+  // controller sampled, so that this check holds also for a tester that
+  // breaks its rule.
   int pattern_checks   = 0;
   int pattern_failures = 0;
 
-  always @(negedge clk) begin
+  always @(negedge controller_clk) begin
     if (edge_zero_set && edge_number >= 1 && frame_of(edge_number) <= FRAMES) begin
       int  position;
       bit  frame_shift;
@@ -292,9 +438,28 @@ module pbc_stagger_tb;
     wait (tester_done);
 
     failed = 1'b0;
-    $display("STAGGER seed %0d: %0d frames, %0d shift and %0d capture%s, %0d changes of group_scan_en", seed,
-             FRAMES, planned_shift_frames, FRAMES - planned_shift_frames, late_tester ? ", late tester" : "",
-             enable_changes);
+    $display("STAGGER seed %0d, clock delay %0d ps: %0d frames, %0d shift, %0d changes of group_scan_en", seed,
+             clock_delay_ps, FRAMES, planned_shift_frames, enable_changes);
+
+    if (window_failures > 0) begin
+      $display("STAGGER FAIL: tester window, %0d of %0d changes of scan_en outside %0d to %0d ps",
+               window_failures, window_changes, WINDOW_OPEN_PS, WINDOW_CLOSE_PS);
+      failed = 1'b1;
+    end else if (window_changes == 0 || window_ends == 0 || inner_edge_hits == 0) begin
+      $display("STAGGER FAIL: tester window, %0d changes, %0d at the window's ends, %0d on inner edges",
+               window_changes, window_ends, inner_edge_hits);
+      failed = 1'b1;
+    end else begin
+      $display("STAGGER PASS: tester window, %0d changes at %0d to %0d ps, %0d at its ends, %0d on inner edges",
+               window_changes, earliest_offset, latest_offset, window_ends, inner_edge_hits);
+    end
+
+    if (kind_failures > 0 || kind_checks == 0) begin
+      $display("STAGGER FAIL: frame kind, %0d of %0d checks failed", kind_failures, kind_checks);
+      failed = 1'b1;
+    end else begin
+      $display("STAGGER PASS: frame kind, %0d inner edges and frame ends checked", kind_checks);
+    end
 
     uncovered = 1'b0;
     distances = "";
@@ -305,7 +470,7 @@ module pbc_stagger_tb;
       limits    = {limits, $sformatf(" %0d", settle_limit(group))};
     end
     if (settle_failures + off_edge_failures > 0) begin
-      $display("STAGGER FAIL: enable settling, %0d of %0d group edges too soon after a change, %0d off the edges",
+      $display("STAGGER FAIL: enable settling, %0d failures in %0d group edges, %0d off the edges",
                settle_failures, settle_checks, off_edge_failures);
       failed = 1'b1;
     end else if (settle_checks == 0 || uncovered) begin
@@ -317,15 +482,12 @@ module pbc_stagger_tb;
                settle_checks, distances, limits);
     end
 
-    if (shift_failures > 0) begin
-      $display("STAGGER FAIL: shift enable, %0d of %0d group edges of shift frames found group_scan_en low",
-               shift_failures, shift_checks);
-      failed = 1'b1;
-    end else if (shift_checks == 0) begin
-      $display("STAGGER FAIL: shift enable, no group edge of a shift frame checked");
+    if (pulse_failures > 0 || pulse_checks == 0) begin
+      $display("STAGGER FAIL: enable at pulses, %0d of %0d group edges found the wrong group_scan_en",
+               pulse_failures, pulse_checks);
       failed = 1'b1;
     end else begin
-      $display("STAGGER PASS: shift enable, %0d group edges of shift frames checked", shift_checks);
+      $display("STAGGER PASS: enable at pulses, %0d group edges checked", pulse_checks);
     end
 
     if (pattern_failures > 0 || pattern_checks == 0) begin
@@ -342,7 +504,7 @@ module pbc_stagger_tb;
   end
 
   initial begin : watchdog
-    #((FRAMES + 40) * GROUPS * PERIOD_PS);
+    #((FRAMES + 40) * FRAME_PS);
     $display("STAGGER FAIL: the tester did not finish");
     $error("stagger check failed");
     $finish;
