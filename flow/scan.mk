@@ -50,7 +50,7 @@ scan-report: $(SCAN_BANK_NETLIST) $(SCAN_TOP_NETLIST)
 # The report must fail on a bank netlist whose chains 0 and 1 were made
 # 60 flops shorter and longer.
 scan-report-unbalanced: $(SCAN_BANK_NETLIST)
-	python3 $(FLOW_ROOT)/tests/scan/unbalance_chains.py --bank $(SCAN_BANK_NETLIST) $(SCAN_LIBS) \
+	python3 $(FLOW_ROOT)/tests/cases/scan/unbalance_chains.py --bank $(SCAN_BANK_NETLIST) $(SCAN_LIBS) \
 	  -o $(SCAN_BUILD)/pbc_bank/unbalanced.v
 	python3 $(FLOW_ROOT)/scripts/scan_report.py --bank $(SCAN_BUILD)/pbc_bank/unbalanced.v $(SCAN_LIBS) \
 	  > $(SCAN_BUILD)/pbc_bank/unbalanced_report.txt; \
@@ -82,4 +82,12 @@ scan-sim-top: scan-report $(SCAN_CELLS) | scan-sim-bank
 
 scan: scan-sim-top
 
-.PHONY: scan scan-report scan-report-bank scan-report-unbalanced scan-sim-bank scan-sim-top
+# The shift of the unbalanced netlist must fail on chains 0 and 1 alone,
+# against the lengths that the bank's own report expects.
+scan-sim-negative: scan-report-unbalanced scan-report-bank $(SCAN_CELLS)
+	$(call scan_simulate,$(SCAN_BUILD)/pbc_bank/sim_negative,, \
+	  $(SCAN_BENCH) $(SCAN_BUILD)/pbc_bank/unbalanced.v $(SCAN_CELLS) $(SCAN_MACROS),$(SCAN_BUILD)/pbc_bank/chains.txt, \
+	  test $$status -ne 0 && test "$$(grep -c 'FAIL$$' shift.log)" -eq 2 \
+	    && test "$$(grep -cE '^chain +[01]: .*FAIL$$' shift.log)" -eq 2)
+
+.PHONY: scan scan-report scan-report-bank scan-report-unbalanced scan-sim-bank scan-sim-top scan-sim-negative

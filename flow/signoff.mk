@@ -45,17 +45,21 @@ OWN_ODB_bank       ?= $(call results_of,pbc_bank)/6_final.odb
 OWN_ODB_top        ?= $(ECO_RESULTS)/6_final.odb
 OWN_NETLIST_bank   ?= $(FINAL_SIGNOFF)/pbc_bank/layout/final.v
 OWN_NETLIST_top    ?= $(FINAL_SIGNOFF)/pbc_top/layout/final.v
-OWN_SPEF_bank_slow ?= $(FINAL_SIGNOFF)/pbc_bank/parasitics/SS.spef
-OWN_SPEF_bank_fast ?= $(FINAL_SIGNOFF)/pbc_bank/parasitics/FF.spef
-OWN_SPEF_top_slow  ?= $(FINAL_SIGNOFF)/pbc_top/parasitics/SS.spef
-OWN_SPEF_top_fast  ?= $(FINAL_SIGNOFF)/pbc_top/parasitics/FF.spef
+OWN_SPEF_bank_slow    ?= $(FINAL_SIGNOFF)/pbc_bank/parasitics/SS.spef
+OWN_SPEF_bank_typical ?= $(FINAL_SIGNOFF)/pbc_bank/parasitics/TT.spef
+OWN_SPEF_bank_fast    ?= $(FINAL_SIGNOFF)/pbc_bank/parasitics/FF.spef
+OWN_SPEF_top_slow     ?= $(FINAL_SIGNOFF)/pbc_top/parasitics/SS.spef
+OWN_SPEF_top_typical  ?= $(FINAL_SIGNOFF)/pbc_top/parasitics/TT.spef
+OWN_SPEF_top_fast     ?= $(FINAL_SIGNOFF)/pbc_top/parasitics/FF.spef
 
 OWN_SDC_DIR        ?= $(FLOW_ROOT)/constraints
 OWN_LEFS           := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS)
-OWN_LIBS_bank_slow := $(SLOW_CELL_LIBS) $(SRAM_LIBS)
-OWN_LIBS_bank_fast := $(FAST_CELL_LIBS) $(SRAM_LIBS)
-OWN_LIBS_top_slow  := $(OWN_LIBS_bank_slow) $(BANK_ABSTRACT)/pbc_bank_slow.lib
-OWN_LIBS_top_fast  := $(OWN_LIBS_bank_fast) $(BANK_ABSTRACT)/pbc_bank_fast.lib
+OWN_LIBS_bank_slow    := $(SLOW_CELL_LIBS) $(SRAM_LIBS)
+OWN_LIBS_bank_typical := $(TYPICAL_CELL_LIBS) $(SRAM_LIBS)
+OWN_LIBS_bank_fast    := $(FAST_CELL_LIBS) $(SRAM_LIBS)
+OWN_LIBS_top_slow     := $(OWN_LIBS_bank_slow) $(BANK_ABSTRACT)/pbc_bank_slow.lib
+OWN_LIBS_top_typical  := $(OWN_LIBS_bank_typical) $(BANK_ABSTRACT)/pbc_bank_typical.lib
+OWN_LIBS_top_fast     := $(OWN_LIBS_bank_fast) $(BANK_ABSTRACT)/pbc_bank_fast.lib
 
 # $(call own_word,N): the Nth word of a run's name, between dashes
 own_word = $(word $(1),$(subst -, ,$*))
@@ -67,6 +71,19 @@ define own_layout_run
 	@echo "$(notdir $(2)): $(1)"
 	@$(strip $(3)) $(PNR_EXE) -no_init -no_splash -exit -threads $(OWN_THREADS) $(2) > $(1) 2>&1; \
 	  status=$$?; grep -E '^(pass|FAIL|none) ' $(1); tail -1 $(1); exit $$status
+endef
+
+# $(call own_layout_fails,LOG,SCRIPT,SETTINGS,COUNT,PATTERN)
+# A check on a bad input passes when the script fails with exactly COUNT
+# FAIL lines and each of them matches the extended regular expression
+# PATTERN.
+define own_layout_fails
+	@mkdir -p $(dir $(1))
+	@echo "$(notdir $(2)): $(1)"
+	@$(strip $(3)) $(PNR_EXE) -no_init -no_splash -exit -threads $(OWN_THREADS) $(2) > $(1) 2>&1; \
+	  status=$$?; grep -E '^FAIL ' $(1); tail -1 $(1); \
+	  test $$status -ne 0 && test "$$(grep -c '^FAIL ' $(1))" -eq $(4) \
+	    && test "$$(grep -cE '^FAIL  ($(5))' $(1))" -eq $(4)
 endef
 
 # ===============================================================
@@ -93,7 +110,24 @@ xcheck-netlist: $(SCAN_BANK_NETLIST) $(SCAN_TOP_NETLIST) $(SCAN_CELLS)
 	$(call xcheck_simulate,$(OWN_BUILD)/xcheck/netlist, \
 	  $(SCAN_TOP_NETLIST) $(SCAN_BANK_NETLIST) $(SCAN_CELLS) $(SCAN_MACROS) $(XCHECK_BENCH))
 
-.PHONY: xcheck-rtl xcheck-netlist
+# Bad inputs
+# A bank whose rd_rsp_valid has lost its reset must leave that output
+# unknown in the clk domain, while cfg_clk stays clean.
+XCHECK_CASES    := $(FLOW_ROOT)/tests/cases/xcheck
+XCHECK_NO_RESET := $(OWN_BUILD)/xcheck_negative/pbc_bank.sv
+XCHECK_EXPECTED := XCHECK FAIL: [1-9][0-9]* unknown control samples in clk, 0 in cfg_clk
+
+$(XCHECK_NO_RESET): $(RTL_DIR)/pbc_bank.sv $(XCHECK_CASES)/no_response_reset.patch
+	@mkdir -p $(@D)
+	patch --quiet --fuzz=0 -o $@.new $< $(XCHECK_CASES)/no_response_reset.patch
+	mv $@.new $@
+
+xcheck-negative: $(XCHECK_NO_RESET)
+	$(call xcheck_simulate,$(OWN_BUILD)/xcheck_negative/rtl, \
+	  $(patsubst $(RTL_DIR)/pbc_bank.sv,$(XCHECK_NO_RESET),$(XCHECK_RTL)) $(XCHECK_BENCH), \
+	  test $$status -ne 0 && grep -q '$(XCHECK_EXPECTED)' xcheck.log)
+
+.PHONY: xcheck-rtl xcheck-netlist xcheck-negative
 
 # ===============================================================
 # Threshold share and outline
@@ -112,7 +146,31 @@ $(OWN_LEVELS:%=check-outline-%): check-outline-%:
 	$(call own_layout_run,$(OWN_BUILD)/outline/$*.log,$(FLOW_ROOT)/scripts/check_outline.tcl, \
 	  OUTLINE_LEVEL=$* OUTLINE_ODB=$(OWN_ODB_$*))
 
-.PHONY: $(OWN_LEVELS:%=check-vt-share-%) $(OWN_LEVELS:%=check-outline-%)
+# Bad inputs
+# A copy of the bank's layout with every third logic cell made SLVT must
+# fail on the share alone. A copy of the top's with a square die and bank 3
+# moved 5 um east must fail on the outline and on that channel alone.
+VT_CASES      := $(FLOW_ROOT)/tests/cases/vt_share
+OUTLINE_CASES := $(FLOW_ROOT)/tests/cases/outline
+
+check-vt-share-negative:
+	@mkdir -p $(OWN_BUILD)/vt_share_negative
+	CASE_ODB=$(OWN_ODB_bank) CASE_SLVT_LEF=$(filter %_SL_1x_220121a.lef,$(CELL_LEFS)) \
+	  CASE_OUTPUT=$(OWN_BUILD)/vt_share_negative/bank.odb \
+	  $(PNR_EXE) -no_init -no_splash -exit $(VT_CASES)/slvt_every_third.tcl > $(OWN_BUILD)/vt_share_negative/case.log 2>&1 \
+	  || { tail -5 $(OWN_BUILD)/vt_share_negative/case.log; exit 1; }
+	$(call own_layout_fails,$(OWN_BUILD)/vt_share_negative/bank.log,$(FLOW_ROOT)/scripts/check_vt_share.tcl, \
+	  VT_LEVEL=bank VT_ODB=$(OWN_BUILD)/vt_share_negative/bank.odb,1,bank: SLVT .* at most 28%)
+
+check-outline-negative:
+	@mkdir -p $(OWN_BUILD)/outline_negative
+	CASE_ODB=$(OWN_ODB_top) CASE_OUTPUT=$(OWN_BUILD)/outline_negative/top.odb \
+	  $(PNR_EXE) -no_init -no_splash -exit $(OUTLINE_CASES)/square_die.tcl > $(OWN_BUILD)/outline_negative/case.log 2>&1 \
+	  || { tail -5 $(OWN_BUILD)/outline_negative/case.log; exit 1; }
+	$(call own_layout_fails,$(OWN_BUILD)/outline_negative/top.log,$(FLOW_ROOT)/scripts/check_outline.tcl, \
+	  OUTLINE_LEVEL=top OUTLINE_ODB=$(OWN_BUILD)/outline_negative/top.odb,2,top: die .* 1.6:1 within|top: widest channel)
+
+.PHONY: $(OWN_LEVELS:%=check-vt-share-%) $(OWN_LEVELS:%=check-outline-%) check-vt-share-negative check-outline-negative
 
 # ===============================================================
 # Flat timing across the hierarchy
@@ -136,9 +194,12 @@ $(FLAT_RUNS): flat-timing-%:
 # ===============================================================
 # Clock-tree slew
 # ===============================================================
-# One session for each level, mode and corner, named LEVEL-MODE-CORNER
-SLEW_RUNS := $(foreach level,$(OWN_LEVELS),$(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS), \
-               check-clock-slew-$(level)-$(mode)-$(corner))))
+# One session for each level, mode and corner, named LEVEL-MODE-CORNER.
+# The typical corner is measured too, since sign-off holds the registers'
+# clock pins there.
+SLEW_CORNERS := slow typical fast
+SLEW_RUNS    := $(foreach level,$(OWN_LEVELS),$(foreach mode,$(OWN_MODES),$(foreach corner,$(SLEW_CORNERS), \
+                  check-clock-slew-$(level)-$(mode)-$(corner))))
 
 check-clock-slew:
 	$(MAKE) --no-print-directory -k $(SLEW_RUNS)
@@ -152,6 +213,33 @@ $(SLEW_RUNS): check-clock-slew-%:
 	  SLEW_LIBS='$(OWN_LIBS_$(call own_word,1)_$(call own_word,3))')
 
 .PHONY: $(SLEW_RUNS)
+
+# Bad inputs
+# Each case runs on the bank's final layout at the slow corner and must fail
+# on exactly one check, its own: a mode without the limit, a limit that the
+# tree cannot meet, and a clock that reaches no pin.
+SLEW_CASES    := $(FLOW_ROOT)/tests/cases/clock_slew
+SLEW_NEGATIVE := no_limit over_limit no_pins
+
+check-clock-slew-negative:
+	$(MAKE) --no-print-directory -k $(SLEW_NEGATIVE:%=clock-slew-negative-%)
+
+clock-slew-negative-no_limit:   SLEW_EXPECTED = clk has a clock-path slew limit
+clock-slew-negative-over_limit: SLEW_EXPECTED = clk slew at most 5 ps
+clock-slew-negative-no_pins:    SLEW_EXPECTED = virtual_clk reaches 0 pins
+
+$(SLEW_NEGATIVE:%=clock-slew-negative-%): clock-slew-negative-%:
+	@mkdir -p $(OWN_BUILD)/clock_slew_negative
+	@echo "check_clock_slew.tcl: $(SLEW_CASES)/$*.sdc"
+	@SLEW_LEVEL=bank SLEW_MODE=$* SLEW_CORNER=slow SLEW_ODB=$(OWN_ODB_bank) SLEW_SDC=$(SLEW_CASES)/$*.sdc \
+	  SLEW_SPEF=$(OWN_SPEF_bank_slow) SLEW_LIBS='$(OWN_LIBS_bank_slow)' \
+	  $(PNR_EXE) -no_init -no_splash -exit -threads $(OWN_THREADS) $(FLOW_ROOT)/scripts/check_clock_slew.tcl \
+	  > $(OWN_BUILD)/clock_slew_negative/$*.log 2>&1; \
+	  status=$$?; grep -E '^FAIL ' $(OWN_BUILD)/clock_slew_negative/$*.log; \
+	  test $$status -ne 0 && test "$$(grep -c '^FAIL ' $(OWN_BUILD)/clock_slew_negative/$*.log)" -eq 1 \
+	    && grep -q '^FAIL  bank $* slow: $(SLEW_EXPECTED)' $(OWN_BUILD)/clock_slew_negative/$*.log
+
+.PHONY: check-clock-slew-negative $(SLEW_NEGATIVE:%=clock-slew-negative-%)
 
 # ===============================================================
 # Bump feed points
@@ -168,23 +256,34 @@ $(FLOW_ROOT)/signoff/pbc_top.bumps.toml: $(FLOW_ROOT)/scripts/bump_sources.py $(
 # ===============================================================
 # Layout pictures
 # ===============================================================
-# OpenROAD draws the final DEF of each level into doc/figures.
-IMAGE_LEFS_bank := $(OWN_LEFS)
-IMAGE_LEFS_top  := $(OWN_LEFS) $(BANK_ABSTRACT)/pbc_bank.lef
-IMAGE_DEF_bank  := $(call results_of,pbc_bank)/6_final.def
-IMAGE_DEF_top   := $(ECO_RESULTS)/6_final.def
+# OpenROAD draws the final DEF of each level at 0.1 um a pixel, and the
+# picture is then scaled down to 256 colors. The two PNGs in doc/figures
+# are generated by this target. Drawn at its final width, every wire
+# would fill a whole pixel and the cells would not be drawn.
+# The supplies, the three lowest metals and the names are hidden at both
+# levels. The top also hides the banks' pins, whose supply stripes would
+# cover the banks, and the bank hides M5, whose north-south bus wiring
+# covers its whole logic column.
+IMAGE_LEFS_bank  := $(OWN_LEFS)
+IMAGE_LEFS_top   := $(OWN_LEFS) $(BANK_ABSTRACT)/pbc_bank.lef
+IMAGE_HIDE       := Nets/Power Nets/Ground Misc/Instances/Names \
+                    Layers/M1 Layers/M2 Layers/M3 Layers/V1 Layers/V2 Layers/V3
+IMAGE_HIDE_bank  := $(IMAGE_HIDE) Layers/M5 Layers/V4 Layers/V5
+IMAGE_HIDE_top   := $(IMAGE_HIDE) Misc/Instances/Pins
+IMAGE_WIDTH_bank := 330
+IMAGE_WIDTH_top  := 1200
+IMAGE_SCALE      ?= magick
 
 layout-images: $(OWN_LEVELS:%=layout-image-%)
 
 $(OWN_LEVELS:%=layout-image-%): layout-image-%:
 	@mkdir -p $(OWN_BUILD)/layout_image
-	awk '/^SPECIALNETS/ { skip = 1 } !skip { print } /^END SPECIALNETS/ { skip = 0 }' $(IMAGE_DEF_$*) \
-	  > $(OWN_BUILD)/layout_image/$*.def
 	rm -f $(OWN_BUILD)/layout_image/$*.png
-	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(IMAGE_LEFS_$*)' IMAGE_DEF=$(OWN_BUILD)/layout_image/$*.def \
-	  IMAGE_RESOLUTION=0.4 IMAGE_PNG=$(OWN_BUILD)/layout_image/$*.png \
-	  openroad -no_init -no_splash -exit $(FLOW_HOOKS)/layout_image.tcl > $(OWN_BUILD)/layout_image/$*.log 2>&1 \
-	  || { tail -20 $(OWN_BUILD)/layout_image/$*.log; exit 1; }
-	cp $(OWN_BUILD)/layout_image/$*.png $(FLOW_ROOT)/doc/figures/pbc_$*_layout.png
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(IMAGE_LEFS_$*)' IMAGE_DEF=$(call final_of,pbc_$*)/6_final.def \
+	  IMAGE_HIDE='$(IMAGE_HIDE_$*)' IMAGE_RESOLUTION=0.1 IMAGE_PNG=$(OWN_BUILD)/layout_image/$*.png \
+	  openroad -no_init -no_splash -threads 1 -exit $(FLOW_HOOKS)/layout_image.tcl \
+	  > $(OWN_BUILD)/layout_image/$*.log 2>&1 || { tail -20 $(OWN_BUILD)/layout_image/$*.log; exit 1; }
+	$(IMAGE_SCALE) $(OWN_BUILD)/layout_image/$*.png -resize $(IMAGE_WIDTH_$*)x -strip -colors 256 \
+	  PNG8:$(FLOW_ROOT)/doc/figures/pbc_$*_layout.png
 
 .PHONY: layout-images $(OWN_LEVELS:%=layout-image-%)

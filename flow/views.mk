@@ -63,10 +63,11 @@ endef
 
 # $(call views_check,DESIGN,ROOT): the check of one level's folder under ROOT
 # The top's netlist links against the bank's views beside it.
-views_check = $(call own_layout_run,$(2)/logs/check_$(1).log,$(FLOW_HOOKS)/check_views.tcl, \
-                VIEWS_DESIGN=$(1) VIEWS_DIR=$(2)/$(1) VIEWS_CORNERS='$(VIEWS_CORNERS)' VIEWS_MODES='$(VIEWS_MODES)' \
-                VIEWS_PARTITIONS='$(if $(filter pbc_top,$(1)),pbc_bank)' \
-                VIEWS_LEFS='$(OWN_LEFS) $(if $(filter pbc_top,$(1)),$(2)/pbc_bank/pbc_bank.lef)')
+views_settings = VIEWS_DESIGN=$(1) VIEWS_DIR=$(2)/$(1) VIEWS_CORNERS='$(VIEWS_CORNERS)' VIEWS_MODES='$(VIEWS_MODES)' \
+                 VIEWS_PARTITIONS='$(if $(filter pbc_top,$(1)),pbc_bank)' \
+                 VIEWS_LEFS='$(OWN_LEFS) $(if $(filter pbc_top,$(1)),$(2)/pbc_bank/pbc_bank.lef)'
+views_check    = $(call own_layout_run,$(2)/logs/check_$(1).log,$(FLOW_HOOKS)/check_views.tcl, \
+                   $(call views_settings,$(1),$(2)))
 
 $(VIEWS_BUILD)/pbc_bank/manifest.txt: $(FLOW_BUILD)/pbc_bank/finish.done $(FLOW_BUILD)/pbc_bank/abstract.done \
                                       $(addprefix $(VIEWS_SDC_DIR)/,$(VIEWS_SDC_pbc_bank))
@@ -98,4 +99,19 @@ check-views: check-views-bank check-views-top
 check-views-bank check-views-top: check-views-%:
 	$(call views_check,pbc_$*,$(VIEWS_CHECK_ROOT))
 
-.PHONY: abstract-top views check-views check-views-bank check-views-top
+# ===============================================================
+# Bad inputs
+# ===============================================================
+# A copy of the bank's views with its LEF, typical Liberty and SPEF each
+# short of one item and its capture constraints empty must fail on those
+# four and on the manifest's sizes alone.
+VIEWS_CASES    := $(FLOW_ROOT)/tests/cases/views
+VIEWS_NEGATIVE := $(OWN_BUILD)/views_negative
+VIEWS_EXPECTED := files: .*pbc_bank_capture.sdc|manifest: sizes|LEF: every port|Liberty typical: every port|SPEF typical
+
+check-views-negative:
+	python3 $(VIEWS_CASES)/break_views.py --views $(VIEWS_CHECK_ROOT)/pbc_bank -o $(VIEWS_NEGATIVE)/pbc_bank
+	$(call own_layout_fails,$(VIEWS_NEGATIVE)/logs/check_pbc_bank.log,$(FLOW_HOOKS)/check_views.tcl, \
+	  $(call views_settings,pbc_bank,$(VIEWS_NEGATIVE)),5,$(VIEWS_EXPECTED))
+
+.PHONY: abstract-top views check-views check-views-bank check-views-top check-views-negative
