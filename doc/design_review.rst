@@ -11,7 +11,9 @@ who had no part in it and were given only the requirements and the
 architecture. They worked concrete cases through it, recomputed its budgets and
 reported only the faults that they could show, each with its failing case. The
 architecture was then changed as stated below. Rows R14 to R19 come from a
-review of the changed architecture.
+review of the changed architecture. Rows R20 to R22 are faults that the first
+full pass through the design showed, and the architecture was changed for them
+in the same way.
 
 1. Findings
 ===========
@@ -200,3 +202,41 @@ flow and sign-off runs are recorded with the other runs.
        The recount stands in the run records.
      - Flow run: flop count per group at first synthesis, the slot-share
        script, and ``+test=capacity`` with all 512 IDs live.
+   * - R20
+     - A release of an ID whose descriptor had not been taken waited at the
+       head of the release queue. A stray or doubled release of a reused ID
+       thus freed the next packet with that ID the moment its descriptor was
+       taken, and four stray releases filled the queue and stopped the
+       channel for every core.
+     - serious
+     - A release is acted on only if its ID is held, which means that its
+       descriptor has been taken and no release of it has been acted on
+       since. Every other release is dropped when it reaches the head and
+       counted in ``REL_DROP``. The head waits only for the line map read
+       and a full capture stage, never on an ID's state.
+     - ``+test=release``, ``model/murphi/pbc_lifecycle.m`` with stray
+       releases, also with a core that holds one packet.
+   * - R21
+     - The shift power figure took every macro as idle in shift (0.1 mW),
+       but the chip enables come from logic that the shifting registers feed,
+       so the macros read and wrote at the group clock edges of every shift
+       frame.
+     - serious
+     - Each SRAM wrapper takes its group's scan enable and holds the macro's
+       chip enable low while it is high. The scan enable is low at the
+       capture edge, so capture reads and writes the macros as in function.
+     - ``+test=shift``, and the shift workload's power and IR drop at
+       sign-off.
+   * - R22
+     - The stagger controller's registers sat at the clock root beside the
+       ``clk`` pin (34 ps at SS), while every other register of ``clk``
+       arrives at 470 to 611 ps, so the 100 ps skew target could not hold
+       (536.9 ps in the whole sign-off of both levels, run 010).
+     - serious
+     - The root buffer also drives a branch for the controller, built cell
+       for cell and wire for wire like a bank trunk and the bank's tree, so
+       the controller's registers arrive with the far bank's at every
+       corner. The gate enables keep one reference period less the insertion
+       delay for setup, and the group scan enable launches from a clock
+       balanced with the leaves.
+     - The stagger bench and flat timing of both levels.

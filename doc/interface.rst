@@ -216,11 +216,28 @@ Port                    Dir    Description
 ``rd_rel_id[8:0]``      in     packet ID to release
 ======================  =====  ==========================================================
 
-On release, the packet's stashed lines are invalidated and its ID returns to the
-free list after the invalidates have been issued. A core must release a packet
-only after it has received the responses to all its reads of that packet, and
-must release each packet once. A second release of an ID that has since been
-given to a new packet releases the new packet.
+Every release is accepted, whatever its ID. It is acted on only if the ID is
+held, which means that the descriptor with that ID has been taken on the
+descriptor port and no release of the ID has been acted on since. The
+packet's stashed lines are then invalidated, and its ID returns to the free
+list after the invalidates have been issued. Any other release is dropped and
+counted in ``REL_DROP``. A dropped release never waits for its ID to change
+state, so it cannot hold up the channel, and it has no effect on a later
+packet that takes the ID.
+
+A release is checked against the state of its ID after the second edge from
+its acceptance, and a dropped release leaves the channel's queue at the next
+edge (section 3.3). Releases queued ahead of it move its check later, by one
+cycle for each dropped one and by a few cycles for an acted-on one that waits
+behind stash writes and line map writes. A release accepted in the cycle in
+which its descriptor is taken, or later, is therefore acted on.
+
+A core must release a packet only after it has received the responses to all
+its reads of that packet, and must release each packet once. A stray or
+repeated release of an ID cannot be told apart from the release of the packet
+that holds the ID at that time. Once the descriptor of the next packet with
+that ID has been taken, such a release releases that packet, and so does one
+accepted shortly before that descriptor is taken whose check comes after it.
 
 2.7 Configuration port
 ----------------------
@@ -301,7 +318,9 @@ port is held not ready, that the packet has an ID, and that no other line or
 request competes for the same resource. Each is counted from the edge that
 accepts the input (edge 0) to the first edge at which the output's valid is
 sampled high, or, for the macro write, to the edge at which the macro takes the
-write.
+write. A release's check is counted to the edge after which the state of its
+ID decides it, its drop to the edge at which it leaves the release queue, and
+its count to the edge after which ``REL_DROP`` includes it.
 
 =============================================================  ==========  ===========
 Path                                                           Cycles      Bound
@@ -310,6 +329,9 @@ ingress line accepted (edge 0) to data-macro write edge        5           10
 ingress line accepted to ``tail_valid`` with that line         3
 read request accepted (edge 0) to ``rd_rsp_valid``             10          13
 release accepted to its invalidates at the tag macros          at most 8
+release accepted to the check of its ID                        2
+release accepted to its drop                                   3
+release accepted to its count in ``REL_DROP``                  5
 =============================================================  ==========  ===========
 
 A read request accepted at edge 2 or later, after an ingress line was accepted
@@ -356,9 +378,13 @@ read and release of one packet                  The core releases only after all
 invalidate and stash write in one bank          A stash write and an invalidate of different ways share a cycle. Of the
                                                 same way, the invalidate waits one cycle. Both take the same number of
                                                 cycles from the allocator to the tag macro, so neither overtakes.
-release of an ID not in flight                  A release of a free ID is accepted and dropped, and ``REL_DROP``
-                                                counts it. A release of an ID whose descriptor has not yet been
-                                                taken waits, and takes effect once the descriptor has been taken.
+release of an ID that is not held               Dropped and counted in ``REL_DROP`` (section 2.6) when the ID is free,
+                                                belongs to a packet still being received or to one whose descriptor
+                                                waits to be taken, and when it repeats a release that is still in
+                                                progress. No later packet with the ID is affected.
+release in the cycle of its descriptor's take   Acted on when accepted in the cycle in which its descriptor is taken
+                                                or later. One accepted up to two cycles before that take is acted on
+                                                as well, because its check comes after the take (section 3.3).
 a set with four valid ways                      Cannot take another header line's way, and never needs to: each header
                                                 line has its own way (section 1.2). No line spills for lack of a way.
 all 512 IDs in flight                           ``ing_tready`` is low at the next packet's first line until a release
@@ -431,7 +457,8 @@ Address    Name              Type  Reset         Fields
 0x000C     ``STATUS``        RO    0x0000_0000   [0] ``READY``: the core domain has initialised
 0x0010     ``ERR_CORR``      RO    0x0000_0000   [15:0] reads answered ``CORRECTED``, saturating
 0x0014     ``ERR_UNCORR``    RO    0x0000_0000   [15:0] reads answered ``UNCORRECTED``, saturating
-0x0018     ``REL_DROP``      RO    0x0000_0000   [15:0] releases of free IDs, saturating
+0x0018     ``REL_DROP``      RO    0x0000_0000   [15:0] releases dropped because their ID was not
+                                                 held, saturating
 0x001C     ``TRUNC``         RO    0x0000_0000   [15:0] truncated packets, saturating
 0x0020     ``PKT_COUNT``     RO    0x0000_0000   [15:0] descriptors taken, wrapping
 =========  ================  ====  ============  =============================================================
@@ -468,12 +495,18 @@ capture           5n + 5 (all groups together)         low
 ================  ===================================  ====================================
 
 The controller samples ``scan_en`` at edge 0 and at the last edge of every frame
-(5n + 5). The value sampled there sets the kind of the next frame and the scan
-enable that the groups see for that whole frame: high gives a shift frame, low
-a capture frame. The tester therefore changes ``scan_en`` at any time during the
-frame before the one it selects, and holds it over that frame's last edge. The
-controller stops the group clocks before it changes their scan enable in either
-direction, so no group is clocked while its scan enable changes.
+(5n + 5), and at no other edge. The value sampled there sets the kind of the
+next frame and the scan enable that the groups see for that whole frame: high
+gives a shift frame, low a capture frame. The controller's registers take the
+clock about one insertion delay (up to 595 ps) after the ``clk`` pin, so the
+rule for ``scan_en`` is given against the pin, from the pin's edge that the
+controller takes as edge 5n. The tester changes ``scan_en`` only between the
+first edge of the frame before the one it selects (5n + 1) and 400 ps after
+that frame's fourth edge (5n + 4), which is 800 to 3,600 ps after edge 5n, and
+holds it over edge 5n + 5. A change in the first period after edge 5n can
+still reach the controller's sample of that edge and select a frame too early.
+The groups' scan enable changes at the frame's last edge, after that edge's
+own pulses, and no group is clocked again for at least one reference period.
 
 Each chain shifts one bit per shift frame. A shift frame clocks group 0 first
 and group 4 last, 800 ps apart.

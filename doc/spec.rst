@@ -241,18 +241,42 @@ stash write to the same bank and way leaves W in that cycle.
 4.4 Release and invalidate
 --------------------------
 
-Releases arrive on their own channel and have no response. They enter a
-queue of four entries, and each entry reads the free list for its ID in the
-cycle after it enters and follows that ID's state from then on. A release waits
-while its ID is the packet being received or its descriptor has not been taken.
-It then reads the line map into a capture register, issues an invalidate for
-each stashed header line (always to two different banks) in the cycle after,
-and returns the ID to the free list once the invalidates have left. Neither the
-free list nor the map macros' read data reaches the queue's count in the same
-cycle. A released packet's invalidates reach the tag macros at most 8 cycles
-after the release is taken. A new packet with the same ID is
+Releases arrive on their own channel and have no response. A release passes
+the release register in ``pbc_read_dispatch`` and enters a queue of four
+entries. Each entry reads the free list for its ID in the cycle after it
+enters and follows that ID's state from then on. At the head a release is
+acted on only if a core holds its ID, which means that the ID's descriptor has
+been taken and no release of it has been acted on since. Every other release
+is dropped in the cycle in which it is checked and counted in ``REL_DROP``.
+The head therefore drops a release whose ID is free or prefetched, is in the
+busy list (the descriptor queue's used entries, the output register and its
+skid), or is in the capture or invalidate stage or on its way back to the free
+list. The head never waits on the state of an ID. An acted-on release waits
+at the head only while a map write uses the macro that holds its entry, or
+while the capture stage is full.
+
+An acted-on release reads the line map into a capture register, issues an
+invalidate for each stashed header line (always to two different banks) in the
+cycle after, and returns the ID to the free list once the invalidates have
+left. Neither the free list nor the map macros' read data reaches the queue's
+count in the same cycle. A released packet's invalidates reach the tag macros
+at most 8 cycles after the release is taken. A new packet with the same ID is
 stashed through the same W stage later, so its writes land after those
 invalidates.
+
+Without contention, a release taken on the port at edge 0 enters the queue at
+edge 1 and is checked at the head with the ID's state after edge 2. A dropped
+release leaves the queue at edge 3 and is in ``REL_DROP`` after edge 5. A
+descriptor taken at edge t leaves the busy list at edge t, so a release sent
+in the cycle after its descriptor is taken, or in the same cycle, is checked
+without that ID in the busy list and is acted on.
+
+Had releases of IDs whose descriptor has not been taken waited at the head,
+four stray ones would fill the queue and stop the channel for every core, and
+a stray or repeated release would free the next packet with that ID as soon
+as its descriptor was taken. Dropping them removes both. A stray release that
+comes after the next packet's descriptor has been taken still releases that
+packet, so a core must release each packet once.
 
 A core releases a packet only after it has received the responses to all its
 reads of that packet. A read sent after the release may return the line, a
@@ -306,6 +330,16 @@ read, and the design never relies on it holding. The kit gives the macros a
 typical view only, so their timing is derated by 10% and every figure that
 rests on it is an estimate. All macro pins are on the left edge on M4, and the
 macros are placed R0 or MY so that pins face the logic.
+
+Each wrapper holds its macro's chip enable low while its group's scan enable
+is high (the bank's ``scan_en`` port, or the group scan enable for the line
+map). In shift the enables and addresses come from logic that the shifting
+registers feed. Without the hold every macro would read or write at its
+group's clock edge in each shift frame, against the idle figure that the
+shift power of section 11.2 assumes. The scan enable is low at the capture
+edge, so in capture the macros work as in function. Write enable, address and
+data pass unchanged, since the macro ignores them while its chip enable is
+low.
 
 6. Clocks, resets and modes
 ===========================
@@ -396,35 +430,59 @@ capture    5n + 5 (slot 4, all)        0
 Each group thus shifts at 250 MHz, 0.8 ns after the group before it. Capture
 on slot 4 puts every group's last shift edge at least 4.0 ns before the
 capture edge (g4 at 5n + 5, capture at 5n + 10), which is the period that the
-capture constraints time.
+capture constraints time. The group scan enable takes a frame's value at the
+last edge of the frame before, after that edge's own pulses (section 7.3).
 
 7.3 Scan enable
 ---------------
 
 The controller samples ``scan_en`` at edge 0 and at the last edge of every
-frame. The value sampled there sets the next frame's kind and the scan enable
-that the groups see for that whole frame. The tester therefore changes
-``scan_en`` at any time in the frame before the one it selects, and holds it
-over that frame's last edge. A change late in a frame thus never gives one
-group an extra edge before capture and takes one from it after (Flense-PBC
-design review, R16).
+frame, and at no other edge. The value sampled at edge 5n + 5 sets the kind of
+the next frame and the scan enable that the groups see for that whole frame. A
+change late in a frame thus never gives one group an extra edge before capture
+and takes one from it after (Flense-PBC design review, R16).
+
+The tester works at the ``clk`` pin, and the controller samples about one
+insertion delay later (section 7.4). Against the pin, the tester changes
+``scan_en`` only between the first edge of the frame before the one it selects
+(edge 5n + 1) and 400 ps after that frame's fourth edge (edge 5n + 4), which is
+800 to 3,600 ps after edge 5n, and holds it over edge 5n + 5. The window opens
+one period after edge 5n because the controller takes its sample of edge 5n as
+late as the 595 ps insertion limit after the pin, and a change just after the
+pin's edge would still be sampled there and select a frame too early. It
+closes 400 ps after edge 5n + 4, the latest that the tester's outputs settle
+after that edge, which leaves 400 ps plus the insertion delay of setup before
+the controller's sample of edge 5n + 5. The capture mode times ``scan_en`` against
+this window from the ideal clock, with a setup multicycle of five reference
+periods and a hold multicycle of four. The multicycle is valid because the
+controller reads ``scan_en`` at frame ends alone, which the stagger
+controller's testbench asserts together with the tester's window.
 
 The controller finishes the frame, stops the gates that the next frame does
 not use, and changes the groups' scan enable at the frame's last edge. That
 edge's own pulses still sample the old value, and the new value must reach
 every scan flop within one reference period (800 ps), before the next frame's
-first pulse. The capture mode times both. Group 0's first shift pulse after a
-capture also comes 800 ps after the capture edge, so chain paths inside a
-group must meet 800 ps as well as the 4 ns of the shift clocks.
+first pulse. Group g pulses next 800 (g + 1) ps after the change, in a shift
+frame as in a capture frame, so group 0 sets the bound. The capture mode times
+both. Group 0's first shift pulse after a capture also comes 800 ps after the
+capture edge, so chain paths inside a group must meet 800 ps as well as the
+4 ns of the shift clocks.
 
 7.4 Non-scan registers
 ----------------------
 
 The controller's registers are the only flops outside the chains: the slot
-ring, the five gate enables and the frame-kind register that drives the group
-scan enable. They make the group clocks and the scan enable that shifting
-uses, so a chain through them would change its own clocks while it shifts.
-They run on ``clk`` ahead of the root gates and belong to no group.
+ring, the five gate enables, the frame-kind register and its copy that drives
+the group scan enable. They make the group clocks and the scan enable that
+shifting uses, so a chain through them would change its own clocks while it
+shifts. They belong to no group.
+
+They are registers of ``clk`` like any other, within the 100 ps skew target of
+every other register. They hang on a branch balanced with the leaves (section
+10), not at the root beside the ``clk`` pin, and so take the clock about one
+insertion delay after the pin (350 to 500 ps at SS, 200 to 300 ps at FF).
+Their enables reach the root gates within one reference period, and the
+tester's window for ``scan_en`` (section 7.3) is counted from the pin.
 
 8. Scan chains and flop budget
 ==============================
@@ -627,6 +685,39 @@ clock from their mean arrival at every corner, which is 42 ps for ``clk`` and
 therefore hang from taps of one balanced trunk, and a bank's south and north
 boundary registers from balanced branches of its own tree.
 
+10.1 Clock transition
+---------------------
+
+Sign-off holds the slew at the clock pins of registers to 60 ps at TT (0.70 V,
+25 C). The trees are built and checked at SS, so their limit is 60 ps scaled
+by the ratio of SS to TT output transition of the cells that they are built
+from. The lowest ratio of each cell is given below, from the kit's Liberty
+tables, over the loads that the cell drives in the trees and input slews of
+10 to 80 ps, with the same input slew at both corners.
+
+=========  ==============  =====  =====  =====
+Cell       Loads           LVT    RVT    SLVT
+=========  ==============  =====  =====  =====
+BUFx12     1 to 45 fF      1.33   1.37   1.25
+BUFx16f    2 to 40 fF      1.31   1.35   1.27
+BUFx24     1.5 to 50 fF    1.26   1.32   1.24
+ICGx1      1 to 3 fF       1.38   1.44   1.34
+=========  ==============  =====  =====  =====
+
+The wire of a net adds slew that is the same at every corner, because ASAP7
+has one set of RC rules, so at a load pin the ratio lies between 1 and that of
+its driver. In the layouts of run 010 the lowest ratio at a register's clock
+pin is 1.14 in the top and 1.25 in the bank. The limit is set at 65 ps, which
+leaves at most 57 ps at TT at a ratio of 1.14, a margin of 3 ps, and 52 ps
+where the driver's own transition sets the slew.
+
+The limit of 65 ps holds at every pin of every clock tree, from the clock port
+through buffers, clock gates and the test clock mux to the clock pins of
+registers, macros and partitions. It applies at every corner in every mode at
+both levels, and each mode's constraints set it on all of that mode's clocks.
+Slew is largest at SS on every pin, so a tree that meets the limit at SS meets
+it at TT and FF too.
+
 11. Power
 =========
 
@@ -726,16 +817,20 @@ Model                               Scope
 They check ownership, data, order and deadlock. They rest on these decisions:
 writes come first, a write to the set and way that a read has matched turns
 the read into a miss, stash writes and invalidates keep one latency with the
-invalidate held a cycle on a clash, and a core releases a packet only after all
-its read responses.
+invalidate held a cycle on a clash, a core releases a packet only after all
+its read responses, and a release of an ID that no core holds is dropped.
 
 The lifecycle model runs at 2 IDs, one set of 2 ways standing for every bank,
 set and way, 2 reads in flight and 2 values of ``BASE``, with data values as
 packet generation numbers modulo 2. It also runs at 3 IDs and 3 ways with a
 fixed ``BASE``, and with releases of any ID at any time from a source other
-than the holder, where only ownership, order and liveness are checked. Stash
-writes and invalidates travel one ordered path, which stands for their equal
-latency and the one-cycle wait of a clashing invalidate. One timing fact is a
+than the holder. The runs with these stray releases check ownership, order
+and liveness only, once with no limit on the packets that the core holds and
+once with a core that holds one packet at a time. They check that a release
+is acted on only for a packet whose descriptor has been taken, and that the
+release queue can always drain, so that stray releases never stop the
+channel. Stash writes and invalidates travel one ordered path, which stands
+for their equal latency and the one-cycle wait of a clashing invalidate. One timing fact is a
 rule of the model: an ID's invalidates reach the tag macros before the next
 packet with that ID can send its descriptor (3 cycles against at least 5).
 Each packet has one header line, and reads after a release are not modelled,
@@ -752,6 +847,23 @@ Runs at 4 reads in flight take about 4 minutes and are left out of
 ``make model``, and a queue of 3 entries is not run, since its credit never
 binds at 3 reads.
 
+The runs of ``make model`` on the rules as designed are given below, with
+their states and times from a run with the verifier on two threads and the
+rule removals on one, since with several threads the first counterexample
+found can depend on thread timing. Every run found no error, every removal
+ended on its counterexample, and the whole target took 4.5 minutes.
+
+=========================  =====================================================  ==========  ======
+Run                        Setting                                                States      Time
+=========================  =====================================================  ==========  ======
+``lifecycle``              2 IDs, 2 ways, 2 reads, 2 values of ``BASE``           9,736       0 s
+``lifecycle_three_ids``    3 IDs, 3 ways, release queue of 3, fixed ``BASE``      230,336     4 s
+``lifecycle_stray``        stray releases, 1 read, fixed ``BASE``                 913,296     17 s
+``lifecycle_stray_core1``  as above, with a core that holds one packet            89,400      2 s
+``bank_pipe``              response queue of 2 entries, 3 reads                   583,560     75 s
+``bank_pipe_queue1``       response queue of 1 entry, 3 reads                     562,032     73 s
+=========================  =====================================================  ==========  ======
+
 Each rule was removed once, and each removal gives a counterexample, so every
 rule is needed. The results are given below.
 
@@ -763,6 +875,12 @@ descriptor after write     the owner's read misses its own line                 
 release after responses    the owner's read misses its own line                    interface rule for cores, no bench case
 ID freed after invalidate  a live line is lost                                     ``+test=capacity`` reuse of one ID
 ``BASE`` waits for idle    a stash write lands in a way that holds a live line     ``+test=cfg`` ``BASE`` written under traffic
+drop of an unheld release  acted on at once, a release frees a packet that no      ``+test=release`` releases of a packet being
+                           core holds                                              received and of one whose descriptor waits
+drop of an unheld release  waiting instead, stray releases fill the release        ``+test=release`` stray releases queued ahead of
+                           queue and a core that holds one packet stops the        a held packet's release
+                           channel
+drop of a free ID          an ID is freed twice                                    ``+test=release`` releases of free IDs
 kill of a read in T1       a hit returns a line written after its compare          none: at the ports the kill in H always follows it
 kill of a read in H        a hit returns a line written after its compare          ``+test=races`` held read across a ``BASE`` change
 tag-read stall             tag macros read and written in one cycle                ``+test=capacity`` reads into a crowded bank
@@ -772,11 +890,13 @@ response credit            the response queue overflows                         
 
 The models also showed two limits of the rules. A release of an ID whose
 descriptor has not been taken is always a stray or a duplicate, because a core
-learns IDs from descriptors. If such releases wait, four of them fill the
-release queue, and a core at its capacity that waits for its own release to be
-accepted stops the channel. And with one ``BASE``, every rewrite of a way
-carries the same tag, so a missing kill shows at the ports only across a
-``BASE`` change.
+learns IDs from descriptors. Had such releases waited, four of them would fill
+the release queue, and a core at its capacity that waits for its own release
+to be accepted would stop the channel, so they are dropped (section 4.4). A
+stray release that comes once the next packet with its ID is held still
+releases that packet, since nothing at the release channel tells it from the
+holder's. And with one ``BASE``, every rewrite of a way carries the same tag,
+so a missing kill shows at the ports only across a ``BASE`` change.
 
 13.2 Testbench runs
 -------------------

@@ -14,6 +14,16 @@ package pbc_model_pkg;
   // release accepted to its invalidates at the tag macros, without contention
   localparam int INVALIDATE_CYCLES = 8;
 
+  // release accepted to the check of its ID at the head of the release
+  // queue, without contention. The ID's state after this edge decides.
+  localparam int RELEASE_CHECK_CYCLES = 2;
+
+  // An acted-on release can wait at the head for the line map and so move
+  // the checks behind it later by a time that is not specified. Where a
+  // release is dropped this soon after one that was acted on, the bench must
+  // not take its ID's descriptor within as many cycles of the drop.
+  localparam int RELEASE_OPEN_CYCLES = 32;
+
   // ingress line accepted to its data-macro write edge, which nothing delays
   localparam int STASH_CYCLES = 5;
 
@@ -325,8 +335,6 @@ package pbc_model_pkg;
     longint       desc_cycle;
     bit           release_sent;
     longint       release_cycle;
-    bit           release_waited;
-    longint       release_start;
 
     function new();
       serial          = -1;
@@ -366,8 +374,6 @@ package pbc_model_pkg;
       desc_cycle      = -1;
       release_sent    = 1'b0;
       release_cycle   = -1;
-      release_waited  = 1'b0;
-      release_start   = -1;
     endfunction
 
     function int line_count();
@@ -444,12 +450,18 @@ package pbc_model_pkg;
   class pbc_release;
     int        id;
     pbc_packet owner;
+    longint    accept_cycle;
+    longint    check_cycle;
+    bit        open;
     longint    start_cycle;
 
     function new();
-      id          = -1;
-      owner       = null;
-      start_cycle = -1;
+      id           = -1;
+      owner        = null;
+      accept_cycle = -1;
+      check_cycle  = -1;
+      open         = 1'b0;
+      start_cycle  = -1;
     endfunction
   endclass
 
@@ -483,6 +495,9 @@ package pbc_model_pkg;
     pbc_packet   id_owner[PACKET_IDS];
     logic [PACKET_IDS-1:0] free_sure;
     logic [PACKET_IDS-1:0] free_maybe;
+    pbc_release  checking[$];
+    pbc_release  dropped_open[$];
+    pbc_release  checked_last;
     pbc_release  release_order[$];
     pbc_release  freeing[$];
     longint      freeing_after[$];
@@ -561,6 +576,9 @@ package pbc_model_pkg;
       end
       free_sure           = '1;
       free_maybe          = '0;
+      checking.delete();
+      dropped_open.delete();
+      checked_last        = null;
       release_order.delete();
       freeing.delete();
       freeing_after.delete();
@@ -819,11 +837,13 @@ package pbc_model_pkg;
       if (id_owner[packet.id] == packet) begin
         id_state[packet.id] = ID_TAKEN;
       end
-      foreach (release_order[i]) begin
-        if (release_order[i].owner == packet && release_order[i].start_cycle < 0) begin
-          release_order[i].start_cycle = now;
-          packet.release_start         = now;
-          start_release(packet.id);
+      while (dropped_open.size() > 0 && now > dropped_open[0].check_cycle + longint'(RELEASE_OPEN_CYCLES)) begin
+        void'(dropped_open.pop_front());
+      end
+      foreach (dropped_open[i]) begin
+        if (dropped_open[i].id == packet.id) begin
+          fail($sformatf("bench: release of ID %0d, accepted in cycle %0d and dropped, came so soon after an acted-on release that its check may have fallen after this descriptor",
+                         packet.id, dropped_open[i].accept_cycle));
         end
       end
       return packet;
@@ -837,34 +857,54 @@ package pbc_model_pkg;
       free_maybe[id] = 1'b1;
     endfunction
 
+    // A release is checked at the head of the release queue, in order, and
+    // is acted on only if its ID's descriptor has been taken and no release
+    // of it has been acted on since. Every other release is dropped.
     function void release_accepted(int id);
       pbc_release record;
-      pbc_packet  packet;
-      case (id_state[id])
-        ID_FREE: begin
-          rel_drop++;
+      longint     earliest;
+      record              = new();
+      record.id           = id;
+      record.accept_cycle = now;
+      record.check_cycle  = now + longint'(RELEASE_CHECK_CYCLES);
+      earliest            = (checking.size() > 0) ? checking[$].check_cycle + 1 : -1;
+      if (record.check_cycle < earliest) begin
+        record.check_cycle = earliest;
+      end
+      checking.push_back(record);
+
+      // a held packet's release is certain to be acted on from here
+      if (id_state[id] == ID_TAKEN && !id_owner[id].release_sent) begin
+        id_owner[id].release_sent  = 1'b1;
+        id_owner[id].release_cycle = now;
+      end
+    endfunction
+
+    function void check_release(pbc_release record);
+      pbc_packet packet;
+      if (checked_last != null && (checked_last.owner != null || checked_last.open)
+          && record.accept_cycle + longint'(RELEASE_CHECK_CYCLES)
+             <= checked_last.check_cycle + longint'(RELEASE_OPEN_CYCLES)) begin
+        record.open = 1'b1;
+      end
+      checked_last = record;
+      if (id_state[record.id] != ID_TAKEN) begin
+        rel_drop++;
+        if (record.open) begin
+          dropped_open.push_back(record);
         end
-        ID_RELEASING: begin
-          fail($sformatf("bench: ID %0d released while its release is in progress", id));
-        end
-        default: begin
-          released_since_reset = 1'b1;
-          packet               = id_owner[id];
-          packet.release_sent  = 1'b1;
-          packet.release_cycle = now;
-          record               = new();
-          record.id            = id;
-          record.owner         = packet;
-          if (id_state[id] == ID_TAKEN) begin
-            record.start_cycle   = now;
-            packet.release_start = now;
-            start_release(id);
-          end else begin
-            packet.release_waited = 1'b1;
-          end
-          release_order.push_back(record);
-        end
-      endcase
+        return;
+      end
+      released_since_reset = 1'b1;
+      packet               = id_owner[record.id];
+      if (!packet.release_sent || packet.release_cycle > record.accept_cycle) begin
+        packet.release_cycle = record.accept_cycle;
+      end
+      packet.release_sent  = 1'b1;
+      record.owner         = packet;
+      record.start_cycle   = now;
+      start_release(record.id);
+      release_order.push_back(record);
     endfunction
 
     // ---------------------------------------------------------------
@@ -959,16 +999,11 @@ package pbc_model_pkg;
       return packet.desc_taken && cycle >= packet.desc_cycle;
     endfunction
 
-    // A release that waited for its descriptor has no specified bound from
-    // the descriptor to its invalidates, so it is given the free-list slack.
     function bit invalidated_by(pbc_line_event line_event, longint cycle);
       pbc_packet packet;
       packet = line_event.owner;
       if (!strict || !packet.release_sent) begin
         return 1'b0;
-      end
-      if (packet.release_waited) begin
-        return packet.release_start >= 0 && cycle >= packet.release_start + longint'(FREE_SLACK_CYCLES);
       end
       return cycle >= packet.release_cycle + longint'(INVALIDATE_CYCLES);
     endfunction
@@ -1061,8 +1096,12 @@ package pbc_model_pkg;
       longint     effect;
       pbc_read    waiting[$];
 
+      while (checking.size() > 0 && checking[0].check_cycle <= now) begin
+        check_release(checking.pop_front());
+      end
+
       // releases take effect in order, the last one no earlier than its start
-      while (release_order.size() > 0 && release_order[0].start_cycle >= 0) begin
+      while (release_order.size() > 0) begin
         record = release_order.pop_front();
         effect = (record.start_cycle > release_effect_last) ? record.start_cycle : release_effect_last;
         release_effect_last = effect;
@@ -1094,14 +1133,14 @@ package pbc_model_pkg;
 
     function bit quiet();
       return unresolved.size() == 0 && desc_order.size() == 0 && tail_owner.size() == 0
-             && outstanding.size() == 0 && answered.size() == 0 && release_order.size() == 0
-             && freeing.size() == 0;
+             && outstanding.size() == 0 && answered.size() == 0 && checking.size() == 0
+             && release_order.size() == 0 && freeing.size() == 0;
     endfunction
 
     function string progress();
-      return $sformatf("unresolved %0d, descriptors due %0d, tail lines due %0d, reads open %0d, reads unjudged %0d, releases open %0d, IDs freeing %0d",
+      return $sformatf("unresolved %0d, descriptors due %0d, tail lines due %0d, reads open %0d, reads unjudged %0d, releases unchecked %0d, releases open %0d, IDs freeing %0d",
                        unresolved.size(), desc_order.size(), tail_owner.size(), outstanding.size(),
-                       answered.size(), release_order.size(), freeing.size());
+                       answered.size(), checking.size(), release_order.size(), freeing.size());
     endfunction
   endclass
 

@@ -426,7 +426,7 @@ module pbc_alloc (
 
   // The head's map read waits neither for the release check nor for the
   // stages, which keeps both off the macro pins. A read for a release that
-  // is dropped or waits, or that meets a full capture stage, is discarded.
+  // is dropped, or that meets a full capture stage, is discarded.
   assign stage_finish = stage_valid_q && (&line_settled);
   assign stage_hold   = stage_valid_q && !stage_finish;
   assign capture_free = !capture_valid_q || !stage_hold;

@@ -24,7 +24,7 @@ const
   EQUAL_LATENCY           : true;
   DESC_AFTER_WRITE        : true;
   RELEASE_AFTER_RESPONSES : true;
-  NOT_TAKEN_RELEASE       : WAIT;
+  NOT_TAKEN_RELEASE       : DROP;
   FREE_RELEASE_DROPPED    : true;
   FREE_AFTER_INVALIDATE   : true;
   FOLD_INCLUDES_BASE      : true;
@@ -427,6 +427,8 @@ end;
 -- Release engine
 -- ---------------------------------------------------------------
 
+-- Only an ID whose descriptor has been taken is held by a core. A release of
+-- any other ID is dropped at the head and never waits there.
 rule "release drop"
   engine_step = ENGINE_IDLE
   & release_count > 0
@@ -447,6 +449,7 @@ var id : Id;
 begin
   id := releases[0];
   assert state[id] != ID_RELEASING "release of an ID already being released";
+  assert state[id] != ID_RECEIVING "release acted on for a packet that no core holds";
   if state[id] != ID_FREE then
     state[id] := ID_RELEASING;
   endif;
