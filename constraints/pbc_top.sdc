@@ -26,15 +26,18 @@ source $constraints_dir/pbc_top_crossings.sdc
 # ===============================================================
 # test_mode and scan_en are left free, so that the group scan enable and
 # the shift paths are built and repaired at the functional clock.
-# The stagger controller samples both at the clock corner, so once the tree
-# stands their budget counts from its registers' clock pins, as in capture
-# mode, and not from the mean arrival at the port registers.
+# The stagger controller samples both, so once the tree stands their budget
+# counts from its registers' clock pins and not from the mean arrival at
+# the port registers. test_mode also selects the test clock mux, early on
+# group 4's branch, so it gets 200 ps there; the tester holds it still
+# through a test.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set controller [list -clock clk -reference_pin [get_pins {u_stagger.shift_frame_q*/CLK}]]
 } else {
   set controller [list -clock clk]
 }
-set_input_delay {*}$controller -max 400 [get_ports {test_mode scan_en}]
+set_input_delay {*}$controller -max 400 [get_ports scan_en]
+set_input_delay {*}$controller -max 200 [get_ports test_mode]
 set_input_delay {*}$controller -min 0   [get_ports {test_mode scan_en}]
 
 # The group scan enable gets a buffer tree of its own once the clock tree

@@ -13,7 +13,8 @@ reported only the faults that they could show, each with its failing case. The
 architecture was then changed as stated below. Rows R14 to R19 come from a
 review of the changed architecture. Rows R20 to R22 are faults that the first
 full pass through the design showed, and the architecture was changed for them
-in the same way.
+in the same way. Rows R23 to R26 come from an independent review of those
+three changes, given the requirements and the changes alone.
 
 1. Findings
 ===========
@@ -173,7 +174,7 @@ flow and sign-off runs are recorded with the other runs.
      - The tester changes ``scan_en`` during the frame before the one it
        selects. ``pbc_stagger`` samples it at the frame's last edge, finishes
        the frame, stops the gates and only then changes the groups' scan
-       enable.
+       enable. R24 narrows the tester's window.
      - ``+test=shift``, sign-off capture mode, shift simulation through every
        chain on the netlists.
    * - R17
@@ -240,3 +241,48 @@ flow and sign-off runs are recorded with the other runs.
        delay for setup, and the group scan enable launches from a clock
        balanced with the leaves.
      - The stagger bench and flat timing of both levels.
+   * - R23
+     - With the controller balanced with the leaves, a group scan enable
+       launched on the falling edge after a capture frame's last edge gets
+       400 ps before group 0's first shift edge. Bank 0's own scan enable
+       tree takes about 360 ps of that, and the top's path and the
+       register's clock-to-output the rest and more, so bank 0 would capture
+       twice (about -500 ps at SS).
+     - serious
+     - The group scan enable register is loaded on the rising edge at the
+       frame's last edge, whose own pulses still take the old value, and has
+       one reference period (800 ps) to reach every group. The bank gets
+       600 ps of it and the top 200 ps.
+     - Capture mode at sign-off (``group_scan_en_q`` to ``u_bank0/scan_en``),
+       the stagger bench's settling check and its falling-edge bad copy.
+   * - R24
+     - The tester could change ``scan_en`` up to 400 ps after any edge at the
+       pin, also after a frame's last edge. The controller now samples it
+       about one insertion delay (250 to 600 ps) behind the pin, so a change
+       100 ps after the frame's last edge could be taken by that edge, and
+       the frame kind would move by one frame depending on the corner.
+     - serious
+     - The tester changes ``scan_en`` only between the first edge and 400 ps
+       after the fourth edge of the frame before the one it selects, against
+       the ``clk`` pin. The capture constraints time the port from the pin
+       with 800 to 3,600 ps and a multicycle of five edges, which the
+       stagger bench's frame-kind check supports.
+     - The stagger bench at controller delays of 250, 450 and 600 ps, and
+       its early-tester bad copy.
+   * - R25
+     - The datasheet, the specification and the reference model still
+       described the waiting release, and the outcome of a release accepted
+       just before its descriptor's take was not stated.
+     - minor
+     - Both documents and the model now give the drop, and a release
+       accepted up to two cycles before its descriptor's take is stated to
+       be acted on.
+     - ``+test=release``.
+   * - R26
+     - The scan enable tree script stopped on any sink that takes the enable
+       inverted, and the memory wrappers' ``ce && !scan_en`` is such a sink
+       at the top, so the top's flow would stop after the clock tree.
+     - minor
+     - Sinks that take the enable inverted stay on the register's QN, and the
+       script names their count.
+     - The top's flow (4 sinks on QN).

@@ -12,7 +12,10 @@ ECO_SDCS         := $(foreach mode,$(ECO_MODES),$(FLOW_ROOT)/constraints/pbc_top
 # cell goes on a path with less setup slack than the setup margin at the
 # fast corner, which keeps the slow corner's setup as it was. At 400 ps,
 # 188 ends stayed under the hold margin once the flow left hold repair to
-# this stage; 200 ps left none.
+# this stage; 200 ps left none. With the slow corner loaded as well and a
+# 20 ps margin there, the repair still took func setup at SS from +14.5 to
+# -40.9 ps, and on the next layout left 62 ends under the hold margin.
+ECO_CORNERS      := fast
 ECO_HOLD_MARGIN  ?= 10
 ECO_SETUP_MARGIN ?= 200
 ECO_DELAY_CELL   ?= HB1xp67_ASAP7_75t_R
@@ -35,7 +38,7 @@ eco_variant = FLOW_VARIANT=eco $(1)
 $(pbc_top_DIR)/stamps/eco.sha: $(pbc_top_DIR)/finish.done FORCE
 	$(call content_stamp,$@,$(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.sdc $(ECO_SDCS) $(wildcard $(ECO_SPEF)) \
 	  $(FLOW_HOOKS)/eco_hold.tcl $(FLOW_ROOT)/flow/pbc_top/config.mk $(FLOW_ROOT)/flow/eco.mk, \
-	  $(ECO_MODES) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_DELAY_CELL) $(ECO_HOLD_REPAIR_OPTIONS) $(LAYOUT_DONT_USE))
+	  $(ECO_MODES) $(ECO_CORNERS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_DELAY_CELL) $(ECO_HOLD_REPAIR_OPTIONS) $(LAYOUT_DONT_USE))
 
 # The session loads the fast corner alone. With the slow corner beside it,
 # hold at the fast corner read 5.9 ps worse in shift and capture than in a
@@ -46,7 +49,7 @@ $(pbc_top_DIR)/eco.done: $(pbc_top_DIR)/stamps/eco.sha
 	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(call orfs_script,pbc_top,$(TOP_SDC),$(FLOW_HOOKS)/eco_hold.tcl,6_0_eco_hold, \
-	  $(call eco_variant,CORNERS=fast ECO_ODB=$(ECO_BASE)/6_final.odb ECO_MODES='$(ECO_MODES)' \
+	  $(call eco_variant,CORNERS='$(ECO_CORNERS)' ECO_ODB=$(ECO_BASE)/6_final.odb ECO_MODES='$(ECO_MODES)' \
 	    ECO_SDC_DIR=$(FLOW_ROOT)/constraints ECO_SPEF=$(ECO_SPEF) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_DELAY_CELL=$(ECO_DELAY_CELL) \
 	    ECO_REPAIR_OPTIONS='$(ECO_HOLD_REPAIR_OPTIONS)'))

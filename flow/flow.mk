@@ -151,7 +151,7 @@ cts-$(1): $$($(2)_DIR)/cts.done
 # Global route with its repair, then detailed route
 $$($(2)_DIR)/stamps/route.sha: $$($(2)_DIR)/cts.done FORCE
 	$$(call content_stamp,$$@,$$($(2)_RESULTS)/4_cts.odb $$($(2)_RESULTS)/4_cts.sdc \
-	  $(FLOW_ROOT)/flow/$(2)/config.mk,$(LAYOUT_DONT_USE))
+	  $(FLOW_ROOT)/flow/$(2)/config.mk $(FLOW_HOOKS)/grt_repair.tcl,$(LAYOUT_DONT_USE))
 
 $$($(2)_DIR)/route.done: $$($(2)_DIR)/stamps/route.sha
 	$$(call orfs_steps,$(2),$(4),do-5_1_grt do-5_2_route)
@@ -235,4 +235,24 @@ check-floorplan-bank check-floorplan-top: check-floorplan-%:
 	$(call orfs_script,pbc_$*,$(if $(filter bank,$*),$(BANK_SDC),$(TOP_SDC)),$(FLOW_ROOT)/scripts/check_floorplan.tcl, \
 	  check_floorplan,CHECK_LEVEL=$* CHECK_ODB=$(if $(CHECK_ODB),$(CHECK_ODB),$(call results_of,pbc_$*)/$(CHECK_STAGE).odb))
 
-.PHONY: count-flops check-floorplan check-floorplan-bank check-floorplan-top
+# Bad inputs
+# A copy of the bank's detailed placement with u_data2 turned R180 on its
+# own footprint and rd_rsp_data[5] on the south edge must fail on that
+# macro and on the port edges alone. It reads the placement at hand and
+# rebuilds nothing.
+FLOORPLAN_CASES    := $(FLOW_ROOT)/tests/cases/floorplan
+FLOORPLAN_NEGATIVE := $(FLOW_BUILD)/floorplan_negative
+FLOORPLAN_EXPECTED := ports on their edges .*rd_rsp_data.5. .south, not north|macro u_data2.u_macro R180
+
+check-floorplan-negative:
+	@mkdir -p $(FLOORPLAN_NEGATIVE)
+	CASE_ODB=$(call results_of,pbc_bank)/3_place.odb CASE_OUTPUT=$(FLOORPLAN_NEGATIVE)/3_place.odb \
+	  $(PNR_EXE) -no_init -no_splash -exit $(FLOORPLAN_CASES)/turned_macro.tcl > $(FLOORPLAN_NEGATIVE)/case.log 2>&1 \
+	  || { tail -5 $(FLOORPLAN_NEGATIVE)/case.log; exit 1; }
+	$(call orfs_script,pbc_bank,$(BANK_SDC),$(FLOW_ROOT)/scripts/check_floorplan.tcl,check_floorplan_negative, \
+	  CHECK_LEVEL=bank CHECK_ODB=$(FLOORPLAN_NEGATIVE)/3_place.odb) > $(FLOORPLAN_NEGATIVE)/check.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL  |check_floorplan: )' $(FLOORPLAN_NEGATIVE)/check.log; \
+	  test $$status -ne 0 && test "$$(grep -c '^FAIL ' $(FLOORPLAN_NEGATIVE)/check.log)" -eq 2 \
+	    && test "$$(grep -cE '^FAIL  ($(FLOORPLAN_EXPECTED))' $(FLOORPLAN_NEGATIVE)/check.log)" -eq 2
+
+.PHONY: count-flops check-floorplan check-floorplan-bank check-floorplan-top check-floorplan-negative

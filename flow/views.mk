@@ -38,8 +38,8 @@ abstract-top: $(FLOW_BUILD)/pbc_top/abstract.done
 # find in their own folder. The port budgets also source the sign-off
 # helper from its installed path, which the manifest names with its
 # checksum.
-VIEWS_SDC_pbc_bank := $(VIEWS_MODES:%=pbc_bank_%.sdc) pbc_environment.sdc pbc_bank_ports.sdc
-VIEWS_SDC_pbc_top  := $(VIEWS_MODES:%=pbc_top_%.sdc) pbc_environment.sdc pbc_top_ports.sdc \
+VIEWS_SDC_pbc_bank := $(VIEWS_MODES:%=pbc_bank_%.sdc) pbc_environment.sdc pbc_clock_transition.sdc pbc_bank_ports.sdc
+VIEWS_SDC_pbc_top  := $(VIEWS_MODES:%=pbc_top_%.sdc) pbc_environment.sdc pbc_clock_transition.sdc pbc_top_ports.sdc \
                       pbc_top_crossings.sdc pbc_top_test_ports.sdc
 
 views_files = $(1).gds $(1).lef $(1).v $(foreach corner,$(VIEWS_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \

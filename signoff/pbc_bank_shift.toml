@@ -43,12 +43,12 @@ modes     = ["shift", "capture"]
 input_ns  = [0.5, 3.0]
 output_ns = [0.0, 1.5]
 
-# the group scan enable leaves the root of the clock tree on the falling
-# reference edge, 400 ps before the capture edge
+# the group scan enable changes at a frame's last edge, and bank 0's next
+# edge can follow one reference period later, of which the top takes 200 ps
 [[timing.port]]
 name     = ["scan_en"]
 modes    = ["capture"]
-input_ns = [0.0, 3.6]
+input_ns = [0.0, 3.4]
 
 # Modes
 

@@ -70,25 +70,36 @@ export TNS_END_PERCENT  = 100
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
 
 # Clock tree
-# The trunks from the stagger controller are built by script ahead of the
-# tree, in BUFx12 on M5. Each bank trunk is 410 um long in five steps,
-# enough to reach bank 3's clock pin from the corner, and the nearer trunks
-# fold back on their lanes. The top's trunk runs 245 um in three steps to
-# the tap in the middle of the south strip. The tree builder then makes the
-# top's tree behind the tap, which ends about 260 ps after it, so the banks'
-# registers, about 230 ps behind their clock pins, come level with the
-# top's. BUFx24 at the root and steps of up to 150 um took about 120 ps off
-# that tree against BUFx12 alone and steps of 100 um. Timing is repaired
-# once the port budgets have been set again against the tree.
-export CLOCK_TRUNK_CELL = BUFx12_ASAP7_75t_L
+# The trunks are built by script ahead of the tree, in SLVT BUFx16f, on
+# twice the width and spacing of M6 and M7. Each bank trunk is 410 um long
+# in four steps of about 100 um, enough to reach bank 3's clock pin from
+# the corner, and the nearer trunks fold back on their lanes. A step of
+# 100 um on M6 costs about 35 ps at SS and keeps the slew under 45 ps;
+# the trunks of five LVT BUFx12 steps on M5 took about 130 ps more to the
+# banks' pins. The controller's branch is a trunk of the same cell, length
+# and steps on a lane of its own, then a chain of buffers beside the
+# controller's registers that brings them level with the leaves' middle at
+# SS. The top's trunk runs 245 um in three steps to the tap in the south
+# strip, and the tree builder makes the top's tree behind the tap in LVT:
+# with the SLVT buffers it left 26 clock pins over the slew limit, with
+# LVT one. Timing is repaired once the port budgets have been set again
+# against the tree.
+export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
 export CLOCK_TRUNK_LENGTH = 410
-export CLOCK_TRUNK_STEPS = 5
+export CLOCK_TRUNK_STEPS = 4
 export CLOCK_TRUNK_LANES = 8.1 12.15 16.2 20.25 24.3
-export CLOCK_TOP_TRUNK_LENGTH = 245
-export CLOCK_TOP_TRUNK_STEPS = 3
-export CLOCK_TAP_X      = 226
+export CLOCK_CONTROLLER_LANE = 4.05
+export CLOCK_CONTROLLER_TAIL = 15
+export CLOCK_TOP_TRUNK_LENGTH = 170
+export CLOCK_TOP_TRUNK_STEPS = 2
+export CLOCK_TAP_X      = 150
+export CLOCK_EAST_X     = 426
+export CLOCK_EAST_LANE  = 28.35
+export CLOCK_EAST_TRUNK_LENGTH = 580
+export CLOCK_EAST_TRUNK_STEPS = 6
+export CLOCK_EAST_TAIL  = 2
 export CTS_ARGS         = -buf_list "BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L" \
-                          -root_buf BUFx24_ASAP7_75t_L -max_skew 40 -max_slew 60 -distance_between_buffers 150
+                          -root_buf BUFx24_ASAP7_75t_L -max_skew 20 -max_slew 60 -distance_between_buffers 100
 export PRE_CTS_TCL      = $(FLOW_DIR)/scripts/top_clock_trunks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
@@ -106,13 +117,16 @@ export SCAN_ENABLE_FANOUT = 64
 export POST_CTS_TCL     = $(FLOW_DIR)/scripts/top_scan_enable.tcl
 
 # Global route
-# The repair after global routing buffered 23,000 nets again for their
-# length and left the long buses to the banks and the read dispatch with
-# chains of 25 to 30 buffers, 600 ps where the best wire takes 100, which
-# took the worst setup slack from -38 ps after the tree to -368 ps. The
-# repair after the tree stands, and the ECO stage repairs the routed
-# layout.
+# The stock repair after global routing starts with a repair of slew, load
+# and wire length, which here re-buffered 28,600 nets into chains of 25 to
+# 30 buffers on the 290 um bus nets: it counts 17,100 nets into or over the
+# banks as needing sharper edges, 5,600 as long wires and 7,600 as too near
+# their limits, where the timer finds 26 pins over a limit on the same
+# routes, all in the clock tree. The flow's setting skips that repair and
+# the hook repairs setup and hold alone on the routes' parasitics, which
+# took the worst setup slack from -102 ps to +51 ps without a buffer.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_repair.tcl
 
 # Setup repair after the tree works to a margin, since routed wires take
 # longer than the placement's estimate: the write bus's branch to bank 3
@@ -120,9 +134,13 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # routed flow report at -87, -37 and +2 ps.
 export SETUP_SLACK_MARGIN = 100
 
-# Every SRAM input holds 50 ps after the clock. The margin covers the
-# difference between the flow's estimate and extraction.
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired to a small margin before routing and finished by the ECO
+# stage on the routed layout, which keeps setup in view. At 15 ps, the
+# repairs before routing put five delay cells (257 ps at SS) on read
+# request inputs that needed about 60 ps at FF, where the port registers'
+# clock runs later against the mean than at SS, and setup there missed by
+# 68 ps at sign-off.
+export HOLD_SLACK_MARGIN = 5
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/top_final_report.tcl

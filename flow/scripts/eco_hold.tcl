@@ -129,13 +129,30 @@ proc place_in_room {inst} {
   $inst setPlacementStatus PLACED
 }
 
-# Free runs of sites, {y x0 x1 orient} in database units, from the fillers
+# Free runs of sites, {y x0 x1 orient} in database units, from the fillers.
+# Fillers inside a region are left out, since a new cell belongs to none.
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set fences {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 set pieces {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
     set box [$inst getBBox]
-    lappend pieces [list [$box yMin] [$box xMin] [$box xMax] [$inst getOrient]]
+    set fenced 0
+    foreach fence $fences {
+      lassign $fence fx0 fy0 fx1 fy1
+      if {[$box xMin] < $fx1 && [$box xMax] > $fx0 && [$box yMin] < $fy1 && [$box yMax] > $fy0} {
+        set fenced 1
+        break
+      }
+    }
+    if {!$fenced} {
+      lappend pieces [list [$box yMin] [$box xMin] [$box xMax] [$inst getOrient]]
+    }
   }
 }
 set room {}
@@ -174,8 +191,8 @@ set_mode [lindex $modes 0]
 # ===============================================================
 # Parasitics
 # ===============================================================
-# Sign-off's fast-corner SPEF where one is given, else an extraction of
-# the routed layout
+# Sign-off's SPEF where one is given, else an extraction of the routed
+# layout, which serves both corners under the kit's one set of RC rules
 if {$::env(ECO_SPEF) ne ""} {
   read_spef $::env(ECO_SPEF)
 } else {

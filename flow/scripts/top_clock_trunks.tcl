@@ -9,8 +9,8 @@ set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
 set trunk_cell [[ord::get_db] findMaster $::env(CLOCK_TRUNK_CELL)]
 
-# The platform estimates clock wires at 51 ohm/um, and the trunks and the
-# tree run on M5, which has 19.
+# The platform estimates clock wires at 51 ohm/um, and the tree runs on M5,
+# which has 19.
 set_wire_rc -clock -layer M5
 
 proc find_inst {name} {
@@ -82,8 +82,8 @@ proc lane_path {start lane end length} {
 # ===============================================================
 # Root
 # ===============================================================
-# One buffer beside the clk pin drives the controller's registers and the
-# five root gates.
+# One buffer beside the clk pin drives the five root gates and the
+# controller's branch.
 set clock_port [$block findBTerm clk]
 set clock_net  [$clock_port getNet]
 set port_box   [$clock_port getBBox]
@@ -112,23 +112,31 @@ proc root_gate {group} {
   return [find_inst "u_stagger.g_group\[$group\].u_gate.u_icg"]
 }
 
-# One trunk from a root gate to an end point; returns its last net.
-proc build_trunk {group end length trunk_steps} {
-  global dbu lanes trunk_nets
-  set gate [root_gate $group]
-  lassign [center_of $gate] x y
-  set start [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  set path  [lane_path $start [lindex $lanes $group] $end $length]
+# One trunk from a start point and net along a lane to an end point;
+# returns its last net.
+proc build_trunk {name start input lane end length trunk_steps} {
+  global trunk_nets
+  set path  [lane_path $start $lane $end $length]
   set step_length [expr {double($length) / $trunk_steps}]
 
-  set net [trunk_buffer clock_trunk${group}_0 $start [[$gate findITerm GCLK] getNet]]
+  set net [trunk_buffer ${name}_0 $start $input]
   set step 1
   foreach point [concat [points_along $path $step_length [expr {$trunk_steps - 1}]] [list $end]] {
     lappend trunk_nets $net
-    set net [trunk_buffer clock_trunk${group}_$step $point $net]
+    set net [trunk_buffer ${name}_$step $point $net]
     incr step
   }
   return $net
+}
+
+# A trunk from a root gate's output
+proc gate_trunk {group end length trunk_steps} {
+  global dbu lanes
+  set gate [root_gate $group]
+  lassign [center_of $gate] x y
+  set start [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  return [build_trunk clock_trunk$group $start [[$gate findITerm GCLK] getNet] [lindex $lanes $group] $end \
+    $length $trunk_steps]
 }
 
 set trunk_length $::env(CLOCK_TRUNK_LENGTH)
@@ -145,29 +153,112 @@ for {set group 0} {$group < 4} {incr group} {
   set pin_box [$bank_pin getBBox]
   set end [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
     [expr {[$pin_box yMin] / double($dbu) - 2.16}]]
-  set net [build_trunk $group $end $trunk_length $::env(CLOCK_TRUNK_STEPS)]
+  set net [gate_trunk $group $end $trunk_length $::env(CLOCK_TRUNK_STEPS)]
   lappend trunk_nets $net
   $bank_pin connect $net
 }
 
 # ===============================================================
-# Top trunk and tap
+# Top trunks and taps
 # ===============================================================
-# Group 4's trunk ends at the tap in the middle of the south strip. Every
-# sink of the top's group clock moves to the tap, from which the tree
-# builder makes the top's own tree. Its length and steps bring the top's
+# Group 4's main trunk ends at the tap in the south strip, and the tree
+# builder makes the top's own tree behind it. The east column, 440 um of
+# route from the corner, gets a trunk of its own to a tap among its
+# registers, then a chain of buffers there, so that its registers, which
+# hold the read, response and descriptor ports, come level with the
+# west column's at every corner instead of sitting at the end of the main
+# tree's longest wires. Both trunks' lengths and the chain bring the top's
 # registers level with the banks'.
 set gate      [root_gate 4]
-set top_loads [[[$gate findITerm GCLK] getNet] getITerms]
-set tap_net   [build_trunk 4 [list $::env(CLOCK_TAP_X) [lindex $lanes 4]] $::env(CLOCK_TOP_TRUNK_LENGTH) \
+set gate_net  [[$gate findITerm GCLK] getNet]
+set top_loads [lmap iterm [$gate_net getITerms] {expr {[$iterm getInst] eq $gate ? [continue] : $iterm}}]
+
+set east_x    $::env(CLOCK_EAST_X)
+set east_sinks {}
+set main_sinks {}
+foreach iterm $top_loads {
+  lassign [center_of [$iterm getInst]] x y
+  if {$x / double($dbu) >= $east_x} {
+    lappend east_sinks $iterm
+  } else {
+    lappend main_sinks $iterm
+  }
+}
+if {[llength $east_sinks] == 0} {
+  error "top_clock_trunks: no sink of group 4 east of $east_x um"
+}
+
+set tap_net [gate_trunk 4 [list $::env(CLOCK_TAP_X) [lindex $lanes 4]] $::env(CLOCK_TOP_TRUNK_LENGTH) \
   $::env(CLOCK_TOP_TRUNK_STEPS)]
 $tap_net rename clock_tap
+foreach iterm $main_sinks {
+  $iterm disconnect
+  $iterm connect $tap_net
+}
 
-foreach iterm $top_loads {
-  if {[$iterm getInst] ne $gate} {
-    $iterm disconnect
-    $iterm connect $tap_net
+set xs {}
+set ys {}
+foreach iterm $east_sinks {
+  lassign [center_of [$iterm getInst]] x y
+  lappend xs [expr {$x / double($dbu)}]
+  lappend ys [expr {$y / double($dbu)}]
+}
+set east_end [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+lassign [center_of $gate] x y
+set east_net [build_trunk clock_east [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] $gate_net \
+  $::env(CLOCK_EAST_LANE) $east_end $::env(CLOCK_EAST_TRUNK_LENGTH) $::env(CLOCK_EAST_TRUNK_STEPS)]
+for {set step 0} {$step < $::env(CLOCK_EAST_TAIL)} {incr step} {
+  lappend trunk_nets $east_net
+  set east_net [trunk_buffer clock_east_tail$step $east_end $east_net]
+}
+$east_net rename clock_east_tap
+foreach iterm $east_sinks {
+  $iterm disconnect
+  $iterm connect $east_net
+}
+lappend trunk_nets $gate_net
+puts "top_clock_trunks: [llength $main_sinks] sinks on the main tap, [llength $east_sinks] on the east tap"
+
+# ===============================================================
+# Controller branch
+# ===============================================================
+# The controller's registers are registers of clk like any other, so they
+# must arrive with the leaves and not at the root. They hang on a branch of
+# their own: a trunk of the banks' cell, length and steps on a lane of its
+# own, folded back to the registers, then a chain of as many buffers beside
+# them as stand between a root gate's output and a bank's registers (the
+# gate's own buffer and the bank's tree). The branch thus follows the banks'
+# trunks and trees at every corner. The root gates still take the root, and
+# their enables have a whole reference period from these registers.
+set controller_sinks {}
+foreach iterm [$root_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match u_stagger.* [$inst getName]] && ![string match ICG* [[$inst getMaster] getName]]} {
+    lappend controller_sinks $iterm
   }
+}
+if {[llength $controller_sinks] == 0} {
+  error "top_clock_trunks: no register of the stagger controller on the clock root"
+}
+set xs {}
+set ys {}
+foreach iterm $controller_sinks {
+  lassign [center_of [$iterm getInst]] x y
+  lappend xs [expr {$x / double($dbu)}]
+  lappend ys [expr {$y / double($dbu)}]
+}
+set controller_end [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+
+set net [build_trunk clock_controller $root_point $root_net $::env(CLOCK_CONTROLLER_LANE) $controller_end \
+  $trunk_length $::env(CLOCK_TRUNK_STEPS)]
+for {set step 0} {$step < $::env(CLOCK_CONTROLLER_TAIL)} {incr step} {
+  lappend trunk_nets $net
+  set net [trunk_buffer clock_controller_tail$step $controller_end $net]
+}
+lappend trunk_nets $net
+foreach iterm $controller_sinks {
+  $iterm disconnect
+  $iterm connect $net
 }
 
 # ===============================================================
@@ -208,8 +299,12 @@ detailed_placement
 # The tree builder and repair keep the root and the trunks as built. The
 # tree builder then makes the rest of the tree, behind the tap and the
 # clock gates, as one balanced tree.
+# The trunks run mostly on M6 and M7, at twice the width and spacing.
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+
 set_dont_touch [get_nets [$clock_net getName]]
 foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
   set_dont_touch [get_nets [$net getName]]
   set_dont_touch [get_cells [[[$net getFirstOutput] getInst] getName]]
 }
