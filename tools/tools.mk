@@ -22,6 +22,19 @@ EQ_THREADS    ?= 8
 # commands and Tcl.
 PNR_EXE       := $(LAYPNR)
 
+# Bounds of the bank's clock tree, in laypnr's own options of
+# clock_tree_synthesis. The skew bound keeps the boundary registers well
+# within 42 ps of their mean; a bound of 25 ps cost 60 ps of insertion at
+# the slow corner. The slew aim at the register pins leaves room under the
+# clock-path limit of 75 ps.
+CTS_TOOL_ARGS_pbc_bank := -max_skew 40 -max_slew 60
+
+# The bank's hold repair, after the tree and at global routing, pads only
+# the ends that miss the margin. Without this laypnr keeps slack in hand at
+# ends that meet it too, which took about 500 hold buffers at global
+# routing.
+HOLD_REPAIR_OPTIONS_pbc_bank := -hold_missed_only
+
 # The ECO's hold repair fixes only the ends that miss, moves no cell and
 # places nothing again; these are laypnr's own options of repair_timing.
 ECO_HOLD_REPAIR_OPTIONS := -hold_missed_only -skip_cell_moves -skip_placing_again
