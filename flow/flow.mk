@@ -61,6 +61,7 @@ orfs_steps = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                NUM_CORES=$(or $(PNR_THREADS_$(1)),$(PNR_THREADS)) \
                DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
                RTL_CELLS='$(RTL_CELLS)' \
+               HOLD_REPAIR_OPTIONS='$(HOLD_REPAIR_OPTIONS_$(1))' \
                SDC_FILE=$(2) \
                LAYOUT_SDC=$(2) \
                VERILOG_FILES=$(FLOW_BUILD)/$(1)/synth/$(1).v \
@@ -140,7 +141,9 @@ place-$(1): $$($(2)_DIR)/place.done
 $$($(2)_DIR)/stamps/cts.sha: $$($(2)_DIR)/place.done FORCE
 	$$(call content_stamp,$$@,$$($(2)_RESULTS)/3_place.odb $$($(2)_RESULTS)/3_place.sdc $(call sdc_inputs,$(4)) \
 	  $(FLOW_ROOT)/flow/$(2)/config.mk $(FLOW_HOOKS)/cts_prepare.tcl $(FLOW_HOOKS)/cts_repair.tcl \
-	  $(wildcard $(FLOW_HOOKS)/$(1)_clock_*.tcl $(FLOW_HOOKS)/$(1)_scan_*.tcl),$(LAYOUT_DONT_USE))
+	  $(if $(HOLD_REPAIR_OPTIONS_$(2)),$(FLOW_HOOKS)/hold_options.tcl) \
+	  $(wildcard $(FLOW_HOOKS)/$(1)_clock_*.tcl $(FLOW_HOOKS)/$(1)_scan_*.tcl), \
+	  $(LAYOUT_DONT_USE) $(HOLD_REPAIR_OPTIONS_$(2)))
 
 $$($(2)_DIR)/cts.done: $$($(2)_DIR)/stamps/cts.sha
 	$$(call orfs_steps,$(2),$(4),do-4_1_cts do-4_cts)
@@ -151,7 +154,8 @@ cts-$(1): $$($(2)_DIR)/cts.done
 # Global route with its repair, then detailed route
 $$($(2)_DIR)/stamps/route.sha: $$($(2)_DIR)/cts.done FORCE
 	$$(call content_stamp,$$@,$$($(2)_RESULTS)/4_cts.odb $$($(2)_RESULTS)/4_cts.sdc \
-	  $(FLOW_ROOT)/flow/$(2)/config.mk,$(LAYOUT_DONT_USE))
+	  $(FLOW_ROOT)/flow/$(2)/config.mk $(if $(HOLD_REPAIR_OPTIONS_$(2)),$(FLOW_HOOKS)/hold_options.tcl), \
+	  $(LAYOUT_DONT_USE) $(HOLD_REPAIR_OPTIONS_$(2)))
 
 $$($(2)_DIR)/route.done: $$($(2)_DIR)/stamps/route.sha
 	$$(call orfs_steps,$(2),$(4),do-5_1_grt do-5_2_route)

@@ -71,7 +71,9 @@ export PRE_CTS_TCL      = $(FLOW_DIR)/scripts/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL     = $(FLOW_DIR)/scripts/cts_repair.tcl
 
-# Every SRAM input holds 50 ps after the clock. The margin covers the
-# difference between the flow's estimate and extraction.
-export HOLD_SLACK_MARGIN = 15
+# Every SRAM input holds 50 ps after the clock. Hold inside the bank reads
+# 4 to 6 ps worse in flat timing at the top than in the bank alone, and
+# the margin keeps the larger of those.
+export HOLD_SLACK_MARGIN = 6
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/hold_options.tcl
 

@@ -3,6 +3,11 @@
 # ---------------------------------------------------------------
 
 # ===============================================================
+# Scan hops on the built tree
+# ===============================================================
+source [file join [file dirname [info script]] bank_scan_reorder.tcl]
+
+# ===============================================================
 # Port budgets against the built tree, then repair
 # ===============================================================
 # The constraints count the port budgets from the registers' mean clock
@@ -11,9 +16,8 @@ set ::clock_tree_built 1
 source $::env(LAYOUT_SDC)
 estimate_parasitics -placement
 
-# The scan hops alone take about 3,000 hold buffers, over the default cap
-# of 20% of the instances.
-repair_timing_helper -max_buffer_percent 40
+source [file join [file dirname [info script]] hold_options.tcl]
+repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
