@@ -61,6 +61,7 @@ orfs_steps = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                NUM_CORES=$(or $(PNR_THREADS_$(1)),$(PNR_THREADS)) \
                DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
                RTL_CELLS='$(RTL_CELLS)' \
+               CTS_TOOL_ARGS='$(CTS_TOOL_ARGS_$(1))' \
                HOLD_REPAIR_OPTIONS='$(HOLD_REPAIR_OPTIONS_$(1))' \
                SDC_FILE=$(2) \
                LAYOUT_SDC=$(2) \
@@ -143,7 +144,7 @@ $$($(2)_DIR)/stamps/cts.sha: $$($(2)_DIR)/place.done FORCE
 	  $(FLOW_ROOT)/flow/$(2)/config.mk $(FLOW_HOOKS)/cts_prepare.tcl $(FLOW_HOOKS)/cts_repair.tcl \
 	  $(if $(HOLD_REPAIR_OPTIONS_$(2)),$(FLOW_HOOKS)/hold_options.tcl) \
 	  $(wildcard $(FLOW_HOOKS)/$(1)_clock_*.tcl $(FLOW_HOOKS)/$(1)_scan_*.tcl), \
-	  $(LAYOUT_DONT_USE) $(HOLD_REPAIR_OPTIONS_$(2)))
+	  $(LAYOUT_DONT_USE) $(CTS_TOOL_ARGS_$(2)) $(HOLD_REPAIR_OPTIONS_$(2)))
 
 $$($(2)_DIR)/cts.done: $$($(2)_DIR)/stamps/cts.sha
 	$$(call orfs_steps,$(2),$(4),do-4_1_cts do-4_cts)

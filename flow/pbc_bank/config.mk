@@ -59,14 +59,17 @@ export TNS_END_PERCENT  = 100
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
 
 # Clock tree
-# A BUFx12 tree on M5 wires. The skew bound keeps the boundary registers
-# well within 42 ps of their mean; a bound of 25 ps cost 60 ps of insertion
-# at the slow corner. Buffers 100 um apart save one level. The tree builder
-# balances the SRAM clock pins with the registers, so they stay on the
-# clock net. Timing is repaired once the port budgets have been set again
-# against the tree.
-export CTS_ARGS         = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -max_skew 40 -max_slew 60 \
-                          -distance_between_buffers 100
+# An SLVT tree of BUFx16f and BUFx24 cells, with the clock gates in SLVT
+# as well. Leaves of BUFx12 as well came 9 ps later on the mean at the slow
+# corner. The clock wire's optimal repeater spacing, 100 to 125 um for
+# these cells, is longer than any stage of the tree, so no distance between
+# buffers is set. The skew and slew bounds are the tree builder's own
+# options. The tree builder balances the SRAM clock pins with the
+# registers, so they stay on the clock net. Timing is repaired once the
+# port budgets have been set again against the tree, and the scan hops
+# gathered by leaf.
+export CTS_ARGS         = -buf_list "BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL" -root_buf BUFx24_ASAP7_75t_SL \
+                          $(CTS_TOOL_ARGS)
 export PRE_CTS_TCL      = $(FLOW_DIR)/scripts/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL     = $(FLOW_DIR)/scripts/cts_repair.tcl
