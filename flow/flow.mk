@@ -128,7 +128,8 @@ gp-$(1): $$($(2)_DIR)/gp.done
 # Resizing, detailed placement and setup repair, then the placed reports
 $$($(2)_DIR)/stamps/place.sha: $$($(2)_DIR)/gp.done FORCE
 	$$(call content_stamp,$$@,$$($(2)_RESULTS)/3_3_place_gp.odb $(FLOW_ROOT)/flow/$(2)/config.mk \
-	  $(FLOW_HOOKS)/place_repair.tcl $(FLOW_HOOKS)/place_report.tcl,$(LAYOUT_DONT_USE))
+	  $(FLOW_HOOKS)/place_repair.tcl $(FLOW_HOOKS)/place_report.tcl $(wildcard $(FLOW_HOOKS)/$(1)_place_*.tcl), \
+	  $(LAYOUT_DONT_USE))
 
 $$($(2)_DIR)/place.done: $$($(2)_DIR)/stamps/place.sha
 	$$(call orfs_steps,$(2),$(4),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)

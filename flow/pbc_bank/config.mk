@@ -56,7 +56,7 @@ export PLACE_DENSITY    = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT  = 100
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/bank_place_ports.tcl
 
 # Clock tree
 # An SLVT tree of BUFx16f and BUFx24 cells, with the clock gates in SLVT
