@@ -37,8 +37,9 @@ SRAM_LIBS      := $(SRAM_NAMES:%=$(ASAP7_LIB_DIR)/%.lib)
 # gates serve resizing off the critical paths. Every one of them has views
 # at the three corners, and layouts that held about 4,500 of them routed
 # and passed the kit's DRC and LVS.
-# The RTL instantiates the clock gate and clock mux cells by name.
+# The RTL instantiates the clock gate and clock mux cells by name, and the
+# bank's clock tree swaps its clock gates for their SLVT twin.
 NO_SCAN_TWIN    := DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHLx* DLLx*
 SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* $(NO_SCAN_TWIN) SDF* ICG*
 LAYOUT_DONT_USE := *x1p*_ASAP7* $(NO_SCAN_TWIN) SDFL* ICG*
-RTL_CELLS       := ICGx1_ASAP7_75t_R INVx1_ASAP7_75t_R AO22x1_ASAP7_75t_R
+RTL_CELLS       := ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_SL INVx1_ASAP7_75t_R AO22x1_ASAP7_75t_R
