@@ -99,7 +99,7 @@ export CLOCK_EAST_TRUNK_LENGTH = 580
 export CLOCK_EAST_TRUNK_STEPS = 6
 export CLOCK_EAST_TAIL  = 2
 export CTS_ARGS         = -buf_list "BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L" \
-                          -root_buf BUFx24_ASAP7_75t_L -max_skew 20 -max_slew 60 -distance_between_buffers 100
+                          -root_buf BUFx24_ASAP7_75t_L -distance_between_buffers 100 $(CTS_TOOL_ARGS)
 export PRE_CTS_TCL      = $(FLOW_DIR)/scripts/top_clock_trunks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
