@@ -29,11 +29,16 @@ PNR_EXE       := $(LAYPNR)
 # clock-path limit of 75 ps.
 CTS_TOOL_ARGS_pbc_bank := -max_skew 40 -max_slew 60
 
+# Bounds of the top's tree behind its taps. A skew bound of 20 ps gave the
+# same tree as 40.
+CTS_TOOL_ARGS_pbc_top  := -max_skew 40 -max_slew 60
+
 # The bank's hold repair, after the tree and at global routing, pads only
 # the ends that miss the margin. Without this laypnr keeps slack in hand at
 # ends that meet it too, which took about 500 hold buffers at global
 # routing.
 HOLD_REPAIR_OPTIONS_pbc_bank := -hold_missed_only
+HOLD_REPAIR_OPTIONS_pbc_top  := -hold_missed_only
 
 # The ECO's hold repair fixes only the ends that miss, moves no cell and
 # places nothing again; these are laypnr's own options of repair_timing.
