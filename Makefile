@@ -10,6 +10,7 @@ include $(ROOT)/tools/scan.mk
 include $(ROOT)/flow/scan.mk
 include $(ROOT)/tools/xcheck.mk
 include $(ROOT)/tools/stagger.mk
+include $(ROOT)/tools/shift_macros.mk
 include $(ROOT)/flow/signoff.mk
 include $(ROOT)/flow/views.mk
 -include $(ROOT)/model/murphi/model.mk
