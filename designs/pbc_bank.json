@@ -54,11 +54,11 @@
       "+test=workload",
       "+test=idle",
       "+test=protocols",
-      "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
+      "+test=backpressure",
       "+test=capacity",
       "+test=races",
-      "+test=ecc",
+      "+test=release",
+      "+test=readrate",
       "+test=cfg",
       "+test=resets +seed=1",
       "+test=resets +seed=2",

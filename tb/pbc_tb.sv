@@ -112,13 +112,22 @@ module pbc_tb;
   localparam int GEN_MIX      = 2;
   localparam int GEN_TWO_LINE = 3;
 
-  localparam int INIT_CYCLES      = 64;
-  localparam int READ_CYCLES      = 10;
-  localparam int READ_BOUND       = 13;
-  localparam int TAIL_CYCLES      = 3;
-  localparam int STALL_LIMIT      = 4000;
-  localparam int CFG_ACCESS_LIMIT = 400;
-  localparam int CROWD_RELEASES   = 64;
+  localparam int INIT_CYCLES        = 64;
+  localparam int READ_CYCLES        = 10;
+  localparam int READ_BOUND         = 13;
+  localparam int TAIL_CYCLES        = 3;
+  localparam int STALL_LIMIT        = 4000;
+  localparam int CFG_ACCESS_LIMIT   = 400;
+  localparam int CROWD_RELEASES     = 64;
+  localparam int HOUSE_WAIT         = 300;
+  localparam int DROP_SETTLE        = 40;
+  localparam int RATE_READS         = 5000;
+  localparam int RATE_SKIP          = 200;
+  localparam int RATE_WINDOW        = 4000;
+
+  // Dropped releases leave the queue one a cycle, so a row of them never
+  // holds rd_rel_ready low for long. The datasheet gives no bound for it.
+  localparam int RELEASE_WAIT_LIMIT = 4;
 
   // bases whose bits fold to zero, so every header line keeps its own way
   localparam logic [14:0] QUIET_BASE_A = 15'h0101;
@@ -230,6 +239,12 @@ module pbc_tb;
   int          release_queue[$];
   bit          rel_on_port;
   longint      rel_wait;
+  longint      rel_wait_max;
+  longint      rel_accept_cycle;
+  longint      rel_accepts[$];
+  int          take_release_id;
+  bit          take_with_release;
+  int          drops_sent;
   bit          auto_read;
   bit          auto_release;
 
@@ -266,6 +281,11 @@ module pbc_tb;
   int        timed_reads;
   int        latency_max;
   int        tail_latency_max;
+  longint    rate_start;
+  longint    rate_end;
+  int        rate_reads;
+  int        rate_responses;
+  int        rate_bank_reads[4];
 
   // planned port values, driven at the falling edge
   logic         plan_ing_tvalid;
@@ -590,6 +610,7 @@ module pbc_tb;
     req_after   = null;
     rel_on_port = 1'b0;
     release_queue.delete();
+    take_release_id = -1;
     for (int tag = 0; tag < 256; tag++) begin
       tag_busy[tag] = 1'b0;
     end
@@ -732,6 +753,9 @@ module pbc_tb;
     if (rd_rsp_valid && rd_rsp_ready) begin
       read = model.read_response(rd_rsp_id, rd_rsp_status, rd_rsp_data, rsp_seen_cycle);
       responses++;
+      if (cycle > rate_start && cycle <= rate_end) begin
+        rate_responses++;
+      end
       tag_busy[rd_rsp_id] = 1'b0;
       if (read != null) begin
         if (read.timed) begin
@@ -764,15 +788,27 @@ module pbc_tb;
       if (cycle > window_start && cycle <= window_end) begin
         window_reads++;
       end
+      if (cycle > rate_start && cycle <= rate_end) begin
+        rate_reads++;
+        rate_bank_reads[read.bank]++;
+      end
       reset_quiet = 1'b0;
       req_on_port = 1'b0;
       req_wait    = 0;
     end
     if (rd_rel_valid && rd_rel_ready) begin
       model.release_accepted(int'(rd_rel_id));
-      reset_quiet = 1'b0;
-      rel_on_port = 1'b0;
-      rel_wait    = 0;
+      if (rel_wait > rel_wait_max) begin
+        rel_wait_max = rel_wait;
+      end
+      rel_accept_cycle = cycle;
+      rel_accepts.push_back(cycle);
+      if (rel_accepts.size() > 4) begin
+        void'(rel_accepts.pop_front());
+      end
+      reset_quiet      = 1'b0;
+      rel_on_port      = 1'b0;
+      rel_wait         = 0;
     end
     if (ing_tvalid && ing_tready) begin
       model.line_accepted(ing_packet, ing_index);
@@ -911,8 +947,15 @@ module pbc_tb;
       plan_rd_req_id   = 8'(rng.next());
     end
 
-    // releases
-    if (!rel_on_port && release_queue.size() > 0 && !stalled(PORT_RELEASE)) begin
+    // releases; one can be offered with the take of its own descriptor,
+    // which is held until then, so that both transfer at the same edge
+    take_with_release = 1'b0;
+    if (!rel_on_port && take_release_id >= 0 && desc_valid && int'(desc_data[8:0]) == take_release_id) begin
+      plan_rd_rel_id    = 9'(take_release_id);
+      rel_on_port       = 1'b1;
+      take_release_id   = -1;
+      take_with_release = 1'b1;
+    end else if (!rel_on_port && release_queue.size() > 0 && !stalled(PORT_RELEASE)) begin
       plan_rd_rel_id = 9'(release_queue.pop_front());
       rel_on_port    = 1'b1;
     end
@@ -923,7 +966,7 @@ module pbc_tb;
 
     // readies
     plan_tail_ready   = !stalled(PORT_TAIL);
-    plan_desc_ready   = !stalled(PORT_DESC);
+    plan_desc_ready   = !stalled(PORT_DESC) || take_with_release;
     plan_rd_rsp_ready = !stalled(PORT_RSP);
   endfunction
 
@@ -1545,7 +1588,8 @@ module pbc_tb;
     finish_run();
   endtask
 
-  // long stretches of each ready low, across packet ends
+  // long stretches of each ready low, across packet ends, in two rounds
+  // whose stalls are drawn from the seed and the one after it
   task automatic run_backpressure();
     power_up();
     auto_read    = 1'b1;
@@ -1553,37 +1597,121 @@ module pbc_tb;
     fill_reads   = 1'b1;
     miss_percent = 20;
     gen_mode     = GEN_MIX;
-    set_stall(PORT_TAIL, 2, 10, 300);
-    set_stall(PORT_DESC, 2, 10, 300);
-    set_stall(PORT_RSP, 2, 10, 250);
-    set_stall(PORT_INGRESS, 5, 1, 20);
-    set_stall(PORT_READ, 5, 1, 30);
-    set_stall(PORT_RELEASE, 3, 1, 40);
-    wait_core(3000);
+    for (int round = 0; round < 2; round++) begin
+      if (round > 0) begin
+        rng = new(seed + round);
+      end
+      set_stall(PORT_TAIL, 2, 10, 300);
+      set_stall(PORT_DESC, 2, 10, 300);
+      set_stall(PORT_RSP, 2, 10, 250);
+      set_stall(PORT_INGRESS, 5, 1, 20);
+      set_stall(PORT_READ, 5, 1, 30);
+      set_stall(PORT_RELEASE, 3, 1, 40);
+      wait_core(3000);
 
-    // each port held low alone, long enough to fill every queue behind it
-    stall_force[PORT_TAIL] = 1'b1;
-    wait_core(600);
-    stall_force[PORT_TAIL] = 1'b0;
-    wait_core(500);
-    stall_force[PORT_DESC] = 1'b1;
-    wait_core(600);
-    stall_force[PORT_DESC] = 1'b0;
-    wait_core(500);
-    stall_force[PORT_RSP] = 1'b1;
-    wait_core(600);
-    stall_force[PORT_RSP] = 1'b0;
-    wait_core(500);
-    stall_force[PORT_TAIL] = 1'b1;
-    stall_force[PORT_DESC] = 1'b1;
-    stall_force[PORT_RSP]  = 1'b1;
-    wait_core(800);
-    no_stalls();
-    set_stall(PORT_TAIL, 2, 10, 300);
-    set_stall(PORT_DESC, 2, 10, 300);
-    set_stall(PORT_RSP, 2, 10, 250);
-    wait_core(4000);
-    no_stalls();
+      // each port held low alone, long enough to fill every queue behind it
+      stall_force[PORT_TAIL] = 1'b1;
+      wait_core(600);
+      stall_force[PORT_TAIL] = 1'b0;
+      wait_core(500);
+      stall_force[PORT_DESC] = 1'b1;
+      wait_core(600);
+      stall_force[PORT_DESC] = 1'b0;
+      wait_core(500);
+      stall_force[PORT_RSP] = 1'b1;
+      wait_core(600);
+      stall_force[PORT_RSP] = 1'b0;
+      wait_core(500);
+      stall_force[PORT_TAIL] = 1'b1;
+      stall_force[PORT_DESC] = 1'b1;
+      stall_force[PORT_RSP]  = 1'b1;
+      wait_core(800);
+      no_stalls();
+      set_stall(PORT_TAIL, 2, 10, 300);
+      set_stall(PORT_DESC, 2, 10, 300);
+      set_stall(PORT_RSP, 2, 10, 250);
+      wait_core(4000);
+      no_stalls();
+    end
+    finish_run();
+  endtask
+
+  // one read offered every cycle, every one a hit, the banks in turn
+  task automatic run_readrate();
+    pbc_packet   packets[$];
+    pbc_packet   packet;
+    pbc_packet   bank_packet[4][$];
+    int          bank_index[4][$];
+    logic [33:0] address;
+    int          bank;
+    int          pick;
+    real         rate;
+
+    power_up();
+    auto_read    = 1'b0;
+    auto_release = 1'b0;
+    fill_reads   = 1'b0;
+
+    // fill: both header lines of 64 packets stashed, 32 lines in each bank
+    for (int count = 0; count < 64; count++) begin
+      packet         = make_packet(plan_of(2, 1, 15, 17, 5), rng.range(65, 128), "rate");
+      packet.hold    = 1'b1;
+      packet.no_read = 1'b1;
+      packets.push_back(packet);
+      send(packet);
+    end
+    drain_reads_of(packets);
+    foreach (packets[k]) begin
+      for (int index = 0; index < 2; index++) begin
+        if (packets[k].stash[index]) begin
+          address = {2'b00, line_addr(packets[k].base, packets[k].id, index)};
+          bank    = read_bank(address);
+          bank_packet[bank].push_back(packets[k]);
+          bank_index[bank].push_back(index);
+        end
+      end
+    end
+    foreach (bank_packet[b]) begin
+      if (bank_packet[b].size() < 16) begin
+        fail($sformatf("bench: only %0d stashed lines in bank %0d", bank_packet[b].size(), b));
+      end
+    end
+    wait_core(20);
+
+    // no ingress, releases or stalls from here on
+    for (int count = 0; count < RATE_READS; count++) begin
+      bank = count % 4;
+      pick = (count / 4) % bank_packet[bank].size();
+      read_queue_addr.push_back(bank_packet[bank][pick].read_address(bank_index[bank][pick], 6'(rng.below(64))));
+      read_queue_target.push_back(bank_packet[bank][pick]);
+      bank_packet[bank][pick].reads_open++;
+    end
+    while (reads_accepted == 0) begin
+      wait_core(1);
+    end
+    rate_start = cycle + longint'(RATE_SKIP);
+    rate_end   = rate_start + longint'(RATE_WINDOW);
+    while (cycle <= rate_end || read_queue_addr.size() > 0) begin
+      wait_core(1);
+    end
+    wait_reads_done(400);
+
+    rate = 1000.0 * real'(rate_reads) / real'(RATE_WINDOW);
+    $display("NOTE %0d reads taken and %0d responses in %0d cycles from cycle %0d; banks 0 to 3 took %0d, %0d, %0d and %0d",
+             rate_reads, rate_responses, RATE_WINDOW, rate_start, rate_bank_reads[0], rate_bank_reads[1],
+             rate_bank_reads[2], rate_bank_reads[3]);
+    $display("FIGURE read_lines_per_kcycle_uncontended %0.1f", rate);
+    if (rate_reads < RATE_WINDOW || rate_responses < RATE_WINDOW) begin
+      fail($sformatf("reads spread over the banks: %0d taken and %0d answered in %0d cycles, one line a cycle is specified",
+                     rate_reads, rate_responses, RATE_WINDOW));
+    end
+    if (model.reads_hit != RATE_READS) begin
+      fail($sformatf("%0d of %0d reads of stashed lines hit", model.reads_hit, RATE_READS));
+    end
+    foreach (packets[k]) begin
+      packets[k].hold = 1'b0;
+      release_now(packets[k]);
+    end
     finish_run();
   endtask
 
@@ -1899,12 +2027,10 @@ module pbc_tb;
     end
   endtask
 
-  // reads against releases and reuse, releases of free IDs and early releases
+  // reads against releases and reuse, invalidates against stash writes
   task automatic run_races();
     pbc_packet first;
     pbc_packet again;
-    pbc_packet early;
-    pbc_packet later;
     pbc_packet packet;
     pbc_packet held[$];
     pbc_packet newer[$];
@@ -1985,36 +2111,6 @@ module pbc_tb;
       end
       drain(400);
     end
-
-    // releases of free IDs are dropped and counted
-    release_queue.push_back(511);
-    release_queue.push_back(300);
-    wait_core(40);
-    release_queue.push_back(511);
-    drain(200);
-
-    // a release before the descriptor is taken waits for it
-    stall_force[PORT_DESC] = 1'b1;
-    early      = make_packet(plan_of(0, 1, 5, 6, 5), 200, "early");
-    early.hold = 1'b1;
-    send(early);
-    while (early.id < 0) begin
-      wait_core(1);
-    end
-    release_now(early);
-    wait_core(30);
-    later = make_packet(plan_of(0, 1, 5, 17, 5), 60, "later");
-    send(later);
-    wait_core(100);
-    if (!later.started) begin
-      fail("packet not admitted while a release waits for a descriptor");
-    end
-    stall_force[PORT_DESC] = 1'b0;
-    drain(400);
-
-    // the waiting release took effect: its line misses
-    read_now(early.read_address(0, 6'd7), null, 1'b0, 0);
-    wait_reads_done(100);
 
     // a core reset clears every tag, so the low half's lines, one in each set of each bank, miss
     check_counters();
@@ -2135,15 +2231,418 @@ module pbc_tb;
     drain(2000);
   endtask
 
+  // ---------------------------------------------------------------
+  // Releases that no core holds
+  // ---------------------------------------------------------------
+  // The bench counts every release it sends that must be dropped, apart
+  // from the model, and holds REL_DROP to that count.
+  task automatic stray_release(int id);
+    release_queue.push_back(id);
+    drops_sent++;
+  endtask
+
+  task automatic wait_releases_taken(int limit, string step);
+    longint start;
+    start = cycle;
+    while (release_queue.size() > 0 || rel_on_port) begin
+      wait_core(1);
+      if (cycle > start + longint'(limit)) begin
+        fail($sformatf("%s: %0d releases not taken in %0d cycles, rd_rel_ready %b", step,
+                       release_queue.size() + int'(rel_on_port), limit, rd_rel_ready));
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_drops(string step);
+    logic [31:0] data;
+    wait_core(8);
+    if (model.rel_drop != drops_sent) begin
+      fail($sformatf("bench: %s: the model dropped %0d releases, the bench sent %0d that no core held", step,
+                     model.rel_drop, drops_sent));
+    end
+    cfg_read_reg(ADDR_REL_DROP, data);
+    if (data != 32'(drops_sent)) begin
+      fail($sformatf("%s: REL_DROP reads %0d after %0d releases of IDs that no core held", step, data,
+                     drops_sent));
+    end
+  endtask
+
+  task automatic wait_lines(pbc_packet packet, int lines, int limit, string step);
+    longint start;
+    start = cycle;
+    while (packet.lines_accepted < lines) begin
+      wait_core(1);
+      if (cycle > start + longint'(limit)) begin
+        fail($sformatf("%s: packet %s has %0d of %0d lines accepted after %0d cycles", step, packet.label,
+                       packet.lines_accepted, lines, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_desc_taken(pbc_packet packet, int limit, string step);
+    longint start;
+    start = cycle;
+    while (!packet.desc_taken) begin
+      wait_core(1);
+      if (cycle > start + longint'(limit)) begin
+        fail($sformatf("%s: descriptor of packet %s not taken in %0d cycles: %s", step, packet.label, limit,
+                       model.progress()));
+        return;
+      end
+    end
+  endtask
+
+  // the packet's descriptor on the port, held there by desc_ready
+  task automatic wait_desc_shown(pbc_packet packet, int id, int limit, string step);
+    longint start;
+    start = cycle;
+    while (!(desc_valid && int'(desc_data[8:0]) == id && model.desc_order.size() > 0
+             && model.desc_order[0] == packet)) begin
+      wait_core(1);
+      if (cycle > start + longint'(limit)) begin
+        fail($sformatf("%s: descriptor of packet %s with ID %0d not shown in %0d cycles", step, packet.label, id,
+                       limit));
+        return;
+      end
+    end
+  endtask
+
+  // a held packet's release, which frees the only ID for the next packet
+  function automatic pbc_packet free_house_id(ref pbc_packet house[$]);
+    pbc_packet packet;
+    packet                = house.pop_front();
+    packet.hold           = 1'b0;
+    packet.release_queued = 1'b1;
+    release_queue.push_back(packet.id);
+    return packet;
+  endfunction
+
+  function automatic pbc_packet house_packet(int length, string label);
+    pbc_packet packet;
+    packet      = make_packet(plan_of(2, 1, 15, 17, 5), length, label);
+    packet.hold = 1'b1;
+    return packet;
+  endfunction
+
+  // reads of each stashed line of a released packet from the cycle given on
+  function automatic void reads_must_miss(pbc_packet packet, longint due);
+    for (int index = 0; index < 2; index++) begin
+      if (packet.stash[index]) begin
+        queue_due(packet.read_address(index, 6'(rng.below(64))), null, 1'b0, due, 1'b1, 1'b0, null);
+      end
+    end
+  endfunction
+
+  // answered, though the model may judge them only once earlier packets have IDs
+  task automatic wait_answered(int limit);
+    longint start;
+    start = cycle;
+    while (due_addr.size() > 0 || req_on_port || model.outstanding.size() > 0) begin
+      wait_core(1);
+      if (cycle > start + longint'(limit)) begin
+        fail($sformatf("reads not answered in %0d cycles: %s", limit, model.progress()));
+        return;
+      end
+    end
+  endtask
+
+  // A dropped release must leave its packet as it was. With every ID held
+  // the next packet stays out, and the packet's lines still hit.
+  task automatic check_drop_harmless(pbc_packet subject, pbc_packet waiting, int id, string step);
+    longint start;
+    if (subject.id != id) begin
+      fail($sformatf("bench: %s: packet %s got ID %0d, the only free one was %0d", step, subject.label,
+                     subject.id, id));
+    end
+    start = cycle;
+    while (cycle < start + longint'(HOUSE_WAIT) && !waiting.started) begin
+      wait_core(1);
+    end
+    if (waiting.started) begin
+      fail($sformatf("%s: packet %s was admitted %0d cycles after the descriptor of ID %0d was taken, with every ID held, so the dropped release freed it",
+                     step, waiting.label, cycle - subject.desc_cycle, id));
+    end
+    for (int index = 0; index < 2; index++) begin
+      if (subject.stash[index]) begin
+        read_now(subject.read_address(index, 6'(rng.below(64))), subject, 1'b0, 0);
+      end
+    end
+    wait_reads_done(200);
+    check_drops(step);
+  endtask
+
+  // the waiting packet takes the ID of the oldest held packet
+  task automatic admit_waiting(ref pbc_packet house[$], input pbc_packet waiting);
+    void'(free_house_id(house));
+    wait_desc_taken(waiting, 400, "house");
+    house.push_back(waiting);
+  endtask
+
+  // a release sent at the take of its descriptor must act within its bound
+  task automatic check_taken_release(pbc_packet packet, longint accepted, string step);
+    if (!packet.release_sent) begin
+      fail($sformatf("%s: the release of ID %0d, taken %0d cycles after its descriptor, was dropped", step,
+                     packet.id, rel_accept_cycle - packet.desc_cycle));
+      return;
+    end
+    if (packet.release_cycle != accepted) begin
+      fail($sformatf("bench: %s: release taken in cycle %0d, the descriptor in %0d", step, packet.release_cycle,
+                     packet.desc_cycle));
+    end
+    reads_must_miss(packet, packet.release_cycle + longint'(INVALIDATE_CYCLES));
+    wait_reads_done(200);
+  endtask
+
+  // every kind of release that must be dropped, with the channel's bound
+  task automatic run_release();
+    pbc_packet house[$];
+    pbc_packet held[$];
+    pbc_packet owner;
+    pbc_packet freed;
+    pbc_packet subject;
+    pbc_packet waiting;
+    pbc_packet packet;
+    longint    start;
+    int        ahead;
+
+    power_up();
+    auto_read    = 1'b0;
+    auto_release = 1'b0;
+    fill_reads   = 1'b0;
+
+    // free IDs
+    stray_release(300);
+    stray_release(511);
+    wait_releases_taken(20, "free IDs");
+    check_drops("free IDs");
+
+    // Eight stray releases, six of them of IDs whose descriptors wait behind
+    // desc_ready low, run ahead of a release of a held packet. The IDs go in
+    // order from reset, as no release has been acted on.
+    owner = house_packet(100, "row owner");
+    send_and_wait(owner, 300);
+    stall_force[PORT_DESC] = 1'b1;
+    for (int k = 0; k < 6; k++) begin
+      packet = house_packet(rng.range(65, 128), "row held");
+      held.push_back(packet);
+      send(packet);
+    end
+    wait_lines(held[5], 2, 300, "row");
+    wait_core(10);
+    foreach (held[k]) begin
+      if (held[k].predicted_id != k + 1) begin
+        fail($sformatf("bench: row packet %0d predicted ID %0d", k, held[k].predicted_id));
+      end
+      stray_release(k + 1);
+    end
+    stray_release(400);
+    stray_release(401);
+    owner.hold           = 1'b0;
+    owner.release_queued = 1'b1;
+    release_queue.push_back(owner.id);
+    rel_wait_max = 0;
+    start        = cycle;
+    wait_releases_taken(40, "stray row");
+    $display("NOTE row of 9 releases taken in %0d cycles, each waited at most %0d", rel_accept_cycle - start,
+             rel_wait_max);
+    if (rel_wait_max > longint'(RELEASE_WAIT_LIMIT)) begin
+      fail($sformatf("stray row: a release waited %0d cycles for rd_rel_ready, allowed %0d", rel_wait_max,
+                     RELEASE_WAIT_LIMIT));
+    end
+
+    // the held packet's release acts within its bound, later by one cycle
+    // for each stray still queued ahead of it
+    ahead = 0;
+    foreach (rel_accepts[k]) begin
+      if (rel_accepts[k] < rel_accept_cycle && rel_accepts[k] >= rel_accept_cycle - 3) begin
+        ahead++;
+      end
+    end
+    reads_must_miss(owner, rel_accept_cycle + longint'(INVALIDATE_CYCLES + ahead));
+    wait_answered(200);
+    while (cycle < start + 200) begin
+      wait_core(1);
+    end
+    stall_force[PORT_DESC] = 1'b0;
+    drain_reads_of(held);
+    wait_core(DROP_SETTLE);
+    foreach (held[k]) begin
+      for (int index = 0; index < 2; index++) begin
+        read_now(held[k].read_address(index, 6'(rng.below(64))), held[k], 1'b0, 0);
+      end
+    end
+    wait_reads_done(400);
+    check_drops("stray row");
+    foreach (held[k]) begin
+      held[k].hold = 1'b0;
+      release_now(held[k]);
+    end
+    drain(2000);
+
+    // Every ID is held from here on, so that an ID freed by mistake lets a
+    // waiting packet in. Each step sends its packet first, which waits for
+    // the ID that a release of the oldest held packet frees.
+    for (int count = 0; count < PACKET_IDS; count++) begin
+      packet = house_packet(rng.range(65, 128), "house");
+      house.push_back(packet);
+      send(packet);
+    end
+    drain_reads_of(house);
+
+    // released while it is being received
+    subject = house_packet(640, "received");
+    send(subject);
+    wait_core(20);
+    if (subject.started || model.ids_in_flight() != PACKET_IDS) begin
+      fail($sformatf("a first line was accepted with %0d IDs in flight", model.ids_in_flight()));
+    end
+    freed = free_house_id(house);
+    wait_lines(subject, 2, 400, "release while received");
+    stall_force[PORT_INGRESS] = 1'b1;
+    wait_core(4);
+    if (subject.complete) begin
+      fail("bench: release while received: the packet ended before the release");
+    end
+    stray_release(freed.id);
+    wait_releases_taken(20, "release while received");
+    waiting = house_packet(rng.range(65, 128), "after received");
+    send(waiting);
+    wait_core(DROP_SETTLE);
+    stall_force[PORT_INGRESS] = 1'b0;
+    wait_desc_taken(subject, 400, "release while received");
+    house.push_back(subject);
+    check_drop_harmless(subject, waiting, freed.id, "release while received");
+    admit_waiting(house, waiting);
+
+    // released between its last line and its descriptor, which waits for
+    // the last tail line
+    subject = house_packet(rng.range(129, 192), "last line");
+    send(subject);
+    freed = free_house_id(house);
+    wait_lines(subject, subject.line_count(), 400, "release after the last line");
+    stall_force[PORT_TAIL] = 1'b1;
+    stray_release(freed.id);
+    wait_releases_taken(20, "release after the last line");
+    waiting = house_packet(rng.range(65, 128), "after the last line");
+    send(waiting);
+    wait_core(DROP_SETTLE);
+    if (subject.desc_taken) begin
+      fail("bench: release after the last line: the descriptor was taken with the tail line held");
+    end
+    stall_force[PORT_TAIL] = 1'b0;
+    wait_desc_taken(subject, 400, "release after the last line");
+    house.push_back(subject);
+    check_drop_harmless(subject, waiting, freed.id, "release after the last line");
+    admit_waiting(house, waiting);
+
+    // released while its descriptor waits behind desc_ready low
+    subject = house_packet(rng.range(65, 128), "descriptor held");
+    send(subject);
+    stall_force[PORT_DESC] = 1'b1;
+    freed = free_house_id(house);
+    wait_desc_shown(subject, freed.id, 400, "release before the take");
+    stray_release(freed.id);
+    wait_releases_taken(20, "release before the take");
+    waiting = house_packet(rng.range(65, 128), "after the held descriptor");
+    send(waiting);
+    wait_core(DROP_SETTLE);
+    stall_force[PORT_DESC] = 1'b0;
+    wait_desc_taken(subject, 400, "release before the take");
+    house.push_back(subject);
+    check_drop_harmless(subject, waiting, freed.id, "release before the take");
+    admit_waiting(house, waiting);
+
+    // a second release while the first is in progress, and a third once
+    // the ID is back on the free list, with no packet waiting for it
+    freed = free_house_id(house);
+    stray_release(freed.id);
+    wait_releases_taken(20, "second release");
+    wait_core(FREE_SLACK_CYCLES + 8);
+    stray_release(freed.id);
+    wait_releases_taken(20, "release of a free ID");
+    check_drops("second release");
+
+    // a fourth once a new packet has the ID and waits for its descriptor
+    stall_force[PORT_DESC] = 1'b1;
+    subject = house_packet(rng.range(65, 128), "reused");
+    send(subject);
+    wait_desc_shown(subject, freed.id, 400, "release of a reused ID");
+    stray_release(freed.id);
+    wait_releases_taken(20, "release of a reused ID");
+    waiting = house_packet(rng.range(65, 128), "after the reused");
+    send(waiting);
+    wait_core(DROP_SETTLE);
+    stall_force[PORT_DESC] = 1'b0;
+    wait_desc_taken(subject, 400, "release of a reused ID");
+    house.push_back(subject);
+    check_drop_harmless(subject, waiting, freed.id, "release of a reused ID");
+    admit_waiting(house, waiting);
+
+    // a release in the cycle after its descriptor's take is acted on, and
+    // its ID comes back
+    subject = house_packet(rng.range(65, 128), "release after the take");
+    send(subject);
+    stall_force[PORT_DESC] = 1'b1;
+    freed = free_house_id(house);
+    wait_desc_shown(subject, freed.id, 400, "release after the take");
+    subject.hold = 1'b0;
+    auto_release = 1'b1;
+    stall_force[PORT_DESC] = 1'b0;
+    wait_desc_taken(subject, 40, "release after the take");
+    wait_core(RELEASE_CHECK_CYCLES + 2);
+    auto_release = 1'b0;
+    check_taken_release(subject, subject.desc_cycle + 1, "release after the take");
+    waiting = house_packet(rng.range(65, 128), "after the released take");
+    send(waiting);
+    wait_desc_taken(waiting, 400, "release after the take");
+    if (waiting.id != subject.id) begin
+      fail($sformatf("release after the take: the next packet got ID %0d, the released one was %0d", waiting.id,
+                     subject.id));
+    end
+    house.push_back(waiting);
+
+    // and in the same cycle as the take
+    subject = house_packet(rng.range(65, 128), "release with the take");
+    subject.release_queued = 1'b1;
+    send(subject);
+    stall_force[PORT_DESC] = 1'b1;
+    freed = free_house_id(house);
+    wait_desc_shown(subject, freed.id, 400, "release with the take");
+    take_release_id = freed.id;
+    wait_desc_taken(subject, 40, "release with the take");
+    stall_force[PORT_DESC] = 1'b0;
+    wait_core(RELEASE_CHECK_CYCLES + 2);
+    check_taken_release(subject, subject.desc_cycle, "release with the take");
+    waiting = house_packet(rng.range(65, 128), "after the release with the take");
+    send(waiting);
+    wait_desc_taken(waiting, 400, "release with the take");
+    if (waiting.id != subject.id) begin
+      fail($sformatf("release with the take: the next packet got ID %0d, the released one was %0d", waiting.id,
+                     subject.id));
+    end
+    house.push_back(waiting);
+    check_drops("releases at the take");
+
+    foreach (house[k]) begin
+      house[k].hold = 1'b0;
+      release_now(house[k]);
+    end
+    drain(6000);
+    check_drops("end");
+    finish_run();
+  endtask
+
   // single and double errors through INJECT
-  task automatic run_ecc();
+  task automatic inject_errors();
     pbc_packet held[$];
     pbc_packet packet;
     int        modes[6];
 
-    power_up();
     auto_read    = 1'b1;
     auto_release = 1'b1;
+    fill_reads   = 1'b0;
     modes[0] = 1;
     modes[1] = 2;
     modes[2] = 3;
@@ -2177,14 +2676,15 @@ module pbc_tb;
       held[k].hold = 1'b0;
       release_now(held[k]);
     end
+    drain(3000);
     if (model.corrected == 0 || model.uncorrected == 0) begin
       fail($sformatf("error injection gave %0d corrected and %0d uncorrected reads", model.corrected,
                      model.uncorrected));
     end
-    finish_run();
   endtask
 
-  // every register, unlisted addresses, writes under traffic
+  // every register, unlisted addresses, writes under traffic, then error
+  // injection and the error counters
   task automatic run_cfg();
     logic [15:0] unlisted[6];
     logic [15:0] readonly[6];
@@ -2301,6 +2801,8 @@ module pbc_tb;
     drain(6000);
     check_register(ADDR_CTRL, 32'h2, "CTRL");
     check_register(ADDR_BASE, 32'h0, "BASE");
+    check_counters();
+    inject_errors();
     finish_run();
   endtask
 
@@ -2555,11 +3057,15 @@ module pbc_tb;
           cfg_write = 1'b0;
           cfg_addr  = ADDR_STATUS;
         end
-      end
 
-      // blocks of 50 shift frames and 50 capture frames, or shift alone
+        // The next frame's kind, in blocks of 50 shift frames and 50
+        // capture frames or shift alone, is set 400 ps after one of the
+        // edges 1 to 4 of this frame, the tester's window.
+        if (edge_in_frame == 1 + frame % 4) begin
+          scan_en = shift_only || ((frame + 1) / 50) % 2 == 0;
+        end
+      end
       scan_in = {40{pattern[(frame + 1) % 4]}};
-      scan_en = shift_only || ((frame + 2) / 50) % 2 == 0;
     end
     if (changes == 0) begin
       fail("no port register of group 4 changed in test mode, so the frame edges went unchecked");
@@ -2635,6 +3141,11 @@ module pbc_tb;
     responses           = 0;
     rel_on_port         = 1'b0;
     rel_wait            = 0;
+    rel_wait_max        = 0;
+    rel_accept_cycle    = -1;
+    take_release_id     = -1;
+    take_with_release   = 1'b0;
+    drops_sent          = 0;
     auto_read           = 1'b1;
     auto_release        = 1'b1;
     prev_normal         = 1'b0;
@@ -2660,6 +3171,13 @@ module pbc_tb;
     timed_reads         = 0;
     latency_max         = 0;
     tail_latency_max    = 0;
+    rate_start          = 0;
+    rate_end            = 0;
+    rate_reads          = 0;
+    rate_responses      = 0;
+    foreach (rate_bank_reads[bank]) begin
+      rate_bank_reads[bank] = 0;
+    end
     cfg_reset_low_edges = 0;
     cfg_checks_on       = 1'b0;
     cfg_reopen          = 1'b1;
@@ -2741,11 +3259,12 @@ module pbc_tb;
       "workload":     begin cycle_limit = 30000;  run_workload();     end
       "idle":         begin cycle_limit = 20000;  run_idle();         end
       "protocols":    begin cycle_limit = 40000;  run_protocols();    end
-      "backpressure": begin cycle_limit = 40000;  run_backpressure(); end
+      "backpressure": begin cycle_limit = 60000;  run_backpressure(); end
       "capacity":     begin cycle_limit = 30000;  run_capacity();     end
       "races":        begin cycle_limit = 30000;  run_races();        end
-      "ecc":          begin cycle_limit = 20000;  run_ecc();          end
-      "cfg":          begin cycle_limit = 40000;  run_cfg();          end
+      "release":      begin cycle_limit = 20000;  run_release();      end
+      "readrate":     begin cycle_limit = 20000;  run_readrate();     end
+      "cfg":          begin cycle_limit = 50000;  run_cfg();          end
       "resets":       begin cycle_limit = 60000;  run_resets();       end
       "shift":        begin cycle_limit = 20000;  run_shift();        end
       default: begin
