@@ -29,7 +29,12 @@ signoff-bank signoff-top: signoff-%:
 	  test $$status -eq 0 && tail -1 $(FINAL_SIGNOFF)/pbc_$*.log | grep -q '^SIGNOFF PASS'
 
 # Each family of checks runs all of its cases before it fails.
-OWN_CHECKS := own-scan xcheck stagger-check check-vt-share check-outline flat-timing check-clock-slew
+OWN_CHECKS := own-scan xcheck stagger-check shift-macros mutant-proofs check-vt-share check-outline flat-timing \
+              check-clock-slew
+
+# Proofs that the surviving mutants change no port
+mutant-proofs:
+	sh $(FLOW_ROOT)/tests/mutants/prove.sh $(FLOW_ROOT)/build/mutants
 
 signoff-scripts:
 	$(MAKE) --no-print-directory -k -j 1 $(OWN_CHECKS)

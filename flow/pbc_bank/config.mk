@@ -76,8 +76,11 @@ export POST_CTS_TCL     = $(FLOW_DIR)/scripts/cts_repair.tcl
 export SCAN_REORDER_TCL = $(FLOW_DIR)/scripts/bank_scan_reorder.tcl
 
 # Every SRAM input holds 50 ps after the clock. Hold inside the bank reads
-# 4 to 6 ps worse in flat timing at the top than in the bank alone, and
-# the margin keeps the larger of those.
-export HOLD_SLACK_MARGIN = 6
+# 4 to 6 ps worse in flat timing at the top than in the bank alone, and the
+# flow's estimate reads about 6 ps better than sign-off's extraction at FF,
+# so the margin keeps both. At 6 ps sign-off read -0.7 ps on a write data
+# input; at 12 ps it reads +7.0 ps, for 24 ps of setup on the input paths
+# that the hold cells lengthen (+4.0 ps at SS).
+export HOLD_SLACK_MARGIN = 12
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/hold_options.tcl
 

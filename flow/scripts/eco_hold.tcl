@@ -81,8 +81,14 @@ proc outside {value low high} {
   expr {$value < $low ? $low - $value : ($value > $high ? $value - $high : 0)}
 }
 
-# Puts a new cell on the best free run and takes its sites from the run
+# Puts a new cell on the best free run and takes its sites from the run.
+# The repair puts a buffer into the group of the register that it feeds;
+# it leaves the group again, as the flow's repair buffers join no region.
 proc place_in_room {inst} {
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    $group removeInst $inst
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
       set tapped [$iterm getNet]
