@@ -230,7 +230,9 @@ its acceptance, and a dropped release leaves the channel's queue at the next
 edge (section 3.3). Releases queued ahead of it move its check later, by one
 cycle for each dropped one and by a few cycles for an acted-on one that waits
 behind stash writes and line map writes. A release accepted in the cycle in
-which its descriptor is taken, or later, is therefore acted on.
+which its descriptor is taken, or later, is therefore acted on. The queue
+holds four releases, and while it holds dropped releases alone,
+``rd_rel_ready`` is low for at most 4 cycles.
 
 A core must release a packet only after it has received the responses to all
 its reads of that packet, and must release each packet once. A stray or
