@@ -26,7 +26,7 @@ PNR_EXE       := $(LAYPNR)
 # clock_tree_synthesis. The skew bound keeps the boundary registers well
 # within 42 ps of their mean; a bound of 25 ps cost 60 ps of insertion at
 # the slow corner. The slew aim at the register pins leaves room under the
-# clock-path limit of 75 ps.
+# clock-path limit of 65 ps.
 CTS_TOOL_ARGS_pbc_bank := -max_skew 40 -max_slew 60
 
 # Bounds of the top's tree behind its taps. A skew bound of 20 ps gave the
@@ -38,7 +38,6 @@ CTS_TOOL_ARGS_pbc_top  := -max_skew 40 -max_slew 60
 # ends that meet it too, which took about 500 hold buffers at global
 # routing.
 HOLD_REPAIR_OPTIONS_pbc_bank := -hold_missed_only
-HOLD_REPAIR_OPTIONS_pbc_top  := -hold_missed_only
 
 # The ECO's hold repair fixes only the ends that miss, moves no cell and
 # places nothing again; these are laypnr's own options of repair_timing.
