@@ -247,6 +247,9 @@ module pbc_alloc (
   assign release_push       = release_valid && release_ready;
   assign release_count_next = release_count_q + 3'(release_push) - 3'(release_pop);
 
+  // Ready follows the count without this cycle's pop, which keeps the
+  // release check off the ready register's path. After a pop from a full
+  // queue, ready rises one cycle later.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_count_q <= '0;
@@ -257,7 +260,7 @@ module pbc_alloc (
       release_count_q <= release_count_next;
       release_read_q  <= release_read_q + 2'(release_pop);
       release_write_q <= release_write_q + 2'(release_push);
-      release_ready   <= init_done && (release_count_next != 3'(RELEASE_DEPTH));
+      release_ready   <= init_done && (release_count_q + 3'(release_push) < 3'(RELEASE_DEPTH));
     end
   end
 

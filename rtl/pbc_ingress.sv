@@ -4,7 +4,6 @@
 module pbc_ingress (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
   input  logic         init_done,
 
   // Configuration
@@ -289,21 +288,15 @@ module pbc_ingress (
     end
   end
 
-  // CTRL and the active BASE sampled at the first line, behind a clock gate to keep
-  // the tail hold off the register inputs
-  logic packet_clk;
-
-  pbc_clock_gate u_packet_gate (
-    .clk         (clk),
-    .enable      (start_valid),
-    .test_enable (scan_en),
-    .gated_clk   (packet_clk)
-  );
-
-  always_ff @(posedge packet_clk) begin
-    packet_id        <= id_head;
-    packet_base      <= base_active_q;
-    packet_hdr_lines <= cfg_hdr_lines;
+  // CTRL and the active BASE sampled at the first line. The registers hold
+  // by their enable, which depends on tail_ready, for the reason given at
+  // the ingress register.
+  always_ff @(posedge clk) begin
+    if (start_valid) begin
+      packet_id        <= id_head;
+      packet_base      <= base_active_q;
+      packet_hdr_lines <= cfg_hdr_lines;
+    end
   end
 
   assign stage_a_load = start_valid;

@@ -174,7 +174,6 @@ module pbc_top (
   pbc_ingress u_ingress (
     .clk              (top_clk),
     .rst_n            (core_rst_n),
-    .scan_en          (group_scan_en),
     .init_done        (core_ready),
     .cfg_hdr_lines    (ctrl_hdr_lines),
     .cfg_base         (base),
