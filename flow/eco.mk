@@ -38,7 +38,7 @@ eco_variant = FLOW_VARIANT=eco $(1)
 $(pbc_top_DIR)/stamps/eco.sha: $(pbc_top_DIR)/finish.done FORCE
 	$(call content_stamp,$@,$(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.sdc $(ECO_SDCS) $(wildcard $(ECO_SPEF)) \
 	  $(FLOW_HOOKS)/eco_hold.tcl $(FLOW_ROOT)/flow/pbc_top/config.mk $(FLOW_ROOT)/flow/eco.mk, \
-	  $(ECO_MODES) $(ECO_CORNERS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_DELAY_CELL) $(ECO_HOLD_REPAIR_OPTIONS) $(LAYOUT_DONT_USE))
+	  $(ECO_MODES) $(ECO_CORNERS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_DELAY_CELL) $(ECO_HOLD_REPAIR_OPTIONS) $(LAYOUT_DONT_USE_pbc_top))
 
 # The session loads the fast corner alone. With the slow corner beside it,
 # hold at the fast corner read 5.9 ps worse in shift and capture than in a

@@ -59,7 +59,7 @@ orfs_steps = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                FLOW_VARIANT=base \
                OPENROAD_EXE=$(PNR_EXE) \
                NUM_CORES=$(or $(PNR_THREADS_$(1)),$(PNR_THREADS)) \
-               DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+               DONT_USE_CELLS='$(LAYOUT_DONT_USE_$(1))' \
                RTL_CELLS='$(RTL_CELLS)' \
                CTS_TOOL_ARGS='$(CTS_TOOL_ARGS_$(1))' \
                HOLD_REPAIR_OPTIONS='$(HOLD_REPAIR_OPTIONS_$(1))' \
@@ -101,7 +101,7 @@ synth-$(1): $$($(2)_DIR)/synth/$(2).v
 # flow's copy of them only sources the file in place.
 $$($(2)_DIR)/stamps/floorplan.sha: $$($(2)_DIR)/synth/$(2).v $(7) FORCE
 	$$(call content_stamp,$$@,$$< $(call sdc_inputs,$(4)) $(FLOW_ROOT)/flow/$(2)/config.mk $(FLOW_ROOT)/flow/kit.mk \
-	  $(addprefix $(FLOW_HOOKS)/,$(6)) $(7),$(LAYOUT_DONT_USE) $(PNR_EXE))
+	  $(addprefix $(FLOW_HOOKS)/,$(6)) $(7),$(LAYOUT_DONT_USE_$(2)) $(PNR_EXE))
 
 $$($(2)_DIR)/floorplan.done: $$($(2)_DIR)/stamps/floorplan.sha
 	@mkdir -p $$($(2)_RESULTS)
@@ -116,7 +116,7 @@ floorplan-$(1): $$($(2)_DIR)/floorplan.done
 # equivalence check
 $$($(2)_DIR)/stamps/gp.sha: $$($(2)_DIR)/floorplan.done FORCE
 	$$(call content_stamp,$$@,$$($(2)_RESULTS)/2_floorplan.odb $$($(2)_RESULTS)/2_floorplan.sdc \
-	  $(FLOW_ROOT)/flow/$(2)/config.mk $(FLOW_HOOKS)/scan_stitch.tcl $(FLOW_HOOKS)/flow_checks.tcl,$(LAYOUT_DONT_USE) $(RTL_CELLS))
+	  $(FLOW_ROOT)/flow/$(2)/config.mk $(FLOW_HOOKS)/scan_stitch.tcl $(FLOW_HOOKS)/flow_checks.tcl,$(LAYOUT_DONT_USE_$(2)) $(RTL_CELLS))
 
 $$($(2)_DIR)/gp.done: $$($(2)_DIR)/stamps/gp.sha
 	$$(call orfs_steps,$(2),$(4),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
@@ -129,7 +129,7 @@ gp-$(1): $$($(2)_DIR)/gp.done
 $$($(2)_DIR)/stamps/place.sha: $$($(2)_DIR)/gp.done FORCE
 	$$(call content_stamp,$$@,$$($(2)_RESULTS)/3_3_place_gp.odb $(FLOW_ROOT)/flow/$(2)/config.mk \
 	  $(FLOW_HOOKS)/place_repair.tcl $(FLOW_HOOKS)/place_report.tcl $(wildcard $(FLOW_HOOKS)/$(1)_place_*.tcl), \
-	  $(LAYOUT_DONT_USE))
+	  $(LAYOUT_DONT_USE_$(2)))
 
 $$($(2)_DIR)/place.done: $$($(2)_DIR)/stamps/place.sha
 	$$(call orfs_steps,$(2),$(4),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
@@ -145,7 +145,7 @@ $$($(2)_DIR)/stamps/cts.sha: $$($(2)_DIR)/place.done FORCE
 	  $(FLOW_ROOT)/flow/$(2)/config.mk $(FLOW_HOOKS)/cts_prepare.tcl $(FLOW_HOOKS)/cts_repair.tcl \
 	  $(if $(HOLD_REPAIR_OPTIONS_$(2)),$(FLOW_HOOKS)/hold_options.tcl) \
 	  $(wildcard $(FLOW_HOOKS)/$(1)_clock_*.tcl $(FLOW_HOOKS)/$(1)_scan_*.tcl), \
-	  $(LAYOUT_DONT_USE) $(CTS_TOOL_ARGS_$(2)) $(HOLD_REPAIR_OPTIONS_$(2)))
+	  $(LAYOUT_DONT_USE_$(2)) $(CTS_TOOL_ARGS_$(2)) $(HOLD_REPAIR_OPTIONS_$(2)))
 
 $$($(2)_DIR)/cts.done: $$($(2)_DIR)/stamps/cts.sha
 	$$(call orfs_steps,$(2),$(4),do-4_1_cts do-4_cts)
@@ -158,7 +158,7 @@ $$($(2)_DIR)/stamps/route.sha: $$($(2)_DIR)/cts.done FORCE
 	$$(call content_stamp,$$@,$$($(2)_RESULTS)/4_cts.odb $$($(2)_RESULTS)/4_cts.sdc \
 	  $(FLOW_ROOT)/flow/$(2)/config.mk $(FLOW_HOOKS)/grt_repair.tcl \
 	  $(if $(HOLD_REPAIR_OPTIONS_$(2)),$(FLOW_HOOKS)/hold_options.tcl), \
-	  $(LAYOUT_DONT_USE) $(HOLD_REPAIR_OPTIONS_$(2)))
+	  $(LAYOUT_DONT_USE_$(2)) $(HOLD_REPAIR_OPTIONS_$(2)))
 
 $$($(2)_DIR)/route.done: $$($(2)_DIR)/stamps/route.sha
 	$$(call orfs_steps,$(2),$(4),do-5_1_grt do-5_2_route)
@@ -169,7 +169,7 @@ route-$(1): $$($(2)_DIR)/route.done
 # Filler cells, final database, DEF, netlist and report, then the GDS
 $$($(2)_DIR)/stamps/finish.sha: $$($(2)_DIR)/route.done FORCE
 	$$(call content_stamp,$$@,$$($(2)_RESULTS)/5_2_route.odb $$($(2)_RESULTS)/5_1_grt.sdc \
-	  $(FLOW_ROOT)/flow/$(2)/config.mk,$(LAYOUT_DONT_USE))
+	  $(FLOW_ROOT)/flow/$(2)/config.mk,$(LAYOUT_DONT_USE_$(2)))
 
 $$($(2)_DIR)/finish.done: $$($(2)_DIR)/stamps/finish.sha
 	$$(call orfs_steps,$(2),$(4),do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \

@@ -33,13 +33,21 @@ SRAM_LIBS      := $(SRAM_NAMES:%=$(ASAP7_LIB_DIR)/%.lib)
 # Layout may size the SDFH flops that the swap puts in.
 # The platform also bars its cells of fractional drive (*xp*). Synthesis
 # keeps that bar, so that logic maps to cells of full drive. Layout does
-# not: the HB1xp67 delay cells are the hold cells, and the INVxp and xp
-# gates serve resizing off the critical paths. Every one of them has views
-# at the three corners, and layouts that held about 4,500 of them routed
-# and passed the kit's DRC and LVS.
+# not, since its repair places them in spite of the bar (with it set in
+# every step, the top still ended with 1,884 INVxp33 and 842 HB1xp67):
+# the HB1xp67 delay cells are the hold cells, and the INVxp and xp gates
+# serve resizing off the critical paths. Every one of them has views at
+# the three corners, and layouts that held about 4,500 of them routed and
+# passed the kit's DRC and LVS. The top bars them all the same: there the
+# bar keeps its port buffers and its repair's buffers of full drive on wires
+# of up to 300 um, and the last unbarred top missed setup by 79 ps on
+# release inputs and 219 ps on a configuration path, against 26 ps with the
+# bar.
 # The RTL instantiates the clock gate and clock mux cells by name, and the
 # bank's clock tree swaps its clock gates for their SLVT twin.
 NO_SCAN_TWIN    := DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHLx* DLLx*
 SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* $(NO_SCAN_TWIN) SDF* ICG*
 LAYOUT_DONT_USE := *x1p*_ASAP7* $(NO_SCAN_TWIN) SDFL* ICG*
+LAYOUT_DONT_USE_pbc_bank := $(LAYOUT_DONT_USE)
+LAYOUT_DONT_USE_pbc_top  := $(LAYOUT_DONT_USE) *xp*_ASAP7*
 RTL_CELLS       := ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_SL INVx1_ASAP7_75t_R AO22x1_ASAP7_75t_R

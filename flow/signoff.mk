@@ -292,3 +292,16 @@ $(OWN_LEVELS:%=layout-image-%): layout-image-%:
 	  PNG8:$(FLOW_ROOT)/doc/figures/pbc_$*_layout.png
 
 .PHONY: layout-images $(OWN_LEVELS:%=layout-image-%)
+
+# ===============================================================
+# Endpoints between shift groups
+# ===============================================================
+# A record, not a check: the classes of endpoints that the 4 ns bound
+# between group clocks covers in shift mode.
+shift-endpoints:
+	$(call own_layout_run,$(OWN_BUILD)/shift_endpoints.log,$(FLOW_ROOT)/scripts/shift_endpoints.tcl, \
+	  SHIFT_LIBS='$(OWN_LIBS_top_slow)' SHIFT_ODB=$(OWN_ODB_top) \
+	  SHIFT_SDC=$(FLOW_ROOT)/constraints/pbc_top_shift.sdc PLATFORM_DIR=$(ASAP7_DIR))
+	grep '^shift_endpoints:' $(OWN_BUILD)/shift_endpoints.log
+
+.PHONY: shift-endpoints

@@ -71,33 +71,30 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
 
 # Clock tree
 # The trunks are built by script ahead of the tree, in SLVT BUFx16f, on
-# twice the width and spacing of M6 and M7. Each bank trunk is 410 um long
-# in four steps of about 100 um, enough to reach bank 3's clock pin from
-# the corner, and the nearer trunks fold back on their lanes. A step of
-# 100 um on M6 costs about 35 ps at SS and keeps the slew under 45 ps;
-# the trunks of five LVT BUFx12 steps on M5 took about 130 ps more to the
-# banks' pins. The controller's branch is a trunk of the same cell, length
-# and steps on a lane of its own, then a chain of buffers beside the
-# controller's registers that brings them level with the leaves' middle at
-# SS. The top's trunk runs 245 um in three steps to the tap in the south
-# strip, and the tree builder makes the top's tree behind the tap in LVT:
-# with the SLVT buffers it left 26 clock pins over the slew limit, with
-# LVT one. Timing is repaired once the port budgets have been set again
-# against the tree.
+# twice the width and spacing of M4 to M7, which the router lays on M6 and
+# M7. A step of about 100 um costs about 35 ps at SS and keeps the slew
+# under 45 ps; trunks of five LVT BUFx12 steps on M5 took about 130 ps more
+# to the banks' pins. Each bank trunk is 510 um long in five steps, and the
+# nearer trunks fold back on their lanes. Four steps of 410 um brought the
+# banks' registers 50 ps ahead of the top's once the bank's tree had become
+# faster, which cost the write bus to bank 3 its setup. The controller's
+# branch is a trunk of the same cell, length and steps on a lane of its
+# own, then a chain of buffers beside the controller's registers that
+# brings them to the leaves' middle at SS. The top's trunk runs 245 um in
+# three steps to the tap in the south strip, and the tree builder makes the
+# top's tree behind the tap in LVT: with SLVT buffers it left 26 clock pins
+# over the slew limit, with LVT one. A second trunk and tap for the east
+# column took the top's registers 60 ps later at SS and was dropped. Timing
+# is repaired once the port budgets have been set again against the tree.
 export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
-export CLOCK_TRUNK_LENGTH = 410
-export CLOCK_TRUNK_STEPS = 4
+export CLOCK_TRUNK_LENGTH = 510
+export CLOCK_TRUNK_STEPS = 5
 export CLOCK_TRUNK_LANES = 8.1 12.15 16.2 20.25 24.3
 export CLOCK_CONTROLLER_LANE = 4.05
 export CLOCK_CONTROLLER_TAIL = 15
-export CLOCK_TOP_TRUNK_LENGTH = 170
-export CLOCK_TOP_TRUNK_STEPS = 2
-export CLOCK_TAP_X      = 150
-export CLOCK_EAST_X     = 426
-export CLOCK_EAST_LANE  = 28.35
-export CLOCK_EAST_TRUNK_LENGTH = 580
-export CLOCK_EAST_TRUNK_STEPS = 6
-export CLOCK_EAST_TAIL  = 2
+export CLOCK_TOP_TRUNK_LENGTH = 245
+export CLOCK_TOP_TRUNK_STEPS = 3
+export CLOCK_TAP_X      = 226
 export CTS_ARGS         = -buf_list "BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L" \
                           -root_buf BUFx24_ASAP7_75t_L -distance_between_buffers 100 $(CTS_TOOL_ARGS)
 export PRE_CTS_TCL      = $(FLOW_DIR)/scripts/top_clock_trunks.tcl

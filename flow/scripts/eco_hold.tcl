@@ -249,12 +249,28 @@ puts "eco: $port_buffers input ports buffered again"
 # routed layout keeps its size, since a larger cell would move in
 # legalization: the repair only adds buffers. ECO_REPAIR_OPTIONS holds the
 # layout tool's own options that keep cells in place and the die unplaced.
+# No cell goes on an input port's own net either: its wire from the pin to
+# the input buffer can be long, and a delay cell there drove 12 fF at
+# 286 ps of slew (rd_rel_id[4], 161 ps at SS).
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    lappend port_nets $net
+  }
+}
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 1
+}
+foreach net $port_nets {
+  $net setDoNotTouch 1
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$::env(ECO_REPAIR_OPTIONS)
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
+}
+foreach net $port_nets {
+  $net setDoNotTouch 0
 }
 
 # New cells into free room, each after the cell that drives it

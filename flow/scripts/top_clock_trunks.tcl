@@ -159,65 +159,23 @@ for {set group 0} {$group < 4} {incr group} {
 }
 
 # ===============================================================
-# Top trunks and taps
+# Top trunk and tap
 # ===============================================================
-# Group 4's main trunk ends at the tap in the south strip, and the tree
-# builder makes the top's own tree behind it. The east column, 440 um of
-# route from the corner, gets a trunk of its own to a tap among its
-# registers, then a chain of buffers there, so that its registers, which
-# hold the read, response and descriptor ports, come level with the
-# west column's at every corner instead of sitting at the end of the main
-# tree's longest wires. Both trunks' lengths and the chain bring the top's
-# registers level with the banks'.
+# Group 4's trunk ends at the tap in the south strip. Every sink of the
+# top's group clock moves to the tap, from which the tree builder makes the
+# top's own tree. Its length and steps bring the top's registers level with
+# the banks'.
 set gate      [root_gate 4]
 set gate_net  [[$gate findITerm GCLK] getNet]
 set top_loads [lmap iterm [$gate_net getITerms] {expr {[$iterm getInst] eq $gate ? [continue] : $iterm}}]
-
-set east_x    $::env(CLOCK_EAST_X)
-set east_sinks {}
-set main_sinks {}
-foreach iterm $top_loads {
-  lassign [center_of [$iterm getInst]] x y
-  if {$x / double($dbu) >= $east_x} {
-    lappend east_sinks $iterm
-  } else {
-    lappend main_sinks $iterm
-  }
-}
-if {[llength $east_sinks] == 0} {
-  error "top_clock_trunks: no sink of group 4 east of $east_x um"
-}
-
-set tap_net [gate_trunk 4 [list $::env(CLOCK_TAP_X) [lindex $lanes 4]] $::env(CLOCK_TOP_TRUNK_LENGTH) \
+set tap_net   [gate_trunk 4 [list $::env(CLOCK_TAP_X) [lindex $lanes 4]] $::env(CLOCK_TOP_TRUNK_LENGTH) \
   $::env(CLOCK_TOP_TRUNK_STEPS)]
 $tap_net rename clock_tap
-foreach iterm $main_sinks {
+foreach iterm $top_loads {
   $iterm disconnect
   $iterm connect $tap_net
 }
-
-set xs {}
-set ys {}
-foreach iterm $east_sinks {
-  lassign [center_of [$iterm getInst]] x y
-  lappend xs [expr {$x / double($dbu)}]
-  lappend ys [expr {$y / double($dbu)}]
-}
-set east_end [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-lassign [center_of $gate] x y
-set east_net [build_trunk clock_east [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] $gate_net \
-  $::env(CLOCK_EAST_LANE) $east_end $::env(CLOCK_EAST_TRUNK_LENGTH) $::env(CLOCK_EAST_TRUNK_STEPS)]
-for {set step 0} {$step < $::env(CLOCK_EAST_TAIL)} {incr step} {
-  lappend trunk_nets $east_net
-  set east_net [trunk_buffer clock_east_tail$step $east_end $east_net]
-}
-$east_net rename clock_east_tap
-foreach iterm $east_sinks {
-  $iterm disconnect
-  $iterm connect $east_net
-}
 lappend trunk_nets $gate_net
-puts "top_clock_trunks: [llength $main_sinks] sinks on the main tap, [llength $east_sinks] on the east tap"
 
 # ===============================================================
 # Controller branch
