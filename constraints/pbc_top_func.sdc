@@ -27,6 +27,12 @@ set_case_analysis 1 [get_pins {u_stagger.group_scan_en_q*/QN}]
 source $constraints_dir/pbc_environment.sdc
 source $constraints_dir/pbc_clock_transition.sdc
 source $constraints_dir/pbc_top_ports.sdc
+
+# The chains are idle in this mode and the cluster holds the scan inputs
+# still, so they change no sooner than 100 ps after an edge. A minimum of
+# 0 had the hold repair put delay cells on the top's chain inputs, which
+# then missed the 200 ps budget's setup at SS by 3.8 ps.
+set_input_delay  {*}$core -min 100 [get_ports scan_in]
 source $constraints_dir/pbc_top_crossings.sdc
 
 # ===============================================================

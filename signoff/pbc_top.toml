@@ -39,10 +39,12 @@ modes     = ["shift", "capture"]
 input_ns  = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
+# the chains are idle in functional mode, and the scan inputs are held
+# still there
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.2]
+input_ns  = [0.1, 0.2]
 output_ns = [0.0, 0.2]
 
 # the tester moves scan inputs 1 to 3 ns after a group's edge and strobes

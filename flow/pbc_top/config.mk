@@ -80,8 +80,8 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
 # faster, which cost the write bus to bank 3 its setup. The controller's
 # branch is a trunk of the same cell, length and steps on a lane of its
 # own, then a chain of buffers beside the controller's registers that
-# brings them to the leaves' middle at SS. The top's trunk runs 245 um in
-# three steps to the tap in the south strip, and the tree builder makes the
+# brings them to the leaves' middle at SS. The top's trunk runs 170 um in
+# two steps to the tap in the south strip, and the tree builder makes the
 # top's tree behind the tap in LVT: with SLVT buffers it left 26 clock pins
 # over the slew limit, with LVT one. A second trunk and tap for the east
 # column took the top's registers 60 ps later at SS and was dropped. Timing
@@ -92,9 +92,9 @@ export CLOCK_TRUNK_STEPS = 5
 export CLOCK_TRUNK_LANES = 8.1 12.15 16.2 20.25 24.3
 export CLOCK_CONTROLLER_LANE = 4.05
 export CLOCK_CONTROLLER_TAIL = 15
-export CLOCK_TOP_TRUNK_LENGTH = 245
-export CLOCK_TOP_TRUNK_STEPS = 3
-export CLOCK_TAP_X      = 226
+export CLOCK_TOP_TRUNK_LENGTH = 170
+export CLOCK_TOP_TRUNK_STEPS = 2
+export CLOCK_TAP_X      = 150
 export CTS_ARGS         = -buf_list "BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L" \
                           -root_buf BUFx24_ASAP7_75t_L -distance_between_buffers 100 $(CTS_TOOL_ARGS)
 export PRE_CTS_TCL      = $(FLOW_DIR)/scripts/top_clock_trunks.tcl
