@@ -2,40 +2,42 @@ name,figure,value
 pbc_bank,bench_cycles,11988
 pbc_bank,bench_ingress_lines_per_kcycle,1000
 pbc_bank,bench_read_latency_idle_cycles,10
-pbc_bank,bench_read_lines_per_kcycle,979.7
+pbc_bank,bench_read_lines_per_kcycle,979.4
+pbc_bank,bench_read_lines_per_kcycle_uncontended,1000
 pbc_bank,bench_tail_latency_idle_cycles,3
 pbc_bank,bench_workload_end_ns,9398.9
 pbc_bank,bench_workload_start_ns,1068.9
-pbc_bank,cell_area_um2,2847.81
+pbc_bank,cell_area_um2,2544.28
 pbc_bank,core_area_um2,17096.1
 pbc_bank,die_area_um2,17740.9
 pbc_bank,excepted_endpoints,0
 pbc_bank,exceptions,2
-pbc_bank,hold_slack_ns,0.009105
+pbc_bank,hold_slack_ns,0.008331
 pbc_bank,period_ns,0.833
-pbc_bank,power_mw,35.7933
-pbc_bank,setup_slack_ns,0.010795
-pbc_bank,synth_cells,12743
+pbc_bank,power_mw,35.5882
+pbc_bank,setup_slack_ns,0.034087
+pbc_bank,synth_cells,12529
 pbc_bank,timed_endpoints,32258
-pbc_bank,wire_length_um,216237
+pbc_bank,wire_length_um,224935
 pbc_top,bench_cycles,11988
 pbc_top,bench_ingress_lines_per_kcycle,1000
 pbc_top,bench_read_latency_idle_cycles,10
-pbc_top,bench_read_lines_per_kcycle,978.7
+pbc_top,bench_read_lines_per_kcycle,981.4
+pbc_top,bench_read_lines_per_kcycle_uncontended,1000
 pbc_top,bench_tail_latency_idle_cycles,3
 pbc_top,bench_workload_end_ns,9398.9
 pbc_top,bench_workload_start_ns,1068.9
-pbc_top,cell_area_um2,4757.91
+pbc_top,cell_area_um2,5629.99
 pbc_top,core_area_um2,126279
 pbc_top,die_area_um2,127862
-pbc_top,excepted_endpoints,18306
-pbc_top,exceptions,20
-pbc_top,hold_slack_ns,0.002751
+pbc_top,excepted_endpoints,18320
+pbc_top,exceptions,22
+pbc_top,hold_slack_ns,0.000642
 pbc_top,max_delays_ns,5.633
 pbc_top,multicycles,24
 pbc_top,period_ns,0.833
-pbc_top,power_mw,181.062
-pbc_top,setup_slack_ns,0.004832
-pbc_top,synth_cells,21979
+pbc_top,power_mw,46.4276
+pbc_top,setup_slack_ns,0.037833
+pbc_top,synth_cells,21607
 pbc_top,timed_endpoints,49806
-pbc_top,wire_length_um,853705
+pbc_top,wire_length_um,851369
