@@ -234,10 +234,10 @@ flow and sign-off runs are recorded with the other runs.
        arrives at 470 to 611 ps, so the 100 ps skew target could not hold
        (536.9 ps in the whole sign-off of both levels, run 010).
      - serious
-     - The root buffer also drives a branch for the controller, built cell
-       for cell and wire for wire like a bank trunk and the bank's tree, so
-       the controller's registers arrive with the far bank's at every
-       corner. The gate enables keep one reference period less the insertion
+     - The root buffer also drives a branch for the controller, a trunk of
+       the banks' cell, length and steps on a lane of its own and a chain of
+       15 buffers beside the registers, so the controller's registers arrive
+       among the leaves. The gate enables keep one reference period less the insertion
        delay for setup, and the group scan enable launches from a clock
        balanced with the leaves.
      - The stagger bench and flat timing of both levels.

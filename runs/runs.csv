@@ -34,3 +34,21 @@ top-exp15,047d325,pbc_top,6_final,-51.1,,-19.7,0,,,,"repair after global routing
 top-exp20,047d325,pbc_top,eco,-29.1,,,0,,,,"setup margin 60 ps after the tree, hold ECO; sign-off func SS -29.1 ps, 13 ends; uncommitted changes"
 top-exp21,047d325,pbc_top,eco,4.8,0.0,2.8,0,0,,34565,"setup margin 100 ps after the tree, hold ECO at 6 threads; sign-off slack passes in every mode and corner; the committed build (67e83a2) gave an equal DEF"
 top-exp22,047d325,pbc_top,6_final,-160.0,-10383.5,,,,,,"registered head of the release queue on top of exp21; flow report only; rejected; uncommitted changes"
+top-2,3971e64,pbc_top,4_cts,,,,,,,,"controller branch, SLVT BUFx16f trunks in four steps, SLVT tree; placement estimate SS: controller 332 ps, top flops 445-468, bank pins 232-250; largest register slew 79.3 ps; bank views of run 010; uncommitted changes"
+top-grtA,3971e64,pbc_top,5_1_grt,-200.2,,,,,,,"stock repair after global routing on top-2: 34,218 buffers in 28,635 nets (17,124 nets into or over the banks, 5,627 long wires, 7,650 narrow), 14,175 setup and 4,320 hold buffers; rejected; uncommitted changes"
+top-grtC,3971e64,pbc_top,5_1_grt,51.4,,-10.5,,,,,"slew and load repair left out, setup and hold repair alone: -102 to +53.7 ps with no buffer, 16,842 cells resized; flow estimate; uncommitted changes"
+top-3,3971e64,pbc_top,eco,-32.9,,6.8,0,,,,"LVT tree, hook repairs setup and hold on the routes (7,621 hold cells); sign-off timing: rd_req inputs carry 242 ps of delay cells at SS; port skew 30.6 ps; bank views of run 010; uncommitted changes"
+top-5,3971e64,pbc_top,eco,-50.1,,,0,,,,flow hold margin 5 ps; sign-off setup func SS -50.1 ps on rd_req inputs (118 ends); read dispatch registers 40 ps after the port mean at FF; uncommitted changes
+top-7,3971e64,pbc_top,eco,-1.3,,-3.1,0,,,,"hold left out of the repair after global routing; ECO hold with 1,279 cells; sign-off setup -1.3 ps (rd_req_addr[37]), hold -3.1 ps; uncommitted changes"
+top-eco8,3971e64,pbc_top,eco,-40.9,,12.9,,,,,ECO with the slow corner loaded and a 20 ps setup margin there: setup at SS +14.5 to -40.9 ps; rejected; uncommitted changes
+top-12,a8cd844,pbc_top,eco,-185.6,,,,,,,"east column trunk and tap, bank trunks 510 um in five steps, new bank views: the top's registers at 560 to 595 ps at SS; 46 pins over the slew limit; rejected; uncommitted changes"
+top-13,a8cd844,pbc_top,eco,-7.2,,-6.5,0,,,,"east tap dropped; sign-off setup -7.2 ps (rd_rel_id[4], an ECO delay cell on the port's net drove 12 fF at 286 ps slew), hold -6.5 ps; uncommitted changes"
+top-15,efaa7a0,pbc_top,6_final,-87.3,,,,,,,port buffers BUFx4 kept under dont_touch: tail_ready to the packet gate's enable -137.6 ps at global route; rejected; uncommitted changes
+top-16,efaa7a0,pbc_top,eco,-25.7,,,0,,,,"*xp* barred at the top: port buffers BUFx3, electrical and hold pass, setup -25.7 ps on the release queue's ready; uncommitted changes"
+top-18,62b6615,pbc_top,eco,-218.0,,,,,,,ready without the pop: tail_ready to the packet gate's enable -218 ps (estimate); the gate went to register enables; uncommitted changes
+top-20,8b170e2,pbc_top,eco,-4.3,,,0,,,,"packet registers on enables: sign-off setup -4.3 ps on scan_in[36] into a configuration register, against an 833 ps bound from the top's 603 ps mean arrival; uncommitted changes"
+top-21,8b170e2,pbc_top,eco,0.0,0.0,,0,,,,"top trunk 170 um in two steps: sign-off slack, electrical and clocks pass; flat timing func SS insertion 556.9 ps, skew 94.3 ps with the controller"
+bank-b0,3971e64,pbc_bank,6_final,,,,,,,,"fresh build on the changed RTL: utilization 55.12%, 3,994 hold buffers (scan 2,216, functional 1,273, SRAM 505); uncommitted changes"
+bank-b3,5242046,pbc_bank,6_final,50.8,,1.5,,0,2549.7,,"scan hops gathered by leaf, SLVT tree, hold margin 6 ps: utilization 54.29%, 1,009 hold buffers, mean arrival SS 182.2 ps"
+bank-m12,f004d97,pbc_bank,6_final,4.0,,7.0,,,,,"hold margin 12 ps: sign-off setup +4.0 ps, hold +7.0 ps, utilization 54.39%"
+bank-xp,f004d97,pbc_bank,6_final,,,,,,,,"*xp* barred: timing passes, utilization 54.61% against 54 +/- 0.5; rejected; uncommitted changes"

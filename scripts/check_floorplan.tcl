@@ -277,7 +277,7 @@ proc enable_source {net} {
       return [list [$net getName] $inversions]
     }
     set master [[$driver getMaster] getName]
-    if {[string match INV* $master]} {
+    if {[regexp {^(INV|CKINV)} $master]} {
       incr inversions
     } elseif {![regexp {^(BUF|HB)} $master]} {
       return [list [$net getName] $inversions]

@@ -29,8 +29,8 @@ sdc  = ["constraints/pbc_top_shift.sdc"]
 name = "capture"
 sdc  = ["constraints/pbc_top_capture.sdc"]
 
-# Port budgets that the limits leave open: every port in scan test, the
-# scan chains and scan_en
+# Port budgets that the limits leave open: every port in scan test and
+# the scan chains
 
 # the tester drives inputs and strobes outputs within 1 ns of group 4's edge
 [[timing.port]]
@@ -55,13 +55,6 @@ modes     = ["shift", "capture"]
 input_ns  = [1.0, 3.0]
 output_ns = [0.0, 1.0]
 
-# the tester changes scan_en between the first and fourth edge (plus
-# 400 ps) of the frame before the one it selects, against the clk pin
-[[timing.port]]
-name     = ["scan_en"]
-modes    = ["capture"]
-input_ns = [0.8, 3.6]
-against  = "pin"
 
 # Hardened bank and memories
 

@@ -54,7 +54,7 @@ while {[llength $queue] > 0} {
     if {[regexp {^(BUF|HB)} $master]} {
       lappend tree_cells $inst
       lappend queue [list [[$inst findITerm Y] getNet] $inversions]
-    } elseif {[string match INV* $master]} {
+    } elseif {[regexp {^(INV|CKINV)} $master]} {
       lappend tree_cells $inst
       lappend queue [list [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
     } elseif {$inversions % 2 == 1} {
