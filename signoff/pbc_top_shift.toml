@@ -49,6 +49,14 @@ input_ns  = [1.0, 3.0]
 output_ns = [0.0, 1.0]
 
 
+# the tester changes scan_en between the first edge and 400 ps after the
+# fourth edge of the frame before the one it selects, counted from the clk
+# pin, which is how the capture constraints write it
+[[timing.port]]
+name     = ["scan_en"]
+modes    = ["capture"]
+input_ns = [0.8, 3.6]
+
 # Hardened bank and memories
 
 [[macro]]
