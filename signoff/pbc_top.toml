@@ -57,12 +57,13 @@ output_ns = [0.0, 1.0]
 
 
 # the tester changes scan_en between the first edge and 400 ps after the
-# fourth edge of the frame before the one it selects, counted from the clk
-# pin, which is how the capture constraints write it
+# fourth edge of the frame before the one it selects, 0.8 to 3.6 ns from
+# the clk pin as the capture constraints write it; against the registers'
+# mean arrival, up to 0.5 ns behind the pin, the window ends 3.1 ns on
 [[timing.port]]
 name     = ["scan_en"]
 modes    = ["capture"]
-input_ns = [0.8, 3.6]
+input_ns = [0.8, 3.1]
 
 # Hardened bank and memories
 
