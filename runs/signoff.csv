@@ -36,7 +36,7 @@ pbc_top,hold_slack_ns,0.000642
 pbc_top,max_delays_ns,5.633
 pbc_top,multicycles,24
 pbc_top,period_ns,0.833
-pbc_top,power_mw,46.4276
+pbc_top,power_mw,188.78
 pbc_top,setup_slack_ns,0.037833
 pbc_top,synth_cells,21607
 pbc_top,timed_endpoints,49806
