@@ -38,11 +38,26 @@ and each of them needs a descriptor, a release and up to two invalidates.
 
 The design has two levels. The bank (``pbc_bank``) is a hardened partition,
 placed four times as ``u_bank0`` to ``u_bank3``. The top (``pbc_top``) holds
-everything else. The planned size is 25,000 placed instances per bank and
-16,000 of the top's own, so 116,000 in all and 41,000 unique, with 38 SRAM
-macros. The parameter ``RSP_QUEUE_DEPTH`` (1 to 3, planned 2) moves the bank's
-size most. It is set after the first synthesis to bring the bank nearest
-25,000 instances, within the limits of section 8.2.
+everything else, with 38 SRAM macros in all. The plan gave 25,000 placed
+instances per bank and 16,000 of the top's own, about 116,000 in all. The
+parameter ``RSP_QUEUE_DEPTH`` (1 to 3, planned 2) moves the bank's size most
+and is set to 3, the largest that section 8.2 allows.
+
+The size as built is given below, from the final layouts of the clean-clone run (runs/013),
+counting every placed instance but fillers, taps and decaps.
+
+=================  ===========  ===============
+Level              Planned      Placed
+=================  ===========  ===============
+bank, each         25,000       15,746
+top, its own       16,000       35,199
+all                116,000      98,183
+=================  ===========  ===============
+
+The bank is smaller than planned because its SEC-DED, tag and queue logic
+synthesizes to about 12,500 cells and its scan hops, gathered by clock leaf,
+need few hold cells. The top is larger, mostly in repair and hold buffers on
+its 512-bit buses, which cross 300 to 450 um to and from the banks.
 
 2. Units
 ========
@@ -381,9 +396,9 @@ register's output. In capture it is left free, which times its change at a
 frame boundary (section 7.3). The flow's own constraints leave ``test_mode``
 and ``scan_en`` free, because the timer passes no edge through a clock gate
 whose enable is held at a constant. Until the clock tree is built they hold
-the group scan enable low as in func, because with ideal clocks its path from
-the falling edge would get half a period and no insertion delay, and would
-drive placement and repair.
+the group scan enable low as in func, because its tree is built by its own
+script once the clock tree stands, and placement and repair should leave it
+alone until then.
 
 6.3 Resets
 ----------
@@ -659,31 +674,72 @@ carry power.
 10. Clock distribution
 ======================
 
-The clock enters at the southwest corner. ``pbc_stagger`` sits there, and five
-trunks leave it along the south strip, one to each bank's clock pin and one for
-the top's own tree. The trunks are built by script with matched delays, so
-that every register in the cluster sees the clock within 100 ps of every
-other, and no register's insertion delay from the ``clk`` pin exceeds 595 ps at
-any corner. The first estimate for the far bank is given below.
+The clock enters at the southwest corner. A root buffer beside the ``clk``
+pin drives the five root gates of ``pbc_stagger`` and the controller's own
+branch. Every trunk is built by script ahead of the tree builder, in SLVT
+``BUFx16f`` cells on wires of twice the width and spacing of M4 to M7, which
+the router lays mostly on M6 and M7. The trunks and taps are listed below.
 
-===================================================  ========
-Segment                                              Delay
-===================================================  ========
-root, including the stagger root gate                40 ps
-trunk to bank 3's clock pin, about 400 um            180 ps
-tree inside a bank                                   150 ps
-total                                                370 ps
-===================================================  ========
+=====================  ========================================  ==========  =====
+Trunk                  From, to                                  Length      Steps
+=====================  ========================================  ==========  =====
+bank 0 to bank 3       root gate g, to bank g's clock pin        510 um      5
+top                    root gate 4, to the tap in the south      170 um      2
+                       strip
+controller             root buffer, to the controller's          510 um      5
+                       registers, then 15 buffers
+=====================  ========================================  ==========  =====
 
-This leaves 225 ps of the 595 ps limit. The top's farthest registers, at the
-north end of the east column, lie about 750 um of route from the corner, which
-at the trunk's rate of 0.45 ps per um comes to about 410 ps.
+The four bank trunks have the same length, cell and steps, so they match at
+every corner, and the nearer ones run east past their bank and fold back on
+their lanes. A step of about 100 um on M6 costs about 35 ps at SS and keeps the
+slew under 45 ps; trunks of five LVT ``BUFx12`` steps on M5 took about 130 ps
+more to the banks' pins. Each bank's own tree is built of SLVT ``BUFx16f`` and
+``BUFx24`` with its clock gates in SLVT, which takes its registers about
+180 ps behind its clock pin at SS.
+
+The tree builder makes the top's tree behind the tap, in LVT buffers, since
+with SLVT buffers it left 26 clock pins over the slew limit. Its 22 levels
+bring the top's registers to about 535 ps at SS. The bank trunks have five
+steps rather than four, which would reach the banks' pins 40 ps sooner,
+because the bank's own tree became 55 ps faster and its registers would then
+lead the top's by more than the skew target allows. A trunk and tap of their
+own for the east column's port registers were tried and dropped: they took
+the top's registers 60 ps later.
+
+The stagger controller's registers are registers of ``clk`` like any other,
+and the skew target covers them. Their branch is a trunk built like a bank's,
+on a lane of its own, folded back to the registers, and a chain of buffers
+beside them that brings them to the middle of the leaves' arrival at SS. The
+root gates keep the root, so their enables have one reference period less the
+insertion delay for setup (about 200 ps at SS), and the group scan enable is
+launched from a clock balanced with the leaves (section 7.3).
+
+The split of the insertion delay from the ``clk`` pin is given below, from
+flat timing of both levels.
+
+===============================  ========  ========  ========
+Part                             SS        TT        FF
+===============================  ========  ========  ========
+top trunk to bank 0's pin        278.8 ps  227.1 ps  199.4 ps
+top trunk to bank 1's pin        263.5 ps  213.1 ps  186.5 ps
+top trunk to bank 2's pin        307.3 ps  252.5 ps  223.0 ps
+top trunk to bank 3's pin        285.6 ps  233.0 ps  205.1 ps
+bank pin to its registers, mean  190.9 ps  152.0 ps  132.0 ps
+latest register, late            556.9 ps  436.3 ps  384.2 ps
+skew, controller included        94.3 ps   63.8 ps   57.4 ps
+===============================  ========  ========  ========
+
+The trunk figures are the mean of early and late arrival, and the latest
+register takes the late arrival with the 5% derate. The four trunks differ
+by up to 44 ps, bank 2's being the latest, although they have one length,
+cell and step count; the cause was not studied. All figures are from the
+clean-clone run (runs/013).
 
 The registers on port paths must also lie within 5% of the period of their
 clock from their mean arrival at every corner, which is 42 ps for ``clk`` and
-500 ps for ``cfg_clk``. The top's west, south and east port registers
-therefore hang from taps of one balanced trunk, and a bank's south and north
-boundary registers from balanced branches of its own tree.
+500 ps for ``cfg_clk``. A bank's south and north boundary registers hang from
+balanced branches of its own tree.
 
 10.1 Clock transition
 ---------------------
@@ -917,19 +973,34 @@ Run                     Traffic and checks
                         back-to-back two-line headers with releases at line rate. Checks each
                         descriptor field, stash decision and tail address against the model.
 ``+test=backpressure``  ``tail_ready``, ``desc_ready`` and ``rd_rsp_ready`` held low at random
-                        and across packet ends.
+                        and across packet ends, in two rounds whose stalls are drawn from two
+                        seeds.
 ``+test=capacity``      all 512 IDs in flight, one packet held while thousands pass,
                         truncation past 255 lines.
 ``+test=races``         reads against stash writes, releases and reuse of an entry, an
                         invalidate and a stash write to one bank and way in one cycle, and the
                         models' counterexamples.
-``+test=ecc``           ``INJECT`` modes 1 and 2, response status and error counters.
-``+test=cfg``           register access, reset values, configuration writes against traffic.
+``+test=release``       with every ID held, so that an ID freed by mistake admits the next
+                        packet: a release of a packet being received, between its last line
+                        and its descriptor, and while ``desc_ready`` holds its descriptor,
+                        and a second release while the first is in progress, once the ID is
+                        free and once a new packet has it. Releases of free IDs, eight stray
+                        releases ahead of one of a held packet, and releases sent with their
+                        descriptor's take and in the cycle after it. Checks that ``REL_DROP``
+                        counts exactly the releases that no core held, and that the packets
+                        of dropped releases keep their lines and IDs.
+``+test=readrate``      a read offered in every cycle, each a hit, the banks in turn, with no
+                        ingress or releases. Checks one line a cycle and prints
+                        ``FIGURE read_lines_per_kcycle_uncontended``.
+``+test=cfg``           register access, reset values, configuration writes against traffic,
+                        then ``INJECT`` modes 1 and 2, response status and error counters.
 ``+test=resets``        each reset alone and both together at the minimum length, in
                         mid-traffic, from a random state and in each cycle of a configuration
                         transfer, with an access in the first cycle after each reset.
-``+test=shift``         test mode at the ports, with ``scan_en`` changed at each position of
-                        the frame before the one it selects.
+``+test=shift``         test mode at the ports, with ``scan_en`` changed 400 ps after each of
+                        the first four edges of the frame before the one it selects.
+                        ``make shift-macros`` runs it with the chip enable of every macro
+                        watched, and prints ``FIGURE shift_macro_enables``, which must be 0.
 ======================  =======================================================================
 
 13.3 Own checks
@@ -938,8 +1009,14 @@ Run                     Traffic and checks
 Besides the sign-off command, the project's own scripts report each stagger
 slot's flop share and each chain's length against section 8, simulate a shift
 through every chain on the final netlists, run a short four-state simulation
-in which no control output is unknown after reset, time both levels flat, and
-hold the placed design to the floorplan and scan targets of sections 8 and 9.
+in which no control output is unknown after reset, run the stagger
+controller's bench, watch every SRAM's chip enable through the testbench's
+shift run, prove the surviving mutants equal at their ports, hold the SLVT
+share, the outline and the bank's utilization to their targets, time both
+levels flat for insertion delay and skew, read the slew at every pin of the
+clock trees at SS, TT and FF, and hold the placed design to the floorplan and
+scan targets of sections 8 and 9. Each of them is shown failing once on a bad
+input kept in ``tests/cases``.
 
 14. Planned figures
 ===================

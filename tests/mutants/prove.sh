@@ -88,7 +88,7 @@ prove_read() {
 }
 
 prove_desc() {
-  ingress=$(patched "$OUT/$1" ingress "$RTL/pbc_ingress.sv" "$PROOFS/ingress_gate_enable.patch")
+  ingress=$(patched "$OUT/$1" ingress "$RTL/pbc_ingress.sv")
   mutant=$(patched "$OUT/$1" desc_mutant "$RTL/pbc_desc.sv" "$3")
   prove "$1" "$2" pbc_desc_proof "" $GATE "$ingress" "$RTL/pbc_desc.sv" "$mutant" "$PROOFS/pbc_desc_proof.sv"
 }
