@@ -7,125 +7,469 @@ Flense-PBC integration notes
 ============================
 
 Flense-PBC (``pbc_top``) is placed once in each of the chip's eight network
-processor clusters, as a hard macro of 460 x 288 um with four copies of the
-bank partition (``pbc_bank``) inside it. These notes give what cluster
+processor clusters, as a hard macro of 452.304 x 282.69 um. Four copies of the
+bank partition (``pbc_bank``, 80.622 x 220.05 um) stand R0 in one row inside
+it, on a 90 um pitch above the south strip. These notes give what cluster
 integration needs beyond the Flense-PBC interface datasheet and the Flense-PBC
-specification.
+specification. Each measured figure names the run that gave it.
 
 1. Views
 ========
 
-The Makefile builds every view below from a clean checkout (``make views``,
-into ``build/views``, with a manifest of sizes and checksums). The corners are
-SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C), all with the kit's one set of
-extraction rules, and the modes are func, shift and capture.
+1.1 Files
+---------
 
-=================  ==========================================================
-View               Content
-=================  ==========================================================
-GDS                the top with the four banks merged in
-LEF                abstract of the top, with signal pins on their edges and
-                   the power pins for the bumps
-Liberty            timing model of the top, one for each corner, from the
-                   functional constraints
-netlist            final Verilog of the top and of the bank
-SPEF               parasitics of each level at each corner
-SDC                constraints of the top for each mode
-=================  ==========================================================
+``make views`` builds the views of both levels from a clean checkout into
+``build/views/pbc_top`` and ``build/views/pbc_bank``, the top's from its layout
+after the ECO stage. The views handed over are those of run 013, the sign-off
+of commit 5546066 from a clean clone. In that run the bank passed sign-off and
+the top did not (section 8). The corners are given below, and all three use the
+kit's one set of extraction rules.
 
-Timing figures that rest on the SRAMs are estimates, because the kit gives the
-SRAMs a typical view only.
+======  ===========  =======  ===========
+Corner  File name    Supply   Temperature
+======  ===========  =======  ===========
+SS      ``slow``     0.63 V   100 C
+TT      ``typical``  0.70 V   25 C
+FF      ``fast``     0.77 V   0 C
+======  ===========  =======  ===========
 
-2. Clocks
-=========
+Each level's folder holds the files below, where ``DESIGN`` is ``pbc_top`` or
+``pbc_bank``, ``CORNER`` is a file name above and ``MODE`` is ``func``,
+``shift`` or ``capture``.
 
-``clk`` enters at the southwest corner from the cluster spine. It is the
-833 ps core clock in func and the 800 ps test reference in shift and capture.
-No register's insertion delay from the ``clk`` pin exceeds 595 ps at any
-corner, every register sees the clock within 100 ps of every other, and the
-registers on port paths lie within 42 ps of their mean arrival (500 ps for
-``cfg_clk``). The cluster
-balances its neighbours against these figures, and the mean arrival at the
-port registers of each corner is reported with the views. ``cfg_clk``
-(10 ns, asynchronous to ``clk``) enters on the north edge.
+===========  =======================  ================================================================
+View         File                     Content
+===========  =======================  ================================================================
+layout       ``DESIGN.gds``           final layout. The top's includes the bank's layout.
+abstract     ``DESIGN.lef``           outline, signal and power pins, blockages (section 1.2)
+netlist      ``DESIGN.v``             final Verilog. The top's instantiates ``pbc_bank`` as a cell.
+timing       ``DESIGN_CORNER.lib``    timing model at the corner (section 1.2)
+parasitics   ``DESIGN_CORNER.spef``   parasitics of the level's nets at the corner
+constraints  ``DESIGN_MODE.sdc``      constraints of the mode, beside the files that they source
+manifest     ``manifest.txt``         size and SHA-256 of each file above
+===========  =======================  ================================================================
 
-3. Port budgets
-===============
+The mode constraints source the files below from the folder that holds them,
+and each level's views carry the ones that it uses.
 
-The cluster's logic on each port may take the budget below, counted from the
-mean clock arrival at the port registers. The design keeps the rest of the
-period. Minimum delays are 0, so the cluster adds no hold margin of its own.
+============================  =====  ==============================================================
+File                          Level  Content
+============================  =====  ==============================================================
+``pbc_environment.sdc``       both   clock uncertainty, 5% on-chip variation, 10% on the SRAMs,
+                                     port drivers and loads
+``pbc_clock_transition.sdc``  both   65 ps slew limit on every clock path
+``pbc_top_ports.sdc``         top    functional port budgets (section 3.2)
+``pbc_top_crossings.sdc``     top    bounds between ``cfg_clk`` and ``clk``
+``pbc_top_test_ports.sdc``    top    port timing in shift and capture (section 3.3)
+``pbc_bank_ports.sdc``        bank   bank port budgets (section 3.4)
+============================  =====  ==============================================================
 
-==========  ============  ==================  ==============
-Ports       Clock         Cluster, each way   Design
-==========  ============  ==================  ==============
-``ing_*``   ``clk``       330 ps              503 ps
-``tail_*``  ``clk``       375 ps              458 ps
-``rd_*``    ``clk``       415 ps              418 ps
-``desc_*``  ``clk``       330 ps              503 ps
-``cfg_*``   ``cfg_clk``   4 ns                6 ns
-==========  ============  ==================  ==============
+The port budget files also source the SDC helper of the sign-off installation
+(``/opt/signoff/sdc.tcl``), which counts each budget from the mean clock
+arrival at the port registers. It is not copied into the views, and the
+manifest names it with its size and checksum.
 
-The views assume that each input is driven by ``BUFx4_ASAP7_75t_L`` and each
-output loaded with 5 fF.
+1.2 Abstracts and timing models
+-------------------------------
 
-4. Scan chains
-==============
+Each abstract blocks each layer that its level uses over the whole outline. The
+bank uses M1 to M6 and has its power pins on M6, so the top crosses the banks
+on M7 alone. The top routes signals up to M7 and has its power pins on the M9
+straps that the bumps land on (section 7.1).
 
-The design has 40 scan chains, eight in each of its five shift groups, on
-``scan_in[39:0]`` and ``scan_out[39:0]`` on the north edge. The groups and
-their bits are given below, with the planned chain lengths.
+Each timing model is written at its corner in a session that loads only that
+corner's libraries, from the level's layout constraints with the functional
+clocks. The models leave out the ports' driving cells, so that the cluster's
+drivers are timed, and give the clock no source latency, so the clock tree path
+of a clock pin in the model is the insertion from that pin. The top is signed
+off with the bank's models, and both levels are also timed flat with their
+netlists and parasitics (``make flat-timing``). In shift and capture a bank's
+``clk`` is its group's clock, with a period of 4 ns.
 
-===========  ==========  =====================  ================
-Bits         Group       Flops                  Planned length
-===========  ==========  =====================  ================
-7 to 0       g0          bank 0                 about 438
-15 to 8      g1          bank 1                 about 438
-23 to 16     g2          bank 2                 about 438
-31 to 24     g3          bank 3                 about 438
-39 to 32     g4          top                    at most 688
-===========  ==========  =====================  ================
+1.3 Completeness check
+----------------------
 
-Chains of one group differ in length by at most 5%. The measured lengths are
-handed over with the views. The stagger controller's registers are the only
-flops outside the chains.
+``make views`` ends with a check of each level's folder, which can also be run
+on a copy (``make check-views VIEWS_CHECK_ROOT=folder``). It confirms the
+points below.
 
-5. Shift and capture
-====================
+- Each view and each file that the constraints source is present and not
+  empty, and the manifest lists each one at its present size.
+- The netlist links against the LEFs of its cells, the top's against the
+  bank's abstract beside it.
+- The abstract and each timing model have a pin for each port of the netlist,
+  with its direction, and no other pin. The abstract has power and ground
+  pins.
+- Each timing model states its corner's nominal supply, and the mean delay of
+  the models falls from SS through TT to FF.
+- Each SPEF names its design, and the GDS defines the level's structure (the
+  top's also ``pbc_bank``).
 
-In the test modes ``test_mode`` is held high and ``clk`` runs at 800 ps. The
-stagger controller numbers the reference edges from the first edge at which it
-samples ``test_mode`` high (edge 0), and each frame covers five edges (5n + 1
-to 5n + 5). In a shift frame group g is clocked at edge 5n + g + 1, and in a
-capture frame every group is clocked at edge 5n + 5. A pattern is applied in
-the steps below.
+``make check-views-negative`` runs the check on a copy of the bank's views
+whose abstract, typical timing model and typical SPEF each lack one item and
+whose capture constraints are empty. It passes only when the check fails on
+those four and on the manifest's sizes.
 
-1. The tester applies the first bit of every chain and holds ``scan_en`` high
-   over edge 0, so the first frame shifts.
-2. It shifts as many frames as the longest chain has flops. One reference edge
-   after each shift pulse of group g, it applies the group's bits for its next
-   shift pulse. One reference edge after each pulse of group g, capture
-   included, it strobes the group's scan outputs.
-3. During the last shift frame it sets the functional inputs for the test,
-   lowers ``scan_en`` and holds it low over that frame's last edge, so the next
-   frame captures. The functional inputs stay unchanged through the capture
-   edge, and the functional outputs are strobed before it.
+2. Clock
+========
+
+2.1 Distribution
+----------------
+
+``clk`` enters on M5 at the southwest corner, 2 um from the corner along the
+south edge, from the cluster spine. It is the 833 ps core clock in func and the
+800 ps test reference in shift and capture. The stagger controller stands at
+the corner. A buffer beside the pin drives the controller's five root clock
+gates and a branch for the controller's registers, and each root gate drives a
+trunk along a lane of its own in the south strip. The parts of the distribution
+are given below.
+
+=================  =======================================  ===================================================
+Part               Cells                                    Length
+=================  =======================================  ===================================================
+bank trunks (4)    SLVT ``BUFx16f_ASAP7_75t_SL``, at the    510 um in five steps of about 100 um, the nearer
+                   root gate and at the end of each step    trunks folded back on their lanes
+top trunk          as a bank trunk                          170 um in two steps, to a tap in the south strip
+                                                            150 um from the west edge
+top tree           LVT ``BUFx12``, ``BUFx16f`` and          built behind the tap and the clock gates as one
+                   ``BUFx24``                               balanced tree
+controller branch  as a bank trunk, then 15 buffers         as a bank trunk, on a separate lane
+                   beside the controller's registers
+bank tree          SLVT ``BUFx16f`` and ``BUFx24``, SLVT    from the bank's ``clk`` pin at the middle of its
+                   clock gates                              south edge
+=================  =======================================  ===================================================
+
+The trunks run mostly on M6 and M7, under a non-default rule of twice the width
+and spacing. The four bank trunks have the same length, cells and steps, and
+the length of the top's trunk brings the top's registers level with the banks'.
+The controller's registers are registers of ``clk`` like any other and fall
+under the 100 ps skew target (Flense-PBC design review, R22). Their branch
+repeats a bank trunk and adds a chain of buffers, which brings them level with
+the middle of the leaves at SS. The root gates still take the clock at the
+root, and their enables have a whole reference period from the controller's
+registers. The slew at each pin of the clock trees is held to 65 ps (Flense-PBC
+specification, section 10.1), which ``make check-clock-slew`` measures at each
+level, mode and corner. In run 013 the top's trunks exceed it (section 8).
+
+``cfg_clk`` (10 ns, asynchronous to ``clk``) enters on the north edge. Its port
+registers lie within 500 ps of their mean arrival.
+
+2.2 Insertion and skew
+----------------------
+
+The figures below are those of mode func in run 013, from the flat timing of
+both levels (``make flat-timing``, with ``OWN_CORNERS='slow typical fast'`` for
+TT) and the sign-off run of the top. Insertion is
+the latest arrival at a register or macro clock pin from the ``clk`` pin, with
+the constraints' 5% late derate. The midpoint is the latest mean of the early
+and late arrivals. Skew is the spread of that mean over all register and macro
+clock pins of both levels, the stagger controller's registers included. The
+last two rows give the mean arrival at the top's port registers, from which the
+port budgets count, and the largest distance of one of them from that mean. The
+cluster balances its neighbours against the midpoint and that mean arrival.
+
+==================================  =======================  =======================  =======================  ======
+Figure                              SS                       TT                       FF                       Limit
+==================================  =======================  =======================  =======================  ======
+insertion, late                     556.9 ps                 436.3 ps                 384.2 ps                 595 ps
+insertion, midpoint                 515.9 ps                 405.8 ps                 358.1 ps
+skew across the hierarchy           94.3 ps                  63.8 ps                  57.4 ps                  100 ps
+mean arrival at port registers      492.9 ps                 383.9 ps                 323.4 ps
+port registers from that mean       22.5 ps                  16.4 ps                  14.6 ps                  42 ps
+==================================  =======================  =======================  =======================  ======
+
+2.3 Trunk and bank tree
+-----------------------
+
+The path to a bank's registers splits at the bank's ``clk`` pin, as given below
+for run 013. A trunk's figure is the mean of the early and late arrivals at the
+bank's pin from the ``clk`` pin, timed on the top's final netlist and
+parasitics with the bank's timing models. The bank's part is the mean latency
+from its pin to its boundary registers, from the bank's sign-off run. The
+bank's timing model carries that latency as the clock tree path of its ``clk``
+pin.
+
+=============================================  ======================  ======================  ======================
+Segment                                        SS                      TT                      FF
+=============================================  ======================  ======================  ======================
+``clk`` pin to ``u_bank0/clk``                 278.8 ps                227.1 ps                199.4 ps
+``clk`` pin to ``u_bank1/clk``                 263.5 ps                213.1 ps                186.5 ps
+``clk`` pin to ``u_bank2/clk``                 307.3 ps                252.5 ps                223.0 ps
+``clk`` pin to ``u_bank3/clk``                 285.6 ps                233.0 ps                205.1 ps
+bank's ``clk`` pin to its boundary registers   190.9 ps                152.0 ps                132.0 ps
+=============================================  ======================  ======================  ======================
+
+Although the four trunks are built alike, they do not match. Bank 2's pin takes
+the clock last and bank 1's first, 43.8 ps apart at SS, 39.4 ps at TT and
+36.5 ps at FF. The skew of section 2.2 includes that spread.
+
+3. Ports
+========
+
+3.1 Pin sides
+-------------
+
+The top's pins stand on the edges below. Pins on the west and east edges are on
+M4, and pins on the south and north edges on M5.
+
+=====  ================================================  =============================================================
+Edge   Ports                                             Place
+=====  ================================================  =============================================================
+west   ``ing_*``                                         along the whole edge
+south  ``clk``, ``rst_n``                                2 and 3 um from the southwest corner
+south  ``tail_*``                                        11 to 154 um from the southwest corner, below the west column
+                                                         and bank 0
+east   ``rd_*`` (read port and release channel)          along the whole edge
+east   ``desc_*``                                        the southern 31.3 um of the edge, beside the south strip
+north  ``test_mode``, ``scan_en``                        within 12 um of the northwest corner, nearest the stagger
+                                                         controller
+north  ``cfg_*`` (``cfg_clk`` included), ``scan_in``,    along the whole edge
+       ``scan_out``
+=====  ================================================  =============================================================
+
+3.2 Functional port budgets
+---------------------------
+
+In func the cluster's logic on each port may take the budget below, counted
+from the mean clock arrival at the port registers (section 2.2). The design
+keeps the rest of the period, from which it also takes the 25 ps of setup
+uncertainty. The minimum delays are 0, so the cluster adds no hold margin of
+its own.
+
+=========================  =====  ===========  =================  ======
+Ports                      Edge   Clock        Cluster, each way  Design
+=========================  =====  ===========  =================  ======
+``ing_*``                  west   ``clk``      330 ps             503 ps
+``tail_*``                 south  ``clk``      375 ps             458 ps
+``rd_*``                   east   ``clk``      415 ps             418 ps
+``desc_*``                 east   ``clk``      330 ps             503 ps
+``cfg_*``                  north  ``cfg_clk``  4 ns               6 ns
+``scan_in``, ``scan_out``  north  ``clk``      200 ps             633 ps
+=========================  =====  ===========  =================  ======
+
+The budgets are the specification's, but for the scan chains, which are idle in
+func and whose 200 ps is the design's own. ``rst_n`` comes from the cluster's
+reset spine with no budget against this cluster's clock, and two registers of
+the reset pipeline take it in. It is bounded to one period from its pin (833 ps
+in func, 800 ps in the test modes), without a hold check. ``test_mode`` and
+``scan_en`` must be held low in func.
+
+3.3 Port timing in shift and capture
+------------------------------------
+
+In shift and capture, sign-off times the ports against the group clocks as
+given below. Group 4's times count from its mean arrival at its port registers.
+A bank's group clock reaches no register of the top, so the times of its chains
+count from the edge at the ``clk`` pin.
+
+=========  ============================  ===================  ===========================================
+Clock      Inputs change                 Outputs settle       Ports
+=========  ============================  ===================  ===========================================
+group 4    up to 1 ns after its edge     3 ns after its edge  ``ing_*``, ``tail_*``, ``rd_*``, ``desc_*``,
+                                                              ``cfg_*`` but ``cfg_clk``
+group g    1 to 3 ns after its edge      3 ns after its edge  ``scan_in`` and ``scan_out`` bits 8g to
+                                                              8g + 7
+``clk``    800 to 3,600 ps after the                          ``scan_en``, in capture
+           last edge of a frame
+``clk``    held still, bounded to                             ``rst_n``
+           800 ps
+=========  ============================  ===================  ===========================================
+
+``test_mode`` is held high and ``cfg_clk`` low through a test (section 5.1).
+The tester strobes the scan outputs earlier than these 3 ns, as section 5.5
+explains.
+
+3.4 Bank pins and budgets
+-------------------------
+
+The bank's pins stand on the edges below, all on M5. Its power pins are its M6
+straps.
+
+=====  =========================  ========================================================================
+Edge   Place                      Ports
+=====  =========================  ========================================================================
+south  along the core width       ``rst_n``, ``wr_*``, ``inv_*``
+south  middle of the edge         ``clk``
+north  along the core width       ``rd_*``, ``err_*``, ``init_done``, ``scan_en``, ``scan_in``,
+                                  ``scan_out``
+=====  =========================  ========================================================================
+
+Every bank port is registered at the bank's edge. The budgets below split a
+core cycle between the top's register and wires and the bank, counted from the
+mean clock arrival at the bank's boundary registers. They are set by the
+design, not by the specification. The bank's share also carries the 25 ps of
+setup uncertainty.
+
+=====  ======  ======  =======================================================================
+Edge   Top     Bank    Ports
+=====  ======  ======  =======================================================================
+south  550 ps  283 ps  inputs ``rst_n``, ``wr_*``, ``inv_*``
+north  450 ps  383 ps  inputs ``rd_req_valid``, ``rd_req_set``, ``rd_req_tag``, ``rd_req_id``,
+                       ``rd_rsp_ready``, whose registers the top places beside each bank
+north  550 ps  283 ps  outputs ``rd_req_ready``, ``rd_rsp_*``, ``err_*``, ``init_done``
+north  550 ps  283 ps  ``scan_in`` and ``scan_out`` in func
+=====  ======  ======  =======================================================================
+
+In shift and capture the bank's scan inputs change 0.5 to 3 ns after its
+group's edge and its scan outputs settle 2.5 ns after it. In capture the group
+scan enable reaches the bank's ``scan_en`` within 600 ps of a frame's last
+edge, since the top takes 200 ps of the reference period for its path.
+
+3.5 Drivers and loads
+---------------------
+
+Each port of both levels is timed in each mode with ``BUFx4_ASAP7_75t_L`` as
+its driver and a load of 5 fF.
+
+4. Stagger figures
+==================
+
+4.1 Slot shares
+---------------
+
+Each stagger slot clocks one group. The flops of each slot are given below,
+from the scan report (``make scan-report``) on the final netlists of run 013.
+The four banks are copies of one netlist, so they share one figure. The stagger
+controller's 12 registers belong to no group and are left out of the shares.
+
+====  ==========  ======================  ======================  =====
+Slot  Group       Flops                   Share                   Limit
+====  ==========  ======================  ======================  =====
+0     g0, bank 0  4,045                   18.7%                   30%
+1     g1, bank 1  4,045                   18.7%                   30%
+2     g2, bank 2  4,045                   18.7%                   30%
+3     g3, bank 3  4,045                   18.7%                   30%
+4     g4, top     5,490                   25.3%                   30%
+all               21,670                  100%
+====  ==========  ======================  ======================  =====
+
+4.2 Chain lengths
+-----------------
+
+Each group has eight chains. Chain i of bank k is on ``scan_in[8k + i]`` and
+``scan_out[8k + i]``, and chain i of the top on bit 32 + i. Their lengths in
+flops are given below, from the same report. The spread of a group is the
+difference between its longest and shortest chain, as a share of the shortest.
+
+======  =======================  ======================
+Chain   Each bank, bit 8k + i    Top, bit 32 + i
+======  =======================  ======================
+0       506                      686
+1       505                      686
+2       506                      687
+3       505                      686
+4       506                      686
+5       506                      686
+6       505                      687
+7       506                      686
+spread  0.20%                    0.15%
+limit   5%                       5%
+======  =======================  ======================
+
+The chains whose output reaches its pin inverted are those on bits 8k + 1,
+8k + 3 and 8k + 6 of each bank k and on bits 34 and 38 of the top. The report
+gives the polarity of each chain, and writes the bit, length and polarity of
+all 40 chains to ``build/scan/pbc_top/chains.txt``, the list that the shift
+simulation through every chain (``make own-scan``) checks the final netlists
+against.
+
+5. Test protocol
+================
+
+5.1 Test ports
+--------------
+
+The test ports and the inputs that the tester holds in test are given below.
+
+==================  ===========================================================================
+Port                In shift and capture
+==================  ===========================================================================
+``clk``             test reference, 800 ps
+``test_mode``       high, held still through a test
+``scan_en``         read by the stagger controller at frame ends (section 5.4)
+``scan_in[39:0]``   chain inputs, eight for each group (section 4.2)
+``scan_out[39:0]``  chain outputs
+``cfg_clk``         held low, since the test clock mux puts the configuration registers on
+                    group 4's clock
+``rst_n``           held still, since the first register of its pipeline is a scan register
+==================  ===========================================================================
+
+5.2 Frames and slots
+--------------------
+
+The stagger controller numbers the reference edges from the first edge at which
+it samples ``test_mode`` high (edge 0). Frame n covers edges 5n + 1 to 5n + 5,
+one edge for each slot, so each group is clocked at 250 MHz. The pulses of each
+slot are given below.
+
+====  ======  ===========  =============
+Slot  Edge    Shift frame  Capture frame
+====  ======  ===========  =============
+0     5n + 1  g0, bank 0   none
+1     5n + 2  g1, bank 1   none
+2     5n + 3  g2, bank 2   none
+3     5n + 4  g3, bank 3   none
+4     5n + 5  g4, top      g0 to g4
+====  ======  ===========  =============
+
+In a shift frame the groups are clocked 800 ps apart, group 0 first. Capture on
+slot 4 puts every group's last shift edge at least 4.0 ns before the capture
+edge. After a capture, group g is clocked again 800 (g + 1) ps after the
+capture edge. Each chain shifts one bit in each shift frame, so a pattern takes
+as many shift frames as the longest chain has flops.
+
+5.3 Pattern
+-----------
+
+A pattern is applied in the steps below.
+
+1. With ``test_mode`` high, the tester applies the first bit of every chain and
+   holds ``scan_en`` high over edge 0, so the first frame shifts.
+2. It shifts as many frames as the longest chain has flops. Between 1 and 3 ns
+   after each shift pulse of group g, it applies the group's bits for the
+   group's next shift pulse. At the reference edge after each pulse of group
+   g, capture included, it strobes the group's scan outputs.
+3. During the last shift frame it lowers ``scan_en`` and holds it low over the
+   frame's last edge, so the next frame captures. Within 1 ns after that edge,
+   which is group 4's last shift pulse, it sets the functional inputs for the
+   test. They stay unchanged through the capture edge, 4 ns later, and the
+   functional outputs are strobed in the last nanosecond before it.
 4. During the capture frame it raises ``scan_en`` again and holds it over that
    frame's last edge, which is the capture edge, so the next frame shifts.
    Shifting out the response then shifts in the next pattern.
 
+Scan inputs are not sampled in a capture frame.
+
+5.4 Scan enable
+---------------
+
 The controller reads ``scan_en`` only at edge 0 and at the last edge of every
-frame, so ``scan_en`` may change anywhere in the frame before the one it
-selects. Scan inputs are not sampled in a capture frame. Group 0 shifts one
-reference edge after the capture edge, which is why the scan outputs are
-strobed one reference edge after each pulse. A chain's output must therefore
-reach its pin within 800 ps of its group's pulse.
+frame, and its registers take the clock about one insertion delay behind the
+``clk`` pin (section 2.2). The tester therefore changes ``scan_en``, against
+the ``clk`` pin, only between the first edge of the frame before the one it
+selects and 400 ps after that frame's fourth edge. For the frame after edge 5n
++ 5 this is from edge 5n + 1 to 400 ps after edge 5n + 4, which is 800 to 3,600
+ps after edge 5n, and the tester holds the value over edge 5n + 5. A change in
+the first period after edge 5n can still reach the controller's sample of that
+edge and select a frame too early.
+
+5.5 Scan outputs after a capture
+--------------------------------
+
+Group 0 is clocked again one reference period after the capture edge, which is
+why the scan outputs are strobed at the reference edge after each pulse. A
+chain's output must therefore reach its pin within 800 ps of its group's edge
+at the ``clk`` pin, a time that includes the clock's insertion delay. Sign-off
+times the scan outputs only to 3 ns after their group's edge (section 3.3), so
+this bound is not checked (section 8).
 
 6. Resets
 =========
 
-Both resets are synchronous and active low, so their clocks must run while
-they are asserted. Their minimum lengths and effects are given below.
+Both resets are synchronous and active low, so their clocks must run while they
+are asserted. Their minimum lengths, from the Flense-PBC interface datasheet,
+section 5, are given below with what follows their release.
 
 ==============  ========================  ================================================
 Reset           Minimum                   After it rises
@@ -135,69 +479,163 @@ Reset           Minimum                   After it rises
                                           stay not ready and ``STATUS.READY`` stays low
                                           until both are done.
 ``cfg_rst_n``   4 cycles of ``cfg_clk``   the configuration registers hold their reset
-                                          values, and the configuration port takes
-                                          accesses again.
+                                          values, which the core domain then applies, and
+                                          the configuration port takes accesses again.
 ==============  ========================  ================================================
 
-Either reset may be asserted alone. The Flense-PBC interface datasheet,
+The reset pipeline of ``clk`` is three registers deep, and after power-up the
+first edge only loads the enables of the group clock gates, hence the fifth
+cycle. ``cfg_rst_n`` must last until the core domain has seen the configuration
+request fall and dropped its acknowledge, about 3 cycles of ``clk``. A reset
+shorter than its minimum has no defined effect.
+
+The datasheet sets no order between the two resets. Either may be asserted
+alone or together with the other, and at any cycle of a configuration transfer.
+A transfer offered in the first cycle after a reset ends waits, since its port
+is not ready, and completes once initialisation is done. ``rst_n`` is held
+still in the test modes (section 5.1). The Flense-PBC interface datasheet,
 section 5, gives what each reset clears.
 
-7. Power
-========
+7. Power and IR drop
+====================
 
-The design is fed by VDD and VSS bumps on its M9 straps. Each rail's bumps are
-on a 50 um pitch over the whole top, and the VSS bumps are offset from the VDD
-bumps by 25 um in both directions. The positions are given with the views.
-Each bump is taken as a 16 um pad centred on a crossing of its rail's M8 and
-M9 straps, and sign-off feeds the rail at points 2 um apart along the M9
-strap under the pad.
+7.1 Grid and bumps
+------------------
 
-The static drop of each rail stays within 3% at 1.25 times the power of each
-workload, which is 2.4% at the workload's own power. The design shares it as
-1.9% for the top and 0.5% for a bank, counted from the design's own bumps. The
-cluster's supply up to the bumps is outside this share. The two workloads are
-line-rate 65-byte traffic with a read every cycle, and the shift of a 0011
-pattern through every chain at 250 MHz. Their drops are estimates, because the
-SRAMs' power is estimated.
+The design is fed by VDD and VSS bumps on its M9 straps. The M8 and M9 straps
+repeat every 10 um, and M7 straps tie M8 down to the M6 straps of the banks and
+of the top's regions. Each rail's bumps are on a 50 um pitch over the whole
+top, VDD at (25.28 + 50i, 25.28 + 50j) um and VSS at (50.28 + 50i, 50.28 + 50j)
+um for each such point inside the die, which gives 54 VDD and 45 VSS bumps.
+Each bump stands on a crossing of its rail's M8 and M9 straps, and sign-off
+takes it as a 16 um pad fed at points 2 um apart along the M9 strap under it.
+``make bumps`` writes those points (``signoff/pbc_top.bumps.toml``). The
+cluster's supply up to the bumps is outside the figures below.
 
-8. Bank partition
-=================
+7.2 Workloads and power
+-----------------------
 
-The top is built from the bank's own views, which the same Makefile builds.
-They are given below.
+The drop is figured for the two workloads of the specification, at the typical
+corner (0.70 V), where sign-off computes power. The functional workload is the
+testbench's workload run (``+test=workload``) at 833 ps, with 65-byte packets
+offered every two cycles, a read offered every cycle and each packet released
+once its descriptor is taken. The shift workload shifts 0011 through every
+chain at 250 MHz (``+test=shift +shift_only +frames=1600`` at the 800 ps
+reference), with power averaged over its second half, once the pattern fills
+the chains. Its drop is run as
+``signoff run signoff/pbc_top_shift.toml --only power,ir``, and the bank's with
+``signoff/pbc_bank_shift.toml``. The power of each level is given below, from
+run 013. The top's figure is that of the whole design, in which each bank
+counts with the power of the bank's run of the same workload. The top's shift
+run took its settings from commit b768bf5, on the same build, so that each bank
+counts with the 12.2 mW of the bank's shift run.
 
-=================  ==========================================================
-View               Content
-=================  ==========================================================
-GDS                one bank, 92 x 228 um
-LEF                abstract with stash-write pins on the south edge, read,
-                   status and scan pins on the north edge, the clock pin at the
-                   middle of the south edge, and power pins on M6. The bank
-                   uses M1 to M6 only.
-Liberty            timing model at each corner, from the functional
-                   constraints
-netlist            final Verilog
-SPEF               parasitics at each corner
-SDC                constraints of the bank for each mode
-=================  ==========================================================
+==========  =========================  =========================
+Workload    Whole design, top run      One bank, bank run
+==========  =========================  =========================
+functional  188.8 mW                   35.6 mW
+shift       63.0 mW                    12.2 mW
+==========  =========================  =========================
 
-All four copies are placed R0 in one row. In shift and capture a bank's clock
-is its group's clock, with a period of 4 ns. The top is timed with these views,
-and both levels are also timed flat.
+7.3 Static drop
+---------------
 
-9. Figures handed over
-======================
+The limit is a static drop of 3% on each rail at 1.25 times each workload's
+power. Static drop scales with current, so the limit is 2.4% at the workload's
+own power, shared as 1.9% for the top and 0.5% for a bank (Flense-PBC
+specification, section 11.2). The top's figure covers the path from the bumps
+through M9, M8 and M7 with the whole design's current, and the bank's covers
+the bank's grid from its M6 pins down to M1. The sum adds the worst point of
+each level, which need not lie one over the other, so it bounds the drop from
+above. The last column is the sum scaled by 1.25. The figures below are those
+of run 013, and they are estimates (section 7.4).
 
-Each hand-off carries the per-mode IR and stagger figures below, with their
-limits. The planned values are in the Flense-PBC specification, sections 8 and
-11, and the measured values come from the run records.
+==========  ====  =========================  =========================  =========================  =========================
+Workload    Rail  Top                        Bank                       Sum                        Sum at 1.25 x power
+==========  ====  =========================  =========================  =========================  =========================
+functional  VDD   1.22%                      0.26%                      1.48%                      1.85%
+functional  VSS   1.61%                      0.29%                      1.90%                      2.38%
+shift       VDD   1.00%                      0.19%                      1.19%                      1.49%
+shift       VSS   0.99%                      0.17%                      1.16%                      1.46%
+limit             1.9%                       0.5%                       2.4%                       3.0%
+==========  ====  =========================  =========================  =========================  =========================
 
-=======================================  ==============================
-Figure                                   Limit
-=======================================  ==============================
-IR drop, func, top and bank              1.9% and 0.5% at each rail
-IR drop, shift, top and bank             1.9% and 0.5% at each rail
-flop share of each stagger slot          30% at most
-chain lengths within each group          5% apart at most
-insertion delay from ``clk``             595 ps at most
-=======================================  ==============================
+7.4 SRAM power
+--------------
+
+The kit's SRAMs have typical views only, and the specification gives their
+power as an estimate, listed below. Each wrapper holds its macro's chip enable
+low while its group's scan enable is high, which is what the shift estimate
+assumes. With every macro active the estimates come to 65 mW, and to 3.8 mW in
+shift. The sign-off runs take each macro's functional power from its kit view,
+and in shift add the specification's 0.1 mW to what that view gives. The last
+two columns give the resulting power of one macro in run 013, as a range where
+the macros of a kind differ. Each power and drop figure that rests on them is
+an estimate.
+
+=====================  =====  ============  ===========  ========================  =========================
+Macro                  Count  Estimate,     Estimate,    Run, functional           Run, shift
+                              active        shift
+=====================  =====  ============  ===========  ========================  =========================
+``fakeram_256x128``    16     3.0 mW        0.1 mW       3.54 to 3.66 mW           0.80 mW
+``fakeram_256x64``     6      1.5 mW        0.1 mW       3.38 to 3.42 mW           0.80 mW
+``fakeram7_64x28``     16     0.5 mW        0.1 mW       3.36 to 3.37 mW           0.80 mW
+=====================  =====  ============  ===========  ========================  =========================
+
+The kit's views give each macro nearly the same power whatever its size, about
+3.4 mW active and 0.8 mW in shift, so the run's figures lie above every
+estimate.
+
+7.5 Capture
+-----------
+
+No capture workload was run, so the drop in capture is not figured. The
+testbench's shift run without ``+shift_only`` alternates blocks of 50 shift
+frames and 50 capture frames to check the frame edges, but no sign-off
+configuration takes its activity, and the specification names only the two
+workloads above. Note that the macros read and write in capture as in function,
+since the scan enable is low at the capture edge.
+
+8. Known weaknesses
+===================
+
+The known weaknesses are listed below.
+
+- Figures that rest on the SRAMs are estimates. The kit gives the macros
+  typical views only, so their timing is derated by 10% at all corners, and
+  their power is that of section 7.4. The top is signed off with the bank's
+  timing model and counts each bank with the power of the bank's run, so
+  the top's figures through a bank are estimates as well. Flat timing of both
+  levels covers the register paths across the banks' edges.
+- The top's setup closes with little margin, +37.8 ps at SS in run 013, from
+  ``rd_rsp_ready`` to the response merge's output skid register. In run 010
+  the worst path was the write bus's branch to bank 3, whose registers drive
+  the south pins of all four banks across 300 um. Placement moved that path by
+  up to 280 ps between netlists that differed in a few registers (run 009).
+- The layout repeats exactly only at the pinned thread counts of the layout
+  flow (6 for the top, 8 for the bank).
+- The size estimates of the specification are far from the design. In run 013
+  the top places 35,199 cells of its own against 16,000 planned, mostly taps
+  and repair buffers for its 512-bit buses, and a bank places 15,746 against
+  25,000.
+- The top's whole run in run 013 failed two checks on settings: the SDC
+  check took the latest input delay of ``scan_en`` in capture as 3,159 ps
+  after the mean clock arrival at SS, against an entry written from the
+  ``clk`` pin, and the record check found the whole design's power of
+  188.8 mW against 46.4 mW recorded without the banks. Both settings were
+  corrected and the top's release run on the same build gave SIGNOFF PASS (31 checks).
+- Three of the project's own checks failed on the top in run 013. The clock
+  slew reaches 87.2 ps against 65 ps on seven trunk pins at SS in func, and
+  the check misses in every mode and corner, by up to 22.2 ps. SLVT cells make
+  up 34.7% of the top's cells against at most 28%. Of the mutant proofs, the
+  one for a survivor of an earlier draw (the used bit of the descriptor queue's
+  head) and its bad input failed in run 013 on a patch that no longer fitted
+  the ingress RTL; without the patch both are undecided. Every other own check
+  passed.
+- The sign-off draws of run 013 left one surviving mutant at the top and two
+  at the bank. Each of the three is proved to change no port in func
+  (``make mutant-proofs``).
+- The 800 ps within which a scan output must reach its pin after a capture
+  (section 5.5) is not timed by sign-off.
+- No capture workload was run for power and IR drop (section 7.5).
+- The ingress-to-write bound is checked only without contention.

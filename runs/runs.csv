@@ -52,3 +52,5 @@ bank-b0,3971e64,pbc_bank,6_final,,,,,,,,"fresh build on the changed RTL: utiliza
 bank-b3,5242046,pbc_bank,6_final,50.8,,1.5,,0,2549.7,,"scan hops gathered by leaf, SLVT tree, hold margin 6 ps: utilization 54.29%, 1,009 hold buffers, mean arrival SS 182.2 ps"
 bank-m12,f004d97,pbc_bank,6_final,4.0,,7.0,,,,,"hold margin 12 ps: sign-off setup +4.0 ps, hold +7.0 ps, utilization 54.39%"
 bank-xp,f004d97,pbc_bank,6_final,,,,,,,,"*xp* barred: timing passes, utilization 54.61% against 54 +/- 0.5; rejected; uncommitted changes"
+bank-013,5546066,pbc_bank,6_final,34.1,0.0,8.3,0,0,2544.3,15746,"make signoff from a clean clone: SIGNOFF PASS, 29 checks; release run PASS; utilization 54.25%"
+top-013,5546066,pbc_top,eco,37.8,0.0,0.6,0,0,5630.0,35199,"make signoff from a clean clone: FAIL on sdc and record settings, corrected in 7453bb9 and 9188d62; release run on the same build with 9188d62: see runs/013"

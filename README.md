@@ -15,93 +15,115 @@ The specification is in `doc/` (`spec.rst`, `interface.rst`,
 
 <img src="doc/figures/pbc_top_layout.png" height="240" alt="pbc_top layout">
 
-The cluster top after routing and its ECO stage (runs/009, build of commit
-dde715b): the four banks in one row, the west column with ingress, splitter
-and allocator, the north and south strips and the east column.
+The cluster top after routing and its ECO stage, drawn by
+`make layout-images` from the clean-clone build of commit 5546066 with the
+power grid left out: the four banks (blue) in one row, the west column with
+ingress, splitter and allocator and its two map macros, the buses of the
+south and north strips, and the east column. The bank alone is drawn in
+`doc/figures/pbc_bank_layout.png`.
+
+## Release
+
+Release 1.0 is commit 9188d62. Its design, flow and constraints are those of
+commit 5546066, on which `make signoff` ran once from a clean clone with an
+empty build folder (runs/013); the two later commits change only sign-off
+settings that the first top run found wrong (the capture budget of `scan_en`
+and the top's recorded power). On that build `signoff run --release` gave
+**SIGNOFF PASS** for `pbc_bank` (commit 5546066) and SIGNOFF PASS (31 checks) for
+`pbc_top` (commit 9188d62). Later commits add the documents and records of
+these runs, the banks' shift power in the top's shift workload and the
+mutant proof script, and list the open own checks in `signoff/pending`;
+none changes the design, the flow or either level's sign-off configuration.
+`make views` on the same build gives the hand-off set.
+
+The design is **not signed off against every target**: three of the
+project's own checks fail on the same build and stand in `signoff/pending`
+with their figures and causes. The top's SLVT share is 34.7% against 28%,
+seven pins of the top's clock trunks read 66 to 87 ps of slew at SS against
+the 65 ps clock-path limit (every register's clock pin is within it), and
+the proof for a mutant that survived an earlier draw is undecided since the
+ingress RTL changed (the proofs of the current draws' survivors pass). None
+of these was attempted three times.
 
 ## Status
 
-Both levels are built from this checkout to GDS. The bank partition
-`pbc_bank` gives SIGNOFF PASS in a whole sign-off run on the frozen RTL. The
-top `pbc_top`, built on the bank's views and GDS, also gives SIGNOFF PASS in
-a whole run: timing in func, shift and capture at SS, TT and FF, IR drop,
-DRC, LVS, equivalence, crossings, the levels check on the bank's run and the
-record (runs/010). The project's own checks pass except three targets that
-stand open in `signoff/pending`: the bank's utilization (56.0% against 54%),
-the clock insertion read flat with the clock derate (611.2 ps against
-595 ps at SS), and the skew between the stagger controller's root registers
-and the far bank's registers. The design is therefore **not signed off
-against every target** of the specification. The rows below name the run
-and commit of each figure.
+Both levels are built from this checkout to GDS. In the clean-clone run
+(runs/013) the bank `pbc_bank` gave SIGNOFF PASS (29 checks), and so did its
+release run. The top's whole run there failed two checks that were settings,
+not the design: `sdc`, because the port entry for `scan_en` in capture was
+written against the `clk` pin while sign-off counts it against the
+registers' mean arrival, and `record`, because the top's power had been
+recorded from a run that left the banks' power out. Both were corrected
+(commits 7453bb9 and 9188d62) and the top's release run on the same build
+gave SIGNOFF PASS (31 checks). The own checks passed but for the three named above:
+flat timing in every mode at SS and FF (insertion 556.9 ps, skew 94.3 ps with
+the stagger controller's registers), the bank's utilization (54.25%), the
+outline, the scan report, the shift simulation of every chain, the
+four-state run, the stagger bench and the SRAM enables in shift.
+
+The table below gives each target of the specification, its limit, the
+measured figure and the run that gave it. "runs/013" is the end-to-end
+`make signoff` from a clean clone of commit 5546066.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Ingress rate, 65-byte packets | at least 983.4 lines per 1,000 cycles | 1000.0 | sign-off `bench`, runs/010, dde715b |
-| Read rate, one offered per cycle | one line per cycle across banks | 978.7 lines per 1,000 cycles | sign-off `bench`, runs/010, dde715b |
-| Ingress line to data-macro write | at most 10 cycles | 5 cycles | bench `+test=idle`, ba28b8a |
-| Read request to response, idle | at most 13 cycles | 10 cycles | sign-off `bench`, runs/010 |
-| Bank sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/010, dde715b |
-| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 31 checks | runs/010, dde715b |
-| Top setup, worst of 3 modes, SS | not negative | +4.8 ps (func) | runs/010 |
-| Top hold, worst of 3 modes, FF | not negative | +2.8 ps (func) | runs/010 |
-| Top static IR drop, functional | at most 1.9% | 1.25% (8.75 mV), SRAM power an estimate | runs/010 |
-| Top static IR drop, shift | at most 1.9% | 0.34% VDD, 0.41% VSS (estimate) | `signoff/pbc_top_shift.toml`, dde715b |
-| Bank setup and hold, 3 modes, SS/TT/FF | not negative | +10.8 ps and +9.1 ps at worst | runs/010 |
-| Bank static IR drop, functional | at most 0.5% | 0.25% (estimate) | runs/010 |
-| Bank static IR drop, shift | at most 0.5% | 0.14% VDD, 0.12% VSS (estimate) | `signoff/pbc_bank_shift.toml`, b05f9c9 |
-| Insertion delay from `clk`, flat | at most 595 ps | **611.2 ps** late at SS (571.2 ps mid), 382.9 ps at FF | `make flat-timing`, dde715b |
-| Skew across the hierarchy, flat | at most 100 ps | 69.9 ps at SS behind the root gates; **537 ps** with the controller's registers | `make flat-timing` |
-| Flat setup and hold, both levels | not negative | +11.9 ps and +9.1 ps | `make flat-timing` |
-| Port registers from their mean arrival | within 42 ps | top 19.5 ps, bank 7.7 ps | runs/010 |
-| Flops per stagger slot | at most 30% | banks 18.7% each, top 25.3% | `make scan-report`, final netlists |
-| Chain lengths in a group | within 5% | bank 505 to 506, top 686 to 687 | `make scan-report` |
-| Shift simulation, every chain | passes on final netlists | 8 bank and 40 top chains pass | `make own-scan`, dde715b |
-| No control output unknown after reset | four-state run passes | passes on RTL and final netlists | `make xcheck`, dde715b |
-| SLVT share per level | at most 28% | 0% at both levels | `make check-vt-share` |
-| Partition utilization | 54% | **56.0%** final, 53.7% placed | `make check-outline`, runs/006 |
-| Top outline and channels | 1.6:1, at most 12 um | 1.6000:1, 9.378 um | `make check-outline` |
-| Placed cells, top's own | planned 16,000 | 34,565 | runs/010 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and checked | `make views`, dde715b |
-
-RTL is frozen at commit 047d325. A later RTL change needs a reason from a
-report, a review or a failing test.
-
-Closed: specification, models, RTL, testbench, constraints by mode, the
-flow of both levels to GDS with scan stitching, clock trunks and an ECO
-stage for hold, the bank's and the top's whole sign-off runs, the shift
-workload's IR drop, flat timing and the hand-off views. Open: the three
-targets above, each in `signoff/pending` with its figure.
+| Ingress rate, 65-byte packets | at least 983.4 lines per 1,000 cycles | 1000.0 | sign-off `bench`, runs/013, 5546066 |
+| Read rate, one offered per cycle across the banks | one line per cycle | 1000.0 lines per 1,000 cycles without stash traffic; 981.4 with line-rate ingress | `+test=readrate` and `+test=workload`, runs/013 |
+| Read request to response, idle | at most 13 cycles | 10 cycles | sign-off `bench`, runs/013 |
+| Ingress line to data-macro write | at most 10 cycles | 5 cycles | bench `+test=idle` |
+| Bank sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks (also with `--release`) | runs/013, 5546066 |
+| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (31 checks) with `--release`; FAIL in `make signoff` on two settings | runs/013, 9188d62 |
+| Top setup and hold, 3 modes, SS to FF | not negative | +37.8 ps and +0.6 ps | runs/013 |
+| Bank setup and hold, 3 modes, SS to FF | not negative | +34.1 ps and +8.3 ps | runs/013 |
+| Flat setup and hold, both levels | not negative | +42.9 ps and +7.0 ps (register paths) | `make flat-timing`, runs/013 |
+| Insertion delay from `clk`, flat | at most 595 ps | 556.9 ps at SS (late, 5% derate), 384.2 ps at FF | `make flat-timing`, runs/013 |
+| Skew across the hierarchy, flat | at most 100 ps | 94.3 ps at SS, 57.4 ps at FF, the controller's registers included | `make flat-timing`, runs/013 |
+| Port registers from their mean arrival | within 42 ps | top 23.9 ps, bank 10.1 ps | sign-off `clocks`, runs/013 |
+| Clock slew, every tree pin | at most 65 ps at SS (60 ps at TT at registers) | bank 64.2 ps at worst; **top 87.2 ps** on 7 trunk pins, registers 53.8 ps | `make check-clock-slew`, runs/013 |
+| Top static IR drop, functional | at most 1.9% | 1.22% VDD, 1.61% VSS (SRAM power an estimate) | runs/013 |
+| Bank static IR drop, functional | at most 0.5% | 0.26% VDD, 0.29% VSS (estimate) | runs/013 |
+| Static IR drop, shift | top 1.9%, bank 0.5% | top 1.00% VDD, 0.99% VSS (63.0 mW); bank 0.19% VDD, 0.18% VSS (12.2 mW); estimates | `signoff/pbc_*_shift.toml`, runs/013 |
+| SRAM enables in shift | idle (0.1 mW each) | 0 enables in the shift run | `make shift-macros`, runs/013 |
+| Flops per stagger slot | at most 30% | banks 18.7% each, top 25.3% | `make scan-report`, runs/013 |
+| Chain lengths in a group | within 5% | bank 505 to 506, top 686 to 687 | `make scan-report`, runs/013 |
+| Shift simulation, every chain | passes on final netlists | 8 bank and 40 top chains pass | `make own-scan`, runs/013 |
+| SLVT share per level | at most 28% | bank 5.1%, **top 34.7%** | `make check-vt-share`, runs/013 |
+| Partition utilization | 54% | 54.25% | `make check-outline`, runs/013 |
+| Top outline and channels | 1.6:1, at most 12 um | 1.6000:1, 9.378 um | `make check-outline`, runs/013 |
+| Placed instances | about 116,000 (25,000 a bank, 16,000 top) | 98,183 (15,746 a bank, 35,199 top) | sign-off `placement`, runs/013 |
+| Synthesized cells | planned 25,000 and 16,000 instances | bank 12,529, top 21,607 | sign-off `size`, runs/013 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from the final layouts and checked complete | `make views`, runs/013 |
 
 ## Known weaknesses
 
-- The size estimates of the plan are far from the synthesized design. A bank
-  places at 16,552 instances against 25,000 even at the largest queue depth,
-  and the top needs 34,565 placed cells of its own against 16,000, mostly
-  taps and repair buffers for its 512-bit buses.
-- A release of an ID whose descriptor has not been taken waits, as the
-  datasheet states. The lifecycle model shows that such stray releases can
-  fill the release queue (now four entries) and stop the channel for a core
-  that waits on its own release (`doc/spec.rst`, section 13.1).
-- Mutants survive the final draws without a proof that no port shows them:
-  at the top a constant bit of the tag write data and a redundant term of the
-  descriptor queue's head; at the bank two of 30.
-- The top's timing closes with little margin: +4.8 ps of setup at SS on the
-  write bus's branch to bank 3, whose registers drive the south pins of all
-  four banks across 300 um. Placement moved that path by up to 280 ps
-  between netlists that differed in a few registers (runs/009).
+- The top's setup margin is small (+37.8 ps at SS) and its hold at FF smaller
+  (+0.6 ps). Runs differing in one RTL change or one setting moved the worst
+  path by up to 200 ps, most on input ports that reach clock-gate enables or
+  carry delay cells for hold (runs/012).
+- The top's repair swaps cells to SLVT for setup past the 28% share, and the
+  layout tool places *xp* cells that the top's list bars (tools/README.rst).
+- The top's clock trunks take steps of about 100 um, which leave 66 to
+  87 ps of slew at SS at seven buffer inputs.
+- The bank's hold at FF is +8.3 ps alone and reads 4 to 6 ps worse in flat
+  timing; its margin of 12 ps costs 24 ps of setup on its input ports.
+- The skew across the hierarchy uses 94.3 of its 100 ps at SS, and the
+  controller's chain of 15 buffers is sized for SS.
+- SRAM timing and power rest on typical-only views, and the top on the
+  bank's timing model; figures that use them are estimates.
+- Two top mutants and two bank mutants survive the sign-off's draws; each is
+  proved equal to the original at its ports (runs/011), in functional mode
+  only.
 - The layout repeats exactly only at the pinned thread counts (6 for the
   top, 8 for the bank).
-- Utilization of the bank rises from 53.7% after placement to 56.0% with the
-  hold buffers of the scan hops.
-- The ingress-to-write bound is checked only without contention.
 
 ## Tools
 
 The project needs the installed sign-off command `signoff` (the project's
 sign-off: only SIGNOFF PASS is signed off), OpenROAD-flow-scripts at
-`$FLOW_HOME` with the ASAP7 platform, Verilator, Python 3 and rumur for the
-models. The synthesis, place-and-route, simulation and equivalence tools and
-the step each one runs are listed in `tools/README.rst`.
+`$FLOW_HOME` with the ASAP7 platform, Verilator, Yosys with ABC for the
+mutant proofs, Python 3, rumur for the models and ImageMagick (`magick`) for
+the layout pictures. The synthesis, place-and-route, simulation and
+equivalence tools and the step each one runs are listed in `tools/README.rst`.
 
 ## Use
 
@@ -113,16 +135,17 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the bank's flow through global placement with its equivalence
 proof, floorplan check and scan report, `signoff run --early` on both
 levels, and the stagger controller's bench on good and bad inputs. On a
-clean clone it took 5 minutes 39 seconds (commit dde715b).
+clean clone of commit b4d7df7 it took 5 minutes 53 seconds.
 
 `make signoff` builds both levels to GDS, the bank's views between them and
 the top's ECO stage after them, runs the whole sign-off of each level, the
-bank first, and then the project's own checks (`make signoff-scripts`). In
-this pass the levels were built and run stage by stage from the same
-targets, as runs/009 and runs/010 tell; the one command has not been run end
-to end from a clean checkout. Other targets: `make views` (hand-off views),
+bank first, and then the project's own checks (`make signoff-scripts`).
+Other targets: `make views` (hand-off views and their completeness check),
 `make layout-images`, `make bumps` (the top's bump feed points),
-`make eco-top`, `make flat-timing`, `make stagger-check`, `make model`
-(Murphi models, outside CI), `make place-bank`, `make place-top`,
-`make scan`, `make count-flops`. The shift workload's IR drop runs as
+`make eco-top`, `make flat-timing`, `make shift-endpoints`,
+`make stagger-check`, `make shift-macros`, `make mutant-proofs`,
+`make model` (Murphi models, outside CI), `make place-bank`,
+`make place-top`, `make scan`, `make count-flops`, and the negative targets
+that show each own check failing once on the bad inputs kept in
+`tests/cases/`. The shift workload's IR drop runs as
 `signoff run signoff/pbc_top_shift.toml --only power,ir` (and the bank's).
