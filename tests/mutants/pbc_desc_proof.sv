@@ -61,7 +61,6 @@ module pbc_desc_proof (
   pbc_ingress u_ingress (
     .clk              (clk),
     .rst_n            (rst_n),
-    .scan_en          (1'b0),
     .init_done        (init_done),
     .cfg_hdr_lines    (cfg_hdr_lines),
     .cfg_base         (cfg_base),

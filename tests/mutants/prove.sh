@@ -5,7 +5,8 @@
 # usage: tests/mutants/prove.sh [OUT_DIR]
 # Each proof runs in a folder of its own under OUT_DIR. A proof passes only
 # when the prover shows that every assertion holds, and a run on a bad input
-# only when it finds a trace that breaks one; a proof left undecided fails.
+# only when it finds a trace that breaks one; a proof left undecided fails,
+# as does one whose harness does not elaborate.
 # Both copies of a design start with registers and memories at 0 and with
 # rst_n low in the first cycle, and scan_en is held at 0.
 set -u
@@ -59,7 +60,9 @@ prove() {
     timeout 3600 yosys-abc -c "read_aiger $dir/$name.aig; fold; strash; print_stats; dprove -v -T 1800" \
       > "$dir/abc.log" 2>&1
   fi
-  if grep -q 'Networks are equivalent' "$dir/abc.log" 2>/dev/null; then
+  if [ ! -f "$dir/$name.aig" ]; then
+    status="NOT BUILT"
+  elif grep -q 'Networks are equivalent' "$dir/abc.log" 2>/dev/null; then
     status=PASS
   elif grep -qi 'Networks are not equivalent' "$dir/abc.log" 2>/dev/null; then
     status=FAIL
@@ -90,7 +93,7 @@ prove_read() {
 prove_desc() {
   ingress=$(patched "$OUT/$1" ingress "$RTL/pbc_ingress.sv")
   mutant=$(patched "$OUT/$1" desc_mutant "$RTL/pbc_desc.sv" "$3")
-  prove "$1" "$2" pbc_desc_proof "" $GATE "$ingress" "$RTL/pbc_desc.sv" "$mutant" "$PROOFS/pbc_desc_proof.sv"
+  prove "$1" "$2" pbc_desc_proof "" "$ingress" "$RTL/pbc_desc.sv" "$mutant" "$PROOFS/pbc_desc_proof.sv"
 }
 
 # ===============================================================
