@@ -14,7 +14,8 @@ architecture was then changed as stated below. Rows R14 to R19 come from a
 review of the changed architecture. Rows R20 to R22 are faults that the first
 full pass through the design showed, and the architecture was changed for them
 in the same way. Rows R23 to R26 come from an independent review of those
-three changes, given the requirements and the changes alone.
+three changes, given the requirements and the changes alone. Row R27 is a
+fault that layout showed after the first release.
 
 1. Findings
 ===========
@@ -286,3 +287,15 @@ flow and sign-off runs are recorded with the other runs.
      - Sinks that take the enable inverted stay on the register's QN, and the
        script names their count.
      - The top's flow (4 sinks on QN).
+   * - R27
+     - The in-flight count added the take, which comes late from the
+       ingress's handshake with the tail buffer (``tail_ready``, 375 ps after
+       the clock), through a chain of six full adders. Setup at SS then
+       depended on whether the layout tool's repair rebuilt that chain: it
+       met by 91 ps where it did, and missed by 38 to 57 ps in three layouts
+       where it did not.
+     - minor
+     - Both counts, with and without the take, are formed ahead of it, and
+       the take only selects one.
+     - The testbench, the equivalence check of the top's netlists and the
+       top's sign-off (run 014).

@@ -134,13 +134,21 @@ module pbc_alloc (
   end
 
   // IDs in flight, for the BASE change
+  // The take comes late, from the ingress's handshake with the tail
+  // buffer, so both counts are formed ahead of it and the take only
+  // selects one.
   logic [9:0] in_flight_q;
+  logic [9:0] in_flight_kept;
+  logic [9:0] in_flight_taken;
+
+  assign in_flight_kept  = in_flight_q - 10'(release_done_q);
+  assign in_flight_taken = in_flight_q + 10'(!release_done_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_flight_q <= '0;
     end else begin
-      in_flight_q <= in_flight_q + 10'(id_take) - 10'(release_done_q);
+      in_flight_q <= id_take ? in_flight_taken : in_flight_kept;
     end
   end
 
