@@ -70,28 +70,34 @@ export TNS_END_PERCENT  = 100
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
 
 # Clock tree
-# The trunks are built by script ahead of the tree, in SLVT BUFx16f, on
-# twice the width and spacing of M4 to M7, which the router lays on M6 and
-# M7. A step of about 100 um costs about 35 ps at SS and keeps the slew
-# under 45 ps; trunks of five LVT BUFx12 steps on M5 took about 130 ps more
-# to the banks' pins. Each bank trunk is 510 um long in five steps, and the
+# The trunks are built by script ahead of the tree, in SLVT BUFx16f, at
+# twice the spacing of M4 to M7, which the router lays on M6 and M7. A
+# step of 100 um of the least width took up to 84 ps of slew at SS once
+# routed between neighbours, against the 65 ps limit, and steps of 85 um
+# keep it near 60. Each bank trunk is 510 um long in six steps, and the
 # nearer trunks fold back on their lanes. Four steps of 410 um brought the
 # banks' registers 50 ps ahead of the top's once the bank's tree had become
-# faster, which cost the write bus to bank 3 its setup. The controller's
-# branch is a trunk of the same cell, length and steps on a lane of its
-# own, then a chain of buffers beside the controller's registers that
-# brings them to the leaves' middle at SS. The top's trunk runs 170 um in
-# two steps to the tap in the south strip, and the tree builder makes the
-# top's tree behind the tap in LVT: with SLVT buffers it left 26 clock pins
-# over the slew limit, with LVT one. A second trunk and tap for the east
-# column took the top's registers 60 ps later at SS and was dropped. Timing
-# is repaired once the port budgets have been set again against the tree.
+# faster, which cost the write bus to bank 3 its setup; six steps brought
+# them 14 ps ahead of five, and a buffer at each trunk's end takes them
+# back. The controller's branch is a trunk of the same cell, length and
+# steps on a lane of its own, then a chain of buffers beside the
+# controller's registers that brings them to the leaves' middle at SS. The
+# top's trunk runs 170 um in two steps to the tap in the south strip, and
+# the tree builder makes the top's tree behind the tap in LVT: with SLVT
+# buffers it left 26 clock pins over the slew limit, with LVT one. The tree
+# builder moves the tap's buffer to the tree's root, and the hook after it
+# sets the trunk's last buffer midway. A tap held in place got one more
+# level of tree and took the top's registers 30 ps later. A second trunk
+# and tap for the east column took them 60 ps later at SS and was dropped.
+# Timing is repaired once the port budgets have been set again against the
+# tree.
 export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
 export CLOCK_TRUNK_LENGTH = 510
-export CLOCK_TRUNK_STEPS = 5
+export CLOCK_TRUNK_STEPS = 6
+export CLOCK_TRUNK_TAIL = 1
 export CLOCK_TRUNK_LANES = 8.1 12.15 16.2 20.25 24.3
 export CLOCK_CONTROLLER_LANE = 4.05
-export CLOCK_CONTROLLER_TAIL = 15
+export CLOCK_CONTROLLER_TAIL = 16
 export CLOCK_TOP_TRUNK_LENGTH = 170
 export CLOCK_TOP_TRUNK_STEPS = 2
 export CLOCK_TAP_X      = 150
@@ -111,7 +117,7 @@ export SCAN_ENABLE_CELL = BUFx12_ASAP7_75t_L
 export SCAN_ENABLE_STEP = 100
 export SCAN_ENABLE_REGION = 40
 export SCAN_ENABLE_FANOUT = 64
-export POST_CTS_TCL     = $(FLOW_DIR)/scripts/top_scan_enable.tcl
+export POST_CTS_TCL     = $(FLOW_DIR)/scripts/top_clock_tap.tcl
 
 # Global route
 # The stock repair after global routing starts with a repair of slew, load

@@ -154,6 +154,13 @@ for {set group 0} {$group < 4} {incr group} {
   set end [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
     [expr {[$pin_box yMin] / double($dbu) - 2.16}]]
   set net [gate_trunk $group $end $trunk_length $::env(CLOCK_TRUNK_STEPS)]
+
+  # Buffers at the trunk's end bring the bank's registers level with the
+  # top's.
+  for {set step 0} {$step < $::env(CLOCK_TRUNK_TAIL)} {incr step} {
+    lappend trunk_nets $net
+    set net [trunk_buffer clock_trunk${group}_tail$step $end $net]
+  }
   lappend trunk_nets $net
   $bank_pin connect $net
 }
@@ -257,8 +264,12 @@ detailed_placement
 # The tree builder and repair keep the root and the trunks as built. The
 # tree builder then makes the rest of the tree, behind the tap and the
 # clock gates, as one balanced tree.
-# The trunks run mostly on M6 and M7, at twice the width and spacing.
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# The trunks run mostly on M6 and M7, at twice the spacing. The router
+# keeps no wider rule on M4 to M7 (it writes such wires at the least width
+# as tapers, without their spacing), and the trunks' neighbours at the
+# least spacing had doubled their capacitance and taken their slew to
+# 84 ps at SS.
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 
 set_dont_touch [get_nets [$clock_net getName]]
 foreach net $trunk_nets {
