@@ -298,10 +298,11 @@ while {[llength $waiting]} {
 
 # Ends the repair left (RSZ-0064)
 # Each gets a delay cell at its own pin, where its setup slack allows one.
-# The cells mend a few leftovers; more than that points at the constraints
-# or the margins, so the ECO stops.
+# The cells mend a few dozen leftovers (29 to 33 once the top's trunks had
+# six steps); more than 40 points at the constraints or the margins, so the
+# ECO stops.
 set delay_cell $::env(ECO_DELAY_CELL)
-set most_delay_cells 20
+set most_delay_cells 40
 for {set round 1} {$round <= 3} {incr round} {
   set inserted 0
   set pins [hold_short_ends]
@@ -338,13 +339,14 @@ if {[llength $misses]} {
 # ===============================================================
 # Legalization
 # ===============================================================
-# Only resized cells may move. The repair nudges a few neighbours of its
-# buffers by a site or two, so every unchanged cell goes back to its place
-# first. The unchanged cells and the new ones, which stand on free sites,
-# are locked around the legalizer and return to PLACED after it.
+# Only resized and new cells may move. The repair nudges a few neighbours
+# of its buffers by a site or two, so every unchanged cell goes back to its
+# place first. The unchanged cells are locked around the legalizer and
+# return to PLACED after it. The new cells stand on free sites and mostly
+# stay, but one of 1,122 overlapped another new cell once.
 set added    {}
 set resized  {}
-set locked   $settled
+set locked   {}
 set restored 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
