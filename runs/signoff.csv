@@ -27,17 +27,17 @@ pbc_top,bench_read_lines_per_kcycle_uncontended,1000
 pbc_top,bench_tail_latency_idle_cycles,3
 pbc_top,bench_workload_end_ns,9398.9
 pbc_top,bench_workload_start_ns,1068.9
-pbc_top,cell_area_um2,5629.99
+pbc_top,cell_area_um2,5665.66
 pbc_top,core_area_um2,126279
 pbc_top,die_area_um2,127862
 pbc_top,excepted_endpoints,18320
 pbc_top,exceptions,22
-pbc_top,hold_slack_ns,0.000642
+pbc_top,hold_slack_ns,0.00892
 pbc_top,max_delays_ns,5.633
 pbc_top,multicycles,24
 pbc_top,period_ns,0.833
-pbc_top,power_mw,188.78
-pbc_top,setup_slack_ns,0.037833
-pbc_top,synth_cells,21607
-pbc_top,timed_endpoints,49806
-pbc_top,wire_length_um,851369
+pbc_top,power_mw,186.09
+pbc_top,setup_slack_ns,0.02009
+pbc_top,synth_cells,21646
+pbc_top,timed_endpoints,49799
+pbc_top,wire_length_um,843708
