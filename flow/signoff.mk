@@ -197,6 +197,31 @@ $(FLAT_RUNS): flat-timing-%:
 .PHONY: $(FLAT_RUNS)
 
 # ===============================================================
+# Split of the clock's path at the banks' pins
+# ===============================================================
+# A record, not a check: the clock's arrival at each bank's pin at each
+# corner, from the top's sign-off netlist and parasitics with the bank's
+# timing models
+SPLIT_CORNERS := slow typical fast
+SPLIT_RUNS    := $(SPLIT_CORNERS:%=clock-split-%)
+SPLIT_SPEF_slow    := SS
+SPLIT_SPEF_typical := TT
+SPLIT_SPEF_fast    := FF
+
+clock-split:
+	$(MAKE) --no-print-directory -k $(SPLIT_RUNS)
+
+$(SPLIT_RUNS): clock-split-%:
+	@mkdir -p $(OWN_BUILD)/clock_split
+	SPLIT_CORNER=$(SPLIT_SPEF_$*) SPLIT_NETLIST=$(OWN_NETLIST_top) SPLIT_SPEF=$(OWN_SPEF_top_$*) \
+	  SPLIT_SDC=$(OWN_SDC_DIR)/pbc_top_func.sdc SPLIT_LIBS='$(OWN_LIBS_top_$*)' \
+	  $(PNR_EXE) -no_init -no_splash -exit -threads 2 $(FLOW_ROOT)/scripts/clock_split.tcl \
+	  > $(OWN_BUILD)/clock_split/$*.log 2>&1 || { tail -5 $(OWN_BUILD)/clock_split/$*.log; exit 1; }
+	@grep '^split ' $(OWN_BUILD)/clock_split/$*.log
+
+.PHONY: clock-split $(SPLIT_RUNS)
+
+# ===============================================================
 # Clock-tree slew
 # ===============================================================
 # One session for each level, mode and corner, named LEVEL-MODE-CORNER.
