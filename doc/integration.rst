@@ -21,10 +21,10 @@ specification. Each measured figure names the run that gave it.
 
 ``make views`` builds the views of both levels from a clean checkout into
 ``build/views/pbc_top`` and ``build/views/pbc_bank``, the top's from its layout
-after the ECO stage. The views handed over are those of run 013, the sign-off
-of commit 5546066 from a clean clone. In that run the bank passed sign-off and
-the top did not (section 8). The corners are given below, and all three use the
-kit's one set of extraction rules.
+after the ECO stage. The views handed over are those of run 014, the sign-off
+of commit 5d626c1 from a clean clone, in which both levels passed their release
+runs. The corners are given below, and all three use the kit's one set of
+extraction rules.
 
 ======  ===========  =======  ===========
 Corner  File name    Supply   Temperature
@@ -128,20 +128,21 @@ are given below.
 =================  =======================================  ===================================================
 Part               Cells                                    Length
 =================  =======================================  ===================================================
-bank trunks (4)    SLVT ``BUFx16f_ASAP7_75t_SL``, at the    510 um in five steps of about 100 um, the nearer
-                   root gate and at the end of each step    trunks folded back on their lanes
-top trunk          as a bank trunk                          170 um in two steps, to a tap in the south strip
-                                                            150 um from the west edge
+bank trunks (4)    SLVT ``BUFx16f_ASAP7_75t_SL``, at the    510 um in six steps of about 85 um, the nearer
+                   root gate, at the end of each step and   trunks folded back on their lanes
+                   one more at the bank's pin
+top trunk          as a bank trunk                          170 um in two steps, to the tap at the root of
+                                                            the top tree, its last buffer midway to the tap
 top tree           LVT ``BUFx12``, ``BUFx16f`` and          built behind the tap and the clock gates as one
                    ``BUFx24``                               balanced tree
-controller branch  as a bank trunk, then 15 buffers         as a bank trunk, on a separate lane
+controller branch  as a bank trunk, then 16 buffers         as a bank trunk, on a separate lane
                    beside the controller's registers
 bank tree          SLVT ``BUFx16f`` and ``BUFx24``, SLVT    from the bank's ``clk`` pin at the middle of its
                    clock gates                              south edge
 =================  =======================================  ===================================================
 
-The trunks run mostly on M6 and M7, under a non-default rule of twice the width
-and spacing. The four bank trunks have the same length, cells and steps, and
+The trunks run mostly on M6 and M7, at the least width under a non-default rule
+of twice the spacing. The four bank trunks have the same length, cells and steps, and
 the length of the top's trunk brings the top's registers level with the banks'.
 The controller's registers are registers of ``clk`` like any other and fall
 under the 100 ps skew target (Flense-PBC design review, R22). Their branch
@@ -150,7 +151,8 @@ the middle of the leaves at SS. The root gates still take the clock at the
 root, and their enables have a whole reference period from the controller's
 registers. The slew at each pin of the clock trees is held to 65 ps (Flense-PBC
 specification, section 10.1), which ``make check-clock-slew`` measures at each
-level, mode and corner. In run 013 the top's trunks exceed it (section 8).
+level, mode and corner. In run 014 every pin meets it at both levels, the
+closest being a register clock pin of the top at 58.5 ps at SS.
 
 ``cfg_clk`` (10 ns, asynchronous to ``clk``) enters on the north edge. Its port
 registers lie within 500 ps of their mean arrival.
@@ -158,7 +160,7 @@ registers lie within 500 ps of their mean arrival.
 2.2 Insertion and skew
 ----------------------
 
-The figures below are those of mode func in run 013, from the flat timing of
+The figures below are those of mode func in run 014, from the flat timing of
 both levels (``make flat-timing``, with ``OWN_CORNERS='slow typical fast'`` for
 TT) and the sign-off run of the top. Insertion is
 the latest arrival at a register or macro clock pin from the ``clk`` pin, with
@@ -172,20 +174,20 @@ cluster balances its neighbours against the midpoint and that mean arrival.
 ==================================  =======================  =======================  =======================  ======
 Figure                              SS                       TT                       FF                       Limit
 ==================================  =======================  =======================  =======================  ======
-insertion, late                     556.9 ps                 436.3 ps                 384.2 ps                 595 ps
-insertion, midpoint                 515.9 ps                 405.8 ps                 358.1 ps
-skew across the hierarchy           94.3 ps                  63.8 ps                  57.4 ps                  100 ps
-mean arrival at port registers      492.9 ps                 383.9 ps                 323.4 ps
-port registers from that mean       22.5 ps                  16.4 ps                  14.6 ps                  42 ps
+insertion, late                     519.5 ps                 413.8 ps                 360.8 ps                 595 ps
+insertion, midpoint                 480.5 ps                 383.8 ps                 335.4 ps
+skew across the hierarchy           57.3 ps                  44.6 ps                  45.2 ps                  100 ps
+mean arrival at port registers      470.6 ps                 363.8 ps                 304.9 ps
+port registers from that mean       18.4 ps                  15.2 ps                  13.4 ps                  42 ps
 ==================================  =======================  =======================  =======================  ======
 
 2.3 Trunk and bank tree
 -----------------------
 
 The path to a bank's registers splits at the bank's ``clk`` pin, as given below
-for run 013. A trunk's figure is the mean of the early and late arrivals at the
+for run 014. A trunk's figure is the mean of the early and late arrivals at the
 bank's pin from the ``clk`` pin, timed on the top's final netlist and
-parasitics with the bank's timing models. The bank's part is the mean latency
+parasitics with the bank's timing models (``make clock-split``). The bank's part is the mean latency
 from its pin to its boundary registers, from the bank's sign-off run. The
 bank's timing model carries that latency as the clock tree path of its ``clk``
 pin.
@@ -193,16 +195,17 @@ pin.
 =============================================  ======================  ======================  ======================
 Segment                                        SS                      TT                      FF
 =============================================  ======================  ======================  ======================
-``clk`` pin to ``u_bank0/clk``                 278.8 ps                227.1 ps                199.4 ps
-``clk`` pin to ``u_bank1/clk``                 263.5 ps                213.1 ps                186.5 ps
-``clk`` pin to ``u_bank2/clk``                 307.3 ps                252.5 ps                223.0 ps
-``clk`` pin to ``u_bank3/clk``                 285.6 ps                233.0 ps                205.1 ps
+``clk`` pin to ``u_bank0/clk``                 265.9 ps                211.0 ps                182.5 ps
+``clk`` pin to ``u_bank1/clk``                 289.1 ps                231.1 ps                200.8 ps
+``clk`` pin to ``u_bank2/clk``                 279.2 ps                222.5 ps                193.0 ps
+``clk`` pin to ``u_bank3/clk``                 281.3 ps                224.1 ps                194.3 ps
 bank's ``clk`` pin to its boundary registers   190.9 ps                152.0 ps                132.0 ps
 =============================================  ======================  ======================  ======================
 
-Although the four trunks are built alike, they do not match. Bank 2's pin takes
-the clock last and bank 1's first, 43.8 ps apart at SS, 39.4 ps at TT and
-36.5 ps at FF. The skew of section 2.2 includes that spread.
+Although the four trunks are built alike, they do not match. Bank 1's pin takes
+the clock last and bank 0's first, 23.2 ps apart at SS, 20.0 ps at TT and
+18.3 ps at FF (43.8 ps at SS in run 013, with five steps of 100 um). The skew of
+section 2.2 includes that spread.
 
 3. Ports
 ========
@@ -329,7 +332,7 @@ its driver and a load of 5 fF.
 ---------------
 
 Each stagger slot clocks one group. The flops of each slot are given below,
-from the scan report (``make scan-report``) on the final netlists of run 013.
+from the scan report (``make scan-report``) on the final netlists of run 014.
 The four banks are copies of one netlist, so they share one figure. The stagger
 controller's 12 registers belong to no group and are left out of the shares.
 
@@ -525,16 +528,15 @@ reference), with power averaged over its second half, once the pattern fills
 the chains. Its drop is run as
 ``signoff run signoff/pbc_top_shift.toml --only power,ir``, and the bank's with
 ``signoff/pbc_bank_shift.toml``. The power of each level is given below, from
-run 013. The top's figure is that of the whole design, in which each bank
-counts with the power of the bank's run of the same workload. The top's shift
-run took its settings from commit b768bf5, on the same build, so that each bank
-counts with the 12.2 mW of the bank's shift run.
+run 014. The top's figure is that of the whole design, in which each bank
+counts with the power of the bank's run of the same workload (12.2 mW in
+shift).
 
 ==========  =========================  =========================
 Workload    Whole design, top run      One bank, bank run
 ==========  =========================  =========================
-functional  188.8 mW                   35.6 mW
-shift       63.0 mW                    12.2 mW
+functional  186.1 mW                   35.6 mW
+shift       61.8 mW                    12.2 mW
 ==========  =========================  =========================
 
 7.3 Static drop
@@ -548,15 +550,15 @@ through M9, M8 and M7 with the whole design's current, and the bank's covers
 the bank's grid from its M6 pins down to M1. The sum adds the worst point of
 each level, which need not lie one over the other, so it bounds the drop from
 above. The last column is the sum scaled by 1.25. The figures below are those
-of run 013, and they are estimates (section 7.4).
+of run 014, and they are estimates (section 7.4).
 
 ==========  ====  =========================  =========================  =========================  =========================
 Workload    Rail  Top                        Bank                       Sum                        Sum at 1.25 x power
 ==========  ====  =========================  =========================  =========================  =========================
-functional  VDD   1.22%                      0.26%                      1.48%                      1.85%
-functional  VSS   1.61%                      0.29%                      1.90%                      2.38%
-shift       VDD   1.00%                      0.19%                      1.19%                      1.49%
-shift       VSS   0.99%                      0.17%                      1.16%                      1.46%
+functional  VDD   1.28%                      0.26%                      1.54%                      1.93%
+functional  VSS   1.66%                      0.29%                      1.95%                      2.44%
+shift       VDD   1.00%                      0.19%                      1.19%                      1.48%
+shift       VSS   1.02%                      0.18%                      1.19%                      1.49%
 limit             1.9%                       0.5%                       2.4%                       3.0%
 ==========  ====  =========================  =========================  =========================  =========================
 
@@ -569,7 +571,7 @@ low while its group's scan enable is high, which is what the shift estimate
 assumes. With every macro active the estimates come to 65 mW, and to 3.8 mW in
 shift. The sign-off runs take each macro's functional power from its kit view,
 and in shift add the specification's 0.1 mW to what that view gives. The last
-two columns give the resulting power of one macro in run 013, as a range where
+two columns give the resulting power of one macro in run 014, as a range where
 the macros of a kind differ. Each power and drop figure that rests on them is
 an estimate.
 
@@ -607,34 +609,35 @@ The known weaknesses are listed below.
   timing model and counts each bank with the power of the bank's run, so
   the top's figures through a bank are estimates as well. Flat timing of both
   levels covers the register paths across the banks' edges.
-- The top's setup closes with little margin, +37.8 ps at SS in run 013, from
-  ``rd_rsp_ready`` to the response merge's output skid register. In run 010
-  the worst path was the write bus's branch to bank 3, whose registers drive
-  the south pins of all four banks across 300 um. Placement moved that path by
-  up to 280 ps between netlists that differed in a few registers (run 009).
+- The top's setup closes with little margin, +20.1 ps at SS in run 014, from
+  ``rd_req_addr[22]`` to the read dispatcher's request register. Its hold at
+  FF was 3.6 ps before the ECO stage, under that stage's 10 ps margin, and the
+  stage's hold repair put two buffers on the path, which cost 76 ps at SS for
+  6.4 ps of hold at FF: the stage loads the fast corner alone and keeps its
+  cells off paths with less than 200 ps of setup slack at FF only. The paths
+  from ``tail_ready`` to the ingress's first registers come next, at +20.7 to
+  +21.6 ps, since the delay cells that the stage puts at those registers' D
+  pins for hold from ``ing_tdata`` delay the paths from ``tail_ready`` as
+  well. In run 010 the worst
+  path was the write bus's branch to bank 3, and placement moved that path
+  by up to 280 ps between netlists that differed in a few registers (run 009).
 - The layout repeats exactly only at the pinned thread counts of the layout
   flow (6 for the top, 8 for the bank).
-- The size estimates of the specification are far from the design. In run 013
-  the top places 35,199 cells of its own against 16,000 planned, mostly taps
+- The size estimates of the specification are far from the design. In run 014
+  the top places 35,200 cells of its own against 16,000 planned, mostly taps
   and repair buffers for its 512-bit buses, and a bank places 15,746 against
   25,000.
-- The top's whole run in run 013 failed two checks on settings: the SDC
-  check took the latest input delay of ``scan_en`` in capture as 3,159 ps
-  after the mean clock arrival at SS, against an entry written from the
-  ``clk`` pin, and the record check found the whole design's power of
-  188.8 mW against 46.4 mW recorded without the banks. Both settings were
-  corrected and the top's release run on the same build gave SIGNOFF PASS (31 checks).
-- Three of the project's own checks failed on the top in run 013. The clock
-  slew reaches 87.2 ps against 65 ps on seven trunk pins at SS in func, and
-  the check misses in every mode and corner, by up to 22.2 ps. SLVT cells make
-  up 34.7% of the top's cells against at most 28%. Of the mutant proofs, the
-  one for a survivor of an earlier draw (the used bit of the descriptor queue's
-  head) and its bad input failed in run 013 on a patch that no longer fitted
-  the ingress RTL; without the patch both are undecided. Every other own check
-  passed.
-- The sign-off draws of run 013 left one surviving mutant at the top and two
+- The top's whole run in run 014 failed the record check alone: the setup
+  slack recorded from run 013 (+37.8 ps) was more than the check's tolerance
+  above the run's +20.1 ps. The record was set to the run's figures and the
+  top's release run on the same build gave SIGNOFF PASS (31 checks).
+- The highest static drop, 1.66% on VSS in the functional workload, lies at
+  the stagger controller's chain of 16 clock buffers in the southwest corner,
+  within the top's share of 1.9%.
+- The sign-off draws of run 014 left one surviving mutant at the top and two
   at the bank. Each of the three is proved to change no port in func
-  (``make mutant-proofs``).
+  (``make mutant-proofs``), as is the survivor of an earlier draw at the
+  descriptor queue's head.
 - The 800 ps within which a scan output must reach its pin after a capture
   (section 5.5) is not timed by sign-off.
 - No capture workload was run for power and IR drop (section 7.5).

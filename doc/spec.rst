@@ -43,15 +43,15 @@ instances per bank and 16,000 of the top's own, about 116,000 in all. The
 parameter ``RSP_QUEUE_DEPTH`` (1 to 3, planned 2) moves the bank's size most
 and is set to 3, the largest that section 8.2 allows.
 
-The size as built is given below, from the final layouts of the clean-clone run (runs/013),
-counting every placed instance but fillers, taps and decaps.
+The size as built is given below, from the final layouts of the clean-clone run
+(runs/014), counting every placed instance but fillers, taps and decaps.
 
 =================  ===========  ===============
 Level              Planned      Placed
 =================  ===========  ===============
 bank, each         25,000       15,746
-top, its own       16,000       35,199
-all                116,000      98,183
+top, its own       16,000       35,200
+all                116,000      98,184
 =================  ===========  ===============
 
 The bank is smaller than planned because its SEC-DED, tag and queue logic
@@ -677,35 +677,44 @@ carry power.
 The clock enters at the southwest corner. A root buffer beside the ``clk``
 pin drives the five root gates of ``pbc_stagger`` and the controller's own
 branch. Every trunk is built by script ahead of the tree builder, in SLVT
-``BUFx16f`` cells on wires of twice the width and spacing of M4 to M7, which
-the router lays mostly on M6 and M7. The trunks and taps are listed below.
+``BUFx16f`` cells on wires of the least width at twice the spacing of M4 to M7,
+which the router lays mostly on M6 and M7. A rule of twice the width as well
+was tried: the router keeps no wider rule on these layers and wrote those
+wires at the least width all the same. The trunks and taps are listed below.
 
-=====================  ========================================  ==========  =====
+=====================  ========================================  ==========  ===========
 Trunk                  From, to                                  Length      Steps
-=====================  ========================================  ==========  =====
-bank 0 to bank 3       root gate g, to bank g's clock pin        510 um      5
+=====================  ========================================  ==========  ===========
+bank 0 to bank 3       root gate g, to bank g's clock pin        510 um      6, then one
+                                                                             buffer at
+                                                                             the pin
 top                    root gate 4, to the tap in the south      170 um      2
                        strip
-controller             root buffer, to the controller's          510 um      5
-                       registers, then 15 buffers
-=====================  ========================================  ==========  =====
+controller             root buffer, to the controller's          510 um      6, then 16
+                       registers                                             buffers
+=====================  ========================================  ==========  ===========
 
 The four bank trunks have the same length, cell and steps, so they match at
 every corner, and the nearer ones run east past their bank and fold back on
-their lanes. A step of about 100 um on M6 costs about 35 ps at SS and keeps the
-slew under 45 ps; trunks of five LVT ``BUFx12`` steps on M5 took about 130 ps
-more to the banks' pins. Each bank's own tree is built of SLVT ``BUFx16f`` and
-``BUFx24`` with its clock gates in SLVT, which takes its registers about
-180 ps behind its clock pin at SS.
+their lanes. A step of about 85 um costs about 35 ps at SS. Steps of 100 um at
+the least width took up to 84 ps of slew at SS at the next buffer where they
+ran between neighbours, over the 65 ps limit of section 10.1; steps of 85 um
+keep every trunk pin within it. Trunks of five LVT ``BUFx12`` steps on M5 took
+about 130 ps more to the banks' pins. Each bank's own tree is built of SLVT
+``BUFx16f`` and ``BUFx24`` with its clock gates in SLVT, which takes its
+registers about 180 ps behind its clock pin at SS.
 
 The tree builder makes the top's tree behind the tap, in LVT buffers, since
-with SLVT buffers it left 26 clock pins over the slew limit. Its 22 levels
-bring the top's registers to about 535 ps at SS. The bank trunks have five
-steps rather than four, which would reach the banks' pins 40 ps sooner,
-because the bank's own tree became 55 ps faster and its registers would then
-lead the top's by more than the skew target allows. A trunk and tap of their
-own for the east column's port registers were tried and dropped: they took
-the top's registers 60 ps later.
+with SLVT buffers it left 26 clock pins over the slew limit. It moves the tap's
+buffer to the root of that tree, about 80 um west of where the trunk ends,
+which left the tap on a wire of 176 um and 87 ps of slew at SS. A step after
+the tree therefore sets the trunk's last buffer midway between the buffer
+before it and the tap. A tap held in place gave the tree one more level and took the top's
+registers 30 ps later. The bank trunks have six steps and a buffer at the
+bank's pin rather than five steps, because six steps brought the banks'
+registers 14 ps ahead of five and the buffer at the end takes them back to the
+middle of the top's. A trunk and tap of their own for the east column's port
+registers were tried and dropped: they took the top's registers 60 ps later.
 
 The stagger controller's registers are registers of ``clk`` like any other,
 and the skew target covers them. Their branch is a trunk built like a bank's,
@@ -715,26 +724,30 @@ root gates keep the root, so their enables have one reference period less the
 insertion delay for setup (about 200 ps at SS), and the group scan enable is
 launched from a clock balanced with the leaves (section 7.3).
 
-The split of the insertion delay from the ``clk`` pin is given below, from
-flat timing of both levels.
+The split of the insertion delay from the ``clk`` pin is given below. The
+trunks' part is from ``make clock-split``, which times the top's sign-off
+netlist and parasitics with the bank's timing models, the bank's part from the
+bank's sign-off run, and the latest register and the skew from flat timing of
+both levels (``make flat-timing``).
 
 ===============================  ========  ========  ========
 Part                             SS        TT        FF
 ===============================  ========  ========  ========
-top trunk to bank 0's pin        278.8 ps  227.1 ps  199.4 ps
-top trunk to bank 1's pin        263.5 ps  213.1 ps  186.5 ps
-top trunk to bank 2's pin        307.3 ps  252.5 ps  223.0 ps
-top trunk to bank 3's pin        285.6 ps  233.0 ps  205.1 ps
+top trunk to bank 0's pin        265.9 ps  211.0 ps  182.5 ps
+top trunk to bank 1's pin        289.1 ps  231.1 ps  200.8 ps
+top trunk to bank 2's pin        279.2 ps  222.5 ps  193.0 ps
+top trunk to bank 3's pin        281.3 ps  224.1 ps  194.3 ps
 bank pin to its registers, mean  190.9 ps  152.0 ps  132.0 ps
-latest register, late            556.9 ps  436.3 ps  384.2 ps
-skew, controller included        94.3 ps   63.8 ps   57.4 ps
+latest register, late            519.5 ps  413.8 ps  360.8 ps
+skew, controller included        57.3 ps   44.6 ps   45.2 ps
 ===============================  ========  ========  ========
 
 The trunk figures are the mean of early and late arrival, and the latest
 register takes the late arrival with the 5% derate. The four trunks differ
-by up to 44 ps, bank 2's being the latest, although they have one length,
-cell and step count; the cause was not studied. All figures are from the
-clean-clone run (runs/013).
+by up to 23 ps, bank 1's being the latest, although they have one length,
+cell and step count; with five steps of 100 um they differed by 44 ps. The
+cause of the rest was not studied. All figures are from the clean-clone run
+(runs/014).
 
 The registers on port paths must also lie within 5% of the period of their
 clock from their mean arrival at every corner, which is 42 ps for ``clk`` and

@@ -54,3 +54,8 @@ bank-m12,f004d97,pbc_bank,6_final,4.0,,7.0,,,,,"hold margin 12 ps: sign-off setu
 bank-xp,f004d97,pbc_bank,6_final,,,,,,,,"*xp* barred: timing passes, utilization 54.61% against 54 +/- 0.5; rejected; uncommitted changes"
 bank-013,5546066,pbc_bank,6_final,34.1,0.0,8.3,0,0,2544.3,15746,"make signoff from a clean clone: SIGNOFF PASS, 29 checks; release run PASS; utilization 54.25%"
 top-013,5546066,pbc_top,eco,37.8,0.0,0.6,0,0,5630.0,35199,"make signoff from a clean clone: FAIL on sdc and record settings, corrected in 7453bb9 and 9188d62; release run on the same build with 9188d62: see runs/013"
+top-tapfixed,,pbc_top,5_1_grt,-57.0,,,,,,,"tap held in place instead of moved to the tree's root: one more tree level, the top's registers 30 ps later, in-flight paths at -57 and -49 ps at SS in the layout tool's view; uncommitted changes between 312999c and ea479ac; rejected"
+top-vtfirst,,pbc_top,eco,9.8,0.0,9.2,,,,,"VT swap before the hold ECO: SLVT 3.0%; sign-off --only slack,clocks,electrical passed, setup +9.8 ps at SS from tail_ready to u_ingress.r1_data[119]; uncommitted order of 5d626c1's steps; rejected for the order of 5d626c1"
+top-holdpin,5d626c1,pbc_top,eco,21.1,0.0,9.2,,,,,"hold delay cells at the input pin of the hold path with the most setup slack: tail_ready paths from about +21 to +29.6 ps and more, worst unchanged at +21.1 ps on rd_req_addr[22] (layout tool's view); uncommitted change to eco_hold.tcl; not kept"
+bank-014,5d626c1,pbc_bank,6_final,34.1,0.0,8.3,0,0,2544.3,15746,"make signoff from a clean clone: SIGNOFF PASS, 29 checks; release run PASS; utilization 54.25%; bank inputs as in run 013"
+top-014,5d626c1,pbc_top,eco,20.1,0.0,8.9,0,0,5665.7,35200,"make signoff from a clean clone: FAIL on the record check alone (setup recorded from run 013), set in 6ae9a00; release run PASS, 31 checks; SLVT 3.3%; flat insertion 519.5 ps, skew 57.3 ps at SS"

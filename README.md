@@ -16,7 +16,7 @@ The specification is in `doc/` (`spec.rst`, `interface.rst`,
 <img src="doc/figures/pbc_top_layout.png" height="240" alt="pbc_top layout">
 
 The cluster top after routing and its ECO stage, drawn by
-`make layout-images` from the clean-clone build of commit 5546066 with the
+`make layout-images` from the clean-clone build of commit 5d626c1 with the
 power grid left out: the four banks (blue) in one row, the west column with
 ingress, splitter and allocator and its two map macros, the buses of the
 south and north strips, and the east column. The bank alone is drawn in
@@ -24,95 +24,101 @@ south and north strips, and the east column. The bank alone is drawn in
 
 ## Release
 
-Release 1.0 is commit 9188d62. Its design, flow and constraints are those of
-commit 5546066, on which `make signoff` ran once from a clean clone with an
-empty build folder (runs/013); the two later commits change only sign-off
-settings that the first top run found wrong (the capture budget of `scan_en`
-and the top's recorded power). On that build `signoff run --release` gave
-**SIGNOFF PASS** for `pbc_bank` (commit 5546066) and SIGNOFF PASS (31 checks) for
-`pbc_top` (commit 9188d62). Later commits add the documents and records of
-these runs, the banks' shift power in the top's shift workload and the
-mutant proof script, and list the open own checks in `signoff/pending`;
-none changes the design, the flow or either level's sign-off configuration.
-`make views` on the same build gives the hand-off set.
-
-The design is **not signed off against every target**: three of the
-project's own checks fail on the same build and stand in `signoff/pending`
-with their figures and causes. The top's SLVT share is 34.7% against 28%,
-seven pins of the top's clock trunks read 66 to 87 ps of slew at SS against
-the 65 ps clock-path limit (every register's clock pin is within it), and
-the proof for a mutant that survived an earlier draw is undecided since the
-ingress RTL changed (the proofs of the current draws' survivors pass). None
-of these was attempted three times.
+Release 1.1 is commit 6ae9a00, and it supersedes release 1.0 (commit
+9188d62). Its design, flow and constraints are those of commit 5d626c1, on
+which `make signoff` ran once from a clean clone with an empty build folder
+(runs/014); commit 6ae9a00 only sets the top's recorded figures to that
+run's, since the top's whole run failed the record check on the setup slack
+recorded from release 1.0. On that build `signoff run --release` gave
+**SIGNOFF PASS** for `pbc_bank` (29 checks, commit 5d626c1, whose bank
+inputs 6ae9a00 leaves as they were) and **SIGNOFF PASS** for `pbc_top`
+(31 checks, commit 6ae9a00). Every one of the project's own checks passed in
+the same run, and `signoff/pending` is empty. `make views` on the same build
+gives the hand-off set. Later commits add the records and documents of these
+runs and `make clock-split`, which reports the clock's arrival at the banks'
+pins; none changes the design, the layout flow or either level's sign-off
+configuration.
 
 ## Status
 
-Both levels are built from this checkout to GDS. In the clean-clone run
-(runs/013) the bank `pbc_bank` gave SIGNOFF PASS (29 checks), and so did its
-release run. The top's whole run there failed two checks that were settings,
-not the design: `sdc`, because the port entry for `scan_en` in capture was
-written against the `clk` pin while sign-off counts it against the
-registers' mean arrival, and `record`, because the top's power had been
-recorded from a run that left the banks' power out. Both were corrected
-(commits 7453bb9 and 9188d62) and the top's release run on the same build
-gave SIGNOFF PASS (31 checks). The own checks passed but for the three named above:
-flat timing in every mode at SS and FF (insertion 556.9 ps, skew 94.3 ps with
-the stagger controller's registers), the bank's utilization (54.25%), the
-outline, the scan report, the shift simulation of every chain, the
-four-state run, the stagger bench and the SRAM enables in shift.
+Both levels are built from this checkout to GDS and signed off. In the
+clean-clone run (runs/014) the bank gave SIGNOFF PASS (29 checks), and so did
+its release run. The top's whole run there passed every check but `record`,
+which compared the run's setup slack (+20.1 ps) with the +37.8 ps recorded
+from release 1.0; with the record set to the run's figures the top's release
+run on the same build gave SIGNOFF PASS (31 checks). The own checks all
+passed: flat timing in every mode at SS and FF (insertion 519.5 ps, skew
+57.3 ps with the stagger controller's registers), the clock slew at every pin
+of both levels' trees at SS, TT and FF, the SLVT share, the bank's
+utilization, the outline, the scan report, the shift simulation of every
+chain, the four-state run, the stagger bench, the SRAM enables in shift and
+every mutant proof.
+
+Against release 1.0, the top's clock trunks now take six steps at double
+spacing (trunk slew from 87.2 ps to within 65 ps), the top's SLVT cells go
+back to LVT after the hold ECO where their paths keep 60 ps of setup at SS
+(34.7% to 3.3%), the in-flight count selects instead of adding the take
+(review row R27), and the descriptor queue's mutant proof runs on the
+ingress as it is. The top's setup margin fell from +37.8 to +20.1 ps
+(Known weaknesses).
 
 The table below gives each target of the specification, its limit, the
-measured figure and the run that gave it. "runs/013" is the end-to-end
-`make signoff` from a clean clone of commit 5546066.
+measured figure and the run that gave it. "runs/014" is the end-to-end
+`make signoff` from a clean clone of commit 5d626c1 and the release runs on
+its build.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Ingress rate, 65-byte packets | at least 983.4 lines per 1,000 cycles | 1000.0 | sign-off `bench`, runs/013, 5546066 |
-| Read rate, one offered per cycle across the banks | one line per cycle | 1000.0 lines per 1,000 cycles without stash traffic; 981.4 with line-rate ingress | `+test=readrate` and `+test=workload`, runs/013 |
-| Read request to response, idle | at most 13 cycles | 10 cycles | sign-off `bench`, runs/013 |
+| Ingress rate, 65-byte packets | at least 983.4 lines per 1,000 cycles | 1000.0 | sign-off `bench`, runs/014, 5d626c1 |
+| Read rate, one offered per cycle across the banks | one line per cycle | 1000.0 lines per 1,000 cycles without stash traffic; 981.4 with line-rate ingress | `+test=readrate` and `+test=workload`, runs/014 |
+| Read request to response, idle | at most 13 cycles | 10 cycles | sign-off `bench`, runs/014 |
 | Ingress line to data-macro write | at most 10 cycles | 5 cycles | bench `+test=idle` |
-| Bank sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks (also with `--release`) | runs/013, 5546066 |
-| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (31 checks) with `--release`; FAIL in `make signoff` on two settings | runs/013, 9188d62 |
-| Top setup and hold, 3 modes, SS to FF | not negative | +37.8 ps and +0.6 ps | runs/013 |
-| Bank setup and hold, 3 modes, SS to FF | not negative | +34.1 ps and +8.3 ps | runs/013 |
-| Flat setup and hold, both levels | not negative | +42.9 ps and +7.0 ps (register paths) | `make flat-timing`, runs/013 |
-| Insertion delay from `clk`, flat | at most 595 ps | 556.9 ps at SS (late, 5% derate), 384.2 ps at FF | `make flat-timing`, runs/013 |
-| Skew across the hierarchy, flat | at most 100 ps | 94.3 ps at SS, 57.4 ps at FF, the controller's registers included | `make flat-timing`, runs/013 |
-| Port registers from their mean arrival | within 42 ps | top 23.9 ps, bank 10.1 ps | sign-off `clocks`, runs/013 |
-| Clock slew, every tree pin | at most 65 ps at SS (60 ps at TT at registers) | bank 64.2 ps at worst; **top 87.2 ps** on 7 trunk pins, registers 53.8 ps | `make check-clock-slew`, runs/013 |
-| Top static IR drop, functional | at most 1.9% | 1.22% VDD, 1.61% VSS (SRAM power an estimate) | runs/013 |
-| Bank static IR drop, functional | at most 0.5% | 0.26% VDD, 0.29% VSS (estimate) | runs/013 |
-| Static IR drop, shift | top 1.9%, bank 0.5% | top 1.00% VDD, 0.99% VSS (63.0 mW); bank 0.19% VDD, 0.18% VSS (12.2 mW); estimates | `signoff/pbc_*_shift.toml`, runs/013 |
-| SRAM enables in shift | idle (0.1 mW each) | 0 enables in the shift run | `make shift-macros`, runs/013 |
-| Flops per stagger slot | at most 30% | banks 18.7% each, top 25.3% | `make scan-report`, runs/013 |
-| Chain lengths in a group | within 5% | bank 505 to 506, top 686 to 687 | `make scan-report`, runs/013 |
-| Shift simulation, every chain | passes on final netlists | 8 bank and 40 top chains pass | `make own-scan`, runs/013 |
-| SLVT share per level | at most 28% | bank 5.1%, **top 34.7%** | `make check-vt-share`, runs/013 |
-| Partition utilization | 54% | 54.25% | `make check-outline`, runs/013 |
-| Top outline and channels | 1.6:1, at most 12 um | 1.6000:1, 9.378 um | `make check-outline`, runs/013 |
-| Placed instances | about 116,000 (25,000 a bank, 16,000 top) | 98,183 (15,746 a bank, 35,199 top) | sign-off `placement`, runs/013 |
-| Synthesized cells | planned 25,000 and 16,000 instances | bank 12,529, top 21,607 | sign-off `size`, runs/013 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from the final layouts and checked complete | `make views`, runs/013 |
+| Bank sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks (also with `--release`) | runs/014, 5d626c1 |
+| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (31 checks) with `--release`; FAIL in `make signoff` on the record check alone | runs/014, 6ae9a00 |
+| Top setup and hold, 3 modes, SS to FF | not negative | +20.1 ps and +8.9 ps | runs/014 |
+| Bank setup and hold, 3 modes, SS to FF | not negative | +34.1 ps and +8.3 ps | runs/014 |
+| Flat setup and hold, both levels | not negative | +42.9 ps and +8.3 ps (register paths) | `make flat-timing`, runs/014 |
+| Insertion delay from `clk`, flat | at most 595 ps | 519.5 ps at SS (late, 5% derate), 413.8 ps at TT, 360.8 ps at FF | `make flat-timing`, runs/014 |
+| Skew across the hierarchy, flat | at most 100 ps | 57.3 ps at SS, 44.6 ps at TT, 45.2 ps at FF, the controller's registers included | `make flat-timing`, runs/014 |
+| Port registers from their mean arrival | within 42 ps | top 18.4 ps, bank 10.1 ps | sign-off `clocks`, runs/014 |
+| Clock slew, every tree pin | at most 65 ps at SS (60 ps at TT at registers) | top 58.5 ps, bank 54.9 ps at SS; at registers at TT top 43.6 ps, bank 36.4 ps | `make check-clock-slew` and sign-off `clocks`, runs/014 |
+| Top static IR drop, functional | at most 1.9% | 1.28% VDD, 1.66% VSS (SRAM power an estimate) | runs/014 |
+| Bank static IR drop, functional | at most 0.5% | 0.26% VDD, 0.29% VSS (estimate) | runs/014 |
+| Static IR drop, shift | top 1.9%, bank 0.5% | top 1.00% VDD, 1.02% VSS (61.8 mW); bank 0.19% VDD, 0.18% VSS (12.2 mW); estimates | `signoff/pbc_*_shift.toml`, runs/014 |
+| SRAM enables in shift | idle (0.1 mW each) | 0 enables in the shift run | `make shift-macros`, runs/014 |
+| Flops per stagger slot | at most 30% | banks 18.7% each, top 25.3% | `make scan-report`, runs/014 |
+| Chain lengths in a group | within 5% | bank 505 to 506, top 686 to 687 | `make scan-report`, runs/014 |
+| Shift simulation, every chain | passes on final netlists | 8 bank and 40 top chains pass | `make own-scan`, runs/014 |
+| SLVT share per level | at most 28% | bank 5.1%, top 3.3% | `make check-vt-share`, runs/014 |
+| Partition utilization | 54% | 54.25% | `make check-outline`, runs/014 |
+| Top outline and channels | 1.6:1, at most 12 um | 1.6000:1, 9.378 um | `make check-outline`, runs/014 |
+| Surviving mutants | each killed or proved | every proof passes, each bad input fails | `make mutant-proofs`, runs/014 |
+| Placed instances | about 116,000 (25,000 a bank, 16,000 top) | 98,184 (15,746 a bank, 35,200 top) | sign-off `placement`, runs/014 |
+| Synthesized cells | planned 25,000 and 16,000 instances | bank 12,529, top 21,646 | sign-off `size`, runs/014 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from the final layouts and checked complete | `make views`, runs/014 |
 
 ## Known weaknesses
 
-- The top's setup margin is small (+37.8 ps at SS) and its hold at FF smaller
-  (+0.6 ps). Runs differing in one RTL change or one setting moved the worst
-  path by up to 200 ps, most on input ports that reach clock-gate enables or
-  carry delay cells for hold (runs/012).
-- The top's repair swaps cells to SLVT for setup past the 28% share, and the
-  layout tool places *xp* cells that the top's list bars (tools/README.rst).
-- The top's clock trunks take steps of about 100 um, which leave 66 to
-  87 ps of slew at SS at seven buffer inputs.
-- The bank's hold at FF is +8.3 ps alone and reads 4 to 6 ps worse in flat
-  timing; its margin of 12 ps costs 24 ps of setup on its input ports.
-- The skew across the hierarchy uses 94.3 of its 100 ps at SS, and the
-  controller's chain of 15 buffers is sized for SS.
+- The top's setup margin is small, +20.1 ps at SS, from `rd_req_addr[22]`
+  to the read dispatcher's request register. The ECO stage's hold repair,
+  which loads the fast corner alone and guards setup only by 200 ps of
+  slack at FF, put two buffers on that path for 6.4 ps of hold at FF and
+  took 76 ps of setup at SS; the paths from `tail_ready` to the ingress's
+  first registers follow at +20.7 ps for the same cause (runs/014). Runs
+  differing in one RTL change or one setting moved the worst path by up to
+  200 ps before (runs/012).
+- The top's hold at FF is +8.9 ps and the bank's +8.3 ps; the bank's reads
+  4 to 6 ps worse in flat timing, and its margin of 12 ps costs 24 ps of
+  setup on its input ports.
+- The layout tool places *xp* cells that the top's list bars
+  (tools/README.rst).
+- The four bank trunks, built alike, still differ by 23 ps at SS at the
+  banks' pins; the cause was not studied.
 - SRAM timing and power rest on typical-only views, and the top on the
   bank's timing model; figures that use them are estimates.
-- Two top mutants and two bank mutants survive the sign-off's draws; each is
-  proved equal to the original at its ports (runs/011), in functional mode
-  only.
+- The sign-off's draws leave one surviving mutant at the top and two at the
+  bank (runs/014); each is proved to change no port, in functional mode
+  only, as is a survivor of an earlier draw at the descriptor queue's head.
 - The layout repeats exactly only at the pinned thread counts (6 for the
   top, 8 for the bank).
 
@@ -142,7 +148,7 @@ the top's ECO stage after them, runs the whole sign-off of each level, the
 bank first, and then the project's own checks (`make signoff-scripts`).
 Other targets: `make views` (hand-off views and their completeness check),
 `make layout-images`, `make bumps` (the top's bump feed points),
-`make eco-top`, `make flat-timing`, `make shift-endpoints`,
+`make eco-top`, `make flat-timing`, `make clock-split`, `make shift-endpoints`,
 `make stagger-check`, `make shift-macros`, `make mutant-proofs`,
 `make model` (Murphi models, outside CI), `make place-bank`,
 `make place-top`, `make scan`, `make count-flops`, and the negative targets
