@@ -21,10 +21,12 @@ specification. Each measured figure names the run that gave it.
 
 ``make views`` builds the views of both levels from a clean checkout into
 ``build/views/pbc_top`` and ``build/views/pbc_bank``, the top's from its layout
-after the ECO stage. The views handed over are those of run 014, the sign-off
-of commit 5d626c1 from a clean clone, in which both levels passed their release
-runs. The corners are given below, and all three use the kit's one set of
-extraction rules.
+after the ECO stage. The views handed over are those of run 015, the sign-off
+of the release commit fc32b30 from a clean clone, in which both levels passed
+their whole and release runs. They equal run 014's (commit 5d626c1), from which
+the figures below come, but for the time stamps that the GDS files carry. The
+corners are given below, and all three use the kit's one set of extraction
+rules.
 
 ======  ===========  =======  ===========
 Corner  File name    Supply   Temperature

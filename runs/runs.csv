@@ -59,3 +59,5 @@ top-vtfirst,,pbc_top,eco,9.8,0.0,9.2,,,,,"VT swap before the hold ECO: SLVT 3.0%
 top-holdpin,5d626c1,pbc_top,eco,21.1,0.0,9.2,,,,,"hold delay cells at the input pin of the hold path with the most setup slack: tail_ready paths from about +21 to +29.6 ps and more, worst unchanged at +21.1 ps on rd_req_addr[22] (layout tool's view); uncommitted change to eco_hold.tcl; not kept"
 bank-014,5d626c1,pbc_bank,6_final,34.1,0.0,8.3,0,0,2544.3,15746,"make signoff from a clean clone: SIGNOFF PASS, 29 checks; release run PASS; utilization 54.25%; bank inputs as in run 013"
 top-014,5d626c1,pbc_top,eco,20.1,0.0,8.9,0,0,5665.7,35200,"make signoff from a clean clone: FAIL on the record check alone (setup recorded from run 013), set in 6ae9a00; release run PASS, 31 checks; SLVT 3.3%; flat insertion 519.5 ps, skew 57.3 ps at SS"
+bank-015,fc32b30,pbc_bank,6_final,34.1,0.0,8.3,0,0,2544.3,15746,"make signoff from a clean clone of the release commit: SIGNOFF PASS, 29 checks; release run PASS; layout identical to run 014"
+top-015,fc32b30,pbc_top,eco,20.1,0.0,8.9,0,0,5665.7,35200,"make signoff from a clean clone of the release commit: SIGNOFF PASS, 31 checks; every own check passes; layout identical to run 014"

@@ -24,35 +24,31 @@ south and north strips, and the east column. The bank alone is drawn in
 
 ## Release
 
-Release 1.1 is commit 6ae9a00, and it supersedes release 1.0 (commit
-9188d62). Its design, flow and constraints are those of commit 5d626c1, on
-which `make signoff` ran once from a clean clone with an empty build folder
-(runs/014); commit 6ae9a00 only sets the top's recorded figures to that
-run's, since the top's whole run failed the record check on the setup slack
-recorded from release 1.0. On that build `signoff run --release` gave
-**SIGNOFF PASS** for `pbc_bank` (29 checks, commit 5d626c1, whose bank
-inputs 6ae9a00 leaves as they were) and **SIGNOFF PASS** for `pbc_top`
-(31 checks, commit 6ae9a00). Every one of the project's own checks passed in
-the same run, and `signoff/pending` is empty. `make views` on the same build
-gives the hand-off set. Later commits add the records and documents of these
-runs and `make clock-split`, which reports the clock's arrival at the banks'
-pins; none changes the design, the layout flow or either level's sign-off
-configuration.
+Release 1.1 is commit fc32b30, and it supersedes release 1.0 (commit
+9188d62). `make signoff` ran on it once from a clean clone with an empty
+build folder (runs/015): the whole sign-off run of each level, the bank
+first, gave **SIGNOFF PASS** (`pbc_bank` 29 checks, `pbc_top` 31 checks),
+and every one of the project's own checks passed. On that build
+`signoff run --release` gave **SIGNOFF PASS** at both levels, and
+`make views` gives the hand-off set. `signoff/pending` is empty. The design,
+flow and constraints are those of commit 5d626c1, whose clean-clone run
+(runs/014) gave the figures below; the two runs' netlists and layouts are
+identical and their sign-off figures equal. Later commits add only the
+record of these runs.
 
 ## Status
 
 Both levels are built from this checkout to GDS and signed off. In the
-clean-clone run (runs/014) the bank gave SIGNOFF PASS (29 checks), and so did
-its release run. The top's whole run there passed every check but `record`,
-which compared the run's setup slack (+20.1 ps) with the +37.8 ps recorded
-from release 1.0; with the record set to the run's figures the top's release
-run on the same build gave SIGNOFF PASS (31 checks). The own checks all
-passed: flat timing in every mode at SS and FF (insertion 519.5 ps, skew
-57.3 ps with the stagger controller's registers), the clock slew at every pin
-of both levels' trees at SS, TT and FF, the SLVT share, the bank's
-utilization, the outline, the scan report, the shift simulation of every
-chain, the four-state run, the stagger bench, the SRAM enables in shift and
-every mutant proof.
+clean-clone run of the release commit (runs/015) both whole runs and both
+release runs gave SIGNOFF PASS. The own checks all passed: flat timing in
+every mode at SS and FF (insertion 519.5 ps, skew 57.3 ps with the stagger
+controller's registers), the clock slew at every pin of both levels' trees
+at SS, TT and FF, the SLVT share, the bank's utilization, the outline, the
+scan report, the shift simulation of every chain, the four-state run, the
+stagger bench, the SRAM enables in shift and every mutant proof. In the
+earlier run of commit 5d626c1 (runs/014) the top's whole run had failed the
+record check alone, on the setup slack recorded from release 1.0; commit
+6ae9a00 set the record to that run's figures.
 
 Against release 1.0, the top's clock trunks now take six steps at double
 spacing (trunk slew from 87.2 ps to within 65 ps), the top's SLVT cells go
@@ -65,7 +61,8 @@ ingress as it is. The top's setup margin fell from +37.8 to +20.1 ps
 The table below gives each target of the specification, its limit, the
 measured figure and the run that gave it. "runs/014" is the end-to-end
 `make signoff` from a clean clone of commit 5d626c1 and the release runs on
-its build.
+its build; the same run of the release commit fc32b30 (runs/015) gave every
+figure again.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -73,8 +70,8 @@ its build.
 | Read rate, one offered per cycle across the banks | one line per cycle | 1000.0 lines per 1,000 cycles without stash traffic; 981.4 with line-rate ingress | `+test=readrate` and `+test=workload`, runs/014 |
 | Read request to response, idle | at most 13 cycles | 10 cycles | sign-off `bench`, runs/014 |
 | Ingress line to data-macro write | at most 10 cycles | 5 cycles | bench `+test=idle` |
-| Bank sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks (also with `--release`) | runs/014, 5d626c1 |
-| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (31 checks) with `--release`; FAIL in `make signoff` on the record check alone | runs/014, 6ae9a00 |
+| Bank sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks (also with `--release`) | runs/014, 5d626c1; runs/015, fc32b30 |
+| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 31 checks (also with `--release`) | runs/015, fc32b30 |
 | Top setup and hold, 3 modes, SS to FF | not negative | +20.1 ps and +8.9 ps | runs/014 |
 | Bank setup and hold, 3 modes, SS to FF | not negative | +34.1 ps and +8.3 ps | runs/014 |
 | Flat setup and hold, both levels | not negative | +42.9 ps and +8.3 ps (register paths) | `make flat-timing`, runs/014 |
@@ -121,6 +118,10 @@ its build.
   only, as is a survivor of an earlier draw at the descriptor queue's head.
 - The layout repeats exactly only at the pinned thread counts (6 for the
   top, 8 for the bank).
+- Not run: a capture workload for power and IR drop, and flat timing at TT
+  in shift and capture. The 800 ps within which a scan output must reach its
+  pin after a capture is not timed by sign-off (doc/integration.rst,
+  section 8).
 
 ## Tools
 
@@ -141,7 +142,8 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the bank's flow through global placement with its equivalence
 proof, floorplan check and scan report, `signoff run --early` on both
 levels, and the stagger controller's bench on good and bad inputs. On a
-clean clone of commit b4d7df7 it took 5 minutes 53 seconds.
+clean clone of commit 8a8b950 it took 6 minutes 41 seconds, beside other
+runs.
 
 `make signoff` builds both levels to GDS, the bank's views between them and
 the top's ECO stage after them, runs the whole sign-off of each level, the
