@@ -15,7 +15,8 @@ review of the changed architecture. Rows R20 to R22 are faults that the first
 full pass through the design showed, and the architecture was changed for them
 in the same way. Rows R23 to R26 come from an independent review of those
 three changes, given the requirements and the changes alone. Row R27 is a
-fault that layout showed after the first release.
+fault that layout showed after the first release. Section 2 gives the change
+of release 1.2 and the faults found in its plan, rows E1 to E4.
 
 1. Findings
 ===========
@@ -299,3 +300,96 @@ flow and sign-off runs are recorded with the other runs.
        the take only selects one.
      - The testbench, the equivalence check of the top's netlists and the
        top's sign-off (run 014).
+
+2. Release 1.2
+==============
+
+Release 1.2 makes the four status counters clear on read, as an ECO on the
+routed top of release 1.1 (the Flense-PBC specification, section 15). The plan
+of the change was reviewed before work on it, and the faults found are rows E1
+to E4. The bench cases are named by their plusargs (``+test=cfg`` and
+``+test=resets`` with ``+case=NAME``), and ``make eco-bench-base`` runs each
+new case on release 1.1's RTL, where every case whose behaviour differs must
+fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 30 21
+
+   * - ID
+     - Change or failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - Change: ``ERR_CORR``, ``ERR_UNCORR``, ``REL_DROP`` and ``TRUNC``
+       saturate and clear only on ``rst_n``, so once one saturates software
+       can no longer read a rate without resetting the core domain. Each now
+       clears when the core domain takes a read of it; the read returns the
+       count before the clear and the events of the clearing cycle are
+       counted after it. Writes clear nothing, and ``PKT_COUNT`` still
+       wraps.
+     - change
+     - A write crosses to the core domain with no register index, and each
+       counter loads the events of the cycle in place of its saturating sum
+       when the read being served names it. The interface datasheet,
+       sections 2.7, 5 and 6.1, the reference model and the bench are
+       patched in ``eco/``.
+     - ``+test=cfg`` cases ``event_err_corr``, ``event_err_uncorr``,
+       ``event_rel_drop``, ``event_trunc``, ``back_to_back``,
+       ``other_counters``, ``saturation``, ``writes``, ``pkt_count`` and
+       ``sustained``; ``make eco-bench-base``; the ECO's whole sign-off
+       (run 016).
+   * - E1
+     - The ECO destroys the touched nets' wires and runs detailed routing on
+       the whole top, which also moves neighbouring nets and clock wiring,
+       among them leaf clock nets and the scan hop into
+       ``u_cfg.status_read_q[6]``. Release 1.1 has +8.9 ps of hold at FF and
+       6.5 ps of clock slew margin at SS, and the frozen clock tree item
+       checks cells, places and sinks only, so a moved leaf wire would pass
+       it unseen.
+     - serious
+     - Only the nets that the patch changes are routed. Every other net is
+       held as special wiring, its own wires kept, while the router runs, and
+       the stage stops on any violation. Every unchanged net's wiring,
+       power included, is compared with release 1.1's; none moved, so no hold
+       repair was needed. The nets-routed-again goal comes from the trial
+       run.
+     - ``make check-eco-wiring`` and its bad copy
+       (``check-eco-wiring-negative``); clock slew and flat timing on the ECO
+       layout (``make signoff-scripts``); the ECO's whole sign-off (run 016).
+   * - E2
+     - A frozen placement item fails on any removed start cell, while a
+       patch that copies the changed cones and sweeps dead gates would
+       remove the saturating adders.
+     - minor
+     - The patch only adds cells in front of existing D nets, and the
+       saturating adders still feed the counters. Goals: cells removed 0,
+       cells moved 0.
+     - The ECO's ``frozen`` and ``goals`` items (run 016).
+   * - E3
+     - "A few dozen cells" undercounts: 64 counter bits each need a gate,
+       plus four decodes and the write qualifier, about 80 cells, and a patch
+       of that size needed repeated antenna repair elsewhere.
+     - minor
+     - The patch adds 103 cells: the 64 counter gates, the read decode, two
+       counts of the banks' four error flags, an inverter for each of two
+       single events, and the write qualifier of the index. The kit's
+       technology LEF has no antenna rules, so antenna repair has nothing to
+       act on, and sign-off's antenna item is not applicable at this level;
+       no antenna check ran on the ECO nets.
+     - The ECO's cells-added goal (103) and ``antenna`` item, not applicable
+       (run 016).
+   * - E4
+     - ``rst_n`` one cycle after the core has taken a counter read: the
+       configuration domain sees the short idle level about one time in four
+       and returns the old count; otherwise the core serves the read again
+       after initialisation and returns the count since the reset. The plan
+       named only the ``cfg_rst_n`` outcome.
+     - minor
+     - The datasheet, section 5, gives both ``rst_n`` outcomes and the
+       ``cfg_rst_n`` ones; the bench accepts either ``rst_n`` outcome and no
+       other.
+     - ``+test=resets`` cases ``cfg_reset_read``, ``core_reset_read`` and
+       ``both_reset_read``, at each phase of a counter read and with an
+       access in the first cycle after each reset.

@@ -262,7 +262,12 @@ The master raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``
 stable, and holds them until ``cfg_ack`` rises. It then lowers ``cfg_req``, and
 the design lowers ``cfg_ack``. A new request may start once ``cfg_ack`` is low.
 An access is acknowledged only after it has taken effect in the core domain, so
-it takes several cycles of each clock.
+it takes several cycles of each clock. The core domain takes a read in one
+cycle of ``clk`` between the rise of ``cfg_req`` and the rise of ``cfg_ack``,
+and the read returns the register's value in that cycle. A ``rst_n`` in between
+can make it take the read again (section 5). ``cfg_rdata`` is defined only
+while ``cfg_ack`` is high after a read. After a write, and while ``cfg_ack`` is
+low, it has no defined value.
 
 3. Operation
 ============
@@ -396,6 +401,9 @@ configuration write against traffic             ``CTRL`` applies from the next p
                                                 every ID is free, and ingress waits for that (section 3.1).
                                                 ``INJECT`` applies from the next stash write.
 two responses for the read port in one cycle    One bank's response leaves per cycle; the others wait in their banks.
+status counter read in the cycle of an event    The read returns the count before the event, and the counter keeps
+                                                the event (section 6.1).
+two reads of one status counter                 The second returns the events counted after the first was taken.
 ==============================================  =====================================================================
 
 5. Resets and initialisation
@@ -439,13 +447,47 @@ Reset           Minimum                   Reason
 A port that is not ready stays not ready for a transfer offered in the first
 cycle after a reset ends, and the transfer completes once initialisation is
 done. Either reset may be asserted at any cycle of a configuration transfer.
+While ``cfg_rst_n`` is low the master lowers ``cfg_req``, and an access that
+the reset cut short is not acknowledged. The master may repeat it once the
+reset has ended.
+
+A read of ``ERR_CORR``, ``ERR_UNCORR``, ``REL_DROP`` or ``TRUNC`` clears the
+counter in the cycle in which the core domain takes it (section 6.1). The
+outcome of a reset asserted during such a read depends on whether the read has
+been taken, as given below. The master cannot see that cycle, so after a reset
+between the rise of ``cfg_req`` and the rise of ``cfg_ack`` it must allow for
+either phase. The count since the reset holds only events after ``rst_n``
+rose.
+
+=============  =============================  ==============================================================
+Reset          Phase of the read              Outcome
+=============  =============================  ==============================================================
+``cfg_rst_n``  not yet taken                  The read has no effect, and the counter keeps its count.
+``cfg_rst_n``  taken, ``cfg_ack`` not risen   The read is not acknowledged. The counter has been cleared, so
+                                              the count that the read took is lost.
+``cfg_rst_n``  taken, ``cfg_ack`` risen       The read has returned its count, and the counter holds the
+                                              events since the read was taken.
+``rst_n``      not yet taken                  The core domain takes the read once it has initialised, and the
+                                              read returns the count since the reset.
+``rst_n``      taken, ``cfg_ack`` not risen   One of two outcomes, which depends on the phase of the two
+                                              clocks: the read returns the count taken before the reset, or
+                                              the core domain takes the read again once it has initialised,
+                                              and the read returns the count since the reset.
+``rst_n``      taken, ``cfg_ack`` risen       The read has returned the count taken before the reset.
+both           any                            A read not yet acknowledged is cut short as by ``cfg_rst_n``.
+                                              The counters clear as on ``rst_n``, so the next read returns
+                                              the count since the reset.
+=============  =============================  ==============================================================
 
 6. Registers
 ============
 
 The registers are 32 bits wide at byte addresses that are multiples of 4. A
 read of an unlisted address returns 0, and a write to it or to a read-only
-register is ignored. Bits outside the listed fields read as 0. The registers are listed below.
+register is ignored. Bits outside the listed fields read as 0. A register of
+type RW is read and written, RO is read-only, and RC is read-only and clears
+when the core domain takes a read of it (section 6.1). The registers are
+listed below.
 
 =========  ================  ====  ============  =============================================================
 Address    Name              Type  Reset         Fields
@@ -457,18 +499,40 @@ Address    Name              Type  Reset         Fields
                                                  data bits 0 and 1 of word 0, 3 off. Applies to every stash
                                                  write while set, after SEC-DED encoding.
 0x000C     ``STATUS``        RO    0x0000_0000   [0] ``READY``: the core domain has initialised
-0x0010     ``ERR_CORR``      RO    0x0000_0000   [15:0] reads answered ``CORRECTED``, saturating
-0x0014     ``ERR_UNCORR``    RO    0x0000_0000   [15:0] reads answered ``UNCORRECTED``, saturating
-0x0018     ``REL_DROP``      RO    0x0000_0000   [15:0] releases dropped because their ID was not
+0x0010     ``ERR_CORR``      RC    0x0000_0000   [15:0] reads answered ``CORRECTED``, saturating
+0x0014     ``ERR_UNCORR``    RC    0x0000_0000   [15:0] reads answered ``UNCORRECTED``, saturating
+0x0018     ``REL_DROP``      RC    0x0000_0000   [15:0] releases dropped because their ID was not
                                                  held, saturating
-0x001C     ``TRUNC``         RO    0x0000_0000   [15:0] truncated packets, saturating
+0x001C     ``TRUNC``         RC    0x0000_0000   [15:0] truncated packets, saturating
 0x0020     ``PKT_COUNT``     RO    0x0000_0000   [15:0] descriptors taken, wrapping
 =========  ================  ====  ============  =============================================================
 
 ``CTRL``, ``BASE`` and ``INJECT`` are held in the configuration domain and
-reset by ``cfg_rst_n``. The read-only registers are held in the core domain and
-cleared by ``rst_n``; a read returns their value at the time the core domain
-takes the access.
+reset by ``cfg_rst_n``. The RO and RC registers are held in the core domain and
+cleared by ``rst_n``. A read returns their value in the cycle in which the core
+domain takes it.
+
+6.1 Status counters
+-------------------
+
+``ERR_CORR``, ``ERR_UNCORR``, ``REL_DROP`` and ``TRUNC`` count events of the
+core domain. Each counter clears in the cycle in which the core domain takes a
+read of it, and the read returns the count before that cycle's events. The
+events of that cycle are counted after the clear, so the counter then holds
+them. Every event is therefore returned by exactly one read, unless the counter
+saturates or a reset cuts a read short (section 5). A read of one counter
+leaves the other registers unchanged.
+
+A counter stops at 65,535, and later events are lost until it is read. A read
+of a saturated counter returns 65,535 and clears it like any other read.
+
+Writes to the counters are ignored and clear nothing. ``PKT_COUNT`` is not
+cleared by a read. It wraps from 65,535 to 0 and clears only on ``rst_n``.
+
+A read taken while no packet, read or release is in flight returns every event
+of the packets, reads and releases before it that no earlier read returned.
+Software that sums the reads of a counter therefore gets every event, as long
+as no read is cut short and the counter does not saturate between reads.
 
 7. Scan test
 ============
