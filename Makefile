@@ -6,6 +6,9 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/flow/flow.mk
 include $(ROOT)/flow/eco.mk
+include $(ROOT)/flow/counters.mk
+include $(ROOT)/flow/counters_reports.mk
+include $(ROOT)/tools/eco_bench.mk
 include $(ROOT)/tools/scan.mk
 include $(ROOT)/flow/scan.mk
 include $(ROOT)/tools/xcheck.mk
@@ -22,13 +25,15 @@ SIGNOFF_CORES ?= 4
 # ===============================================================
 # Continuous integration
 # ===============================================================
-# The function checks and the bank's flow run side by side; the early
-# checks need the placed bank and the synthesized top. The stagger
-# controller's bench runs on good and bad inputs.
+# The function checks of release 1.1's levels and of the release 1.2 ECO
+# run beside the bank's flow; the early checks need the placed bank and
+# the synthesized tops. The stagger controller's bench runs on good and
+# bad inputs, and the ECO's bench on release 1.1's RTL must fail its new
+# cases.
 ci:
-	$(MAKE) --no-print-directory -j 3 function-bank function-top flow-ci
-	$(MAKE) --no-print-directory -j 1 early stagger-check stagger-check-negative
-	@echo "ci: 7 passed, 0 failed"
+	$(MAKE) --no-print-directory -j 4 function-bank function-top function-top-eco flow-ci
+	$(MAKE) --no-print-directory -j 1 early stagger-check stagger-check-negative eco-bench-base
+	@echo "ci: 9 passed, 0 failed"
 
 .PHONY: ci
 
@@ -42,12 +47,18 @@ function-bank function-top: function-%:
 	  --out $(SIGNOFF_OUT)/function-$* > $(SIGNOFF_OUT)-function-$*.log 2>&1; \
 	  status=$$?; tail -40 $(SIGNOFF_OUT)-function-$*.log; exit $$status
 
+# The ECO's checks read the patched copy of the sources.
+function-top-eco: eco-sources | $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/pbc_top_eco.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) \
+	  --out $(SIGNOFF_OUT)/function-top-eco > $(SIGNOFF_OUT)-function-top-eco.log 2>&1; \
+	  status=$$?; tail -40 $(SIGNOFF_OUT)-function-top-eco.log; exit $$status
+
 $(SIGNOFF_OUT):
 	mkdir -p $@
 
 function-bank function-top: | $(SIGNOFF_OUT)
 
-.PHONY: function-bank function-top
+.PHONY: function-bank function-top function-top-eco
 
 # ===============================================================
 # Flow checks of the bank through global placement
@@ -75,6 +86,9 @@ early-bank: $(BANK_GP_DEF) | $(SIGNOFF_OUT)
 early-top: synth-top | $(SIGNOFF_OUT)
 	$(SIGNOFF) run signoff/pbc_top.toml --early $(pbc_top_DIR)/synth/pbc_top.v --out $(SIGNOFF_OUT)/early-top
 
-early: early-bank early-top
+early-top-eco: eco-synth | $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/pbc_top_eco.toml --early $(ECO_SYNTH)/pbc_top.v --out $(SIGNOFF_OUT)/early-top-eco
 
-.PHONY: early early-bank early-top
+early: early-bank early-top early-top-eco
+
+.PHONY: early early-bank early-top early-top-eco

@@ -11,26 +11,31 @@ OWN_CORNERS   := slow fast
 # ===============================================================
 # Whole run
 # ===============================================================
-# Both levels are built to GDS, the bank's abstract between them, one
-# layout job at a time. Each level's sign-off then runs alone, the bank
-# first, since a whole run takes most of the machine's memory and the top's
-# run reads the bank's. The own checks follow on what the runs left. Every
-# step after the build runs even when one before it failed, so that one run
-# gives every figure. Only SIGNOFF PASS passes a level: OPEN exits 0 with
-# its pending items still failing.
+# Both levels of release 1.1 are built to GDS, the bank's abstract between
+# them, and then the counter ECO of release 1.2 on the top, one layout job
+# at a time. The bank's sign-off and the ECO top's then run alone, the
+# bank first, since a whole run takes most of the machine's memory and the
+# top's run reads the bank's. The own checks follow on what the runs left.
+# Every step after the build runs even when one before it failed, so that
+# one run gives every figure. Only SIGNOFF PASS passes a level: OPEN exits
+# 0 with its pending items still failing. Release 1.1's own top
+# configuration stays runnable as signoff-top.
 signoff:
-	$(MAKE) --no-print-directory -j 1 finish-bank abstract-bank finish-top eco-top
-	$(MAKE) --no-print-directory -k -j 1 signoff-bank signoff-top signoff-scripts
+	$(MAKE) --no-print-directory -j 1 finish-bank abstract-bank finish-top eco-top counters-top eco-synth
+	$(MAKE) --no-print-directory -k -j 1 signoff-bank signoff-top-eco signoff-scripts
 
-signoff-bank signoff-top: signoff-%:
+signoff-bank signoff-top signoff-top-eco: signoff-%:
 	@mkdir -p $(FINAL_SIGNOFF)
-	$(SIGNOFF) run signoff/pbc_$*.toml -j $(SIGNOFF_CORES) --out $(FINAL_SIGNOFF)/pbc_$* > $(FINAL_SIGNOFF)/pbc_$*.log 2>&1; \
-	  status=$$?; tail -40 $(FINAL_SIGNOFF)/pbc_$*.log; \
-	  test $$status -eq 0 && tail -1 $(FINAL_SIGNOFF)/pbc_$*.log | grep -q '^SIGNOFF PASS'
+	$(SIGNOFF) run signoff/pbc_$(subst -,_,$*).toml -j $(SIGNOFF_CORES) --out $(FINAL_SIGNOFF)/pbc_$(subst -,_,$*) \
+	  > $(FINAL_SIGNOFF)/pbc_$(subst -,_,$*).log 2>&1; \
+	  status=$$?; tail -40 $(FINAL_SIGNOFF)/pbc_$(subst -,_,$*).log; \
+	  test $$status -eq 0 && tail -1 $(FINAL_SIGNOFF)/pbc_$(subst -,_,$*).log | grep -q '^SIGNOFF PASS'
+
+signoff-top-eco: eco-sources
 
 # Each family of checks runs all of its cases before it fails.
 OWN_CHECKS := own-scan xcheck stagger-check shift-macros mutant-proofs check-vt-share check-outline flat-timing \
-              check-clock-slew
+              check-clock-slew check-eco-wiring
 
 # Proofs that the surviving mutants change no port
 mutant-proofs:
@@ -39,23 +44,25 @@ mutant-proofs:
 signoff-scripts:
 	$(MAKE) --no-print-directory -k -j 1 $(OWN_CHECKS)
 
-.PHONY: signoff signoff-bank signoff-top signoff-scripts $(OWN_CHECKS)
+.PHONY: signoff signoff-bank signoff-top signoff-top-eco signoff-scripts $(OWN_CHECKS)
 
 # ===============================================================
 # Final results
 # ===============================================================
 # The databases are the flow's; the netlists and parasitics are the ones
-# that each level's sign-off run wrote and timed.
+# that each level's sign-off run wrote and timed. The top is release 1.2's,
+# the counter ECO on release 1.1's layout.
+OWN_TOP_SIGNOFF    ?= $(FINAL_SIGNOFF)/pbc_top_eco
 OWN_ODB_bank       ?= $(call results_of,pbc_bank)/6_final.odb
-OWN_ODB_top        ?= $(ECO_RESULTS)/6_final.odb
+OWN_ODB_top        ?= $(COUNTERS_RESULTS)/6_final.odb
 OWN_NETLIST_bank   ?= $(FINAL_SIGNOFF)/pbc_bank/layout/final.v
-OWN_NETLIST_top    ?= $(FINAL_SIGNOFF)/pbc_top/layout/final.v
+OWN_NETLIST_top    ?= $(OWN_TOP_SIGNOFF)/layout/final.v
 OWN_SPEF_bank_slow    ?= $(FINAL_SIGNOFF)/pbc_bank/parasitics/SS.spef
 OWN_SPEF_bank_typical ?= $(FINAL_SIGNOFF)/pbc_bank/parasitics/TT.spef
 OWN_SPEF_bank_fast    ?= $(FINAL_SIGNOFF)/pbc_bank/parasitics/FF.spef
-OWN_SPEF_top_slow     ?= $(FINAL_SIGNOFF)/pbc_top/parasitics/SS.spef
-OWN_SPEF_top_typical  ?= $(FINAL_SIGNOFF)/pbc_top/parasitics/TT.spef
-OWN_SPEF_top_fast     ?= $(FINAL_SIGNOFF)/pbc_top/parasitics/FF.spef
+OWN_SPEF_top_slow     ?= $(OWN_TOP_SIGNOFF)/parasitics/SS.spef
+OWN_SPEF_top_typical  ?= $(OWN_TOP_SIGNOFF)/parasitics/TT.spef
+OWN_SPEF_top_fast     ?= $(OWN_TOP_SIGNOFF)/parasitics/FF.spef
 
 OWN_SDC_DIR        ?= $(FLOW_ROOT)/constraints
 OWN_LEFS           := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS)
@@ -220,6 +227,23 @@ $(SPLIT_RUNS): clock-split-%:
 	@grep '^split ' $(OWN_BUILD)/clock_split/$*.log
 
 .PHONY: clock-split $(SPLIT_RUNS)
+
+# The bank trunks stage by stage at each corner, with the wire, layers, vias
+# and loads of each stage: a record of why the trunks differ, not a check.
+TRUNK_RUNS := $(SPLIT_CORNERS:%=trunk-report-%)
+
+trunk-report:
+	$(MAKE) --no-print-directory -k $(TRUNK_RUNS)
+
+$(TRUNK_RUNS): trunk-report-%:
+	@mkdir -p $(OWN_BUILD)/trunk_report
+	TRUNK_CORNER=$(SPLIT_SPEF_$*) TRUNK_ODB=$(OWN_ODB_top) TRUNK_SPEF=$(OWN_SPEF_top_$*) \
+	  TRUNK_SDC=$(OWN_SDC_DIR)/pbc_top_func.sdc TRUNK_LIBS='$(OWN_LIBS_top_$*)' \
+	  $(PNR_EXE) -no_init -no_splash -exit -threads 2 $(FLOW_ROOT)/scripts/trunk_report.tcl \
+	  > $(OWN_BUILD)/trunk_report/$*.log 2>&1 || { tail -5 $(OWN_BUILD)/trunk_report/$*.log; exit 1; }
+	@grep '^trunk ' $(OWN_BUILD)/trunk_report/$*.log
+
+.PHONY: trunk-report $(TRUNK_RUNS)
 
 # ===============================================================
 # Clock-tree slew
