@@ -282,8 +282,9 @@ group g    1 to 3 ns after its edge      3 ns after its edge  ``scan_in`` and ``
 =========  ============================  ===================  ===========================================
 
 ``test_mode`` is held high and ``cfg_clk`` low through a test (section 5.1).
-The tester strobes the scan outputs earlier than these 3 ns, as section 5.5
-explains.
+After a capture the tester strobes group g's scan outputs 800 (g + 1) ps
+after the capture edge at the ``clk`` pin, earlier than these 3 ns for groups
+0 to 2. Section 5.5 gives that bound and the constraint that times it.
 
 3.4 Bank pins and budgets
 -------------------------
@@ -433,8 +434,9 @@ A pattern is applied in the steps below.
    holds ``scan_en`` high over edge 0, so the first frame shifts.
 2. It shifts as many frames as the longest chain has flops. Between 1 and 3 ns
    after each shift pulse of group g, it applies the group's bits for the
-   group's next shift pulse. At the reference edge after each pulse of group
-   g, capture included, it strobes the group's scan outputs.
+   group's next shift pulse. It strobes group g's scan outputs at the
+   reference edge that pulses the group next: 4 ns after a shift pulse, and
+   800 (g + 1) ps after the capture edge (section 5.5).
 3. During the last shift frame it lowers ``scan_en`` and holds it low over the
    frame's last edge, so the next frame captures. Within 1 ns after that edge,
    which is group 4's last shift pulse, it sets the functional inputs for the
@@ -459,15 +461,56 @@ ps after edge 5n, and the tester holds the value over edge 5n + 5. A change in
 the first period after edge 5n can still reach the controller's sample of that
 edge and select a frame too early.
 
-5.5 Scan outputs after a capture
---------------------------------
+5.5 Scan output strobe
+----------------------
 
-Group 0 is clocked again one reference period after the capture edge, which is
-why the scan outputs are strobed at the reference edge after each pulse. A
-chain's output must therefore reach its pin within 800 ps of its group's edge
-at the ``clk`` pin, a time that includes the clock's insertion delay. Sign-off
-times the scan outputs only to 3 ns after their group's edge (section 3.3), so
-this bound is not checked (section 8).
+The tester strobes each group's scan outputs at the ``clk`` pin, on the
+reference edge that pulses the group next. In a shift frame that edge comes
+4 ns after the group's pulse, later than the 3 ns by which section 3.3 has the
+outputs settle. After a capture, group g is pulsed again 800 (g + 1) ps after
+the capture edge (section 5.2), which gives each group the bound below. The
+bound counts from the capture edge at the ``clk`` pin, so it includes the
+clock's insertion delay to the chain's last register. An output keeps its value
+past the strobe for that insertion delay and the register's clock-to-output
+delay, which the hold check against the group clock (section 3.3) covers.
+
+Group g's chains end on ``scan_out`` bits 8g to 8g + 7. A bank's chains end at
+the bank's own ``scan_out`` pins, behind one output buffer each, and their last
+registers take the bank's clock, which is its group's. The top's chains end at
+registers of group 4. The sign-off of release 1.2 times the bound in capture
+mode from ``pbc_top_capture_strobe.sdc``, which it reads after the capture
+constraints. There each scan output of group g also has a maximum output delay
+of -800 g ps against ``clk``, whose next edge after the capture edge comes
+800 ps later.
+
+The bounds are given below with the latest arrival and the worst slack of each
+group, from ``make strobe-report`` on the ECO layout of release 1.2 (run 016).
+The report reads the netlist and parasitics of the ECO's sign-off run with the
+capture constraints and the file above, takes each scan output's worst path
+that ``clk`` captures, and stops if any output has none or is launched by
+another group's clock; every one of the 40 outputs is launched by its own
+group's clock. Release 1.1's final layout (run 015) gives the same figures to
+0.1 ps, since the ECO changed no wire on these paths. The slack allows for the
+25 ps setup uncertainty and the 5% derate.
+
+=====  =============  ========  ============  ============  ============  ============  ==============
+Group  ``scan_out``   Bound     Arrival, SS   Slack, SS     Arrival, FF   Slack, FF     Worst bit
+=====  =============  ========  ============  ============  ============  ============  ==============
+g0     bits 0 to 7    800 ps    691.4 ps      +83.6 ps      438.0 ps      +337.0 ps     6
+g1     bits 8 to 15   1,600 ps  723.0 ps      +852.0 ps     462.1 ps      +1,112.9 ps   10
+g2     bits 16 to 23  2,400 ps  756.8 ps      +1,618.2 ps   470.4 ps      +1,904.6 ps   22
+g3     bits 24 to 31  3,200 ps  759.4 ps      +2,415.6 ps   472.9 ps      +2,702.1 ps   26
+g4     bits 32 to 39  4,000 ps  820.5 ps      +3,154.5 ps   512.2 ps      +3,462.8 ps   34 SS, 35 FF
+=====  =============  ========  ============  ============  ============  ============  ==============
+
+The arrival is from the capture edge at the ``clk`` pin. Group 0 has the least
+margin, at the end of bank 0's chain 6. Release 1.1's notes had every group
+strobed one reference period after each of its pulses. Group 4's chains reach
+their pins up to 820.5 ps after its edge at SS, in shift as after a capture, so
+a test program written to those notes must move its strobes. With the capture
+constraints alone, as release 1.1's sign-off read them, the report finds no
+output timed against the strobe and fails on all 40
+(``make strobe-report-negative``).
 
 6. Resets
 =========
@@ -640,7 +683,9 @@ The known weaknesses are listed below.
   at the bank. Each of the three is proved to change no port in func
   (``make mutant-proofs``), as is the survivor of an earlier draw at the
   descriptor queue's head.
-- The 800 ps within which a scan output must reach its pin after a capture
-  (section 5.5) is not timed by sign-off.
+- The bound on the scan outputs after a capture (section 5.5) is timed only by
+  the sign-off of release 1.2. Release 1.1 was signed off without it; its
+  layout meets it with 83.6 ps to spare at SS, on group 0, as the ECO's
+  does.
 - No capture workload was run for power and IR drop (section 7.5).
 - The ingress-to-write bound is checked only without contention.

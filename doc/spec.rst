@@ -694,12 +694,13 @@ controller             root buffer, to the controller's          510 um      6, 
                        registers                                             buffers
 =====================  ========================================  ==========  ===========
 
-The four bank trunks have the same length, cell and steps, so they match at
-every corner, and the nearer ones run east past their bank and fold back on
-their lanes. A step of about 85 um costs about 35 ps at SS. Steps of 100 um at
-the least width took up to 84 ps of slew at SS at the next buffer where they
-ran between neighbours, over the 65 ps limit of section 10.1; steps of 85 um
-keep every trunk pin within it. Trunks of five LVT ``BUFx12`` steps on M5 took
+The four bank trunks have the same path length, cell and steps, and the
+nearer ones run east past their bank and fold back on their lanes. In the
+routed layout their wires differ in length, which section 10.2 explains. A
+full step of about 85 um costs 30 to 34 ps at SS. Steps of 100 um at the least
+width took up to 84 ps of slew at SS at the next buffer where they ran between
+neighbours, over the 65 ps limit of section 10.1; steps of 85 um keep every
+trunk pin within it. Trunks of five LVT ``BUFx12`` steps on M5 took
 about 130 ps more to the banks' pins. Each bank's own tree is built of SLVT
 ``BUFx16f`` and ``BUFx24`` with its clock gates in SLVT, which takes its
 registers about 180 ps behind its clock pin at SS.
@@ -744,9 +745,9 @@ skew, controller included        57.3 ps   44.6 ps   45.2 ps
 
 The trunk figures are the mean of early and late arrival, and the latest
 register takes the late arrival with the 5% derate. The four trunks differ
-by up to 23 ps, bank 1's being the latest, although they have one length,
-cell and step count; with five steps of 100 um they differed by 44 ps. The
-cause of the rest was not studied. All figures are from the clean-clone run
+by up to 23 ps, bank 1's being the latest, although they have one path
+length, cell and step count; with five steps of 100 um they differed by
+44 ps. Section 10.2 gives the cause. All figures are from the clean-clone run
 (runs/014).
 
 The registers on port paths must also lie within 5% of the period of their
@@ -786,6 +787,99 @@ registers, macros and partitions. It applies at every corner in every mode at
 both levels, and each mode's constraints set it on all of that mode's clocks.
 Slew is largest at SS on every pin, so a tree that meets the limit at SS meets
 it at TT and FF too.
+
+10.2 Trunk arrival at the banks
+-------------------------------
+
+The root buffer and the root gates hand every bank trunk the clock alike, at
+58.3 to 58.8 ps at SS at the input of its first buffer, so the banks' spread of
+23.2 ps arises in the trunks themselves. Their stages in release 1.1's final
+layout are given below, from ``scripts/trunk_report.tcl``, which reads the
+layout, the sign-off parasitics and the bank's timing model as
+``make clock-split`` does, so that its stages add up to the arrivals of
+section 10. Each entry gives the delay of a stage at SS in ps (its cell and the
+wire that the cell drives, the mean of early and late arrival) and the routed
+length of that wire in um. Buffers 0 to 6 and the end buffer are SLVT
+``BUFx16f``, and the root gates are RVT ``ICGx1``.
+
+=====================  ============  ============  ============  ============
+Stage                  Bank 0        Bank 1        Bank 2        Bank 3
+=====================  ============  ============  ============  ============
+``clk`` pin to root    5.0, 7.3      5.0, 7.3      5.0, 7.3      5.0, 7.3
+root buffer            21.7, 7.1     21.9, 7.1     22.0, 7.1     22.0, 7.1
+root gate              32.0, 1.1     31.4, 0.2     31.3, 0.1     31.3, 0.1
+buffer 0               31.3, 82.4    31.7, 82.3    31.4, 82.5    31.2, 82.6
+buffer 1               30.4, 84.4    31.3, 84.2    32.5, 84.3    31.7, 84.3
+buffer 2               30.0, 83.9    31.0, 84.1    33.3, 83.9    32.8, 83.9
+buffer 3               20.5, 2.3     33.9, 95.3    32.7, 84.2    33.4, 83.9
+buffer 4               25.6, 85.8    31.8, 79.5    24.5, 31.4    32.3, 83.9
+buffer 5               31.4, 86.6    32.5, 88.9    28.4, 85.7    26.4, 51.8
+buffer 6               20.9, 0.1     21.4, 1.4     20.9, 1.3     18.4, 1.3
+end buffer             17.0, 3.2     17.1, 2.5     17.0, 2.5     16.7, 2.6
+arrival at the pin     265.9 ps      289.1 ps      279.2 ps      281.3 ps
+=====================  ============  ============  ============  ============
+
+The figures of each trunk from the output of buffer 0 to the bank's pin are
+given below. A span is the straight distance between a buffer's output and
+the next input, and the wire lost at the fold is the step of 85 um less its
+span. The pin capacitance is that of the seven buffer inputs and the
+bank's clock pin at SS.
+
+=============================  =============  =============  =============  =============
+Figure                         Bank 0         Bank 1         Bank 2         Bank 3
+=============================  =============  =============  =============  =============
+bank's clock pin, x            114.35 um      204.35 um      294.35 um      384.35 um
+spans, sum                     429.5 um       492.4 um       456.1 um       464.5 um
+routed wire                    428.6 um       518.2 um       455.7 um       474.2 um
+on M7, M6, M2 to M5            20.9, 400.2,   39.0, 462.7,   22.5, 426.3,   33.7, 434.7,
+                               7.5 um         16.5 um        6.8 um         5.8 um
+vias                           70             92             80             80
+wire capacitance               54.1 fF        75.6 fF        68.1 fF        70.2 fF
+wire capacitance per um        0.126 fF       0.146 fF       0.149 fF       0.148 fF
+pin capacitance                20.2 fF        20.2 fF        20.2 fF        20.2 fF
+step across the fold           buffer 3,      buffer 4,      buffer 4,      buffer 5,
+                               2.3 um         79.5 um        31.4 um        51.8 um
+wire lost at the fold          82 um          17 um          53 um          44 um
+arrival, SS, TT, FF            265.9, 211.0,  289.1, 231.1,  279.2, 222.5,  281.3, 224.1,
+                               182.5 ps       200.8 ps       193.0 ps       194.3 ps
+=============================  =============  =============  =============  =============
+
+The cause is the fold. The trunk script places each trunk's buffers at steps
+of 85 um along a path of 510 um that runs east along the trunk's lane past
+its bank and folds back. The router joins each buffer to the next by the
+shortest route and never follows the path round the fold, so the step that
+spans a fold loses twice the shorter of its two runs to the fold. Where the
+fold falls among the steps follows from the bank's distance to the corner.
+Bank 0's fold lies about 44 um past buffer 3 and 41 um before buffer 4, so the
+two buffers stand 3.4 um apart and the step loses 82 um of its wire. Bank 2's
+step loses 53 um, bank 3's 44 um and bank 1's 17 um. A step that has lost its wire
+still costs a buffer's delay, but its wire delay is gone and it hands the next
+buffer a sharp edge (10 to 20 ps of slew against 31 to 42 ps), which takes a
+further 2 to 5 ps from that buffer. The step across bank 0's fold and the
+buffer after it take 46.1 ps against about 61 ps for two full steps on its
+lane. The banks' arrivals therefore follow the wire that each trunk lost:
+bank 0 first, then banks 2 and 3, and bank 1 last.
+
+Two smaller effects add to it. Near bank 1's fold the trunk's return run lies
+beside its outbound run, and the router moved parts of both off the lane with
+jogs on M5 and M7, so bank 1's wire is 26 um longer than its spans, and its
+buffers 3 and 5 take 33.9 and 32.5 ps, together about 3 ps more than two full
+steps on its lane. The lanes also load their wires unequally. Bank 0's lane, the
+southernmost of the four, has 0.126 fF of wire capacitance per micron and the
+others 0.146 to 0.149 fF, which makes a full step on bank 0's lane 1 to 2 ps
+faster at SS. The order and the causes are the same at TT and FF, where the
+spread is 20.1 and 18.3 ps, because the same buffers drive the same
+parasitics.
+
+Release 1.2 keeps the clock tree of release 1.1, so the trunks stay as they
+are. A later change to the trunks would have to match them in routed wire
+rather than in path length. Since the router joins consecutive buffers
+straight, each fold must stand at a buffer, so that every trunk's spans add up
+to its 510 um of path. From the stage delays above, that leaves an estimated 5 to
+10 ps of spread at SS, from the lanes and bank 1's jogs, and brings bank 0
+about 15 ps later than now. Such a change rebuilds the top's clock tree, so it
+needs a new layout and sign-off of the top and cannot be made as an ECO on
+release 1.1.
 
 11. Power
 =========
@@ -1016,6 +1110,36 @@ Run                     Traffic and checks
                         watched, and prints ``FIGURE shift_macro_enables``, which must be 0.
 ======================  =======================================================================
 
+Release 1.2 adds cases to two of these runs, in its patch of the testbench.
+Each runs alone with ``+case=NAME``, and a run without it runs every case.
+``make eco-bench-base`` runs each of them on release 1.1's RTL, where those
+whose behaviour differs must fail with the message it names.
+
+=======================  ===================================================================
+Case                     Traffic and checks
+=======================  ===================================================================
+``event_err_corr``,      ``+test=cfg``: one event meets a read of its counter at a distance
+``event_err_uncorr``,    from ``cfg_req`` that grows a cycle each step, through the cycle in
+``event_rel_drop``,      which the read is taken. Each event is returned by the read or by
+``event_trunc``          the next one, never by both or neither.
+``back_to_back``         three reads of each counter queued back to back, each checked
+                         against the model.
+``other_counters``       reads of each counter in turn clear that counter alone, and
+                         ``PKT_COUNT`` and ``STATUS`` never.
+``saturation``           ``REL_DROP`` driven past 65,535, read twice, then three more drops
+                         and a third read.
+``writes``               writes of all ones and all zeros to each counter and ``PKT_COUNT``
+                         clear nothing.
+``pkt_count``            reads of ``PKT_COUNT`` never clear it.
+``sustained``            the sustained workload with ``INJECT`` set and every counter read
+                         periodically; the reads of each counter sum exactly to the events
+                         injected.
+``cfg_reset_read``,      ``+test=resets``: the reset named (``cfg_rst_n``, ``rst_n``, both)
+``core_reset_read``,     in each cycle of a counter read, with the outcomes of the interface
+``both_reset_read``      datasheet's section 5 (either ``rst_n`` outcome), and an access in
+                         the first cycle after each reset.
+=======================  ===================================================================
+
 13.3 Own checks
 ---------------
 
@@ -1034,19 +1158,131 @@ input kept in ``tests/cases``.
 14. Planned figures
 ===================
 
-The figures below are planned values, each settled by the run named. The run
-records keep the measured values, and this table follows them.
+The plan set the figures below before the first synthesis. The runs settled
+each of them, and the table gives the value of release 1.1 with the run that
+settled it. Run 015 rebuilt release 1.1 from its commit and gave the layouts
+and figures of run 014 again. Section 1.2 gives why the sizes differ from the
+plan.
 
-=================================  ===============  ==========================
-Figure                             Planned          Settled by
-=================================  ===============  ==========================
-bank placed instances              25,000           first synthesis
-top placed instances, own          16,000           first synthesis
-``RSP_QUEUE_DEPTH``                2                first synthesis
-bank flops                         3,500            first synthesis
-top flops                          at most 5,500    first synthesis
-bank cell area                     4,300 um2        bank placement
-chain length, bank and top         438 and 688      scan stitching
-insertion delay, far bank          370 ps           clock tree
-IR drop, top and bank              1.9% and 0.5%    routed layouts
-=================================  ===============  ==========================
+=================================  ================  =========================  ====================
+Figure                             Planned           Settled                    Run
+=================================  ================  =========================  ====================
+bank placed instances              25,000            15,746                     runs/014, sign-off
+top placed instances, own          16,000            35,200                     runs/014, sign-off
+``RSP_QUEUE_DEPTH``                2                 3                          runs/001
+bank flops                         3,500             4,045                      runs/001, scan report
+                                                                                of runs/014
+top flops                          at most 5,500     5,490, and 12 of the       scan report of
+                                                     stagger controller         runs/014
+bank cell area                     4,300 um2         2,544 um2                  runs/014, sign-off
+chain length, bank and top         438 and 688       505 to 506 and 686 to 687  scan report of
+                                                                                runs/014
+insertion delay, far bank          370 ps            472 ps at SS for bank 3:   ``make clock-split``
+                                                     281.3 ps to its pin and    and bank sign-off,
+                                                     190.9 ps mean inside it    runs/014
+IR drop, top and bank              1.9% and 0.5%     top 1.28% VDD, 1.66% VSS,  runs/014, sign-off
+                                   (limits)          bank 0.26% VDD, 0.29% VSS
+=================================  ================  =========================  ====================
+
+The flop counts are those of ``RSP_QUEUE_DEPTH`` 3, at which each bank clocks
+18.7% of the flops and the top 25.3%, against 30% at most (section 8.2). The
+bank's cell area is smaller than planned with its instance count, so its core
+is 78.46 x 217.89 um at 54.25% utilization. The insertion delay is a mean at
+SS. Bank 3 is the farthest bank from the corner, but bank 1's trunk arrives
+latest (section 10.2), and the latest register of both levels, with the 5%
+derate, arrives at 519.5 ps. The IR figures are those of the functional
+workload and rest on the estimated SRAM power of section 11.2. The shift
+workload gave 1.00% and 1.02% at the top and 0.19% and 0.18% in a bank.
+
+15. Release 1.2
+===============
+
+Release 1.2 makes the four status counters of release 1.1 (commit fc32b30)
+clear on a read, as an ECO on release 1.1's routed top. Everything else is the
+design of release 1.1.
+
+15.1 Counters
+-------------
+
+In release 1.1 ``ERR_CORR``, ``ERR_UNCORR``, ``REL_DROP`` and ``TRUNC``
+saturate at 65,535 and clear only on ``rst_n``, so once one of them saturates
+software can no longer read a rate from it without resetting the core domain.
+In release 1.2 each of them clears in the cycle in which the core domain loads
+it into the read register. The read returns the count before that cycle, and
+the events of that cycle are counted after the clear, so the counter then
+holds them and no event is lost. A write to any of the four has no effect and
+clears nothing. ``PKT_COUNT`` still wraps and is never cleared. What software
+sees is given in the Flense-PBC interface datasheet, section 6.1.
+
+In release 1.1 every access, read or write, crosses from the configuration
+domain to the core domain with its register index. In release 1.2 a read
+carries its index and a write crosses with no index, so a write never clears
+a counter. In the core domain, each counter loads the events of the current
+cycle in place of its saturating sum when the read being served names it. The
+saturating adders stay, and they feed the counters in every other cycle.
+
+A reset can cut a read short after the core domain has cleared the counter.
+A ``cfg_rst_n`` in that phase loses the count that the read took. A ``rst_n``
+in the same phase has two outcomes, which depend on whether the configuration
+domain sees the short idle level of the transfer: the read returns the count
+taken before the reset, or the core domain serves the read again once it has
+initialised and returns the count since the reset. The interface datasheet,
+section 5, gives every outcome. The testbench accepts either ``rst_n`` outcome
+and no other, and it asserts each reset alone and both together during a
+counter read, in each phase of the transfer.
+
+15.2 What is kept
+-----------------
+
+The change adds no register and no port, and the bank is not changed. It adds
+103 cells in ``pbc_cfg`` at the top and removes none, against about 80 in the
+plan. They are a gate in front of the D pin of each of the 64 counter bits (8
+``AO22x1`` and 56 ``AND2x2``), the decode of a counter read from ``service``,
+the register index and the core reset (a ``NOR3``, inverters, an ``AND4`` and
+four ``AND3``), a keep signal for each counter, a count of the banks' four
+corrected and four uncorrectable flags (the events of the clearing cycle, up
+to four a cycle), an inverter for each of the two single events, and the
+qualifier that keeps a write's index from crossing, in front of the index
+register's D pins. The flow script ``flow/scripts/eco_counters.tcl`` lists
+each gate with its function. The clock tree, the scan chains, the
+placement and the pins of release 1.1 are kept, and so are the bank's layout
+and hand-off views. The top's hand-off views are built again from the ECO
+layout.
+
+15.3 ECO
+--------
+
+The RTL, testbench and scripts of release 1.1 stay as they are, so that make
+still rebuilds release 1.1's database. The changes to the RTL, the reference
+model and the testbench are a patch that make applies to a copy. The ECO stage
+starts from release 1.1's final routed top, after its hold and VT stages, and
+makes the changes below.
+
+- Each new cell is placed on free sites next to the logic that it joins, in
+  place of filler cells, within 3.1 um of the pins that it drives or reads.
+  Sites under existing M1 wiring and under stacks of M2 wiring are left out,
+  so that the new pins can be reached. No cell of release 1.1 moves or is
+  removed.
+- Only the nets that the patch changes are routed (197 nets: the new gates'
+  outputs and the nets that they now read). Every other net is held: its
+  wiring is taken off it and given to it again as special wiring, so that the
+  router treats it as fixed metal, with a wider copy of each segment that a
+  non-default rule spaces for the first pass. After routing, each held net
+  gets its own wiring back unchanged. The router would otherwise move
+  neighbouring nets too, clock wiring among them, where release 1.1 leaves
+  little hold margin at FF and little clock slew margin at SS.
+- Antenna repair runs while the check finds a violation. The kit's
+  technology LEF has no antenna rules, so on ASAP7 it finds none and nothing
+  is repaired.
+- The wiring of every net that the patch does not change is compared with
+  release 1.1's, power nets included, and none moved. Had any moved, hold
+  would have been repaired again in all three modes at FF and the clock slew
+  measured at every pin of the tree.
+
+The ECO has a sign-off configuration of its own, with the same limits as
+release 1.1. Its frozen items hold the ports, clock tree, placement, pins, pin
+order and outline to release 1.1's final layout. Its own goals are the cells
+added, taken from the size of the patch, no cell removed or moved, and the nets
+routed again, taken from a trial run. The wiring of every net that the patch
+does not change is compared with release 1.1's. Equivalence is proved against
+the patched RTL, synthesized again.
