@@ -35,7 +35,7 @@ signoff-top-eco: eco-sources
 
 # Each family of checks runs all of its cases before it fails.
 OWN_CHECKS := own-scan xcheck stagger-check shift-macros mutant-proofs check-vt-share check-outline flat-timing \
-              check-clock-slew check-eco-wiring
+              check-clock-slew check-eco-wiring strobe-report
 
 # Proofs that the surviving mutants change no port
 mutant-proofs:

@@ -38,9 +38,14 @@ abstract-top: $(FLOW_BUILD)/pbc_top/abstract.done
 # find in their own folder. The port budgets also source the sign-off
 # helper from its installed path, which the manifest names with its
 # checksum.
+#
+# Release 1.2's capture mode reads the scan-out strobe after
+# pbc_top_capture.sdc (doc/integration.rst, section 5.5).
+VIEWS_ADDED_SDC_pbc_top := pbc_top_capture_strobe.sdc
+
 VIEWS_SDC_pbc_bank := $(VIEWS_MODES:%=pbc_bank_%.sdc) pbc_environment.sdc pbc_clock_transition.sdc pbc_bank_ports.sdc
 VIEWS_SDC_pbc_top  := $(VIEWS_MODES:%=pbc_top_%.sdc) pbc_environment.sdc pbc_clock_transition.sdc pbc_top_ports.sdc \
-                      pbc_top_crossings.sdc pbc_top_test_ports.sdc pbc_top_capture_strobe.sdc
+                      pbc_top_crossings.sdc pbc_top_test_ports.sdc $(VIEWS_ADDED_SDC_pbc_top)
 
 views_files = $(1).gds $(1).lef $(1).v $(foreach corner,$(VIEWS_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
               $(VIEWS_SDC_$(1))
@@ -64,6 +69,7 @@ endef
 # $(call views_check,DESIGN,ROOT): the check of one level's folder under ROOT
 # The top's netlist links against the bank's views beside it.
 views_settings = VIEWS_DESIGN=$(1) VIEWS_DIR=$(2)/$(1) VIEWS_CORNERS='$(VIEWS_CORNERS)' VIEWS_MODES='$(VIEWS_MODES)' \
+                 VIEWS_ADDED_SDC='$(VIEWS_ADDED_SDC_$(1))' \
                  VIEWS_PARTITIONS='$(if $(filter pbc_top,$(1)),pbc_bank)' \
                  VIEWS_LEFS='$(OWN_LEFS) $(if $(filter pbc_top,$(1)),$(2)/pbc_bank/pbc_bank.lef)'
 views_check    = $(call own_layout_run,$(2)/logs/check_$(1).log,$(FLOW_HOOKS)/check_views.tcl, \

@@ -77,6 +77,10 @@ foreach corner $corners {
 # The constraints find their neighbours through their own folder; a path
 # outside it must be named in the manifest.
 set constraints [lmap mode $modes {format %s_%s.sdc $design $mode}]
+# Files that a mode reads after its own, which the settings name
+if {[info exists ::env(VIEWS_ADDED_SDC)]} {
+  lappend constraints {*}$::env(VIEWS_ADDED_SDC)
+}
 set outside     {}
 set unparsed    {}
 for {set index 0} {$index < [llength $constraints]} {incr index} {
