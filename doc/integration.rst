@@ -20,13 +20,18 @@ specification. Each measured figure names the run that gave it.
 ---------
 
 ``make views`` builds the views of both levels from a clean checkout into
-``build/views/pbc_top`` and ``build/views/pbc_bank``, the top's from its layout
-after the ECO stage. The views handed over are those of run 015, the sign-off
-of the release commit fc32b30 from a clean clone, in which both levels passed
-their whole and release runs. They equal run 014's (commit 5d626c1), from which
-the figures below come, but for the time stamps that the GDS files carry. The
-corners are given below, and all three use the kit's one set of extraction
-rules.
+``build/views/pbc_top`` and ``build/views/pbc_bank``. The views handed over
+are those of release 1.2 (run 016): the top's from the layout of the counter
+ECO on release 1.1's final top, and the bank's those of release 1.1. The ECO
+adds 103 gates inside ``u_cfg`` and changes no port, pin, clock wire or other
+net of release 1.1 (the Flense-PBC specification, section 15), so the
+figures below, from release 1.1's runs 014 and 015, hold for release 1.2 but
+where a figure names run 016. Of the ports, only ``cfg_req`` and ``cfg_write``
+reach the new gates, on their way to the configuration transfer's index
+register, so the top's timing views change only at those two inputs. What
+software sees of the change is in the
+Flense-PBC interface datasheet, sections 5 and 6.1. The corners are given
+below, and all three use the kit's one set of extraction rules.
 
 ======  ===========  =======  ===========
 Corner  File name    Supply   Temperature

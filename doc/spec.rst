@@ -794,10 +794,11 @@ it at TT and FF too.
 The root buffer and the root gates hand every bank trunk the clock alike, at
 58.3 to 58.8 ps at SS at the input of its first buffer, so the banks' spread of
 23.2 ps arises in the trunks themselves. Their stages in release 1.1's final
-layout are given below, from ``scripts/trunk_report.tcl``, which reads the
-layout, the sign-off parasitics and the bank's timing model as
-``make clock-split`` does, so that its stages add up to the arrivals of
-section 10. Each entry gives the delay of a stage at SS in ps (its cell and the
+layout are given below, from ``make trunk-report``, which reads the layout,
+the sign-off parasitics and the bank's timing model as ``make clock-split``
+does, so that its stages add up to the arrivals of section 10. The ECO layout
+of release 1.2, which keeps every clock wire, gives the same figures at all
+three corners (run 016). Each entry gives the delay of a stage at SS in ps (its cell and the
 wire that the cell drives, the mean of early and late arrival) and the routed
 length of that wire in um. Buffers 0 to 6 and the end buffer are SLVT
 ``BUFx16f``, and the root gates are RVT ``ICGx1``.
@@ -1285,4 +1286,6 @@ order and outline to release 1.1's final layout. Its own goals are the cells
 added, taken from the size of the patch, no cell removed or moved, and the nets
 routed again, taken from a trial run. The wiring of every net that the patch
 does not change is compared with release 1.1's. Equivalence is proved against
-the patched RTL, synthesized again.
+the patched RTL, synthesized again. The worst path through the new gates
+runs from the core reset register through the reset tree, the read decode
+and the clear to a counter bit, with +25.3 ps of setup at SS in run 016.

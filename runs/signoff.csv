@@ -41,3 +41,25 @@ pbc_top,setup_slack_ns,0.02009
 pbc_top,synth_cells,21646
 pbc_top,timed_endpoints,49799
 pbc_top,wire_length_um,843708
+pbc_top_eco,bench_cycles,11988
+pbc_top_eco,bench_ingress_lines_per_kcycle,1000
+pbc_top_eco,bench_read_latency_idle_cycles,10
+pbc_top_eco,bench_read_lines_per_kcycle,981.4
+pbc_top_eco,bench_read_lines_per_kcycle_uncontended,1000
+pbc_top_eco,bench_tail_latency_idle_cycles,3
+pbc_top_eco,bench_workload_end_ns,9398.9
+pbc_top_eco,bench_workload_start_ns,1068.9
+pbc_top_eco,cell_area_um2,5675.41
+pbc_top_eco,core_area_um2,126279
+pbc_top_eco,die_area_um2,127862
+pbc_top_eco,excepted_endpoints,18448
+pbc_top_eco,exceptions,22
+pbc_top_eco,hold_slack_ns,0.00892
+pbc_top_eco,max_delays_ns,5.633
+pbc_top_eco,multicycles,24
+pbc_top_eco,period_ns,0.833
+pbc_top_eco,power_mw,186.094
+pbc_top_eco,setup_slack_ns,0.01999
+pbc_top_eco,synth_cells,21662
+pbc_top_eco,timed_endpoints,49799
+pbc_top_eco,wire_length_um,844259

@@ -38,14 +38,21 @@ set pins [get_pins -of_objects $cells -filter {direction == output}]
 puts [format "paths %s %s: %d gates of the ECO" $mode $corner [llength $cells]]
 
 foreach {check delay} {setup max hold min} {
+  # One path a path group comes back: the worst is the least of them.
   set paths [find_timing_paths -path_delay $delay -through $pins -group_path_count 1]
   if {[llength $paths] == 0} {
     error "eco_paths: no $check path through the ECO's gates in $mode at $corner"
   }
   set path  [lindex $paths 0]
+  foreach candidate $paths {
+    if {[get_property $candidate slack] < [get_property $path slack]} {
+      set path $candidate
+    }
+  }
   set slack [get_property $path slack]
   set from  [get_full_name [get_property $path startpoint]]
   set to    [get_full_name [get_property $path endpoint]]
   puts [format "paths %s %s: %s worst %.1f ps, %s to %s" $mode $corner $check $slack $from $to]
-  report_checks -path_delay $delay -through $pins -format full_clock_expanded -digits 1
+  report_checks -path_delay $delay -through $pins -from [get_property $path startpoint] \
+    -to [get_property $path endpoint] -format full_clock_expanded -digits 1
 }

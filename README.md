@@ -24,104 +24,136 @@ south and north strips, and the east column. The bank alone is drawn in
 
 ## Release
 
-Release 1.1 is commit fc32b30, and it supersedes release 1.0 (commit
-9188d62). `make signoff` ran on it once from a clean clone with an empty
-build folder (runs/015): the whole sign-off run of each level, the bank
-first, gave **SIGNOFF PASS** (`pbc_bank` 29 checks, `pbc_top` 31 checks),
-and every one of the project's own checks passed. On that build
-`signoff run --release` gave **SIGNOFF PASS** at both levels, and
-`make views` gives the hand-off set. `signoff/pending` is empty. The design,
-flow and constraints are those of commit 5d626c1, whose clean-clone run
-(runs/014) gave the figures below; the two runs' netlists and layouts are
-identical and their sign-off figures equal. Later commits add only the
-record of these runs.
+Release 1.2 is release 1.1 (commit fc32b30) plus one change: the four
+status counters `ERR_CORR`, `ERR_UNCORR`, `REL_DROP` and `TRUNC` clear when
+the core domain takes a read of them (doc/interface.rst, sections 5 and
+6.1). The change is a functional ECO on release 1.1's routed top: release
+1.1's RTL, bench and layout scripts are unchanged, the RTL, model and bench
+changes are patches in `eco/`, and a scripted stage adds 103 gates to
+release 1.1's final top and routes only the 197 nets that they change
+(doc/spec.rst, section 15). The bank is release 1.1's. On the working
+build of the release commit (runs/016) the bank's whole sign-off gave
+**SIGNOFF PASS**, the ECO top's whole run passed every check but `levels`,
+which needs the bank's run beside it and passed once that had run, and
+every own check passed on the ECO layout. `make views` gives the 1.2
+hand-off set: the top's views from the ECO layout, the bank's unchanged.
+`signoff/pending` is empty. `make signoff` from a clean clone of the
+release commit follows in runs/016.
+
+Release 1.1's own top configuration, `signoff/pbc_top.toml`, stays runnable
+as `make signoff-top`, on the database that `make signoff` rebuilds.
 
 ## Status
 
-Both levels are built from this checkout to GDS and signed off. In the
-clean-clone run of the release commit (runs/015) both whole runs and both
-release runs gave SIGNOFF PASS. The own checks all passed: flat timing in
-every mode at SS and FF (insertion 519.5 ps, skew 57.3 ps with the stagger
-controller's registers), the clock slew at every pin of both levels' trees
-at SS, TT and FF, the SLVT share, the bank's utilization, the outline, the
-scan report, the shift simulation of every chain, the four-state run, the
-stagger bench, the SRAM enables in shift and every mutant proof. In the
-earlier run of commit 5d626c1 (runs/014) the top's whole run had failed the
-record check alone, on the setup slack recorded from release 1.0; commit
-6ae9a00 set the record to that run's figures.
+Closed in release 1.2, each in runs/016:
 
-Against release 1.0, the top's clock trunks now take six steps at double
-spacing (trunk slew from 87.2 ps to within 65 ps), the top's SLVT cells go
-back to LVT after the hold ECO where their paths keep 60 ps of setup at SS
-(34.7% to 3.3%), the in-flight count selects instead of adding the take
-(review row R27), and the descriptor queue's mutant proof runs on the
-ingress as it is. The top's setup margin fell from +37.8 to +20.1 ps
-(Known weaknesses).
+- The counter change: datasheet, reference model and bench patched; the
+  bench's new cases pass on the patched RTL, and each case whose behaviour
+  changed fails on release 1.1's RTL (`make eco-bench-base`).
+- The ECO layout: 103 cells added, none removed or moved, 197 nets routed,
+  0 routing violations; the wiring of every other net, clock and power
+  included, equals release 1.1's (38,169 nets compared, 0 differ).
+- The ECO's whole sign-off (`signoff/pbc_top_eco.toml`): frozen against
+  release 1.1's final layout, its own goals, equivalence against the
+  resynthesized patched RTL, the top's limits, modes, budgets, macros and
+  crossings: SIGNOFF PASS. The bank's whole run: SIGNOFF PASS.
+- The scan-out strobe after a capture, now constrained in the ECO's
+  capture mode and met (group 0 +83.6 ps at SS; doc/integration.rst,
+  section 5.5).
+- The cause of the 23 ps spread of the bank trunks (doc/spec.rst,
+  section 10.2), and the settled figures of doc/spec.rst, section 14.
+
+Open: the items under Known weaknesses.
+
+Setup and hold at SS and FF in every mode, before (release 1.1) and after
+the ECO, in ps, from sign-off's slack item (runs/016):
+
+| Mode | Setup SS | Setup FF | Hold SS | Hold FF |
+|---|---|---|---|---|
+| func | +20.1 / +20.0 | +170.1 / +170.1 | +21.6 / +21.6 | +8.9 / +8.9 |
+| shift | +151.0 / +151.0 | +375.0 / +375.0 | +21.6 / +21.6 | +8.9 / +8.9 |
+| capture | +59.8 / +59.8 | +324.8 / +324.8 | +21.6 / +21.6 | +8.9 / +8.9 |
+
+The worst path through the new gates has +25.3 ps of setup at SS in func,
+from the core reset register `u_reset.core_stage_q[1]` through its reset
+tree, the read decode and the clear to `u_cfg.err_corr_q[12]`, and the least
+hold through them is +18.9 ps at FF in shift and capture, from `cfg_write`
+to `u_cfg.snapshot_index_q[2]` (`make eco-paths`). Flat timing's worst
+register path is that same path (+25.3 ps; +42.9 ps in release 1.1). In capture mode the
+output setup item now times the strobe: +83.6 ps at SS on `scan_out[6]`,
+against +2,280.7 ps under release 1.1's constraints.
 
 The table below gives each target of the specification, its limit, the
-measured figure and the run that gave it. "runs/014" is the end-to-end
-`make signoff` from a clean clone of commit 5d626c1 and the release runs on
-its build; the same run of the release commit fc32b30 (runs/015) gave every
-figure again.
+measured figure and the run that gave it. "runs/016" is the working build
+of the release commit; the bank's figures are release 1.1's bank, rebuilt
+and signed off again there.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Ingress rate, 65-byte packets | at least 983.4 lines per 1,000 cycles | 1000.0 | sign-off `bench`, runs/014, 5d626c1 |
-| Read rate, one offered per cycle across the banks | one line per cycle | 1000.0 lines per 1,000 cycles without stash traffic; 981.4 with line-rate ingress | `+test=readrate` and `+test=workload`, runs/014 |
-| Read request to response, idle | at most 13 cycles | 10 cycles | sign-off `bench`, runs/014 |
+| Ingress rate, 65-byte packets | at least 983.4 lines per 1,000 cycles | 1000.0 | ECO sign-off `bench`, runs/016 |
+| Read rate, one offered per cycle across the banks | one line per cycle | 1000.0 lines per 1,000 cycles without stash traffic; 981.4 with line-rate ingress | ECO sign-off `bench`, runs/016 |
+| Read request to response, idle | at most 13 cycles | 10 cycles | ECO sign-off `bench`, runs/016 |
 | Ingress line to data-macro write | at most 10 cycles | 5 cycles | bench `+test=idle` |
-| Bank sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks (also with `--release`) | runs/014, 5d626c1; runs/015, fc32b30 |
-| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 31 checks (also with `--release`) | runs/015, fc32b30 |
-| Top setup and hold, 3 modes, SS to FF | not negative | +20.1 ps and +8.9 ps | runs/014 |
-| Bank setup and hold, 3 modes, SS to FF | not negative | +34.1 ps and +8.3 ps | runs/014 |
-| Flat setup and hold, both levels | not negative | +42.9 ps and +8.3 ps (register paths) | `make flat-timing`, runs/014 |
-| Insertion delay from `clk`, flat | at most 595 ps | 519.5 ps at SS (late, 5% derate), 413.8 ps at TT, 360.8 ps at FF | `make flat-timing`, runs/014 |
-| Skew across the hierarchy, flat | at most 100 ps | 57.3 ps at SS, 44.6 ps at TT, 45.2 ps at FF, the controller's registers included | `make flat-timing`, runs/014 |
-| Port registers from their mean arrival | within 42 ps | top 18.4 ps, bank 10.1 ps | sign-off `clocks`, runs/014 |
-| Clock slew, every tree pin | at most 65 ps at SS (60 ps at TT at registers) | top 58.5 ps, bank 54.9 ps at SS; at registers at TT top 43.6 ps, bank 36.4 ps | `make check-clock-slew` and sign-off `clocks`, runs/014 |
-| Top static IR drop, functional | at most 1.9% | 1.28% VDD, 1.66% VSS (SRAM power an estimate) | runs/014 |
-| Bank static IR drop, functional | at most 0.5% | 0.26% VDD, 0.29% VSS (estimate) | runs/014 |
-| Static IR drop, shift | top 1.9%, bank 0.5% | top 1.00% VDD, 1.02% VSS (61.8 mW); bank 0.19% VDD, 0.18% VSS (12.2 mW); estimates | `signoff/pbc_*_shift.toml`, runs/014 |
-| SRAM enables in shift | idle (0.1 mW each) | 0 enables in the shift run | `make shift-macros`, runs/014 |
-| Flops per stagger slot | at most 30% | banks 18.7% each, top 25.3% | `make scan-report`, runs/014 |
-| Chain lengths in a group | within 5% | bank 505 to 506, top 686 to 687 | `make scan-report`, runs/014 |
-| Shift simulation, every chain | passes on final netlists | 8 bank and 40 top chains pass | `make own-scan`, runs/014 |
-| SLVT share per level | at most 28% | bank 5.1%, top 3.3% | `make check-vt-share`, runs/014 |
-| Partition utilization | 54% | 54.25% | `make check-outline`, runs/014 |
-| Top outline and channels | 1.6:1, at most 12 um | 1.6000:1, 9.378 um | `make check-outline`, runs/014 |
-| Surviving mutants | each killed or proved | every proof passes, each bad input fails | `make mutant-proofs`, runs/014 |
-| Placed instances | about 116,000 (25,000 a bank, 16,000 top) | 98,184 (15,746 a bank, 35,200 top) | sign-off `placement`, runs/014 |
-| Synthesized cells | planned 25,000 and 16,000 instances | bank 12,529, top 21,646 | sign-off `size`, runs/014 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from the final layouts and checked complete | `make views`, runs/014 |
+| Counters clear on read, no event lost | each read returns the count before it; reads sum to the events | the bench's 16 cases pass on the patched RTL; 9 of the new cases fail on release 1.1's RTL as they must | ECO sign-off `bench`, `make eco-bench-base`, runs/016 |
+| Bank sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks | runs/016 |
+| ECO top sign-off, every check | SIGNOFF PASS | every check passes (`levels` once the bank's run is beside it) | runs/016 |
+| Top setup and hold, 3 modes, SS to FF | not negative | +20.0 ps and +8.9 ps | runs/016 |
+| Worst path through the ECO's gates | not negative | setup +25.3 ps at SS (core reset tap to `u_cfg.err_corr_q[12]`), hold +18.9 ps at FF | `make eco-paths`, runs/016 |
+| Scan outputs after a capture | group g within 800 (g + 1) ps of the capture edge at the `clk` pin | group 0 +83.6 ps at SS, the others more | ECO sign-off `slack`, `make strobe-report`, runs/016 |
+| Bank setup and hold, 3 modes, SS to FF | not negative | +34.1 ps and +8.3 ps | runs/016 |
+| Flat setup and hold, both levels | not negative | +25.3 ps and +8.3 ps (register paths) | `make flat-timing`, runs/016 |
+| Insertion delay from `clk`, flat | at most 595 ps | 519.5 ps at SS (late, 5% derate), 360.8 ps at FF (413.8 ps at TT in runs/014) | `make flat-timing`, runs/016 |
+| Skew across the hierarchy, flat | at most 100 ps | 57.3 ps at SS, 45.2 ps at FF, the controller's registers included (44.6 ps at TT in runs/014) | `make flat-timing`, runs/016 |
+| Port registers from their mean arrival | within 42 ps | top 18.4 ps, bank 10.1 ps | sign-off `clocks`, runs/016 |
+| Clock slew, every tree pin | at most 65 ps at SS (60 ps at TT at registers) | top 58.5 ps, bank 54.9 ps at SS; at registers at TT top 43.6 ps, bank 36.4 ps | `make check-clock-slew` and sign-off `clocks`, runs/016 |
+| Top static IR drop, functional | at most 1.9% | 1.28% VDD, 1.66% VSS (SRAM power an estimate) | runs/016 |
+| Bank static IR drop, functional | at most 0.5% | 0.26% VDD, 0.29% VSS (estimate) | runs/016 |
+| Static IR drop, shift | top 1.9%, bank 0.5% | top 1.00% VDD, 1.02% VSS (61.8 mW); bank 0.19% VDD, 0.18% VSS (12.2 mW); estimates, release 1.1's top | `signoff/pbc_*_shift.toml`, runs/014 |
+| SRAM enables in shift | idle (0.1 mW each) | 0 enables in the shift run (release 1.1's RTL, which the patch leaves unchanged outside `pbc_cfg`) | `make shift-macros`, runs/016 |
+| Flops per stagger slot | at most 30% | banks 18.7% each, top 25.3% | `make scan-report`, runs/016 |
+| Chain lengths in a group | within 5% | bank 505 to 506, top 686 to 687 | `make scan-report`, runs/016 |
+| Shift simulation, every chain | passes on final netlists | 8 bank and 40 top chains pass on the ECO netlist | `make own-scan`, runs/016 |
+| SLVT share per level | at most 28% | bank 5.1%, top 3.3% | `make check-vt-share`, runs/016 |
+| Partition utilization | 54% | 54.25% | `make check-outline`, runs/016 |
+| Top outline and channels | 1.6:1, at most 12 um | 1.6000:1, 9.378 um | `make check-outline`, runs/016 |
+| Surviving mutants | each killed or proved | every proof passes, each bad input fails | `make mutant-proofs`, runs/016 |
+| Placed instances | about 116,000 (25,000 a bank, 16,000 top) | 98,287 (15,746 a bank, 35,303 top) | sign-off `placement`, runs/016 |
+| Synthesized cells | planned 25,000 and 16,000 instances | bank 12,529, top 21,662 (patched RTL) | sign-off `size`, runs/016 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from the bank's and the ECO's final layouts and checked complete | `make views`, runs/016 |
 
 ## Known weaknesses
 
-- The top's setup margin is small, +20.1 ps at SS, from `rd_req_addr[22]`
-  to the read dispatcher's request register. The ECO stage's hold repair,
-  which loads the fast corner alone and guards setup only by 200 ps of
-  slack at FF, put two buffers on that path for 6.4 ps of hold at FF and
-  took 76 ps of setup at SS; the paths from `tail_ready` to the ingress's
-  first registers follow at +20.7 ps for the same cause (runs/014). Runs
-  differing in one RTL change or one setting moved the worst path by up to
-  200 ps before (runs/012).
+- The top's setup margin is small, +20.0 ps at SS, from `rd_req_addr[22]`
+  to the read dispatcher's request register, as in release 1.1 (+20.1 ps;
+  the ECO's wires nearby cost 0.1 ps). Release 1.1's ECO stage put two hold
+  buffers on that path (runs/014).
 - The top's hold at FF is +8.9 ps and the bank's +8.3 ps; the bank's reads
-  4 to 6 ps worse in flat timing, and its margin of 12 ps costs 24 ps of
-  setup on its input ports.
+  4 to 6 ps worse in flat timing.
+- The ECO's antenna check did not run: the kit's technology LEF has no
+  antenna rules, so the ECO stage's repair has nothing to act on and
+  sign-off's antenna item is not applicable.
+- The bench checks one response a cycle, so a read and several events of
+  one counter in one cycle (up to four corrected or uncorrectable reads)
+  are covered only by the sustained case's sums, not case by case. Only
+  `REL_DROP` is driven to saturation (three saturation branches of the
+  patched RTL are not covered), the `cfg_rst_n` outcome before the read is
+  taken never occurs in the bench, and the `rst_n` cases accept either
+  outcome at every phase.
+- The four bank trunks, built alike, differ by 23 ps at SS at the banks'
+  pins. The cause is known (doc/spec.rst, section 10.2); the fix, a fold at
+  a buffer, needs a new clock tree and so a new layout of the top.
 - The layout tool places *xp* cells that the top's list bars
   (tools/README.rst).
-- The four bank trunks, built alike, still differ by 23 ps at SS at the
-  banks' pins; the cause was not studied.
 - SRAM timing and power rest on typical-only views, and the top on the
   bank's timing model; figures that use them are estimates.
-- The sign-off's draws leave one surviving mutant at the top and two at the
-  bank (runs/014); each is proved to change no port, in functional mode
-  only, as is a survivor of an earlier draw at the descriptor queue's head.
+- The sign-off's draws leave one surviving mutant at the top (an
+  invalidate of way 1 that writes bit 22 of the entry) and two at the bank;
+  each is proved to change no port, in functional mode only
+  (`make mutant-proofs`).
 - The layout repeats exactly only at the pinned thread counts (6 for the
   top, 8 for the bank).
 - Not run: a capture workload for power and IR drop, and flat timing at TT
-  in shift and capture. The 800 ps within which a scan output must reach its
-  pin after a capture is not timed by sign-off (doc/integration.rst,
-  section 8).
+  in shift and capture.
 
 ## Tools
 
@@ -139,21 +171,29 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both
-levels, the bank's flow through global placement with its equivalence
-proof, floorplan check and scan report, `signoff run --early` on both
-levels, and the stagger controller's bench on good and bad inputs. On a
-clean clone of commit 8a8b950 it took 6 minutes 41 seconds, beside other
-runs.
+levels and on the ECO top (on the patched sources), the bank's flow through
+global placement with its equivalence proof, floorplan check and scan
+report, `signoff run --early` on both levels and the ECO top, the stagger
+controller's bench on good and bad inputs, and the patched bench on
+release 1.1's RTL, where each new case whose behaviour changed must fail
+(`make eco-bench-base`). On a clean clone of commit 8a8b950, before the
+ECO's checks, it took 6 minutes 41 seconds, beside other runs.
 
-`make signoff` builds both levels to GDS, the bank's views between them and
-the top's ECO stage after them, runs the whole sign-off of each level, the
-bank first, and then the project's own checks (`make signoff-scripts`).
-Other targets: `make views` (hand-off views and their completeness check),
-`make layout-images`, `make bumps` (the top's bump feed points),
-`make eco-top`, `make flat-timing`, `make clock-split`, `make shift-endpoints`,
-`make stagger-check`, `make shift-macros`, `make mutant-proofs`,
-`make model` (Murphi models, outside CI), `make place-bank`,
-`make place-top`, `make scan`, `make count-flops`, and the negative targets
-that show each own check failing once on the bad inputs kept in
-`tests/cases/`. The shift workload's IR drop runs as
+`make signoff` builds release 1.1's levels to GDS (the bank's views between
+them and the top's hold and VT stage after them), then the release 1.2 ECO
+on the top (`make counters-top`) and the patched RTL's synthesis, runs the
+bank's whole sign-off and the ECO top's (`signoff/pbc_top_eco.toml`), and
+then the project's own checks on the ECO layout (`make signoff-scripts`).
+`make signoff-top` runs release 1.1's own top configuration on the same
+build. Other targets: `make views` (hand-off views and their completeness
+check), `make layout-images`, `make bumps` (the top's bump feed points),
+`make eco-top`, `make counters-top`, `make check-eco-wiring`,
+`make eco-bench-base`, `make eco-paths`, `make strobe-report`,
+`make trunk-report`, `make flat-timing`, `make clock-split`,
+`make shift-endpoints`, `make stagger-check`, `make shift-macros`,
+`make mutant-proofs`, `make model` (Murphi models, outside CI),
+`make place-bank`, `make place-top`, `make scan`, `make count-flops`, and
+the negative targets that show each own check failing once on the bad
+inputs kept in `tests/cases/` (with `check-eco-wiring-negative` and
+`strobe-report-negative`). The shift workload's IR drop runs as
 `signoff run signoff/pbc_top_shift.toml --only power,ir` (and the bank's).
