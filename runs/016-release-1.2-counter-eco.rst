@@ -3,9 +3,9 @@
 .. release 1.1's routed top, and make signoff for release 1.2
 .. ===========================================================================
 
-==========================================================
+===========================================================
 016 Release 1.2: clear-on-read counters as a functional ECO
-==========================================================
+===========================================================
 
 Release 1.2 makes ``ERR_CORR``, ``ERR_UNCORR``, ``REL_DROP`` and ``TRUNC``
 clear when the core domain takes a read of them (doc/spec.rst, section 15).
@@ -37,20 +37,21 @@ its hold and VT stage and adds the next-state logic in front of the
 existing D nets, by the registers' names. It adds 103 RVT cells and
 removes none:
 
-====================================================  =======  ===========================================
-Function                                              Cells    Kinds
-====================================================  =======  ===========================================
-64 counter bits: keep the sum, or load the cycle's     64       56 ``AND2x2``, 8 ``AO22x1``
-events on a clear
-read decode: ``service``, index 4 to 7, core reset     10       ``NOR3x1``, ``AND4x1``, 4 ``AND3x1``,
-                                                                inverters
-keep of each counter (the clear inverted)              4        ``INVx2``
-count of four corrected and four uncorrectable flags   16       8 ``XOR2x2``, 2 ``MAJx2``, 2 ``NOR2x1``,
-(three bits each)                                               2 ``AND2x2``, inverters
-single events of ``REL_DROP`` and ``TRUNC``            2        ``INVx1``
-write qualifier in front of the index register's D     7        ``NAND2x1``, ``NAND3x1``, ``AND5x1``,
-pins                                                            4 ``OR2x2``
-====================================================  =======  ===========================================
+======================================  =====  ==============================================
+Function                                Cells  Kinds
+======================================  =====  ==============================================
+counter bits, each keeping its sum or   64     56 ``AND2x2``, 8 ``AO22x1``
+loading the cycle's events on a clear
+read decode: ``service``, index 4 to    10     ``NOR3x1``, ``AND4x1``, 4 ``AND3x1``, 4
+7, core reset                                  ``INVx1``
+keep of each counter                    4      4 ``INVx2``
+counts of four corrected and four       16     8 ``XOR2x2``, 2 ``MAJx2``, 2 ``NOR2x1``, 2
+uncorrectable flags, three bits each           ``AND2x2``, 2 ``INVx1``
+single events of ``REL_DROP`` and       2      2 ``INVx1``
+``TRUNC``
+write qualifier of the index register   7      ``NAND2x1``, ``NAND3x1``, ``AND5x1``, 4
+                                               ``OR2x2``
+======================================  =====  ==============================================
 
 By kind: 58 ``AND2x2``, 8 ``XOR2x2``, 8 ``INVx1``, 8 ``AO22x1``,
 4 ``OR2x2``, 4 ``INVx2``, 4 ``AND3x1``, 2 ``NOR2x1``, 2 ``MAJx2`` and one
@@ -116,7 +117,7 @@ top power without the bank's run               the first whole run of the ECO ha
 =======
 
 3.1 Runs on the working build
-----------------------------
+-----------------------------
 
 The build of release 1.1 and of the ECO was made from an empty build folder
 in about ten minutes (bank, top and ECO stage, each at its pinned thread
@@ -139,10 +140,49 @@ ECO top, ``--only power,ir,levels --record``           PASS; power 186.09 mW wit
 =====================================================  ===========================================  ===========
 
 3.2 make signoff from a clean clone
-----------------------------------
+-----------------------------------
 
-It runs on the release commit after this record's first version was
-committed, and is added here when it ends.
+``make signoff`` ran on a clean clone of the release commit 3aaf1d2 with an
+empty build folder and an empty home, from 02:57 UTC, and exited 0 after
+105 minutes 50 seconds. Its release 1.1 databases, ECO database and patched
+netlist are identical, byte for byte, to the working build's (release 1.1's
+final and ECO-stage DEFs, the ECO's final DEF and the patched synthesis,
+compared by checksum). ``make views layout-images`` then ran on that build.
+The release runs ran on the working build of the same content: the bank's
+beside the clean clone's build, the ECO top's beside its top run.
+
+=====================================================  ===========================================  ============
+Run                                                    Verdict                                      Time
+=====================================================  ===========================================  ============
+``make signoff``: release 1.1, ECO stage, synthesis    built to GDS                                 6.6 min
+whole sign-off, ``pbc_bank``                           SIGNOFF PASS, 29 checks                      16.5 min
+whole sign-off, ``pbc_top_eco``                        SIGNOFF PASS, 31 checks; record within 2%    73.6 min
+``make signoff-scripts`` on the ECO layout             every own check passes                       9.5 min
+``make views layout-images``                           both levels complete                         3 min
+``--release``, ``pbc_bank``                            SIGNOFF PASS, 29 checks                      about 15 min
+``--release``, ``pbc_top_eco``                         SIGNOFF PASS, 31 checks                      about 80 min
+``make ci`` (``.ci/run``) on a clean clone of          ci: 9 passed, 0 failed                       11.1 min
+commit a70a5e0, empty home
+=====================================================  ===========================================  ============
+
+Every figure of the clean clone's runs equals the working build's: the
+ECO top's setup +20.0 ps and hold +8.9 ps, power 186.09 mW, IR drop 1.28%
+and 1.66%, the goals (103 cells added, 0 removed, 0 moved, 197 nets routed
+again), flat timing (setup +25.3 ps, hold +8.3 ps, insertion 519.5 ps, skew
+57.3 ps at SS), the wiring comparison (0 of 38,169 nets differ) and the
+strobe report (group 0 +83.6 ps at SS).
+
+The verdict lines are given below.
+
+::
+
+    whole run, pbc_bank:      SIGNOFF PASS pbc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    whole run, pbc_top_eco:   SIGNOFF PASS pbc_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    goals, pbc_top_eco:       cells_added 103 (at least 103, at most 103); cells_removed 0; cells_moved 0;
+                              nets_rerouted 197 (at most 197)
+    frozen, pbc_top_eco:      ports, clock_tree, placement, pins, pin_order, outline: 0 changes
+    release run, pbc_bank:    SIGNOFF PASS pbc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    release run, pbc_top_eco: SIGNOFF PASS pbc_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 
 4. Timing before and after

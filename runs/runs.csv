@@ -61,3 +61,5 @@ bank-014,5d626c1,pbc_bank,6_final,34.1,0.0,8.3,0,0,2544.3,15746,"make signoff fr
 top-014,5d626c1,pbc_top,eco,20.1,0.0,8.9,0,0,5665.7,35200,"make signoff from a clean clone: FAIL on the record check alone (setup recorded from run 013), set in 6ae9a00; release run PASS, 31 checks; SLVT 3.3%; flat insertion 519.5 ps, skew 57.3 ps at SS"
 bank-015,fc32b30,pbc_bank,6_final,34.1,0.0,8.3,0,0,2544.3,15746,"make signoff from a clean clone of the release commit: SIGNOFF PASS, 29 checks; release run PASS; layout identical to run 014"
 top-015,fc32b30,pbc_top,eco,20.1,0.0,8.9,0,0,5665.7,35200,"make signoff from a clean clone of the release commit: SIGNOFF PASS, 31 checks; every own check passes; layout identical to run 014"
+bank-016,3aaf1d2,pbc_bank,6_final,34.1,0.0,8.3,0,0,2544.3,15746,"make signoff from a clean clone of the release 1.2 commit: SIGNOFF PASS, 29 checks; release run PASS; release 1.1's bank, rebuilt identical"
+top-016,3aaf1d2,pbc_top_eco,counters,20.0,0.0,8.9,0,0,5675.4,35303,"counter ECO on release 1.1's final top: 103 cells added, 0 removed or moved, 197 nets routed, 0 of 38169 other nets' wiring changed; make signoff from a clean clone: SIGNOFF PASS, 31 checks; worst path through the new gates +25.3 ps at SS"

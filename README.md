@@ -15,11 +15,12 @@ The specification is in `doc/` (`spec.rst`, `interface.rst`,
 
 <img src="doc/figures/pbc_top_layout.png" height="240" alt="pbc_top layout">
 
-The cluster top after routing and its ECO stage, drawn by
-`make layout-images` from the clean-clone build of commit 5d626c1 with the
-power grid left out: the four banks (blue) in one row, the west column with
-ingress, splitter and allocator and its two map macros, the buses of the
-south and north strips, and the east column. The bank alone is drawn in
+The cluster top of release 1.2, after routing, release 1.1's hold and VT
+stage and the counter ECO, drawn by `make layout-images` from the
+clean-clone build of commit 3aaf1d2 (runs/016) with the power grid left
+out: the four banks (blue) in one row, the west column with ingress,
+splitter and allocator and its two map macros, the buses of the south and
+north strips, and the east column. The bank alone is drawn in
 `doc/figures/pbc_bank_layout.png`.
 
 ## Release
@@ -31,17 +32,21 @@ the core domain takes a read of them (doc/interface.rst, sections 5 and
 1.1's RTL, bench and layout scripts are unchanged, the RTL, model and bench
 changes are patches in `eco/`, and a scripted stage adds 103 gates to
 release 1.1's final top and routes only the 197 nets that they change
-(doc/spec.rst, section 15). The bank is release 1.1's. On the working
-build of the release commit (runs/016) the bank's whole sign-off gave
-**SIGNOFF PASS**, the ECO top's whole run passed every check but `levels`,
-which needs the bank's run beside it and passed once that had run, and
-every own check passed on the ECO layout. `make views` gives the 1.2
-hand-off set: the top's views from the ECO layout, the bank's unchanged.
-`signoff/pending` is empty. `make signoff` from a clean clone of the
-release commit follows in runs/016.
+(doc/spec.rst, section 15). The bank is release 1.1's. The release commit
+is 3aaf1d2. `make signoff` ran on a clean clone of it with an empty build
+folder (runs/016, 106 minutes): the bank's whole sign-off and the ECO top's
+(`signoff/pbc_top_eco.toml`) gave **SIGNOFF PASS** (29 and 31 checks), and
+every own check passed on the ECO layout. `signoff run --release` gave
+**SIGNOFF PASS** at both levels on the build of the same
+commit. `make views` gives the 1.2 hand-off set: the top's views from
+the ECO layout, the bank's unchanged. `signoff/pending` is empty. Later
+commits add only the run record, this README, the layout picture and a CI
+package check.
 
 Release 1.1's own top configuration, `signoff/pbc_top.toml`, stays runnable
-as `make signoff-top`, on the database that `make signoff` rebuilds.
+as `make signoff-top`, on the database that `make signoff` rebuilds; in
+runs/016 its slack item ran on that database and gave release 1.1's figures
+(its whole run was not repeated).
 
 ## Status
 
@@ -79,14 +84,15 @@ from the core reset register `u_reset.core_stage_q[1]` through its reset
 tree, the read decode and the clear to `u_cfg.err_corr_q[12]`, and the least
 hold through them is +18.9 ps at FF in shift and capture, from `cfg_write`
 to `u_cfg.snapshot_index_q[2]` (`make eco-paths`). Flat timing's worst
-register path is that same path (+25.3 ps; +42.9 ps in release 1.1). In capture mode the
-output setup item now times the strobe: +83.6 ps at SS on `scan_out[6]`,
+register path is that same path (+25.3 ps; +42.9 ps in release 1.1). In
+capture mode the output setup item now times the strobe: +83.6 ps at SS on `scan_out[6]`,
 against +2,280.7 ps under release 1.1's constraints.
 
 The table below gives each target of the specification, its limit, the
-measured figure and the run that gave it. "runs/016" is the working build
-of the release commit; the bank's figures are release 1.1's bank, rebuilt
-and signed off again there.
+measured figure and the run that gave it. "runs/016" is the end-to-end
+`make signoff` from a clean clone of the release commit 3aaf1d2, whose
+figures equal those of the working build of the same commit; the bank is
+release 1.1's bank, rebuilt and signed off again there.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -95,8 +101,8 @@ and signed off again there.
 | Read request to response, idle | at most 13 cycles | 10 cycles | ECO sign-off `bench`, runs/016 |
 | Ingress line to data-macro write | at most 10 cycles | 5 cycles | bench `+test=idle` |
 | Counters clear on read, no event lost | each read returns the count before it; reads sum to the events | the bench's 16 cases pass on the patched RTL; 9 of the new cases fail on release 1.1's RTL as they must | ECO sign-off `bench`, `make eco-bench-base`, runs/016 |
-| Bank sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks | runs/016 |
-| ECO top sign-off, every check | SIGNOFF PASS | every check passes (`levels` once the bank's run is beside it) | runs/016 |
+| Bank sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks (also with `--release`) | runs/016 |
+| ECO top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 31 checks (also with `--release`) | runs/016 |
 | Top setup and hold, 3 modes, SS to FF | not negative | +20.0 ps and +8.9 ps | runs/016 |
 | Worst path through the ECO's gates | not negative | setup +25.3 ps at SS (core reset tap to `u_cfg.err_corr_q[12]`), hold +18.9 ps at FF | `make eco-paths`, runs/016 |
 | Scan outputs after a capture | group g within 800 (g + 1) ps of the capture edge at the `clk` pin | group 0 +83.6 ps at SS, the others more | ECO sign-off `slack`, `make strobe-report`, runs/016 |
@@ -127,6 +133,12 @@ and signed off again there.
   to the read dispatcher's request register, as in release 1.1 (+20.1 ps;
   the ECO's wires nearby cost 0.1 ps). Release 1.1's ECO stage put two hold
   buffers on that path (runs/014).
+- The ECO's clear takes the core reset from a late net of the reset tree
+  (860 ps at SS), so the clear path is the design's second-worst setup
+  path, +25.3 ps at SS.
+- The four-state run on RTL and the SRAM-enable run in shift read release
+  1.1's RTL, not the patched copy; the four-state run on the netlist and
+  the shift simulation read the ECO netlist.
 - The top's hold at FF is +8.9 ps and the bank's +8.3 ps; the bank's reads
   4 to 6 ps worse in flat timing.
 - The ECO's antenna check did not run: the kit's technology LEF has no
@@ -176,8 +188,8 @@ global placement with its equivalence proof, floorplan check and scan
 report, `signoff run --early` on both levels and the ECO top, the stagger
 controller's bench on good and bad inputs, and the patched bench on
 release 1.1's RTL, where each new case whose behaviour changed must fail
-(`make eco-bench-base`). On a clean clone of commit 8a8b950, before the
-ECO's checks, it took 6 minutes 41 seconds, beside other runs.
+(`make eco-bench-base`). On a clean clone of commit a70a5e0 it took 11
+minutes 6 seconds, beside other runs (runs/016).
 
 `make signoff` builds release 1.1's levels to GDS (the bank's views between
 them and the top's hold and VT stage after them), then the release 1.2 ECO
