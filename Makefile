@@ -6,9 +6,7 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/flow/flow.mk
 include $(ROOT)/flow/eco.mk
-include $(ROOT)/flow/counters.mk
-include $(ROOT)/flow/counters_reports.mk
-include $(ROOT)/tools/eco_bench.mk
+include $(ROOT)/flow/strobe.mk
 include $(ROOT)/tools/scan.mk
 include $(ROOT)/flow/scan.mk
 include $(ROOT)/tools/xcheck.mk
@@ -25,40 +23,39 @@ SIGNOFF_CORES ?= 4
 # ===============================================================
 # Continuous integration
 # ===============================================================
-# The function checks of release 1.1's levels and of the release 1.2 ECO
-# run beside the bank's flow; the early checks need the placed bank and
-# the synthesized tops. The stagger controller's bench runs on good and
-# bad inputs, and the ECO's bench on release 1.1's RTL must fail its new
-# cases.
+# The function checks of both levels at both grades run beside the bank's
+# flow; the early checks need the placed bank and the synthesized top.
+# Coverage and mutants run at the 1.25 GHz grade, whose bench differs
+# from the 1.2 GHz one only in the clock period. The stagger controller's
+# bench runs on good and bad inputs.
 ci:
-	$(MAKE) --no-print-directory -j 4 function-bank function-top function-top-eco flow-ci
-	$(MAKE) --no-print-directory -j 1 early stagger-check stagger-check-negative eco-bench-base
-	@echo "ci: 9 passed, 0 failed"
+	$(MAKE) --no-print-directory -j 4 function-bank-1250 function-top-1250 function-bank-1200 function-top-1200 flow-ci
+	$(MAKE) --no-print-directory -j 1 early stagger-check stagger-check-negative
+	@echo "ci: 8 targets passed"
 
 .PHONY: ci
 
 # ===============================================================
 # Function: lock, design files, testbench, coverage and mutants
 # ===============================================================
-FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+GRADES           := 1200 1250
+FUNCTION_CHECKS  ?= lock,design,bench,coverage,mutants
+FUNCTION_1200    ?= lock,design,bench
+FUNCTION_RUNS    := $(foreach level,bank top,$(GRADES:%=function-$(level)-%))
 
-function-bank function-top: function-%:
-	$(SIGNOFF) run signoff/pbc_$*.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) \
+# $(call grade_word,N): the Nth word of a target's stem, between dashes
+grade_word = $(word $(1),$(subst -, ,$*))
+
+$(FUNCTION_RUNS): function-%: | $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/pbc_$(call grade_word,1).toml -D grade=$(call grade_word,2) -j $(SIGNOFF_CORES) \
+	  --only $(if $(filter 1200,$(call grade_word,2)),$(FUNCTION_1200),$(FUNCTION_CHECKS)) \
 	  --out $(SIGNOFF_OUT)/function-$* > $(SIGNOFF_OUT)-function-$*.log 2>&1; \
 	  status=$$?; tail -40 $(SIGNOFF_OUT)-function-$*.log; exit $$status
-
-# The ECO's checks read the patched copy of the sources.
-function-top-eco: eco-sources | $(SIGNOFF_OUT)
-	$(SIGNOFF) run signoff/pbc_top_eco.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) \
-	  --out $(SIGNOFF_OUT)/function-top-eco > $(SIGNOFF_OUT)-function-top-eco.log 2>&1; \
-	  status=$$?; tail -40 $(SIGNOFF_OUT)-function-top-eco.log; exit $$status
 
 $(SIGNOFF_OUT):
 	mkdir -p $@
 
-function-bank function-top: | $(SIGNOFF_OUT)
-
-.PHONY: function-bank function-top function-top-eco
+.PHONY: $(FUNCTION_RUNS)
 
 # ===============================================================
 # Flow checks of the bank through global placement
@@ -80,15 +77,14 @@ $(BANK_GP_DEF): $(FLOW_BUILD)/pbc_bank/gp.done
 	$(call orfs_script,pbc_bank,$(BANK_SDC),$(FLOW_HOOKS)/export_def.tcl,3_3_export_def, \
 	  EXPORT_ODB=$(pbc_bank_RESULTS)/3_3_place_gp.odb EXPORT_DEF=$@)
 
-early-bank: $(BANK_GP_DEF) | $(SIGNOFF_OUT)
-	$(SIGNOFF) run signoff/pbc_bank.toml --early $(BANK_GP_DEF) --out $(SIGNOFF_OUT)/early-bank
+EARLY_RUNS := $(GRADES:%=early-bank-%) $(GRADES:%=early-top-%)
 
-early-top: synth-top | $(SIGNOFF_OUT)
-	$(SIGNOFF) run signoff/pbc_top.toml --early $(pbc_top_DIR)/synth/pbc_top.v --out $(SIGNOFF_OUT)/early-top
+$(GRADES:%=early-bank-%): early-bank-%: $(BANK_GP_DEF) | $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/pbc_bank.toml -D grade=$* --early $(BANK_GP_DEF) --out $(SIGNOFF_OUT)/early-bank-$*
 
-early-top-eco: eco-synth | $(SIGNOFF_OUT)
-	$(SIGNOFF) run signoff/pbc_top_eco.toml --early $(ECO_SYNTH)/pbc_top.v --out $(SIGNOFF_OUT)/early-top-eco
+$(GRADES:%=early-top-%): early-top-%: synth-top | $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/pbc_top.toml -D grade=$* --early $(pbc_top_DIR)/synth/pbc_top.v --out $(SIGNOFF_OUT)/early-top-$*
 
-early: early-bank early-top early-top-eco
+early: $(EARLY_RUNS)
 
-.PHONY: early early-bank early-top early-top-eco
+.PHONY: early $(EARLY_RUNS)

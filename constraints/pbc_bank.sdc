@@ -3,10 +3,13 @@
 # ---------------------------------------------------------------
 set constraints_dir [file dirname [info script]]
 
+# The layout is built for the 1.25 GHz grade and signed off at both.
+set core_period 800
+
 # ===============================================================
 # Clock
 # ===============================================================
-create_clock -name clk -period 833 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 
 source $constraints_dir/pbc_environment.sdc
 source $constraints_dir/pbc_clock_transition.sdc

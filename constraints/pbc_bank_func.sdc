@@ -6,7 +6,7 @@ set constraints_dir [file dirname [info script]]
 # ===============================================================
 # Clock
 # ===============================================================
-create_clock -name clk -period 833 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 
 # ===============================================================
 # Test controls

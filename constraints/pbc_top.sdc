@@ -3,10 +3,13 @@
 # ---------------------------------------------------------------
 set constraints_dir [file dirname [info script]]
 
+# The layout is built for the 1.25 GHz grade and signed off at both.
+set core_period 800
+
 # ===============================================================
 # Clocks
 # ===============================================================
-create_clock -name clk     -period 833   [get_ports clk]
+create_clock -name clk     -period $core_period [get_ports clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 
 # ===============================================================

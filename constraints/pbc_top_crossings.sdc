@@ -11,13 +11,13 @@
 # clocks is therefore bounded to one core period and has no hold check.
 
 # Configuration domain into the core domain
-set_max_delay 833 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 
 # No hold check from the configuration domain
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
 # Core domain into the configuration domain
-set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 
 # No hold check from the core domain
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]

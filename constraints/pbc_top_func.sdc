@@ -6,7 +6,7 @@ set constraints_dir [file dirname [info script]]
 # ===============================================================
 # Clocks
 # ===============================================================
-create_clock -name clk     -period 833   [get_ports clk]
+create_clock -name clk     -period $core_period [get_ports clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 
 # ===============================================================
@@ -41,7 +41,7 @@ source $constraints_dir/pbc_top_crossings.sdc
 # rst_n comes from the cluster's reset spine, which gives it no budget
 # against this cluster's clock, and the two registers of pbc_reset take it
 # in. Bound it to one core period in place of an input delay.
-set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 
 # No hold check on the reset input
 set_false_path -hold -from [get_ports rst_n]

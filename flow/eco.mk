@@ -3,8 +3,10 @@
 # ---------------------------------------------------------------
 ECO_BASE         := $(pbc_top_RESULTS)
 ECO_RESULTS      := $(FLOW_BUILD)/pbc_top/results/asap7/pbc_top/eco
-ECO_MODES        := shift capture func
-ECO_SDCS         := $(foreach mode,$(ECO_MODES),$(FLOW_ROOT)/constraints/pbc_top_$(mode).sdc)
+# Each mode's constraints are pbc_top_MODE.sdc; func is read as a grade's.
+ECO_MODES        := shift capture func_1200
+ECO_VT_MODES     := shift capture func_1250
+ECO_SDCS         := $(foreach mode,$(sort $(ECO_MODES) $(ECO_VT_MODES)),$(FLOW_ROOT)/constraints/pbc_top_$(mode).sdc)
 
 # Margins in ps at the fast corner
 # The hold margin covers the gap between the layout tool's extraction and
@@ -48,7 +50,7 @@ eco_variant = FLOW_VARIANT=eco $(1)
 $(pbc_top_DIR)/stamps/eco.sha: $(pbc_top_DIR)/finish.done FORCE
 	$(call content_stamp,$@,$(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.sdc $(ECO_SDCS) $(wildcard $(ECO_SPEF)) \
 	  $(FLOW_HOOKS)/eco_vt.tcl $(FLOW_HOOKS)/eco_hold.tcl $(FLOW_ROOT)/flow/pbc_top/config.mk $(FLOW_ROOT)/flow/eco.mk, \
-	  $(ECO_MODES) $(ECO_CORNERS) $(ECO_VT_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_DELAY_CELL) \
+	  $(ECO_MODES) $(ECO_VT_MODES) $(ECO_CORNERS) $(ECO_VT_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_DELAY_CELL) \
 	  $(ECO_HOLD_REPAIR_OPTIONS) $(LAYOUT_DONT_USE_pbc_top))
 
 # The session loads the fast corner alone. With the slow corner beside it,
@@ -65,7 +67,7 @@ $(pbc_top_DIR)/eco.done: $(pbc_top_DIR)/stamps/eco.sha
 	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_DELAY_CELL=$(ECO_DELAY_CELL) \
 	    ECO_REPAIR_OPTIONS='$(ECO_HOLD_REPAIR_OPTIONS)'))
 	$(call orfs_script,pbc_top,$(TOP_SDC),$(FLOW_HOOKS)/eco_vt.tcl,6_1_eco_vt, \
-	  $(call eco_variant,CORNERS=slow ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_MODES='$(ECO_MODES)' \
+	  $(call eco_variant,CORNERS=slow ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_MODES='$(ECO_VT_MODES)' \
 	    ECO_SDC_DIR=$(FLOW_ROOT)/constraints ECO_VT_MARGIN=$(ECO_VT_MARGIN) ECO_VT_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb))
 	$(call orfs_steps,pbc_top,$(TOP_SDC),$(call eco_variant,do-6_report do-gds))
 	touch $@

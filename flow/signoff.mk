@@ -11,31 +11,50 @@ OWN_CORNERS   := slow fast
 # ===============================================================
 # Whole run
 # ===============================================================
-# Both levels of release 1.1 are built to GDS, the bank's abstract between
-# them, and then the counter ECO of release 1.2 on the top, one layout job
-# at a time. The bank's sign-off and the ECO top's then run alone, the
-# bank first, since a whole run takes most of the machine's memory and the
-# top's run reads the bank's. The own checks follow on what the runs left.
+# Both levels are built to GDS, the bank's views between them and the
+# top's hold and VT stage after them, one layout job at a time. Each level
+# is then signed off whole at both grades, the banks first, since each top
+# run reads the bank run of its grade. The two bank runs go side by side;
+# a top run takes most of the machine's memory, so the two go one after
+# the other. The shift workload's power and drop and the own checks follow.
 # Every step after the build runs even when one before it failed, so that
-# one run gives every figure. Only SIGNOFF PASS passes a level: OPEN exits
-# 0 with its pending items still failing. Release 1.1's own top
-# configuration stays runnable as signoff-top.
+# one run gives every figure. Only SIGNOFF PASS passes a run: OPEN exits 0
+# with its pending items still failing.
+SIGNOFF_GRADES := 1200 1250
+SIGNOFF_FLAGS  ?=
+
 signoff:
-	$(MAKE) --no-print-directory -j 1 finish-bank abstract-bank finish-top eco-top counters-top eco-synth
-	$(MAKE) --no-print-directory -k -j 1 signoff-bank signoff-top-eco signoff-scripts
+	$(MAKE) --no-print-directory -j 1 finish-bank abstract-bank finish-top eco-top
+	status=0; \
+	  $(MAKE) --no-print-directory -k -j 2 $(SIGNOFF_GRADES:%=signoff-bank-%) || status=1; \
+	  $(MAKE) --no-print-directory -k -j 1 $(SIGNOFF_GRADES:%=signoff-top-%) || status=1; \
+	  $(MAKE) --no-print-directory -k -j 2 signoff-shift-bank signoff-shift-top || status=1; \
+	  $(MAKE) --no-print-directory -k -j 1 signoff-scripts || status=1; \
+	  exit $$status
 
-signoff-bank signoff-top signoff-top-eco: signoff-%:
+SIGNOFF_RUNS := $(foreach level,bank top,$(SIGNOFF_GRADES:%=signoff-$(level)-%))
+
+# $(call signoff_whole,CONFIG,NAME,SETTINGS)
+define signoff_whole
 	@mkdir -p $(FINAL_SIGNOFF)
-	$(SIGNOFF) run signoff/pbc_$(subst -,_,$*).toml -j $(SIGNOFF_CORES) --out $(FINAL_SIGNOFF)/pbc_$(subst -,_,$*) \
-	  > $(FINAL_SIGNOFF)/pbc_$(subst -,_,$*).log 2>&1; \
-	  status=$$?; tail -40 $(FINAL_SIGNOFF)/pbc_$(subst -,_,$*).log; \
-	  test $$status -eq 0 && tail -1 $(FINAL_SIGNOFF)/pbc_$(subst -,_,$*).log | grep -q '^SIGNOFF PASS'
+	$(SIGNOFF) run $(1) $(3) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(FINAL_SIGNOFF)/$(2) \
+	  > $(FINAL_SIGNOFF)/$(2).log 2>&1; \
+	  status=$$?; tail -40 $(FINAL_SIGNOFF)/$(2).log; \
+	  test $$status -eq 0 && tail -1 $(FINAL_SIGNOFF)/$(2).log | grep -q '^SIGNOFF PASS'
+endef
 
-signoff-top-eco: eco-sources
+$(SIGNOFF_RUNS): signoff-%:
+	$(call signoff_whole,signoff/pbc_$(call own_word,1).toml,pbc_$*,-D grade=$(call own_word,2))
+
+# The shift workload's power and drop, on the layout of the whole runs
+signoff-shift-bank signoff-shift-top: signoff-shift-%:
+	$(call signoff_whole,signoff/pbc_$*_shift.toml,pbc_$*_shift,--only power$(comma)ir)
+
+comma := ,
 
 # Each family of checks runs all of its cases before it fails.
-OWN_CHECKS := own-scan xcheck stagger-check shift-macros mutant-proofs check-vt-share check-outline flat-timing \
-              check-clock-slew check-eco-wiring strobe-report
+OWN_CHECKS := own-scan xcheck stagger-check shift-macros mutant-proofs rtl-proof check-vt-share check-outline \
+              flat-timing check-clock-slew strobe-report
 
 # Proofs that the surviving mutants change no port
 mutant-proofs:
@@ -44,25 +63,30 @@ mutant-proofs:
 signoff-scripts:
 	$(MAKE) --no-print-directory -k -j 1 $(OWN_CHECKS)
 
-.PHONY: signoff signoff-bank signoff-top signoff-top-eco signoff-scripts $(OWN_CHECKS)
+.PHONY: signoff signoff-scripts signoff-shift-bank signoff-shift-top $(SIGNOFF_RUNS) $(OWN_CHECKS)
 
 # ===============================================================
 # Final results
 # ===============================================================
 # The databases are the flow's; the netlists and parasitics are the ones
-# that each level's sign-off run wrote and timed. The top is release 1.2's,
-# the counter ECO on release 1.1's layout.
-OWN_TOP_SIGNOFF    ?= $(FINAL_SIGNOFF)/pbc_top_eco
+# that each level's sign-off run of the 1.25 GHz grade wrote and timed.
+# The layout is the same in both grades.
+GRADE              ?= 1250
+OWN_BANK_SIGNOFF   ?= $(FINAL_SIGNOFF)/pbc_bank-$(GRADE)
+OWN_TOP_SIGNOFF    ?= $(FINAL_SIGNOFF)/pbc_top-$(GRADE)
 OWN_ODB_bank       ?= $(call results_of,pbc_bank)/6_final.odb
-OWN_ODB_top        ?= $(COUNTERS_RESULTS)/6_final.odb
-OWN_NETLIST_bank   ?= $(FINAL_SIGNOFF)/pbc_bank/layout/final.v
+OWN_ODB_top        ?= $(ECO_RESULTS)/6_final.odb
+OWN_NETLIST_bank   ?= $(OWN_BANK_SIGNOFF)/layout/final.v
 OWN_NETLIST_top    ?= $(OWN_TOP_SIGNOFF)/layout/final.v
-OWN_SPEF_bank_slow    ?= $(FINAL_SIGNOFF)/pbc_bank/parasitics/SS.spef
-OWN_SPEF_bank_typical ?= $(FINAL_SIGNOFF)/pbc_bank/parasitics/TT.spef
-OWN_SPEF_bank_fast    ?= $(FINAL_SIGNOFF)/pbc_bank/parasitics/FF.spef
+OWN_SPEF_bank_slow    ?= $(OWN_BANK_SIGNOFF)/parasitics/SS.spef
+OWN_SPEF_bank_typical ?= $(OWN_BANK_SIGNOFF)/parasitics/TT.spef
+OWN_SPEF_bank_fast    ?= $(OWN_BANK_SIGNOFF)/parasitics/FF.spef
 OWN_SPEF_top_slow     ?= $(OWN_TOP_SIGNOFF)/parasitics/SS.spef
 OWN_SPEF_top_typical  ?= $(OWN_TOP_SIGNOFF)/parasitics/TT.spef
 OWN_SPEF_top_fast     ?= $(OWN_TOP_SIGNOFF)/parasitics/FF.spef
+
+# $(call own_sdc,LEVEL,MODE[,GRADE]): a mode's constraints, the grade's in func
+own_sdc = $(OWN_SDC_DIR)/pbc_$(1)_$(2)$(if $(filter func,$(2)),_$(or $(3),$(GRADE))).sdc
 
 OWN_SDC_DIR        ?= $(FLOW_ROOT)/constraints
 OWN_LEFS           := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS)
@@ -187,16 +211,19 @@ check-outline-negative:
 # ===============================================================
 # Flat timing across the hierarchy
 # ===============================================================
-# One session for each mode and corner, named MODE-CORNER
-FLAT_RUNS := $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),flat-timing-$(mode)-$(corner)))
+# One session for each mode, corner and grade, named MODE-CORNER-GRADE.
+# Only func changes with the grade.
+FLAT_RUNS := $(foreach corner,$(OWN_CORNERS),$(foreach grade,$(SIGNOFF_GRADES),flat-timing-func-$(corner)-$(grade)) \
+               $(foreach mode,shift capture,flat-timing-$(mode)-$(corner)-$(GRADE)))
 
 flat-timing:
 	$(MAKE) --no-print-directory -k $(FLAT_RUNS)
 
 $(FLAT_RUNS): flat-timing-%:
 	$(call own_layout_run,$(OWN_BUILD)/flat_timing/$*.log,$(FLOW_ROOT)/scripts/flat_timing.tcl, \
-	  FLAT_MODE=$(call own_word,1) FLAT_CORNER=$(call own_word,2) FLAT_CONTROLLER='u_stagger.*' \
-	  FLAT_SDC=$(OWN_SDC_DIR)/pbc_top_$(call own_word,1).sdc \
+	  FLAT_MODE=$(call own_word,1) FLAT_CORNER=$(call own_word,2) FLAT_GRADE=$(call own_word,3) \
+	  FLAT_CONTROLLER='u_stagger.*' \
+	  FLAT_SDC=$(call own_sdc,top,$(call own_word,1),$(call own_word,3)) \
 	  FLAT_LEFS='$(OWN_LEFS)' FLAT_LIBS='$(OWN_LIBS_bank_$(call own_word,2))' \
 	  FLAT_TOP_NETLIST=$(OWN_NETLIST_top) FLAT_TOP_SPEF=$(OWN_SPEF_top_$(call own_word,2)) \
 	  FLAT_BANK_NETLIST=$(OWN_NETLIST_bank) FLAT_BANK_SPEF=$(OWN_SPEF_bank_$(call own_word,2)))
@@ -221,7 +248,7 @@ clock-split:
 $(SPLIT_RUNS): clock-split-%:
 	@mkdir -p $(OWN_BUILD)/clock_split
 	SPLIT_CORNER=$(SPLIT_SPEF_$*) SPLIT_NETLIST=$(OWN_NETLIST_top) SPLIT_SPEF=$(OWN_SPEF_top_$*) \
-	  SPLIT_SDC=$(OWN_SDC_DIR)/pbc_top_func.sdc SPLIT_LIBS='$(OWN_LIBS_top_$*)' \
+	  SPLIT_SDC=$(call own_sdc,top,func) SPLIT_LIBS='$(OWN_LIBS_top_$*)' \
 	  $(PNR_EXE) -no_init -no_splash -exit -threads 2 $(FLOW_ROOT)/scripts/clock_split.tcl \
 	  > $(OWN_BUILD)/clock_split/$*.log 2>&1 || { tail -5 $(OWN_BUILD)/clock_split/$*.log; exit 1; }
 	@grep '^split ' $(OWN_BUILD)/clock_split/$*.log
@@ -238,7 +265,7 @@ trunk-report:
 $(TRUNK_RUNS): trunk-report-%:
 	@mkdir -p $(OWN_BUILD)/trunk_report
 	TRUNK_CORNER=$(SPLIT_SPEF_$*) TRUNK_ODB=$(OWN_ODB_top) TRUNK_SPEF=$(OWN_SPEF_top_$*) \
-	  TRUNK_SDC=$(OWN_SDC_DIR)/pbc_top_func.sdc TRUNK_LIBS='$(OWN_LIBS_top_$*)' \
+	  TRUNK_SDC=$(call own_sdc,top,func) TRUNK_LIBS='$(OWN_LIBS_top_$*)' \
 	  $(PNR_EXE) -no_init -no_splash -exit -threads 2 $(FLOW_ROOT)/scripts/trunk_report.tcl \
 	  > $(OWN_BUILD)/trunk_report/$*.log 2>&1 || { tail -5 $(OWN_BUILD)/trunk_report/$*.log; exit 1; }
 	@grep '^trunk ' $(OWN_BUILD)/trunk_report/$*.log
@@ -262,7 +289,7 @@ $(SLEW_RUNS): check-clock-slew-%:
 	$(call own_layout_run,$(OWN_BUILD)/clock_slew/$*.log,$(FLOW_ROOT)/scripts/check_clock_slew.tcl, \
 	  SLEW_LEVEL=$(call own_word,1) SLEW_MODE=$(call own_word,2) SLEW_CORNER=$(call own_word,3) \
 	  SLEW_ODB=$(OWN_ODB_$(call own_word,1)) \
-	  SLEW_SDC=$(OWN_SDC_DIR)/pbc_$(call own_word,1)_$(call own_word,2).sdc \
+	  SLEW_SDC=$(call own_sdc,$(call own_word,1),$(call own_word,2)) \
 	  SLEW_SPEF=$(OWN_SPEF_$(call own_word,1)_$(call own_word,3)) \
 	  SLEW_LIBS='$(OWN_LIBS_$(call own_word,1)_$(call own_word,3))')
 

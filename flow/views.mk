@@ -12,20 +12,20 @@ VIEWS_SDC_HELPER := /opt/signoff/sdc.tcl
 # Top abstract
 # ===============================================================
 # The top's LEF and timing views come from the bank's script, one session
-# a corner on the routed database of the counter ECO. The top's settings
+# a corner on the routed database after the hold and VT stage. The top's settings
 # name no typical libraries, so they are given here.
 TOP_ABSTRACT     := $(FLOW_BUILD)/pbc_top/abstract
 TOP_TYPICAL_LIBS := $(TYPICAL_CELL_LIBS) $(SRAM_LIBS) $(BANK_ABSTRACT)/pbc_bank_typical.lib
 
-$(FLOW_BUILD)/pbc_top/stamps/abstract.sha: $(FLOW_BUILD)/pbc_top/counters.done FORCE
-	$(call content_stamp,$@,$(COUNTERS_RESULTS)/6_final.odb $(COUNTERS_RESULTS)/6_final.sdc $(BANK_VIEWS) \
+$(FLOW_BUILD)/pbc_top/stamps/abstract.sha: $(FLOW_BUILD)/pbc_top/eco.done FORCE
+	$(call content_stamp,$@,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(BANK_VIEWS) \
 	  $(FLOW_HOOKS)/abstract.tcl $(FLOW_ROOT)/flow/pbc_top/config.mk,$(VIEWS_CORNERS) $(TOP_TYPICAL_LIBS))
 
 $(FLOW_BUILD)/pbc_top/abstract.done: private PNR_THREADS = $(VIEWS_THREADS)
 $(FLOW_BUILD)/pbc_top/abstract.done: $(FLOW_BUILD)/pbc_top/stamps/abstract.sha
 	@mkdir -p $(TOP_ABSTRACT)
 	$(foreach corner,$(VIEWS_CORNERS),$(call orfs_script,pbc_top,$(TOP_SDC),$(FLOW_HOOKS)/abstract.tcl, \
-	  abstract_$(corner),FLOW_VARIANT=counters CORNERS=$(corner) ABSTRACT_STAGE=6_final ABSTRACT_DIR=$(TOP_ABSTRACT) \
+	  abstract_$(corner),FLOW_VARIANT=eco CORNERS=$(corner) ABSTRACT_STAGE=6_final ABSTRACT_DIR=$(TOP_ABSTRACT) \
 	  TYPICAL_LIB_FILES='$(TOP_TYPICAL_LIBS)') &&) true
 	touch $@
 
@@ -38,12 +38,15 @@ abstract-top: $(FLOW_BUILD)/pbc_top/abstract.done
 # find in their own folder. The port budgets also source the sign-off
 # helper from its installed path, which the manifest names with its
 # checksum.
-#
-# Release 1.2's capture mode reads the scan-out strobe after
+# Functional mode is read through the file of a grade, which sets the
+# core period, and capture mode reads the scan-out strobe after
 # pbc_top_capture.sdc (doc/integration.rst, section 5.5).
-VIEWS_ADDED_SDC_pbc_top := pbc_top_capture_strobe.sdc
+VIEWS_GRADES            := 1200 1250
+VIEWS_ADDED_SDC_pbc_bank := $(VIEWS_GRADES:%=pbc_bank_func_%.sdc)
+VIEWS_ADDED_SDC_pbc_top  := $(VIEWS_GRADES:%=pbc_top_func_%.sdc) pbc_top_capture_strobe.sdc
 
-VIEWS_SDC_pbc_bank := $(VIEWS_MODES:%=pbc_bank_%.sdc) pbc_environment.sdc pbc_clock_transition.sdc pbc_bank_ports.sdc
+VIEWS_SDC_pbc_bank := $(VIEWS_MODES:%=pbc_bank_%.sdc) pbc_environment.sdc pbc_clock_transition.sdc pbc_bank_ports.sdc \
+                      $(VIEWS_ADDED_SDC_pbc_bank)
 VIEWS_SDC_pbc_top  := $(VIEWS_MODES:%=pbc_top_%.sdc) pbc_environment.sdc pbc_clock_transition.sdc pbc_top_ports.sdc \
                       pbc_top_crossings.sdc pbc_top_test_ports.sdc $(VIEWS_ADDED_SDC_pbc_top)
 
@@ -79,7 +82,7 @@ $(VIEWS_BUILD)/pbc_bank/manifest.txt: $(FLOW_BUILD)/pbc_bank/finish.done $(FLOW_
                                       $(addprefix $(VIEWS_SDC_DIR)/,$(VIEWS_SDC_pbc_bank))
 	$(call views_collect,pbc_bank,$(BANK_ABSTRACT))
 
-$(VIEWS_BUILD)/pbc_top/manifest.txt: $(FLOW_BUILD)/pbc_top/counters.done $(FLOW_BUILD)/pbc_top/abstract.done \
+$(VIEWS_BUILD)/pbc_top/manifest.txt: $(FLOW_BUILD)/pbc_top/eco.done $(FLOW_BUILD)/pbc_top/abstract.done \
                                      $(addprefix $(VIEWS_SDC_DIR)/,$(VIEWS_SDC_pbc_top))
 	$(call views_collect,pbc_top,$(TOP_ABSTRACT))
 

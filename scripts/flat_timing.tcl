@@ -7,7 +7,7 @@ set max_skew      100.0
 
 set mode   $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
-set label  "$mode $corner"
+set label  "$mode $corner $::env(FLAT_GRADE)"
 set failures {}
 
 proc check {condition text} {

@@ -1,7 +1,13 @@
 # Flense-PBC stash bank partition: sign-off of the implementation
 
-include = "signoff/pbc_bank.limits.toml"
-design  = "designs/pbc_bank.json"
+# One layout, signed off at two speed grades: 1200 (833 ps, the default)
+# and 1250 (800 ps, with -D grade=1250)
+name    = "pbc_bank-$grade"
+include = ["signoff/pbc_bank.limits.toml", "signoff/grades/pbc_bank_$grade.toml"]
+design  = "designs/pbc_bank_$grade.json"
+
+[vars]
+grade = "1200"
 
 [files]
 synth = "build/flow/pbc_bank/synth/pbc_bank.v"
@@ -54,7 +60,7 @@ input_ns = [0.0, 3.4]
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/pbc_bank_func.sdc"]
+sdc  = ["constraints/pbc_bank_func_$grade.sdc"]
 
 [[mode]]
 name = "shift"

@@ -1,7 +1,7 @@
 # Flense-PBC stash bank partition: power and drop of the shift workload
 
 include = "signoff/pbc_bank.limits.toml"
-design  = "designs/pbc_bank.json"
+design  = "designs/pbc_bank_1200.json"
 
 [files]
 synth = "build/flow/pbc_bank/synth/pbc_bank.v"

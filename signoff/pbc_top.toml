@@ -1,7 +1,13 @@
 # Flense-PBC cluster top: sign-off of the implementation
 
-include = ["signoff/pbc_top.limits.toml", "signoff/pbc_top.bumps.toml"]
-design  = "design.json"
+# One layout, signed off at two speed grades: 1200 (833 ps, the default)
+# and 1250 (800 ps, with -D grade=1250)
+name    = "pbc_top-$grade"
+include = ["signoff/pbc_top.limits.toml", "signoff/pbc_top.bumps.toml", "signoff/grades/pbc_top_$grade.toml"]
+design  = "designs/pbc_top_$grade.json"
+
+[vars]
+grade = "1200"
 
 [files]
 synth = "build/flow/pbc_top/synth/pbc_top.v"
@@ -19,7 +25,7 @@ reason = "the ECO stage adds port and hold buffers on the routed top; every othe
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/pbc_top_func.sdc"]
+sdc  = ["constraints/pbc_top_func_$grade.sdc"]
 
 [[mode]]
 name = "shift"
@@ -27,7 +33,7 @@ sdc  = ["constraints/pbc_top_shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc  = ["constraints/pbc_top_capture.sdc"]
+sdc  = ["constraints/pbc_top_capture.sdc", "constraints/pbc_top_capture_strobe.sdc"]
 
 # Port budgets that the limits leave open: every port in scan test and
 # the scan chains
@@ -68,10 +74,12 @@ input_ns = [0.8, 3.1]
 # Hardened bank and memories
 
 [[macro]]
-name = "pbc_bank"
-lef  = "build/flow/pbc_bank/abstract/pbc_bank.lef"
-gds  = "build/flow/pbc_bank/results/asap7/pbc_bank/base/6_final.gds"
-lib  = { slow = "build/flow/pbc_bank/abstract/pbc_bank_slow.lib", typical = "build/flow/pbc_bank/abstract/pbc_bank_typical.lib", fast = "build/flow/pbc_bank/abstract/pbc_bank_fast.lib" }
+name   = "pbc_bank"
+lef    = "build/flow/pbc_bank/abstract/pbc_bank.lef"
+gds    = "build/flow/pbc_bank/results/asap7/pbc_bank/base/6_final.gds"
+lib    = { slow = "build/flow/pbc_bank/abstract/pbc_bank_slow.lib", typical = "build/flow/pbc_bank/abstract/pbc_bank_typical.lib", fast = "build/flow/pbc_bank/abstract/pbc_bank_fast.lib" }
+# power and verdict of the bank's own run of the same grade
+report = "build/signoff/pbc_bank-$grade/report.json"
 
 [[macro]]
 name = "fakeram_256x128"

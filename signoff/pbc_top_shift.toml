@@ -1,7 +1,7 @@
 # Flense-PBC cluster top: power and drop of the shift workload
 
 include = ["signoff/pbc_top.limits.toml", "signoff/pbc_top.bumps.toml"]
-design  = "design.json"
+design  = "designs/pbc_top_1200.json"
 
 [files]
 synth = "build/flow/pbc_top/synth/pbc_top.v"

@@ -1,0 +1,21 @@
+# Flense-PBC stash bank partition: goals of the 1.25 GHz grade
+
+[[goal]]
+figure = "period_ns"
+max    = 0.800
+
+# the released idle latencies, which the bench measures at the ports
+[[goal]]
+figure = "bench_read_latency_idle_cycles"
+max    = 10
+
+[[goal]]
+figure = "bench_tail_latency_idle_cycles"
+max    = 3
+
+# The specification's SRAM power estimates are per access at 1.2 GHz, so
+# they are scaled by 833/800 here, and stay estimates.
+[power.macro_mw]
+fakeram_256x128 = 3.125
+fakeram_256x64  = 1.5625
+fakeram7_64x28  = 0.52

@@ -1,0 +1,20 @@
+# Flense-PBC cluster top: goals of the 1.25 GHz grade
+
+[[goal]]
+figure = "period_ns"
+max    = 0.800
+
+# the released idle latencies, which the bench measures at the ports
+[[goal]]
+figure = "bench_read_latency_idle_cycles"
+max    = 10
+
+[[goal]]
+figure = "bench_tail_latency_idle_cycles"
+max    = 3
+
+# The specification's SRAM power estimates are per access at 1.2 GHz, so
+# they are scaled by 833/800 here, and stay estimates. Each bank counts
+# with its own run of this grade.
+[power.macro_mw]
+fakeram_256x64 = 1.5625
