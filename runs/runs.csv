@@ -63,3 +63,5 @@ bank-015,fc32b30,pbc_bank,6_final,34.1,0.0,8.3,0,0,2544.3,15746,"make signoff fr
 top-015,fc32b30,pbc_top,eco,20.1,0.0,8.9,0,0,5665.7,35200,"make signoff from a clean clone of the release commit: SIGNOFF PASS, 31 checks; every own check passes; layout identical to run 014"
 bank-016,3aaf1d2,pbc_bank,6_final,34.1,0.0,8.3,0,0,2544.3,15746,"make signoff from a clean clone of the release 1.2 commit: SIGNOFF PASS, 29 checks; release run PASS; release 1.1's bank, rebuilt identical"
 top-016,3aaf1d2,pbc_top_eco,counters,20.0,0.0,8.9,0,0,5675.4,35303,"counter ECO on release 1.1's final top: 103 cells added, 0 removed or moved, 197 nets routed, 0 of 38169 other nets' wiring changed; make signoff from a clean clone: SIGNOFF PASS, 31 checks; worst path through the new gates +25.3 ps at SS"
+bank-017,3aaf1d2,pbc_bank,6_final,1.2,0.0,8.2,,,,,"release 1.2's bank from the clean-clone build of run 016 timed with clk at 800 ps by make grade-paths (layout tool): worst rd_rsp_ready to u_queue.count[1]; +34.2 ps at 833 ps; layout unchanged"
+top-017,3aaf1d2,pbc_top_eco,counters,-13.4,-95.8,8.9,,,,,"release 1.2's top from the clean-clone build of run 016 timed with clk and its one-period bounds at 800 ps by make grade-paths (layout tool, bank views): 16 failing ends, 15 of them behind release 1.1's hold ECO cells; +19.6 ps at 833 ps; layout unchanged"
