@@ -13,6 +13,7 @@ include $(ROOT)/tools/xcheck.mk
 include $(ROOT)/tools/stagger.mk
 include $(ROOT)/tools/shift_macros.mk
 include $(ROOT)/flow/signoff.mk
+include $(ROOT)/flow/grade_paths.mk
 include $(ROOT)/flow/views.mk
 -include $(ROOT)/model/murphi/model.mk
 

@@ -7,7 +7,7 @@
 # command line (GRADE_BANK_SIGNOFF, GRADE_TOP_SIGNOFF, GRADE_BANK_ABSTRACT
 # and GRADE_SDC_DIR). Included after signoff.mk, whose settings it takes.
 GRADE_BUILD         := $(OWN_BUILD)/grade_paths
-GRADE_BANK_SIGNOFF  ?= $(FINAL_SIGNOFF)/pbc_bank
+GRADE_BANK_SIGNOFF  ?= $(OWN_BANK_SIGNOFF)
 GRADE_TOP_SIGNOFF   ?= $(OWN_TOP_SIGNOFF)
 GRADE_BANK_ABSTRACT ?= $(BANK_ABSTRACT)
 GRADE_SDC_DIR       ?= $(OWN_SDC_DIR)
@@ -29,11 +29,13 @@ GRADE_LIBS_top_fast   = $(OWN_LIBS_bank_fast) $(GRADE_BANK_ABSTRACT)/pbc_bank_fa
 GRADE_LEFS_bank       = $(OWN_LEFS)
 GRADE_LEFS_top        = $(OWN_LEFS) $(GRADE_BANK_ABSTRACT)/pbc_bank.lef
 
-# The sign-off modes' constraint files
-GRADE_SDC_bank_func    := pbc_bank_func.sdc
+# The sign-off modes' constraint files. The 1.2 GHz grade's func file
+# holds the only bare 833 of the set (release 1.2's takes
+# GRADE_SDC_top_func=pbc_top_func.sdc and the bank's alike).
+GRADE_SDC_bank_func    ?= pbc_bank_func_1200.sdc
 GRADE_SDC_bank_shift   := pbc_bank_shift.sdc
 GRADE_SDC_bank_capture := pbc_bank_capture.sdc
-GRADE_SDC_top_func     := pbc_top_func.sdc
+GRADE_SDC_top_func     ?= pbc_top_func_1200.sdc
 GRADE_SDC_top_shift    := pbc_top_shift.sdc
 GRADE_SDC_top_capture  := pbc_top_capture.sdc pbc_top_capture_strobe.sdc
 

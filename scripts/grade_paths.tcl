@@ -32,8 +32,8 @@ foreach file $inputs {
 # ===============================================================
 # Constraints at the grade's period
 # ===============================================================
-# The func constraints write the core period as the bare number 833, in
-# the clock and in the bounds of one core period (crossings and rst_n).
+# The func constraints write the core period once as the bare number 833,
+# which sets the clock and the bounds of one core period (crossings, rst_n).
 # Every such number in a copy of the folder becomes the grade's period.
 # The test modes keep their 800 ps reference and 4 ns groups.
 set base_period 833
