@@ -116,7 +116,7 @@ floorplan-$(1): $$($(2)_DIR)/floorplan.done
 # equivalence check
 $$($(2)_DIR)/stamps/gp.sha: $$($(2)_DIR)/floorplan.done FORCE
 	$$(call content_stamp,$$@,$$($(2)_RESULTS)/2_floorplan.odb $$($(2)_RESULTS)/2_floorplan.sdc \
-	  $(FLOW_ROOT)/flow/$(2)/config.mk $(FLOW_HOOKS)/scan_stitch.tcl $(FLOW_HOOKS)/flow_checks.tcl,$(LAYOUT_DONT_USE_$(2)) $(RTL_CELLS))
+	  $(FLOW_ROOT)/flow/$(2)/config.mk $(FLOW_HOOKS)/scan_stitch.tcl $(FLOW_HOOKS)/spare_cells.tcl $(FLOW_HOOKS)/flow_checks.tcl,$(LAYOUT_DONT_USE_$(2)) $(RTL_CELLS))
 
 $$($(2)_DIR)/gp.done: $$($(2)_DIR)/stamps/gp.sha
 	$$(call orfs_steps,$(2),$(4),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)

@@ -58,6 +58,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT  = 100
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/bank_place_ports.tcl
 
+# Spare cells
+# Groups of spare gates go on a grid over the logic between the macro
+# columns after global placement. Over the 41 um wide middle a reach of
+# 30 um would take only five groups, and the bank is to hold 10 to 12, so
+# its reach is 23 um (11 groups).
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/spare_cells.tcl
+export SPARE_REACH      = 23
+
 # Clock tree
 # An SLVT tree of BUFx16f and BUFx24 cells, with the clock gates in SLVT
 # as well. Leaves of BUFx12 as well came 9 ps later on the mean at the slow

@@ -69,6 +69,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT  = 100
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
 
+# Spare cells
+# Groups of spare gates go on a grid over the four regions around the bank
+# row after global placement, with every point of a region within 30 um of
+# a group.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/spare_cells.tcl
+export SPARE_REACH      = 30
+
 # Clock tree
 # The trunks are built by script ahead of the tree, in SLVT BUFx16f, at
 # twice the spacing of M4 to M7, which the router lays on M6 and M7. A
