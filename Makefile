@@ -14,6 +14,7 @@ include $(ROOT)/tools/stagger.mk
 include $(ROOT)/tools/shift_macros.mk
 include $(ROOT)/flow/signoff.mk
 include $(ROOT)/flow/grade_paths.mk
+include $(ROOT)/flow/spares.mk
 include $(ROOT)/flow/views.mk
 -include $(ROOT)/model/murphi/model.mk
 
@@ -64,7 +65,7 @@ $(SIGNOFF_OUT):
 # The stock flow's step targets of one call have no order among them, so
 # the layout runs one job at a time while the function checks go beside it.
 flow-ci:
-	$(MAKE) --no-print-directory -j 1 gp-bank equiv-bank check-floorplan-bank CHECK_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory -j 1 gp-bank equiv-bank check-floorplan-bank check-spares-bank CHECK_STAGE=3_3_place_gp
 	$(MAKE) --no-print-directory -j 1 scan-report-bank SCAN_STAGE=3_3_place_gp
 
 .PHONY: flow-ci

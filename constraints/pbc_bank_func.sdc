@@ -22,7 +22,7 @@ source $constraints_dir/pbc_bank_ports.sdc
 # ===============================================================
 # Scan ports
 # ===============================================================
-set_input_delay  {*}$outside -max 550 [get_ports scan_in]
+set_input_delay  {*}$outside -max $top_share [get_ports scan_in]
 set_input_delay  {*}$outside -min 0   [get_ports scan_in]
-set_output_delay {*}$outside -max 550 [get_ports scan_out]
+set_output_delay {*}$outside -max $top_share [get_ports scan_out]
 set_output_delay {*}$outside -min 0   [get_ports scan_out]

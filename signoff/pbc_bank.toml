@@ -15,10 +15,12 @@ def   = "build/flow/pbc_bank/results/asap7/pbc_bank/base/6_final.def"
 gds   = "build/flow/pbc_bank/results/asap7/pbc_bank/base/6_final.gds"
 
 # Port budgets
-# Every port is registered at the bank's edge. The top takes 550 ps of each
-# cycle for its register and its wires to the bank, and the bank the rest,
-# but for the read request and response ready, whose registers the top can
-# place next to each bank.
+# Every port is registered at the bank's edge. The bank keeps 283 ps of
+# each core period and the top takes the rest for its register and its
+# wires to the bank, but for the read request and response ready, whose
+# registers the top can place next to each bank, where the bank keeps
+# 383 ps. The functional budgets follow the grade, in its include; the
+# test modes take the 1.2 GHz grade's.
 
 [[timing.port]]
 name    = "*"
@@ -28,16 +30,12 @@ load_ff = 5
 # the top's registers that drive these can stand next to each bank
 [[timing.port]]
 name     = ["rd_req_valid", "rd_req_set*", "rd_req_tag*", "rd_req_id*", "rd_rsp_ready"]
+modes    = ["shift", "capture"]
 input_ns = [0.0, 0.45]
 
 [[timing.port]]
 name      = ["rst_n", "wr_*", "inv_*", "rd_*", "err_*", "init_done"]
-input_ns  = [0.0, 0.55]
-output_ns = [0.0, 0.55]
-
-[[timing.port]]
-name      = ["scan_in*", "scan_out*"]
-modes     = ["func"]
+modes     = ["shift", "capture"]
 input_ns  = [0.0, 0.55]
 output_ns = [0.0, 0.55]
 

@@ -8,3 +8,16 @@ max    = 10
 [[goal]]
 figure = "bench_tail_latency_idle_cycles"
 max    = 3
+
+# functional port budgets: the core period less the bank's 283 ps, and
+# less 383 ps where the top's registers can stand next to the bank
+[[timing.port]]
+name     = ["rd_req_valid", "rd_req_set*", "rd_req_tag*", "rd_req_id*", "rd_rsp_ready"]
+modes    = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = ["rst_n", "wr_*", "inv_*", "rd_*", "err_*", "init_done", "scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.55]

@@ -19,3 +19,16 @@ max    = 3
 fakeram_256x128 = 3.125
 fakeram_256x64  = 1.5625
 fakeram7_64x28  = 0.52
+
+# functional port budgets: the core period less the bank's 283 ps, and
+# less 383 ps where the top's registers can stand next to the bank
+[[timing.port]]
+name     = ["rd_req_valid", "rd_req_set*", "rd_req_tag*", "rd_req_id*", "rd_rsp_ready"]
+modes    = ["func"]
+input_ns = [0.0, 0.417]
+
+[[timing.port]]
+name      = ["rst_n", "wr_*", "inv_*", "rd_*", "err_*", "init_done", "scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.517]
+output_ns = [0.0, 0.517]
