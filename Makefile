@@ -14,6 +14,7 @@ include $(ROOT)/flow/scan.mk
 include $(ROOT)/tools/xcheck.mk
 include $(ROOT)/tools/stagger.mk
 include $(ROOT)/tools/shift_macros.mk
+include $(ROOT)/tools/rtl_proof.mk
 include $(ROOT)/flow/signoff.mk
 include $(ROOT)/flow/views.mk
 -include $(ROOT)/model/murphi/model.mk
