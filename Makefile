@@ -12,6 +12,7 @@ include $(ROOT)/flow/scan.mk
 include $(ROOT)/tools/xcheck.mk
 include $(ROOT)/tools/stagger.mk
 include $(ROOT)/tools/shift_macros.mk
+include $(ROOT)/tools/rtl_proof.mk
 include $(ROOT)/flow/signoff.mk
 include $(ROOT)/flow/grade_paths.mk
 include $(ROOT)/flow/spares.mk
