@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------
 # The flow sources its hooks inside a procedure, so the names that the
 # procedures below share are global.
-global block dbu trunk_cell trunk_nets lanes
+global block dbu trunk_cell trunk_nets lanes strap_pitch
 
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
@@ -44,21 +44,19 @@ proc trunk_buffer {name point input} {
   return $output
 }
 
-# Points at equal steps along a path of straight runs. The path is a list of
-# corners in microns; the points lie at lengths step, 2 step, ... short of
-# its end.
-proc points_along {path step count} {
+# Points at the given lengths along a path of straight runs. The path is a
+# list of corners in microns.
+proc points_along {path lengths} {
   set points {}
   set walked 0.0
-  set target $step
   foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
     lassign $from x0 y0
     lassign $to x1 y1
     set run [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    while {[llength $points] < $count && $target <= $walked + $run + 1e-6} {
-      set share [expr {$run > 0 ? ($target - $walked) / $run : 0.0}]
+    while {[llength $lengths] > 0 && [lindex $lengths 0] <= $walked + $run + 1e-6} {
+      set share [expr {$run > 0 ? ([lindex $lengths 0] - $walked) / $run : 0.0}]
       lappend points [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
-      set target [expr {$target + $step}]
+      set lengths [lrange $lengths 1 end]
     }
     set walked [expr {$walked + $run}]
   }
@@ -66,9 +64,15 @@ proc points_along {path step count} {
 }
 
 # A path of the given length from a start point along a lane to an end
-# point. Where the end is nearer than the length, the path runs east past
-# it and folds back, so every trunk has the same length of wire.
+# point, and the length along it to its fold. Where the end is nearer than
+# the length, the path runs east past it and folds back, so every trunk has
+# the same length of wire. The run back lies one strap pitch nearer the
+# end than the lane, where there is room, so that it stands to the power
+# straps as the lane does and leaves the lane to the run out. Both runs on
+# one lane took two tracks, and where a strap stood beside the lane the
+# router moved them apart with jogs.
 proc lane_path {start lane end length} {
+  global strap_pitch
   lassign $start xs ys
   lassign $end xe ye
   set direct [expr {abs($lane - $ys) + abs($xe - $xs) + abs($ye - $lane)}]
@@ -76,7 +80,45 @@ proc lane_path {start lane end length} {
     error "top_clock_trunks: a trunk of $length um cannot reach ($xe, $ye), which lies $direct um away"
   }
   set fold [expr {max($xs, $xe) + ($length - $direct) / 2.0}]
-  return [list $start [list $xs $lane] [list $fold $lane] [list $xe $lane] $end]
+  set to_fold [expr {abs($lane - $ys) + $fold - $xs}]
+  set back $lane
+  if {abs($ye - $lane) > $strap_pitch} {
+    set back [expr {$lane + ($ye > $lane ? $strap_pitch : -$strap_pitch)}]
+  }
+  return [list [list $start [list $xs $lane] [list $fold $lane] [list $fold $back] [list $xe $back] $end] $to_fold]
+}
+
+# Lengths along a trunk's path at which its buffers stand, the end left
+# out. The router joins two buffers by the shortest route, so a step that
+# spans the fold would lose up to a whole step of wire. A buffer therefore
+# stands at the fold, and the steps on either side of it are equal among
+# themselves, split between the two sides so that the longest is least.
+# A return of less than half a step is left to the last step, as it costs
+# no more than that step's spread of a few microns.
+proc step_lengths {length to_fold steps} {
+  set back [expr {$length - $to_fold}]
+  set lengths {}
+  if {$steps < 2 || $back < $length / double($steps) / 2.0} {
+    for {set step 1} {$step < $steps} {incr step} {
+      lappend lengths [expr {$step * double($length) / $steps}]
+    }
+    return $lengths
+  }
+
+  set out_steps 1
+  for {set out 2} {$out < $steps} {incr out} {
+    if {max($to_fold / $out, $back / ($steps - $out))
+        < max($to_fold / $out_steps, $back / ($steps - $out_steps))} {
+      set out_steps $out
+    }
+  }
+  for {set step 1} {$step <= $out_steps} {incr step} {
+    lappend lengths [expr {$step * $to_fold / $out_steps}]
+  }
+  for {set step 1} {$step < $steps - $out_steps} {incr step} {
+    lappend lengths [expr {$to_fold + $step * $back / ($steps - $out_steps)}]
+  }
+  return $lengths
 }
 
 # ===============================================================
@@ -100,30 +142,75 @@ set trunk_nets [list $root_net]
 # ===============================================================
 # Trunks
 # ===============================================================
-# Each root gate drives a buffer beside it, then a trunk of equal steps along
-# its own lane of the south strip to a last buffer at its end. A bank
-# trunk ends under its bank's clock pin, at the middle of the bank's south
-# edge. The four bank trunks have the same length and the same buffers, so
-# they match at every corner; the nearer ones run east past their bank and
-# fold back.
+# Each root gate drives a buffer beside it, then a trunk of steps along its
+# own lane of the south strip to a last buffer at its end. A bank trunk
+# ends under its bank's clock pin, at the middle of the bank's south edge.
+# The four bank trunks have the same length of wire and the same buffers,
+# so they match at every corner. Each runs east past its bank and folds
+# back at a buffer.
 set lanes $::env(CLOCK_TRUNK_LANES)
+
+# Pitch of the power straps on M6, which carries the trunks' runs
+set strap_ys {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "POWER"} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M6" && [$box getDX] > [$box getDY]} {
+        lappend strap_ys [$box yMin]
+      }
+    }
+  }
+}
+set strap_ys [lsort -integer -unique $strap_ys]
+if {[llength $strap_ys] < 2} {
+  error "top_clock_trunks: no power straps on M6"
+}
+set strap_pitch [tcl::mathfunc::min {*}[lmap low [lrange $strap_ys 0 end-1] high [lrange $strap_ys 1 end] {
+  expr {$high - $low}
+}]]
+set strap_pitch [expr {$strap_pitch / double($dbu)}]
 
 proc root_gate {group} {
   return [find_inst "u_stagger.g_group\[$group\].u_gate.u_icg"]
 }
 
+# A fold can lie in a fence, such as the descriptor output stage's at the
+# east end of the south strip. Legalizing would move its buffer out and
+# shorten both steps at the fold, so the buffer joins the fence's group.
+proc join_fence {inst point} {
+  global block dbu
+  lassign $point x y
+  set x [expr {round($x * $dbu)}]
+  set y [expr {round($y * $dbu)}]
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        foreach group [$region getGroups] {
+          $group addInst $inst
+        }
+      }
+    }
+  }
+}
+
 # One trunk from a start point and net along a lane to an end point;
 # returns its last net.
 proc build_trunk {name start input lane end length trunk_steps} {
-  global trunk_nets
-  set path  [lane_path $start $lane $end $length]
-  set step_length [expr {double($length) / $trunk_steps}]
+  global block trunk_nets
+  lassign [lane_path $start $lane $end $length] path to_fold
+  set lengths [step_lengths $length $to_fold $trunk_steps]
 
   set net [trunk_buffer ${name}_0 $start $input]
   set step 1
-  foreach point [concat [points_along $path $step_length [expr {$trunk_steps - 1}]] [list $end]] {
+  foreach point [concat [points_along $path $lengths] [list $end]] along [concat $lengths [list $length]] {
     lappend trunk_nets $net
     set net [trunk_buffer ${name}_$step $point $net]
+    if {abs($along - $to_fold) < 1e-6} {
+      join_fence [$block findInst ${name}_${step}_buffer] $point
+    }
     incr step
   }
   return $net
