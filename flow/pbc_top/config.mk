@@ -74,12 +74,19 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
 # twice the spacing of M4 to M7, which the router lays on M6 and M7. A
 # step of 100 um of the least width took up to 84 ps of slew at SS once
 # routed between neighbours, against the 65 ps limit, and steps of 85 um
-# keep it near 60. Each bank trunk is 510 um long in six steps, and the
-# nearer trunks fold back on their lanes. Four steps of 410 um brought the
-# banks' registers 50 ps ahead of the top's once the bank's tree had become
+# keep it near 60. Each bank trunk is 510 um long, and the nearer trunks
+# fold back on their lanes. Four steps of 410 um brought the banks'
+# registers 50 ps ahead of the top's once the bank's tree had become
 # faster, which cost the write bus to bank 3 its setup; six steps brought
-# them 14 ps ahead of five, and a buffer at each trunk's end takes them
-# back. The controller's branch is a trunk of the same cell, length and
+# them 14 ps ahead of five, and a buffer at each trunk's end took them
+# back. A buffer now stands at each fold, so that no step spans it and
+# loses wire, and the steps on the two sides of a fold differ in length.
+# Seven steps keep the longest at 80 um, where six would take it to 100;
+# the buffer at the trunk's end goes, so each trunk keeps eight buffers.
+# Bank 1's lane at 12.15 um lay 0.1 um below an M6 strap pair, and the
+# router moved its run near the fold onto M4 and M7 jogs, 3 ps later at
+# SS. At 11.61 um it keeps 0.6 um from the straps, as bank 0's lane does.
+# The controller's branch is a trunk of the same cell, length and
 # steps on a lane of its own, then a chain of buffers beside the
 # controller's registers that brings them to the leaves' middle at SS. The
 # top's trunk runs 170 um in two steps to the tap in the south strip, and
@@ -93,11 +100,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
 # tree.
 export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
 export CLOCK_TRUNK_LENGTH = 510
-export CLOCK_TRUNK_STEPS = 6
-export CLOCK_TRUNK_TAIL = 1
-export CLOCK_TRUNK_LANES = 8.1 12.15 16.2 20.25 24.3
+export CLOCK_TRUNK_STEPS = 7
+export CLOCK_TRUNK_TAIL = 0
+export CLOCK_TRUNK_LANES = 8.1 11.61 16.2 20.25 24.3
 export CLOCK_CONTROLLER_LANE = 4.05
-export CLOCK_CONTROLLER_TAIL = 16
+export CLOCK_CONTROLLER_TAIL = 15
 export CLOCK_TOP_TRUNK_LENGTH = 170
 export CLOCK_TOP_TRUNK_STEPS = 2
 export CLOCK_TAP_X      = 150
