@@ -882,6 +882,36 @@ about 15 ps later than now. Such a change rebuilds the top's clock tree, so it
 needs a new layout and sign-off of the top and cannot be made as an ECO on
 release 1.1.
 
+Release 2.0 stands a buffer at each fold. The steps on either side of a fold
+are equal among themselves, and the two sides share the seven steps so that
+the longest is least, which keeps every step within 80 um. The buffer at the
+trunk's end is dropped, so each trunk keeps eight buffers and 510 um of path.
+The run back lies one M6 strap pitch (5.4 um) north of the lane, so that it
+does not share the lane with the run out, and bank 1's lane is at 11.61 um,
+clear of the strap pair at 12.39 um beside which the router had moved it onto
+M4. The arrivals at the banks' pins are given below, from ``make
+clock-split`` on the base layout of release 2.0 (both levels at 800 ps,
+before the top's hold and VT stage), with the flow's own parasitics, before
+and after the change.
+
+=============  ==================  ==================  ==================
+Bank           SS                  TT                  FF
+=============  ==================  ==================  ==================
+bank 0         255.6, 271.6 ps     201.1, 214.5 ps     173.0, 185.0 ps
+bank 1         275.0, 273.1 ps     218.2, 216.0 ps     188.8, 186.5 ps
+bank 2         267.6, 276.5 ps     211.3, 218.7 ps     182.2, 188.8 ps
+bank 3         270.6, 273.4 ps     213.9, 216.1 ps     184.6, 186.4 ps
+spread         19.3, 5.0 ps        17.0, 4.2 ps        15.8, 3.8 ps
+=============  ==================  ==================  ==================
+
+Every trunk now has 507 to 517 um of routed wire. What spread is left comes
+from the lanes' loads, bank 0's being the lightest, and from 10 um of jogs on
+bank 2's last step. In flat timing of the same layouts the latest register
+at SS, late with the derate, is 507.6 ps (515.3 ps before), and the skew with
+the controller's registers is 58.7 ps at SS and 63.2 ps at FF (68.9 and
+65.0 ps before). The worst clock slew at SS is 56.4 ps, in the top's own
+tree, and at most 41.7 ps on the bank trunks.
+
 11. Power
 =========
 
