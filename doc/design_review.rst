@@ -393,3 +393,121 @@ fail.
      - ``+test=resets`` cases ``cfg_reset_read``, ``core_reset_read`` and
        ``both_reset_read``, at each phase of a counter read and with an
        access in the first cycle after each reset.
+
+3. Release 2.0
+==============
+
+Release 2.0 is a new layout of both levels for an 800 ps core clock, signed
+off at two speed grades, 1.2 GHz and 1.25 GHz (the Flense-PBC specification,
+section 16). The plan of the release was reviewed by one engineer who had no
+part in it and was given the requirements, the whole plan and the sign-off
+command's help. Two passes of the review ended after their first findings,
+G1 and G2; a third pass, given those two, found G3 to G10. Each finding was
+checked against the design, the locked testbench and the sign-off command's
+notes, and the plan was changed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The 1.25 GHz configurations changed only the SDC. The testbench, its
+       power workload and the period check take the period from the design
+       file, so the workload ran at 833 ps, 4.1% off the SDC's 800 ps, and
+       power and IR drop failed. The top also took each bank's power and
+       verdict from the 833 ps bank run.
+     - serious
+     - Each grade has its own design files, with ``clk`` at 0.8 ns in the
+       1.25 GHz ones, and the top's bank entry reads the bank run of its own
+       grade. The locked testbench takes its period from ``+period_ns``.
+     - ``signoff run --only design,bench`` of each grade in CI; the power
+       and ``levels`` items of the 1.25 GHz top (run 019).
+   * - G2
+     - The locked pending row ``*`` names no check, so it could hide a
+       failing testbench, and sign-off refuses a project that keeps both
+       ``tb/pending`` and ``signoff/pending``.
+     - minor
+     - The project keeps one list, ``tb/pending``, narrowed from ``*`` item
+       by item. The testbench must pass for the release.
+     - ``signoff lock``; ``signoff run --release`` of all four
+       configurations (run 019).
+   * - G3
+     - A hold stage that refuses any delay cell leaving less than a setup
+       guard at 800 ps refuses fixes that the 1.2 GHz grade can afford, and
+       leaves a hold miss at FF that fails both grades
+       (``rd_req_addr[22]`` to ``u_read_dispatch.request_q[24]``: +20.0 ps
+       at 833 ps and -13.3 ps at 800 ps in release 1.2).
+     - serious
+     - Hold is met in every case. Each fix takes the place and cell that
+       cost least setup at SS, with the 833 ps setup as the floor; a fix
+       that cuts the 800 ps setup below its guard still goes in and counts
+       against the 1.25 GHz grade alone, with the path listed.
+     - The FF hold items of both grades; the hold stage's list of fixes
+       that cost 800 ps setup (run 018).
+   * - G4
+     - SLVT swaps chosen for setup at SS also speed the same cells at FF. A
+       flop that starts a setup-critical path also drives its scan
+       neighbour over a short wire padded only to the hold margin, so a
+       swap makes the chain fail hold in shift. Hold cells near the setup
+       guard would be swapped too, and hold was not checked again.
+     - serious
+     - The VT stage never swaps a hold repair cell, swaps a cell only where
+       its FF hold slack stays above the margin in all three modes, and is
+       followed by the hold check again.
+     - FF hold per mode before and after the VT stage (run 018).
+   * - G5
+     - The testbench sees no internal register, and a mutant that survives
+       in changed code cannot get a better test while the testbench is
+       locked.
+     - minor
+     - The new RTL is proved equal to release 1.2's register by register
+       wherever registers keep their names; duplicated or moved registers
+       are listed with their covering testbench case; the grades carry
+       goals on the idle latencies at the released values; a survivor in
+       changed code is listed until the lock lifts.
+     - ``make rtl-proof`` and its bad input; the latency goals of both
+       grades; the mutant bars (run 019).
+   * - G6
+     - Every register within 30 um of a spare group needs about 30 groups
+       at the top and 10 to 12 in a bank, about 240 and 90 cells, not 1% of
+       each level.
+     - minor
+     - The grid sets the count per level, and a CI script reports the count
+       and the largest distance from a register to its nearest group.
+     - ``make check-spares`` in CI and on the final layouts, and its bad
+       input.
+   * - G7
+     - Spare registers kept from every repair step are dont_touch, and a
+       dont_touch register stops the tree builder.
+     - minor
+     - No spare registers are placed, so a metal-only change is
+       combinational only (specification, section 16.5).
+     - ``make check-spares``, which fails on any spare register.
+   * - G8
+     - The SRAM power estimates are at 1.2 GHz, so a 1.25 GHz IR run would
+       carry 2.7 mW too little.
+     - minor
+     - The 1.25 GHz configurations scale the estimates by 833/800, marked
+       as estimates.
+     - The power and IR items of the 1.25 GHz runs (run 019).
+   * - G9
+     - Synthesis merges equal registers, so a copy made to split a load can
+       vanish, and each copied 512-bit stage adds about 530 flops to the
+       top's slot.
+     - minor
+     - Duplicated registers are kept through synthesis, checked in the
+       netlist and counted in the slot budget.
+     - The scan report's slot shares; ``make rtl-proof``, which lists every
+       register that only the new RTL has.
+   * - G10
+     - A configuration file named for a grade is not held to the locked
+       limits.
+     - minor
+     - The grades are variants of each level's own configuration file,
+       chosen by ``-D grade``.
+     - The ``lock`` item of each 1.25 GHz run, with its limits item (CI).

@@ -1228,9 +1228,12 @@ workload gave 1.00% and 1.02% at the top and 0.19% and 0.18% in a bank.
 15. Release 1.2
 ===============
 
-Release 1.2 makes the four status counters of release 1.1 (commit fc32b30)
-clear on a read, as an ECO on release 1.1's routed top. Everything else is the
-design of release 1.1.
+Release 1.2 made the four status counters of release 1.1 (commit fc32b30)
+clear on a read. It was built as an ECO on release 1.1's routed top, and is
+rebuilt from its release commit, 3aaf1d2. From release 2.0 the change is part
+of the RTL, the reference model and the testbench, and the ECO stage, its
+patches and its sign-off configuration are gone, since the layout that they
+edited is no longer built.
 
 15.1 Counters
 -------------
@@ -1262,60 +1265,154 @@ section 5, gives every outcome. The testbench accepts either ``rst_n`` outcome
 and no other, and it asserts each reset alone and both together during a
 counter read, in each phase of the transfer.
 
-15.2 What is kept
+15.2 Size
+---------
+
+The change adds no register and no port, and the bank is not changed. In
+release 1.2 it added 103 cells in ``pbc_cfg`` at the top, against about 80
+in the plan: a gate in front of the D pin of each of the 64 counter bits, the
+decode of a counter read from ``service``, the register index and the core
+reset, a keep signal for each counter, a count of the banks' four corrected
+and four uncorrectable flags, and the qualifier that keeps a write's index
+from crossing. The worst path through them ran from the core reset register
+through the reset tree, the read decode and the clear to a counter bit, with
++25.3 ps of setup at SS in run 016.
+
+
+16. Release 2.0
+===============
+
+Release 2.0 is a new layout of both levels, built for an 800 ps core clock.
+Each level has one GDS, which is signed off at two speed grades. The function
+is release 1.2's, cycle for cycle: the RTL is release 1.1's with the counters
+of section 15 folded in, and the reference model and testbench are release
+1.2's. Release 1.2 itself is rebuilt from its release commit, 3aaf1d2.
+
+16.1 Speed grades
 -----------------
 
-The change adds no register and no port, and the bank is not changed. It adds
-103 cells in ``pbc_cfg`` at the top and removes none, against about 80 in the
-plan. They are a gate in front of the D pin of each of the 64 counter bits (8
-``AO22x1`` and 56 ``AND2x2``), the decode of a counter read from ``service``,
-the register index and the core reset (a ``NOR3``, inverters, an ``AND4`` and
-four ``AND3``), a keep signal for each counter, a count of the banks' four
-corrected and four uncorrectable flags (the events of the clearing cycle, up
-to four a cycle), an inverter for each of the two single events, and the
-qualifier that keeps a write's index from crossing, in front of the index
-register's D pins. The flow script ``flow/scripts/eco_counters.tcl`` lists
-each gate with its function. The clock tree, the scan chains, the
-placement and the pins of release 1.1 are kept, and so are the bank's layout
-and hand-off views. The top's hand-off views are built again from the ECO
-layout.
+The two grades are given below. Each is a variant of the level's own sign-off
+configuration, with a design file of its own, so that the testbench, its power
+workload and the period check run at the grade's period. The shift and
+capture modes (an 800 ps reference and groups at 4 ns), ``cfg_clk``, the port
+budgets in ps, the uncertainty, the derates and every other limit are the
+same in both grades.
 
-15.3 ECO
+=========  ==========  ===================================  ===================================
+Grade      ``clk``     Configuration                        Goals of its own
+=========  ==========  ===================================  ===================================
+1.2 GHz    833 ps      ``signoff/pbc_*.toml``, the default  idle read latency 10 cycles, idle
+                                                            tail latency 3 cycles
+1.25 GHz   800 ps      the same files, ``-D grade=1250``    the same, and a period of at most
+                                                            0.800 ns
+=========  ==========  ===================================  ===================================
+
+The functional constraints of a grade are ``pbc_LEVEL_func_GRADE.sdc``, which
+sets the core period and reads the mode's constraints. The layout's own
+constraints are those of the 1.25 GHz grade. The 1.25 GHz top takes the power
+and verdict of each bank from the bank's run of the same grade. The SRAM power
+estimates of section 11.2 are per access at 1.2 GHz, so the 1.25 GHz runs add
+them scaled by 833/800: 3.125 mW for each 256x128 macro, 1.5625 mW for each
+256x64 and 0.52 mW for each 64x28, on top of what the kit's views give. They
+stay estimates, and the shift figure of 0.1 mW is unchanged.
+
+16.2 Budgets at 800 ps
+----------------------
+
+The port budgets of section 12 are in ps and do not change, so at 800 ps the
+logic behind each port has 33 ps less than at 833 ps: 470 ps behind the
+ingress and descriptor ports, 425 ps behind the tail port and 385 ps behind
+the read port. The other figures that count periods change as given below.
+
+=====================================  ==================  ==================
+Figure                                 1.2 GHz             1.25 GHz
+=====================================  ==================  ==================
+bound between ``clk`` and ``cfg_clk``  833 ps              800 ps
+bound on ``rst_n`` to ``pbc_reset``    833 ps              800 ps
+bank's share of a port path            283 ps              283 ps
+top's share, south and north ports     550 ps              517 ps
+top's share, read request and ready    450 ps              417 ps
+scan enable tree in the layout         383 ps              383 ps
+port registers about their mean        42 ps (5%)          40 ps (5%)
+=====================================  ==================  ==================
+
+The bank registers every port, so its part of a port path is the input or
+output buffer, the hold cells and the register. At 833 ps the top took 550 ps
+and the bank kept 283 ps. At 800 ps with the same split the bank would keep
+250 ps, less than its input paths take once their hold cells are in, so the
+bank keeps its 283 ps and the top's share falls to 517 ps. The top's timing
+of the paths into the banks reads the banks' timing views, so the split
+decides only each level's own sign-off. The layout gives the bank's scan
+enable tree the 383 ps that it had at 833 ps; with 350 ps the enable of the
+bank's boundary clock gate missed by 140 ps at placement, and the repair's
+900 buffers took the bank to 54.69% utilization.
+
+16.3 Hold and threshold stages
+------------------------------
+
+The top's hold stage loads the slow and the fast corner in all three modes.
+Hold does not depend on the period, so it is met in every case. Each fix takes
+the place and cell that cost least setup at SS. Its setup floor guards the
+1.2 GHz grade's 833 ps; a fix that takes the 800 ps setup below its guard
+still goes in, is listed, and counts against the 1.25 GHz grade alone. An
+input port path needs hold delay at FF against a minimum input delay of 0,
+and takes it on the port register's own D pin, where its setup budget is
+known, and never on a net that other paths share.
+
+The threshold stage then puts SLVT cells on the worst paths by slack, within
+the 28% share, only where a swap gains setup at SS. A swap speeds every path
+through the cell at FF too, so the stage never swaps a hold cell, swaps a cell
+only where its FF hold slack stays above the margin in all three modes, and
+is followed by the hold check again. Other SLVT cells that the repairs left go
+back to LVT where their paths keep their margin.
+
+16.4 Trunk fold
+---------------
+
+Each bank trunk stands a buffer at its fold (section 10.2), so that no step
+spans the fold and every trunk keeps its 510 um of path in routed wire. The
+four banks' clock arrivals at their pins are held within 5 ps of each other
+at SS.
+
+16.5 Spare cells
+----------------
+
+Both levels carry spare cells, so that a later functional change can be made
+in metal only. A group holds one each of ``TIELOx1``, ``NAND2x1``,
+``NOR2x1``, ``INVx1``, ``AOI22x1``, ``OAI22x1``, ``BUFx2`` and ``TIEHIx1``,
+all LVT, abutted in one row. Every gate input is tied to the group's tie-low
+output, the tie-high output is left open as a spare constant one, and every
+gate output is open. The groups are placed after global placement, on a grid
+over each level's standard-cell regions found from the macros and the rows,
+with every point of a region within the level's reach of a group, and they
+are kept from every repair and resizing step. The counts are given below.
+
+=======  =====  ======  ======  ==================================
+Level    Reach  Groups  Cells   Grid
+=======  =====  ======  ======  ==================================
+bank     23 um  11      88      one column over the logic between
+                                the macro columns
+top      30 um  32      256     9 in each strip, 2 x 5 in the west
+                                column, 4 in the east column
+=======  =====  ======  ======  ==================================
+
+The bank's middle is 41 um wide, so a reach of 30 um would take five groups;
+a reach of 23 um gives eleven. No spare register is placed, since a register
+kept from every repair would stop the tree builder. A metal-only change is
+therefore combinational only: it can change what a register loads, but adds
+no state. ``make check-spares`` reports each level's count and the largest
+distance from a register to its nearest group, and fails on a register more
+than 33 um from a group (the reach, the group's half-length and the
+placement's legalisation), a connected output, an input not tied, or a spare
+register. The size figures count the spare cells apart from the logic.
+
+16.6 RTL
 --------
 
-The RTL, testbench and scripts of release 1.1 stay as they are, so that make
-still rebuilds release 1.1's database. The changes to the RTL, the reference
-model and the testbench are a patch that make applies to a copy. The ECO stage
-starts from release 1.1's final routed top, after its hold and VT stages, and
-makes the changes below.
-
-- Each new cell is placed on free sites next to the logic that it joins, in
-  place of filler cells, within 3.1 um of the pins that it drives or reads.
-  Sites under existing M1 wiring and under stacks of M2 wiring are left out,
-  so that the new pins can be reached. No cell of release 1.1 moves or is
-  removed.
-- Only the nets that the patch changes are routed (197 nets: the new gates'
-  outputs and the nets that they now read). Every other net is held: its
-  wiring is taken off it and given to it again as special wiring, so that the
-  router treats it as fixed metal, with a wider copy of each segment that a
-  non-default rule spaces for the first pass. After routing, each held net
-  gets its own wiring back unchanged. The router would otherwise move
-  neighbouring nets too, clock wiring among them, where release 1.1 leaves
-  little hold margin at FF and little clock slew margin at SS.
-- Antenna repair runs while the check finds a violation. The kit's
-  technology LEF has no antenna rules, so on ASAP7 it finds none and nothing
-  is repaired.
-- The wiring of every net that the patch does not change is compared with
-  release 1.1's, power nets included, and none moved. Had any moved, hold
-  would have been repaired again in all three modes at FF and the clock slew
-  measured at every pin of the tree.
-
-The ECO has a sign-off configuration of its own, with the same limits as
-release 1.1. Its frozen items hold the ports, clock tree, placement, pins, pin
-order and outline to release 1.1's final layout. Its own goals are the cells
-added, taken from the size of the patch, no cell removed or moved, and the nets
-routed again, taken from a trial run. The wiring of every net that the patch
-does not change is compared with release 1.1's. Equivalence is proved against
-the patched RTL, synthesized again. The worst path through the new gates
-runs from the core reset register through the reset tree, the read decode
-and the clear to a counter bit, with +25.3 ps of setup at SS in run 016.
+The RTL is release 1.2's. ``make rtl-proof`` proves it equal to release
+1.2's RTL, taken from commit 3aaf1d2 with its counter patch, register by
+register at both levels: each side is synthesized, the release netlist is
+proved against the release RTL, and the new netlist is proved against the
+release netlist with every register paired by name. A register that only the
+new RTL has, such as a copy made to split a load, is listed with the register
+that it copies. The release keeps every register of release 1.2 and adds none.
