@@ -11,37 +11,42 @@ define_process_corner -ext_model_index 0 X
 
 set block        [ord::get_db_block]
 set modes        $::env(ECO_MODES)
+set grade_mode   $::env(ECO_GRADE_MODE)
 set hold_margin  $::env(ECO_HOLD_MARGIN)
-set setup_margin $::env(ECO_SETUP_MARGIN)
+set setup_guard  $::env(ECO_SETUP_GUARD)
+set delay_cells  $::env(ECO_DELAY_CELLS)
 
 # ===============================================================
 # Reports
 # ===============================================================
 # Worst hold and setup slack and the hold misses of each scene
 proc report_scenes {stage} {
-  foreach mode $::modes {
+  foreach mode [concat $::modes [list $::grade_mode]] {
     foreach scene [get_scenes -modes $mode] {
       set hold   [lindex [find_timing_paths -path_delay min -scenes $scene -sort_by_slack -group_path_count 1] 0]
       set setup  [lindex [find_timing_paths -path_delay max -scenes $scene -sort_by_slack -group_path_count 1] 0]
       set misses [find_timing_paths -path_delay min -scenes $scene -slack_max 0 -group_path_count 100000 \
                     -endpoint_path_count 1]
-      puts [format "eco: %-8s %-8s %-14s hold %8.2f ps  setup %8.2f ps  hold misses %3d" $stage $mode \
+      puts [format "eco: %-8s %-9s %-16s hold %8.2f ps  setup %8.2f ps  hold misses %3d" $stage $mode \
         [get_property $scene name] [get_property $hold slack] [get_property $setup slack] [llength $misses]]
     }
   }
+  foreach scene [list $::floor_scene $::grade_scene] {
+    set path [lindex [find_timing_paths -from [get_ports {rd_req_addr[22]}] -path_delay max -scenes $scene \
+                        -sort_by_slack -group_path_count 1] 0]
+    puts [format "eco: %-8s rd_req_addr\[22\] setup at SS in %-16s %8.2f ps to %s" $stage [get_property $scene name] \
+      [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  }
 }
 
-# Endpoints below the hold margin in any mode, worst first
-proc hold_short_ends {} {
-  set pins {}
-  foreach path [find_timing_paths -path_delay min -slack_max $::hold_margin -sort_by_slack \
-                  -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    if {$pin ni $pins} {
-      lappend pins $pin
-    }
+# Worst slack of the paths that end at a pin, or else pass it, in some scenes
+proc slack_at {pin delay scenes} {
+  set path [lindex [find_timing_paths -to $pin -path_delay $delay -scenes $scenes -sort_by_slack -group_path_count 1] 0]
+  if {$path eq ""} {
+    set path [lindex [find_timing_paths -through $pin -path_delay $delay -scenes $scenes -sort_by_slack \
+                        -group_path_count 1] 0]
   }
-  return $pins
+  expr {$path eq "" ? 1.0e6 : [get_property $path slack]}
 }
 
 # ===============================================================
@@ -174,36 +179,57 @@ foreach piece [lsort -integer -index 0 [lsort -integer -index 1 $pieces]] {
 unset pieces
 
 # ===============================================================
-# Modes
-# ===============================================================
-# Each mode gets the sign-off constraints and a scene at every corner of
-# the session. The first mode takes over the corners' own scenes. The modes
-# stay side by side, so every repair below sees all of them and no later
-# mode undoes an earlier one. The constraints count port budgets from the
-# built tree.
-set ::clock_tree_built 1
-foreach mode $modes {
-  set_mode $mode
-  if {$mode ne [lindex $modes 0]} {
-    foreach corner $::env(CORNERS) {
-      define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
-    }
-  }
-  read_sdc $::env(ECO_SDC_DIR)/$::env(DESIGN_NAME)_$mode.sdc
-  set_propagated_clock [all_clocks]
-}
-set_mode [lindex $modes 0]
-
-# ===============================================================
 # Parasitics
 # ===============================================================
 # Sign-off's SPEF where one is given, else an extraction of the routed
-# layout, which serves both corners under the kit's one set of RC rules
+# layout, which serves both corners under the kit's one set of RC rules.
+# The parasitics come first, since the constraints set the port budgets
+# against the registers' mean clock arrival at the time they are read.
 if {$::env(ECO_SPEF) ne ""} {
-  read_spef $::env(ECO_SPEF)
+  set spef $::env(ECO_SPEF)
 } else {
   extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  set spef $::env(RESULTS_DIR)/6_0_eco_routed.spef
+  write_spef $spef
 }
+read_spef -name routed $spef
+
+# ===============================================================
+# Modes
+# ===============================================================
+# Each repair mode gets the sign-off constraints and a scene at both
+# corners, side by side, so every fix below sees all of them and no later
+# mode undoes an earlier one. The constraints count port budgets from the
+# built tree, against the register nearest the mean arrival over every
+# scene that the clock reaches when they are read. Each mode's constraints
+# are therefore read with its fast scene alone, and the slow scene follows:
+# the fast corner's hold of port paths then reads as in sign-off, where
+# with both scenes it read up to 7.4 ps better (ing_tdata[12]). At the slow
+# corner such paths read up to 3.5 ps worse in setup and 5.7 ps better in
+# hold than in sign-off, which the guard and the hold margin cover. The
+# corners' own scenes keep a mode without constraints, so they time nothing.
+# The 1.25 GHz grade's functional mode is timed at the slow corner only,
+# to list the fixes that cost its setup; it bounds no fix.
+set ::clock_tree_built 1
+set_mode layout
+foreach mode [concat $modes [list $grade_mode]] {
+  set_mode $mode
+  set corners [expr {$mode eq $grade_mode ? "slow" : "fast slow"}]
+  define_scene ${mode}_[lindex $corners 0] -mode $mode -liberty $::env([string toupper [lindex $corners 0]]_LIB_FILES) \
+    -spef routed
+  read_sdc $::env(ECO_SDC_DIR)/$::env(DESIGN_NAME)_$mode.sdc
+  set_propagated_clock [all_clocks]
+  foreach corner [lrange $corners 1 end] {
+    define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES) -spef routed
+  }
+}
+
+set fast_scenes  [lmap mode $modes { get_scenes ${mode}_fast }]
+set slow_scenes  [lmap mode $modes { get_scenes ${mode}_slow }]
+set hold_scenes  [concat $fast_scenes $slow_scenes]
+set setup_scenes $slow_scenes
+set floor_scene  [get_scenes [lsearch -inline $modes func*]_slow]
+set grade_scene  [get_scenes ${grade_mode}_slow]
 report_scenes routed
 
 # ===============================================================
@@ -243,91 +269,206 @@ puts "eco: $port_buffers input ports buffered again"
 # ===============================================================
 # Hold repair
 # ===============================================================
-# The setup margin keeps the repair's own buffers off paths with less
-# setup slack than that at the fast corner, so that the slow corner, which
-# this session does not load, loses nothing on them. Every cell of the
-# routed layout keeps its size, since a larger cell would move in
-# legalization: the repair only adds buffers. ECO_REPAIR_OPTIONS holds the
-# layout tool's own options that keep cells in place and the die unplaced.
-# No cell goes on an input port's own net either: its wire from the pin to
-# the input buffer can be long, and a delay cell there drove 12 fF at
-# 286 ps of slew (rd_rel_id[4], 161 ps at SS).
-set port_nets {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-    lappend port_nets $net
+# Every end under the hold margin at either corner, in any repair mode,
+# gets delay cells. A cell at the end's own pin delays no other end, so
+# the ends of one round are judged on the same timing and mended together.
+# Each takes the delay cell that costs least setup at the slow corner and
+# still brings its hold to the margin at both corners, or, where none
+# does, the one that gains most hold, and the next round adds another. No
+# cell may take the setup of a repair mode at the slow corner under the
+# guard, which the functional mode counts at the 1.2 GHz grade's period.
+# The 1.25 GHz grade bounds no fix: the fixes that cost it its guard are
+# listed after routing.
+# The path from an input port takes its cells at the port register's own
+# D pin, where the port's budget is known. A cell on the port's net or on
+# its input buffer's would delay every register that it feeds, and the
+# wire from the pin to the input buffer can be long (a delay cell there
+# drove 12 fF at 286 ps of slew on rd_rel_id[4]).
+# Where the end's own pin has too little setup slack, the pins of its
+# worst hold path are tried one by one with each delay cell, and the pair
+# that leaves most setup slack at the slow corner is kept.
+
+# Worst slack of each end under a limit, in some scenes
+proc end_slacks {delay scenes limit} {
+  set slacks [dict create]
+  foreach path [find_timing_paths -path_delay $delay -scenes $scenes -slack_max $limit -sort_by_slack \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set name [get_full_name [get_property $path endpoint]]
+    if {![dict exists $slacks $name]} {
+      dict set slacks $name [get_property $path slack]
+    }
   }
-}
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 1
-}
-foreach net $port_nets {
-  $net setDoNotTouch 1
-}
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$::env(ECO_REPAIR_OPTIONS)
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-}
-foreach net $port_nets {
-  $net setDoNotTouch 0
+  return $slacks
 }
 
-# New cells into free room, each after the cell that drives it
-set settled {}
-set waiting [lmap inst [$block getInsts] { expr {[dict exists $before [$inst getName]] ? [continue] : $inst} }]
-while {[llength $waiting]} {
-  set later {}
-  foreach inst $waiting {
-    set input  [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
-    set driver [lindex [lmap iterm [[$input getNet] getITerms] {
-      expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}
-    }] 0]
-    if {$driver ne "" && ![dict exists $before [$driver getName]] && $driver ni $settled} {
-      lappend later $inst
-      continue
-    }
-    place_in_room $inst
-    lappend settled $inst
-  }
-  if {[llength $later] == [llength $waiting]} {
-    error "eco: no order in which to place [llength $later] new cells"
-  }
-  set waiting $later
+proc add_cell {place cell} {
+  set inst [insert_buffer -buffer_cell $cell -load_pins [list [get_pins $place]] -buffer_name eco_hold \
+              -net_name eco_hold_net]
+  set name [get_full_name $inst]
+  place_in_room [$::block findInst $name]
+  lappend ::hold_cells $name
+  return $name
 }
 
-# Ends the repair left (RSZ-0064)
-# Each gets a delay cell at its own pin, where its setup slack allows one.
-# The cells mend a few dozen leftovers (29 to 33 once the top's trunks had
-# six steps); more than 40 points at the constraints or the margins, so the
-# ECO stops.
-set delay_cell $::env(ECO_DELAY_CELL)
-set most_delay_cells 40
-for {set round 1} {$round <= 3} {incr round} {
-  set inserted 0
-  set pins [hold_short_ends]
-  if {[llength $pins] > $most_delay_cells} {
-    error "eco: [llength $pins] ends under the hold margin after the repair, over $most_delay_cells"
+# Hold gained at both corners and setup lost, with a trial cell at one pin
+proc try_cell {end place cell} {
+  set fast  [slack_at [get_pins $end] min $::fast_scenes]
+  set slow  [slack_at [get_pins $end] min $::slow_scenes]
+  set floor [slack_at [get_pins $place] max $::setup_scenes]
+  set trial [get_full_name [insert_buffer -buffer_cell $cell -load_pins [list [get_pins $place]] \
+                               -buffer_name eco_hold_trial -net_name eco_hold_trial_net]]
+  set gains [list [expr {[slack_at [get_pins $end] min $::fast_scenes] - $fast}] \
+                  [expr {[slack_at [get_pins $end] min $::slow_scenes] - $slow}] \
+                  [expr {$floor - [slack_at [get_pins $place] max $::setup_scenes]}]]
+
+  # remove_buffers with no instance strips every buffer, the clock tree too.
+  set cells [get_cells -quiet $trial]
+  if {[llength $cells] != 1} {
+    error "eco: trial cell $trial not found"
   }
-  foreach pin $pins {
-    set setup [lindex [find_timing_paths -path_delay max -to $pin -sort_by_slack -group_path_count 1] 0]
-    if {[get_property $pin is_port] || ($setup ne "" && [get_property $setup slack] < $setup_margin)} {
+  remove_buffers $cells
+  return $gains
+}
+
+# Input pins of a path after its start cell, nearest the end first
+proc hold_places {path} {
+  set start [get_property $path startpoint]
+  set start_cell [get_full_name [get_cells -of_objects $start]]
+  set places {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "input" ||
+        [get_full_name [get_cells -of_objects $pin]] eq $start_cell} {
       continue
     }
-    set inst [insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -buffer_name eco_hold \
-                -net_name eco_hold_net]
-    place_in_room [$block findInst [get_full_name $inst]]
-    lappend settled [$block findInst [get_full_name $inst]]
-    puts "eco: delay cell at [get_full_name $pin]"
-    incr inserted
+    set places [linsert $places 0 [get_full_name $pin]]
   }
-  if {!$inserted} {
+  return $places
+}
+
+# Picks a cell from the table for the needs of one place, or "" if every
+# cell takes its setup under the guard
+proc choose_cell {need_fast need_slow floor} {
+  set gain_cell ""
+  set gain 0
+  foreach cell $::cells_by_cost {
+    lassign [dict get $::cell_table $cell] fast slow cost
+    if {$floor - $cost < $::setup_guard} {
+      continue
+    }
+    if {$fast >= $need_fast && $slow >= $need_slow} {
+      return $cell
+    }
+    if {$fast > $gain} {
+      set gain_cell $cell
+      set gain $fast
+    }
+  }
+  return $gain_cell
+}
+
+# Delay cell table from trials at the worst end
+set worst_end [lindex [dict keys [end_slacks min $fast_scenes $hold_margin]] 0]
+set cell_table [dict create]
+foreach cell $delay_cells {
+  dict set cell_table $cell [try_cell $worst_end $worst_end $cell]
+  puts [format "eco: %-22s hold %6.2f ps at FF, %6.2f ps at SS, setup %6.2f ps at SS" $cell {*}[dict get $cell_table $cell]]
+}
+set cells_by_cost [lsort -command {apply {{a b} {
+  expr {[lindex [dict get $::cell_table $a] 2] < [lindex [dict get $::cell_table $b] 2] ? -1 : 1}
+}}} $delay_cells]
+
+set hold_cells   {}
+set guard_misses {}
+set unfixed      {}
+set most_rounds  6
+for {set round 1} {$round <= $most_rounds} {incr round} {
+  set fast_short [end_slacks min $fast_scenes $hold_margin]
+  set slow_short [end_slacks min $slow_scenes $hold_margin]
+  set ends [lsort -unique [concat [dict keys $fast_short] [dict keys $slow_short]]]
+  puts "eco: hold round $round, [llength $ends] ends under the hold margin"
+  if {![llength $ends]} {
+    break
+  }
+
+  # Choices on this round's timing, then the cells
+  set chosen {}
+  set upstream {}
+  foreach end $ends {
+    if {![llength [get_pins -quiet $end]] || $end in $unfixed} {
+      continue
+    }
+    set need_fast [expr {[dict exists $fast_short $end] ? $hold_margin - [dict get $fast_short $end] : 0}]
+    set need_slow [expr {[dict exists $slow_short $end] ? $hold_margin - [dict get $slow_short $end] : 0}]
+    set floor [slack_at [get_pins $end] max $setup_scenes]
+    set cell [choose_cell $need_fast $need_slow $floor]
+    if {$cell ne ""} {
+      lappend chosen [list $end $cell]
+      continue
+    }
+    set path [lindex [find_timing_paths -to [get_pins $end] -path_delay min -scenes $hold_scenes -sort_by_slack \
+                        -group_path_count 1] 0]
+    if {[get_property [get_property $path startpoint] is_port]} {
+      # Hold comes first: the least costly cell that meets it
+      set cell [lindex $cells_by_cost end]
+      foreach candidate $cells_by_cost {
+        lassign [dict get $cell_table $candidate] fast slow
+        if {$fast >= $need_fast && $slow >= $need_slow} {
+          set cell $candidate
+          break
+        }
+      }
+      puts [format "eco: under the setup guard at %s: %.2f ps at SS before the fix" $end $floor]
+      lappend guard_misses $end
+      lappend chosen [list $end $cell]
+    } else {
+      lappend upstream $end
+    }
+  }
+  foreach choice $chosen {
+    lassign $choice end cell
+    add_cell $end $cell
+  }
+
+  # Ends without setup room at their own pin, one at a time
+  foreach end $upstream {
+    set path  [lindex [find_timing_paths -to [get_pins $end] -path_delay min -scenes $hold_scenes -sort_by_slack \
+                         -group_path_count 1] 0]
+    set need [expr {[dict exists $fast_short $end] ? $hold_margin - [dict get $fast_short $end] : 0}]
+    set best {}
+    foreach place [lrange [hold_places $path] 1 end] {
+      set floor [slack_at [get_pins $place] max $setup_scenes]
+      foreach cell $cells_by_cost {
+        lassign [try_cell $end $place $cell] fast slow cost
+        if {$fast <= 0 || $floor - $cost < $setup_guard} {
+          continue
+        }
+        set trial [list $place $cell $fast [expr {$floor - $cost}] [expr {$fast >= $need}]]
+        if {$best eq "" || [lindex $trial 4] > [lindex $best 4] ||
+            ([lindex $trial 4] == [lindex $best 4] && [lindex $trial 4] && [lindex $trial 3] > [lindex $best 3]) ||
+            ([lindex $trial 4] == [lindex $best 4] && ![lindex $trial 4] && $fast > [lindex $best 2])} {
+          set best $trial
+        }
+      }
+    }
+    if {$best eq ""} {
+      puts "eco: no place on the hold path of $end keeps the setup guard"
+      lappend unfixed $end
+      continue
+    }
+    lassign $best place cell fast floor
+    add_cell $place $cell
+    puts [format "eco: %s at %s for %s, hold +%.2f ps at FF, setup %.2f ps at SS" $cell $place $end $fast $floor]
+  }
+  puts "eco: round $round, [llength $chosen] cells at ends, [llength $upstream] ends taken upstream"
+  if {![llength $chosen] && ![llength $upstream]} {
     break
   }
 }
-foreach pin [hold_short_ends] {
-  puts "eco: under the hold margin [get_full_name $pin]"
+foreach {end slack} [end_slacks min $hold_scenes $hold_margin] {
+  puts [format "eco: under the hold margin %s %.2f ps" $end $slack]
 }
+puts "eco: [llength $hold_cells] delay cells, [llength $guard_misses] fixes under the setup guard"
 report_scenes repaired
 
 # An end that still misses hold stops the ECO before routing.
@@ -421,6 +562,41 @@ check_placement -verbose
 # Timing of the new layout
 # ===============================================================
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+write_spef $::env(RESULTS_DIR)/6_0_eco_final.spef
+read_spef -name routed $::env(RESULTS_DIR)/6_0_eco_final.spef
 report_scenes final
+
+# Each delay cell's worst setup path at the slow corner. Those under the
+# guard at 800 ps count against the 1.25 GHz grade alone and are listed;
+# one under it at 833 ps would break the floor of the repair.
+set listed [dict create]
+set floor_broken 0
+foreach name $hold_cells {
+  set output [lindex [get_pins -of_objects [get_cells $name] -filter "direction==output"] 0]
+  foreach scene [list $floor_scene $grade_scene] {
+    set path [lindex [find_timing_paths -through $output -path_delay max -scenes $scene -sort_by_slack \
+                        -group_path_count 1] 0]
+    if {$path eq "" || [get_property $path slack] >= $setup_guard} {
+      continue
+    }
+    set key [format "%-16s %-40s %-44s %8.2f ps" [get_property $scene name] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+      [get_property $path slack]]
+    if {$scene eq $floor_scene} {
+      puts "eco: under the setup guard at 833 ps: $key $name"
+      incr floor_broken
+    } else {
+      dict lappend listed $key $name
+    }
+  }
+}
+set report [open $::env(REPORTS_DIR)/6_0_eco_hold_1250.rpt w]
+puts $report [format "%-16s %-40s %-44s %11s  %s" scene start end slack "delay cells"]
+dict for {key names} $listed {
+  puts $report "$key  [join $names {, }]"
+  puts "eco: 1.25 GHz grade under the setup guard: $key [join $names {, }]"
+}
+close $report
+puts "eco: [dict size $listed] paths of delay cells under the setup guard at 800 ps, $floor_broken at 833 ps"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
