@@ -39,10 +39,6 @@ CTS_TOOL_ARGS_pbc_top  := -max_skew 40 -max_slew 60
 # routing.
 HOLD_REPAIR_OPTIONS_pbc_bank := -hold_missed_only
 
-# The ECO's hold repair fixes only the ends that miss, moves no cell and
-# places nothing again; these are laypnr's own options of repair_timing.
-ECO_HOLD_REPAIR_OPTIONS := -hold_missed_only -skip_cell_moves -skip_placing_again
-
 # ===============================================================
 # Synthesis
 # ===============================================================
