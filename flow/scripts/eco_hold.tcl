@@ -284,9 +284,15 @@ puts "eco: $port_buffers input ports buffered again"
 # its input buffer's would delay every register that it feeds, and the
 # wire from the pin to the input buffer can be long (a delay cell there
 # drove 12 fF at 286 ps of slew on rd_rel_id[4]).
-# Where the end's own pin has too little setup slack, the pins of its
-# worst hold path are tried one by one with each delay cell, and the pair
-# that leaves most setup slack at the slow corner is kept.
+# Where a cell at the end's own pin would take the 1.25 GHz grade's setup
+# under the guard, the pins of its worst hold path, its own pin among them,
+# are tried one by one with each delay cell, and the pair that leaves most
+# setup slack at the slow corner in both grades is kept. A port register's D pin is often fed
+# by a multiplexer whose select comes from tail_ready or rd_req_valid, so
+# a cell on the port's own input of that multiplexer leaves those paths
+# as they were. Only where no such pin keeps the 1.2 GHz grade's guard
+# does the end's own pin take the cell, and the miss counts against the
+# 1.25 GHz grade.
 
 # Worst slack of each end under a limit, in some scenes
 proc end_slacks {delay scenes limit} {
@@ -315,11 +321,13 @@ proc try_cell {end place cell} {
   set fast  [slack_at [get_pins $end] min $::fast_scenes]
   set slow  [slack_at [get_pins $end] min $::slow_scenes]
   set floor [slack_at [get_pins $place] max $::setup_scenes]
+  set grade [slack_at [get_pins $place] max [list $::grade_scene]]
   set trial [get_full_name [insert_buffer -buffer_cell $cell -load_pins [list [get_pins $place]] \
                                -buffer_name eco_hold_trial -net_name eco_hold_trial_net]]
   set gains [list [expr {[slack_at [get_pins $end] min $::fast_scenes] - $fast}] \
                   [expr {[slack_at [get_pins $end] min $::slow_scenes] - $slow}] \
-                  [expr {$floor - [slack_at [get_pins $place] max $::setup_scenes]}]]
+                  [expr {$floor - [slack_at [get_pins $place] max $::setup_scenes]}] \
+                  [expr {$grade - [slack_at [get_pins $place] max [list $::grade_scene]]}]]
 
   # remove_buffers with no instance strips every buffer, the clock tree too.
   set cells [get_cells -quiet $trial]
@@ -331,19 +339,46 @@ proc try_cell {end place cell} {
 }
 
 # Input pins of a path after its start cell, nearest the end first
+# A path from an input port leaves out its input buffer, which feeds every
+# register of the port.
 proc hold_places {path} {
   set start [get_property $path startpoint]
-  set start_cell [get_full_name [get_cells -of_objects $start]]
+  set start_cell ""
+  if {![get_property $start is_port]} {
+    set start_cell [get_full_name [get_cells -of_objects $start]]
+  }
   set places {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
-    if {[get_property $pin is_port] || [get_property $pin direction] ne "input" ||
-        [get_full_name [get_cells -of_objects $pin]] eq $start_cell} {
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {$start_cell eq ""} {
+      set start_cell $cell
+    }
+    if {$cell eq $start_cell} {
       continue
     }
     set places [linsert $places 0 [get_full_name $pin]]
   }
   return $places
+}
+
+# The cells tried at a pin on a hold path: the least costly that meets the
+# need at the worst end, and the one that gains most. Trying every cell at
+# every pin took about 30 s an end.
+set upstream_places 4
+proc trial_cells {need} {
+  set cells {}
+  foreach cell $::cells_by_cost {
+    if {[lindex [dict get $::cell_table $cell] 0] >= $need} {
+      lappend cells $cell
+      break
+    }
+  }
+  lappend cells [lindex $::cells_by_cost end]
+  return [lsort -unique $cells]
 }
 
 # Picks a cell from the table for the needs of one place, or "" if every
@@ -401,9 +436,63 @@ for {set round 1} {$round <= $most_rounds} {incr round} {
     set need_fast [expr {[dict exists $fast_short $end] ? $hold_margin - [dict get $fast_short $end] : 0}]
     set need_slow [expr {[dict exists $slow_short $end] ? $hold_margin - [dict get $slow_short $end] : 0}]
     set floor [slack_at [get_pins $end] max $setup_scenes]
-    set cell [choose_cell $need_fast $need_slow $floor]
+    set grade [slack_at [get_pins $end] max [list $grade_scene]]
+    set cell [choose_cell $need_fast $need_slow [expr {min($floor, $grade)}]]
     if {$cell ne ""} {
       lappend chosen [list $end $cell]
+      continue
+    }
+    lappend upstream $end
+  }
+  foreach choice $chosen {
+    lassign $choice end cell
+    add_cell $end $cell
+  }
+
+  # Ends without setup room at their own pin, one at a time
+  set at_end {}
+  foreach end $upstream {
+    set path  [lindex [find_timing_paths -to [get_pins $end] -path_delay min -scenes $hold_scenes -sort_by_slack \
+                         -group_path_count 1] 0]
+    set need [expr {[dict exists $fast_short $end] ? $hold_margin - [dict get $fast_short $end] : 0}]
+    set best {}
+    foreach place [lrange [hold_places $path] 0 [expr {$upstream_places - 1}]] {
+      set floor [slack_at [get_pins $place] max $setup_scenes]
+      set grade [slack_at [get_pins $place] max [list $grade_scene]]
+      foreach cell [trial_cells $need] {
+        lassign [try_cell $end $place $cell] fast slow cost grade_cost
+        if {$fast <= 0 || $floor - $cost < $setup_guard} {
+          continue
+        }
+        set left [expr {min($floor - $cost, $grade - $grade_cost)}]
+        set trial [list $place $cell $fast $left [expr {$fast >= $need}]]
+        if {$best eq "" || [lindex $trial 4] > [lindex $best 4] ||
+            ([lindex $trial 4] == [lindex $best 4] && [lindex $trial 4] && [lindex $trial 3] > [lindex $best 3]) ||
+            ([lindex $trial 4] == [lindex $best 4] && ![lindex $trial 4] && $fast > [lindex $best 2])} {
+          set best $trial
+        }
+      }
+    }
+    if {$best ne ""} {
+      lassign $best place cell fast left
+      add_cell $place $cell
+      puts [format "eco: %s at %s for %s, hold +%.2f ps at FF, setup %.2f ps at SS in both grades" \
+        $cell $place $end $fast $left]
+    } else {
+      lappend at_end $end
+    }
+  }
+
+  # What no upstream pin could take goes on the end's own pin, against the
+  # 1.2 GHz grade's floor alone
+  set chosen_late {}
+  foreach end $at_end {
+    set need_fast [expr {[dict exists $fast_short $end] ? $hold_margin - [dict get $fast_short $end] : 0}]
+    set need_slow [expr {[dict exists $slow_short $end] ? $hold_margin - [dict get $slow_short $end] : 0}]
+    set floor [slack_at [get_pins $end] max $setup_scenes]
+    set cell [choose_cell $need_fast $need_slow $floor]
+    if {$cell ne ""} {
+      lappend chosen_late [list $end $cell]
       continue
     }
     set path [lindex [find_timing_paths -to [get_pins $end] -path_delay min -scenes $hold_scenes -sort_by_slack \
@@ -420,47 +509,18 @@ for {set round 1} {$round <= $most_rounds} {incr round} {
       }
       puts [format "eco: under the setup guard at %s: %.2f ps at SS before the fix" $end $floor]
       lappend guard_misses $end
-      lappend chosen [list $end $cell]
+      lappend chosen_late [list $end $cell]
     } else {
-      lappend upstream $end
+      puts "eco: no place on the hold path of $end keeps the setup guard"
+      lappend unfixed $end
     }
   }
-  foreach choice $chosen {
+  foreach choice $chosen_late {
     lassign $choice end cell
     add_cell $end $cell
   }
-
-  # Ends without setup room at their own pin, one at a time
-  foreach end $upstream {
-    set path  [lindex [find_timing_paths -to [get_pins $end] -path_delay min -scenes $hold_scenes -sort_by_slack \
-                         -group_path_count 1] 0]
-    set need [expr {[dict exists $fast_short $end] ? $hold_margin - [dict get $fast_short $end] : 0}]
-    set best {}
-    foreach place [lrange [hold_places $path] 1 end] {
-      set floor [slack_at [get_pins $place] max $setup_scenes]
-      foreach cell $cells_by_cost {
-        lassign [try_cell $end $place $cell] fast slow cost
-        if {$fast <= 0 || $floor - $cost < $setup_guard} {
-          continue
-        }
-        set trial [list $place $cell $fast [expr {$floor - $cost}] [expr {$fast >= $need}]]
-        if {$best eq "" || [lindex $trial 4] > [lindex $best 4] ||
-            ([lindex $trial 4] == [lindex $best 4] && [lindex $trial 4] && [lindex $trial 3] > [lindex $best 3]) ||
-            ([lindex $trial 4] == [lindex $best 4] && ![lindex $trial 4] && $fast > [lindex $best 2])} {
-          set best $trial
-        }
-      }
-    }
-    if {$best eq ""} {
-      puts "eco: no place on the hold path of $end keeps the setup guard"
-      lappend unfixed $end
-      continue
-    }
-    lassign $best place cell fast floor
-    add_cell $place $cell
-    puts [format "eco: %s at %s for %s, hold +%.2f ps at FF, setup %.2f ps at SS" $cell $place $end $fast $floor]
-  }
-  puts "eco: round $round, [llength $chosen] cells at ends, [llength $upstream] ends taken upstream"
+  puts "eco: round $round, [llength $chosen] cells at ends, [llength $upstream] ends taken upstream,\
+    [llength $chosen_late] back at their ends"
   if {![llength $chosen] && ![llength $upstream]} {
     break
   }
