@@ -54,7 +54,7 @@ input_ns = [0.0, 3.4]
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/pbc_bank_func.sdc"]
+sdc  = ["constraints/pbc_bank_func_1200.sdc"]
 
 [[mode]]
 name = "shift"

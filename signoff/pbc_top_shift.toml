@@ -12,7 +12,7 @@ gds   = "build/flow/pbc_top/results/asap7/pbc_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/pbc_top_func.sdc"]
+sdc  = ["constraints/pbc_top_func_1200.sdc"]
 
 [[mode]]
 name = "shift"
