@@ -19,6 +19,46 @@ pbc_bank,setup_slack_ns,0.034087
 pbc_bank,synth_cells,12529
 pbc_bank,timed_endpoints,32258
 pbc_bank,wire_length_um,224935
+pbc_bank-1200,bench_cycles,11988
+pbc_bank-1200,bench_ingress_lines_per_kcycle,1000
+pbc_bank-1200,bench_read_latency_idle_cycles,10
+pbc_bank-1200,bench_read_lines_per_kcycle,979.4
+pbc_bank-1200,bench_read_lines_per_kcycle_uncontended,1000
+pbc_bank-1200,bench_tail_latency_idle_cycles,3
+pbc_bank-1200,bench_workload_end_ns,9398.9
+pbc_bank-1200,bench_workload_start_ns,1068.9
+pbc_bank-1200,cell_area_um2,2562.7
+pbc_bank-1200,core_area_um2,17096.1
+pbc_bank-1200,die_area_um2,17740.9
+pbc_bank-1200,excepted_endpoints,0
+pbc_bank-1200,exceptions,2
+pbc_bank-1200,hold_slack_ns,1.9e-05
+pbc_bank-1200,period_ns,0.833
+pbc_bank-1200,power_mw,35.5539
+pbc_bank-1200,setup_slack_ns,0.025578
+pbc_bank-1200,synth_cells,12552
+pbc_bank-1200,timed_endpoints,32249
+pbc_bank-1200,wire_length_um,222439
+pbc_bank-1250,bench_cycles,12020
+pbc_bank-1250,bench_ingress_lines_per_kcycle,1000
+pbc_bank-1250,bench_read_latency_idle_cycles,10
+pbc_bank-1250,bench_read_lines_per_kcycle,981.9
+pbc_bank-1250,bench_read_lines_per_kcycle_uncontended,1000
+pbc_bank-1250,bench_tail_latency_idle_cycles,3
+pbc_bank-1250,bench_workload_end_ns,9036.2
+pbc_bank-1250,bench_workload_start_ns,1036.2
+pbc_bank-1250,cell_area_um2,2562.7
+pbc_bank-1250,core_area_um2,17096.1
+pbc_bank-1250,die_area_um2,17740.9
+pbc_bank-1250,excepted_endpoints,0
+pbc_bank-1250,exceptions,2
+pbc_bank-1250,hold_slack_ns,1.9e-05
+pbc_bank-1250,period_ns,0.8
+pbc_bank-1250,power_mw,53.073
+pbc_bank-1250,setup_slack_ns,0.025579
+pbc_bank-1250,synth_cells,12552
+pbc_bank-1250,timed_endpoints,32249
+pbc_bank-1250,wire_length_um,222439
 pbc_top,bench_cycles,11988
 pbc_top,bench_ingress_lines_per_kcycle,1000
 pbc_top,bench_read_latency_idle_cycles,10

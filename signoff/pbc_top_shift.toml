@@ -143,15 +143,15 @@ reason = "the scan flops are swapped in after the floorplan and stitched after g
 # filled the chains. The line map memories are idle in shift, their chip
 # enables held low by their wrappers, and count with the specification's
 # 0.1 mW on top of what their Liberty states. Each bank counts with the
-# 12.20 mW of the shift workload on its own layout (signoff/pbc_bank_shift.toml
-# on the build of commit 5546066), since the bank's own run measures the
+# 12.15 mW of the shift workload on its own layout (signoff/pbc_bank_shift.toml
+# on release 2.0's bank, run 018), since the bank's own run measures the
 # functional workload.
 [power]
 mode     = "shift"
 workload = "test=shift,clk_ps=800 +shift_only +frames=1600"
 from_ns  = "shift_steady_ns"
 macro_mw.fakeram_256x64 = 0.1
-macro_mw.pbc_bank       = 12.20
+macro_mw.pbc_bank       = 12.15
 
 # Bumps on a 50 um pitch per rail, VSS offset by 25 um in both directions:
 # VDD at (25.28 + 50i, 25.28 + 50j) um and VSS at (50.28 + 50i, 50.28 + 50j)
