@@ -56,7 +56,7 @@ pbc_top-1200,hold_slack_ns,0.006041
 pbc_top-1200,max_delays_ns,5.633
 pbc_top-1200,multicycles,24
 pbc_top-1200,period_ns,0.833
-pbc_top-1200,power_mw,42.9567
+pbc_top-1200,power_mw,185.17
 pbc_top-1200,setup_slack_ns,0.037597
 pbc_top-1200,synth_cells,21809
 pbc_top-1200,timed_endpoints,49799
@@ -78,7 +78,7 @@ pbc_top-1250,hold_slack_ns,0.006041
 pbc_top-1250,max_delays_ns,4.8
 pbc_top-1250,multicycles,24
 pbc_top-1250,period_ns,0.8
-pbc_top-1250,power_mw,47.6813
+pbc_top-1250,power_mw,259.97
 pbc_top-1250,setup_slack_ns,0.011622
 pbc_top-1250,synth_cells,21809
 pbc_top-1250,timed_endpoints,49799
