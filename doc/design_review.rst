@@ -16,7 +16,8 @@ full pass through the design showed, and the architecture was changed for them
 in the same way. Rows R23 to R26 come from an independent review of those
 three changes, given the requirements and the changes alone. Row R27 is a
 fault that layout showed after the first release. Section 2 gives the change
-of release 1.2 and the faults found in its plan, rows E1 to E4.
+of release 1.2 and the faults found in its plan, rows E1 to E4, and section 3
+the faults found in the plan of release 2.0, rows G1 to G10.
 
 1. Findings
 ===========
@@ -308,9 +309,11 @@ Release 1.2 makes the four status counters clear on read, as an ECO on the
 routed top of release 1.1 (the Flense-PBC specification, section 15). The plan
 of the change was reviewed before work on it, and the faults found are rows E1
 to E4. The bench cases are named by their plusargs (``+test=cfg`` and
-``+test=resets`` with ``+case=NAME``), and ``make eco-bench-base`` runs each
+``+test=resets`` with ``+case=NAME``), and ``make eco-bench-base`` ran each
 new case on release 1.1's RTL, where every case whose behaviour differs must
-fail.
+fail. The ECO's targets and configuration stand in release 1.2's commit,
+3aaf1d2; from release 2.0 the change is part of the RTL, and rows E1 to E3,
+which concern the ECO stage, cover release 1.2 alone.
 
 .. list-table::
    :header-rows: 1

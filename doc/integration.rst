@@ -21,15 +21,12 @@ specification. Each measured figure names the run that gave it.
 
 ``make views`` builds the views of both levels from a clean checkout into
 ``build/views/pbc_top`` and ``build/views/pbc_bank``. The views handed over
-are those of release 1.2 (run 016): the top's from the layout of the counter
-ECO on release 1.1's final top, and the bank's those of release 1.1. The ECO
-adds 103 gates inside ``u_cfg`` and changes no port, pin, clock wire or other
-net of release 1.1 (the Flense-PBC specification, section 15), so the
-figures below, from release 1.1's runs 014 and 015, hold for release 1.2 but
-where a figure names run 016. Of the ports, only ``cfg_req`` and ``cfg_write``
-reach the new gates, on their way to the configuration transfer's index
-register, so the top's timing views change only at those two inputs. What
-software sees of the change is in the
+are those of release 2.0: one layout of each level, built for an 800 ps core
+clock and signed off at two speed grades, 1.2 GHz (833 ps) and 1.25 GHz
+(800 ps), in run 019 (the Flense-PBC specification, section 16). Figures
+below name the run that gave them; those of earlier runs describe release
+1.1's and 1.2's layouts and are kept where the method is unchanged. The
+function is release 1.2's, and what software sees of its counters is in the
 Flense-PBC interface datasheet, sections 5 and 6.1. The corners are given
 below, and all three use the kit's one set of extraction rules.
 
@@ -247,22 +244,27 @@ keeps the rest of the period, from which it also takes the 25 ps of setup
 uncertainty. The minimum delays are 0, so the cluster adds no hold margin of
 its own.
 
-=========================  =====  ===========  =================  ======
-Ports                      Edge   Clock        Cluster, each way  Design
-=========================  =====  ===========  =================  ======
-``ing_*``                  west   ``clk``      330 ps             503 ps
-``tail_*``                 south  ``clk``      375 ps             458 ps
-``rd_*``                   east   ``clk``      415 ps             418 ps
-``desc_*``                 east   ``clk``      330 ps             503 ps
-``cfg_*``                  north  ``cfg_clk``  4 ns               6 ns
-``scan_in``, ``scan_out``  north  ``clk``      200 ps             633 ps
-=========================  =====  ===========  =================  ======
+=========================  =====  ===========  =================  ============  ============
+Ports                      Edge   Clock        Cluster, each way  Design, 1.2   Design, 1.25
+                                                                  GHz           GHz
+=========================  =====  ===========  =================  ============  ============
+``ing_*``                  west   ``clk``      330 ps             503 ps        470 ps
+``tail_*``                 south  ``clk``      375 ps             458 ps        425 ps
+``rd_*``                   east   ``clk``      415 ps             418 ps        385 ps
+``desc_*``                 east   ``clk``      330 ps             503 ps        470 ps
+``cfg_*``                  north  ``cfg_clk``  4 ns               6 ns          6 ns
+``scan_in``, ``scan_out``  north  ``clk``      200 ps             633 ps        600 ps
+=========================  =====  ===========  =================  ============  ============
 
 The budgets are the specification's, but for the scan chains, which are idle in
 func and whose 200 ps is the design's own. ``rst_n`` comes from the cluster's
 reset spine with no budget against this cluster's clock, and two registers of
-the reset pipeline take it in. It is bounded to one period from its pin (833 ps
-in func, 800 ps in the test modes), without a hold check. ``test_mode`` and
+the reset pipeline take it in. It is bounded to one period from its pin (833 or
+800 ps in func by grade, 800 ps in the test modes), without a hold check. The
+bounds between ``clk`` and ``cfg_clk`` are one core period of the grade too.
+The functional constraints of a grade are ``pbc_top_func_1200.sdc`` and
+``pbc_top_func_1250.sdc``, which set the period and read
+``pbc_top_func.sdc``; the latter is not read on its own. ``test_mode`` and
 ``scan_en`` must be held low in func.
 
 3.3 Port timing in shift and capture
@@ -309,18 +311,22 @@ north  along the core width       ``rd_*``, ``err_*``, ``init_done``, ``scan_en`
 Every bank port is registered at the bank's edge. The budgets below split a
 core cycle between the top's register and wires and the bank, counted from the
 mean clock arrival at the bank's boundary registers. They are set by the
-design, not by the specification. The bank's share also carries the 25 ps of
+design, not by the specification. The bank keeps the same share at both
+grades and the top takes the rest of the period (the Flense-PBC
+specification, section 16.2). The bank's share also carries the 25 ps of
 setup uncertainty.
 
-=====  ======  ======  =======================================================================
-Edge   Top     Bank    Ports
-=====  ======  ======  =======================================================================
-south  550 ps  283 ps  inputs ``rst_n``, ``wr_*``, ``inv_*``
-north  450 ps  383 ps  inputs ``rd_req_valid``, ``rd_req_set``, ``rd_req_tag``, ``rd_req_id``,
-                       ``rd_rsp_ready``, whose registers the top places beside each bank
-north  550 ps  283 ps  outputs ``rd_req_ready``, ``rd_rsp_*``, ``err_*``, ``init_done``
-north  550 ps  283 ps  ``scan_in`` and ``scan_out`` in func
-=====  ======  ======  =======================================================================
+=====  ============  ============  ======  ==================================================================
+Edge   Top, 1.2 GHz  Top, 1.25     Bank    Ports
+                     GHz
+=====  ============  ============  ======  ==================================================================
+south  550 ps        517 ps        283 ps  inputs ``rst_n``, ``wr_*``, ``inv_*``
+north  450 ps        417 ps        383 ps  inputs ``rd_req_valid``, ``rd_req_set``, ``rd_req_tag``,
+                                           ``rd_req_id``, ``rd_rsp_ready``, whose registers the top
+                                           places beside each bank
+north  550 ps        517 ps        283 ps  outputs ``rd_req_ready``, ``rd_rsp_*``, ``err_*``, ``init_done``
+north  550 ps        517 ps        283 ps  ``scan_in`` and ``scan_out`` in func
+=====  ============  ============  ======  ==================================================================
 
 In shift and capture the bank's scan inputs change 0.5 to 3 ns after its
 group's edge and its scan outputs settle 2.5 ns after it. In capture the group

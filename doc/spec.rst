@@ -43,16 +43,17 @@ instances per bank and 16,000 of the top's own, about 116,000 in all. The
 parameter ``RSP_QUEUE_DEPTH`` (1 to 3, planned 2) moves the bank's size most
 and is set to 3, the largest that section 8.2 allows.
 
-The size as built is given below, from the final layouts of the clean-clone run
-(runs/014), counting every placed instance but fillers, taps and decaps.
+The size as built is given below, from the final layouts of release 2.0's
+clean-clone run (run 019), counting every placed instance but fillers, taps
+and decaps, with the spare cells of section 16.5 apart.
 
-=================  ===========  ===============
-Level              Planned      Placed
-=================  ===========  ===============
-bank, each         25,000       15,746
-top, its own       16,000       35,200
-all                116,000      98,184
-=================  ===========  ===============
+=================  ===========  ===============  ===========
+Level              Planned      Placed, logic    Spare cells
+=================  ===========  ===============  ===========
+bank, each         25,000       15,913           88
+top, its own       16,000       35,468           256
+all                116,000      99,120           608
+=================  ===========  ===============  ===========
 
 The bank is smaller than planned because its SEC-DED, tag and queue logic
 synthesizes to about 12,500 cells and its scan hops, gathered by clock leaf,
@@ -685,9 +686,9 @@ wires at the least width all the same. The trunks and taps are listed below.
 =====================  ========================================  ==========  ===========
 Trunk                  From, to                                  Length      Steps
 =====================  ========================================  ==========  ===========
-bank 0 to bank 3       root gate g, to bank g's clock pin        510 um      6, then one
+bank 0 to bank 3       root gate g, to bank g's clock pin        510 um      7, with a
                                                                              buffer at
-                                                                             the pin
+                                                                             the fold
 top                    root gate 4, to the tap in the south      170 um      2
                        strip
 controller             root buffer, to the controller's          510 um      6, then 16
@@ -695,8 +696,9 @@ controller             root buffer, to the controller's          510 um      6, 
 =====================  ========================================  ==========  ===========
 
 The four bank trunks have the same path length, cell and steps, and the
-nearer ones run east past their bank and fold back on their lanes. In the
-routed layout their wires differ in length, which section 10.2 explains. A
+nearer ones run east past their bank and fold back on their lanes. Until
+release 2.0 their routed wires differed in length, which section 10.2
+explains; each fold now stands at a buffer. A
 full step of about 85 um costs 30 to 34 ps at SS. Steps of 100 um at the least
 width took up to 84 ps of slew at SS at the next buffer where they ran between
 neighbours, over the 65 ps limit of section 10.1; steps of 85 um keep every

@@ -2,9 +2,9 @@
 .. 018-release-2.0-layouts.rst: the layout runs of release 2.0 at 800 ps
 .. ===========================================================================
 
-=============================================
+===============================================
 018 Release 2.0: both levels laid out at 800 ps
-=============================================
+===============================================
 
 Release 2.0 lays out both levels again with the core clock at 800 ps and
 signs the one layout off at 1.2 GHz and 1.25 GHz (the specification,
@@ -113,10 +113,11 @@ setup at SS, 833 ps                                 +25.7 ps   +44.6 ps
 hold at FF, func                         +6.2 ps    +5.4 ps    +6.0 ps
 hold at FF, shift                                   +6.4 ps    +6.8 ps
 hold at FF, capture                                 +6.4 ps    +6.1 ps
-delay cells added                        1,482      1,515      1,640
+delay cells added                        1,482 *    1,515      1,640
 =======================================  =========  =========  =========
 
-The D-pin column is from an earlier base (before the fold). On the final
+The D-pin column is from an earlier base (before the fold), and the cell
+count marked \* is that of the first build. On the final
 layout ``rd_req_addr[22]`` to ``u_read_dispatch.request_q[24]`` has
 +73.1 ps of setup at SS at 833 ps and +40.1 ps at 800 ps behind 57.9 ps of
 hold cells (``make grade-paths``), against +19.6 and -13.4 ps behind
@@ -162,7 +163,43 @@ spare cells                              bank 88 in 11 groups, top 256 in 32;
 scan-out strobe, group 0                 +37.5 ps at SS
 =======================================  ===========================================
 
-7. Not run here
+7. The planned fixes of run 017
+===============================
+
+Run 017 gave each group of release 1.2's worst paths at 800 ps one planned
+fix. What became of each is given below. The new layout closed both grades
+with the hold stage, the trunk fold and the bank's budgets alone, so the RTL,
+placement and clock fixes were not made, and the RTL is release 1.2's. On the
+final layout the worst groups at 800 ps (``make grade-paths``, layout tool)
+are ``tail_*`` to ``u_ingress`` (+7.2 ps), ``rd_rsp_*`` to ``u_rsp_merge``
+(+9.4 ps) and ``tail_*`` to ``u_desc`` (+19.1 ps) at the top, and
+``rd_rsp_*`` to the queue's count (+25.8 ps) in the bank; sign-off gives the
+top +11.6 ps.
+
+==========  =========================================  ==========================================
+Group       Planned fix                                Outcome
+==========  =========================================  ==========================================
+T1, T4      hold cells with both corners loaded, on    made (section 4); ``rd_req_addr[22]``
+            the register's own D pin                   +40.1 ps at 800 ps
+T2          hold delay on the ``ing_tdata`` input of   made: 59 ends took it on the port's own
+            each D multiplexer                         multiplexer input (section 4)
+T3, T6      RTL: a copy of the reset register for      not made; the counters are synthesized
+            ``pbc_cfg``; saturation decoded from the   from the RTL now, and no path of
+            registered count                           ``u_cfg`` is among the worst 500
+T5, T7-T9   placement of the output and hold           not made; the groups keep +9.4 to
+            registers along the strips                 +19.1 ps (layout tool)
+T10, B4,    a later clock tap for the clock gates      not made; the gates keep their slack
+B8
+B1, B2      RTL: next counts from registered state     not made; +25.8 ps, as the bank's
+                                                       other port paths, by its budget
+B3, B6      cell bars on the syndrome tree and the     not made; +44 ps and +26.5 ps
+            output buffers
+B5          placement of each chain's first register   not made; not among the worst groups
+B7          hold repair at both corners                the bank's in-flow repair is unchanged
+                                                       (section 2)
+==========  =========================================  ==========================================
+
+8. Not run here
 ===============
 
 The whole sign-off runs, the shift workload's power and drop, the shift
