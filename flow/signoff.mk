@@ -46,11 +46,15 @@ endef
 $(SIGNOFF_RUNS): signoff-%:
 	$(call signoff_whole,signoff/pbc_$(call own_word,1).toml,pbc_$*,-D grade=$(call own_word,2))
 
-# The shift workload's power and drop, on the layout of the whole runs
+# The shift workload's power and drop, on the layout of the whole runs. A
+# run of two checks ends PARTIAL, so both must pass and nothing may fail.
 signoff-shift-bank signoff-shift-top: signoff-shift-%:
-	$(call signoff_whole,signoff/pbc_$*_shift.toml,pbc_$*_shift,--only power$(comma)ir)
-
-comma := ,
+	@mkdir -p $(FINAL_SIGNOFF)
+	$(SIGNOFF) run signoff/pbc_$*_shift.toml --only power,ir -j $(SIGNOFF_CORES) --out $(FINAL_SIGNOFF)/pbc_$*_shift \
+	  > $(FINAL_SIGNOFF)/pbc_$*_shift.log 2>&1; \
+	  status=$$?; tail -12 $(FINAL_SIGNOFF)/pbc_$*_shift.log; \
+	  test $$status -eq 0 && grep -q '^PASS  power' $(FINAL_SIGNOFF)/pbc_$*_shift.log \
+	    && grep -q '^PASS  ir' $(FINAL_SIGNOFF)/pbc_$*_shift.log && ! grep -q '^FAIL' $(FINAL_SIGNOFF)/pbc_$*_shift.log
 
 # Each family of checks runs all of its cases before it fails.
 OWN_CHECKS := own-scan xcheck stagger-check shift-macros mutant-proofs rtl-proof check-vt-share check-outline \
