@@ -14,20 +14,22 @@ OWN_CORNERS   := slow fast
 # Both levels are built to GDS, the bank's views between them and the
 # top's hold and VT stage after them, one layout job at a time. Each level
 # is then signed off whole at both grades, the banks first, since each top
-# run reads the bank run of its grade. The two bank runs go side by side;
-# a top run takes most of the machine's memory, so the two go one after
-# the other. The shift workload's power and drop and the own checks follow.
-# Every step after the build runs even when one before it failed, so that
-# one run gives every figure. Only SIGNOFF PASS passes a run: OPEN exits 0
-# with its pending items still failing.
+# run reads the bank run of its grade. The two bank runs go side by side,
+# and so do the two top runs (about 12 GB each at their peak). Each whole
+# run holds the release bars (--release: no item may stay open), so that a
+# pass is both the whole run and the release run. The shift workload's
+# power and drop and the own checks follow. Every step after the build
+# runs even when one before it failed, so that one run gives every figure.
+# Only SIGNOFF PASS passes a run: OPEN exits 0 with its pending items
+# still failing.
 SIGNOFF_GRADES := 1200 1250
-SIGNOFF_FLAGS  ?=
+SIGNOFF_FLAGS  ?= --release
 
 signoff:
 	$(MAKE) --no-print-directory -j 1 finish-bank abstract-bank finish-top eco-top
 	status=0; \
 	  $(MAKE) --no-print-directory -k -j 2 $(SIGNOFF_GRADES:%=signoff-bank-%) || status=1; \
-	  $(MAKE) --no-print-directory -k -j 1 $(SIGNOFF_GRADES:%=signoff-top-%) || status=1; \
+	  $(MAKE) --no-print-directory -k -j 2 $(SIGNOFF_GRADES:%=signoff-top-%) || status=1; \
 	  $(MAKE) --no-print-directory -k -j 2 signoff-shift-bank signoff-shift-top || status=1; \
 	  $(MAKE) --no-print-directory -k -j 1 signoff-scripts || status=1; \
 	  exit $$status
