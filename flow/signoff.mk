@@ -60,7 +60,14 @@ signoff-shift-bank signoff-shift-top: signoff-shift-%:
 
 # Each family of checks runs all of its cases before it fails.
 OWN_CHECKS := own-scan xcheck stagger-check shift-macros mutant-proofs rtl-proof check-vt-share check-outline \
-              flat-timing check-clock-slew strobe-report
+              flat-timing clock-split check-clock-slew strobe-report own-spares
+
+# The spare report on the final layouts of both levels
+own-spares:
+	status=0; \
+	  $(MAKE) --no-print-directory check-spares-bank SPARES_ODB=$(OWN_ODB_bank) || status=1; \
+	  $(MAKE) --no-print-directory check-spares-top SPARES_ODB=$(OWN_ODB_top) || status=1; \
+	  exit $$status
 
 # Proofs that the surviving mutants change no port
 mutant-proofs:
