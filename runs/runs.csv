@@ -65,3 +65,11 @@ bank-016,3aaf1d2,pbc_bank,6_final,34.1,0.0,8.3,0,0,2544.3,15746,"make signoff fr
 top-016,3aaf1d2,pbc_top_eco,counters,20.0,0.0,8.9,0,0,5675.4,35303,"counter ECO on release 1.1's final top: 103 cells added, 0 removed or moved, 197 nets routed, 0 of 38169 other nets' wiring changed; make signoff from a clean clone: SIGNOFF PASS, 31 checks; worst path through the new gates +25.3 ps at SS"
 bank-017,3aaf1d2,pbc_bank,6_final,1.2,0.0,8.2,,,,,"release 1.2's bank from the clean-clone build of run 016 timed with clk at 800 ps by make grade-paths (layout tool): worst rd_rsp_ready to u_queue.count[1]; +34.2 ps at 833 ps; layout unchanged"
 top-017,3aaf1d2,pbc_top_eco,counters,-13.4,-95.8,8.9,,,,,"release 1.2's top from the clean-clone build of run 016 timed with clk and its one-period bounds at 800 ps by make grade-paths (layout tool, bank views): 16 failing ends, 15 of them behind release 1.1's hold ECO cells; +19.6 ps at 833 ps; layout unchanged"
+bank-018a,ab3d293,pbc_bank,6_final,25.7,0.0,-1.9,,,,,"release 2.0's first build, core period 800 ps in the layout constraints, release 1.2's scripts otherwise: sign-off setup +25.7 ps at SS at both periods, hold -1.9 ps at FF on wr_data[503]; hold margins of 18 and 15 ps mended it at 54.69% and 54.60% utilization; not kept (runs/018, sections 1 and 2)"
+top-018a,ab3d293,pbc_top,eco,-2.4,,4.2,,,,,"release 2.0's first build: sign-off setup -2.4 ps at SS at 800 ps and +30.6 ps at 833 ps, hold +4.2 ps at FF, rd_req_addr[22] behind 132 ps of hold cells; not kept (runs/018, section 1)"
+bank-018,91b5e88,pbc_bank,6_final,25.6,0.0,0.0,,,2562.7,16001,"bank keeps 283 ps of each port path and 383 ps for the scan enable tree at either period: sign-off setup +25.6 ps at SS at both grades, hold +0.02 ps at FF on input ports (+4.3 ps inside), utilization 54.36%; kept (runs/018, section 2)"
+top-018b,7703ccb,pbc_top,eco,-19.7,,6.2,,,,,"bank trunks folded at a buffer with release 1.1's hold stage: banks' pin arrivals spread 5.0 ps at SS before the hold stage; sign-off setup -19.7 ps at SS at 800 ps behind seven hold cells; hold stage replaced (runs/018, section 3)"
+top-018c,944e874,pbc_top,eco,-7.3,,5.4,,,,,"hold stage at both corners with every input port's cell on the port register's D pin: sign-off setup -7.3 ps at SS at 800 ps on four ends, +25.7 ps at 833 ps, hold +5.4 ps at FF, 1,515 delay cells; earlier base; not kept (runs/018, section 4)"
+top-018,2539005,pbc_top,eco,11.6,0.0,6.0,,,,,"hold stage keeps both grades' setup where it can, trying the hold path's first four pins: sign-off setup +11.6 ps at SS at 800 ps and +44.6 ps at 833 ps (func), hold +6.0 ps at FF, 1,640 delay cells, SLVT 8.9% after the VT stage; kept (runs/018, sections 4 and 5)"
+bank-019,e1f7ef6,pbc_bank,6_final,25.6,0.0,0.0,0,0,2562.7,16001,"make signoff from a clean clone: SIGNOFF PASS with --release at 1.2 GHz and 1.25 GHz, 29 checks each; setup +25.6 ps at SS at both grades, hold +0.02 ps at FF; power 35.55 and 53.07 mW; layout byte for byte run 018's"
+top-019,e1f7ef6,pbc_top,eco,11.6,0.0,6.0,0,0,5506.9,35724,"make signoff from a clean clone: SIGNOFF PASS with --release at 1.2 GHz and 1.25 GHz, 31 checks each; func setup +44.6 ps (833 ps) and +11.6 ps (800 ps) at SS, hold +6.0 ps at FF; power 185.17 and 259.97 mW; layout byte for byte run 018's"
