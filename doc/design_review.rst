@@ -496,7 +496,11 @@ notes, and the plan was changed as stated.
        carry 2.7 mW too little.
      - minor
      - The 1.25 GHz configurations scale the estimates by 833/800, marked
-       as estimates.
+       as estimates. Sign-off adds such an estimate to the power that the
+       macro's kit view gives, and the 1.2 GHz runs count the views alone,
+       so at 1.25 GHz the SRAM power is counted about twice: 67.7 mW of
+       the top's 260.0 mW and 14.6 mW of a bank's 53.1 mW are the added
+       estimates, and the 1.25 GHz power and drop figures are high.
      - The power and IR items of the 1.25 GHz runs (run 019).
    * - G9
      - Synthesis merges equal registers, so a copy made to split a load can

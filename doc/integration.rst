@@ -122,8 +122,9 @@ those four and on the manifest's sizes.
 ----------------
 
 ``clk`` enters on M5 at the southwest corner, 2 um from the corner along the
-south edge, from the cluster spine. It is the 833 ps core clock in func and the
-800 ps test reference in shift and capture. The stagger controller stands at
+south edge, from the cluster spine. It is the core clock in func, 833 ps at
+1.2 GHz and 800 ps at 1.25 GHz, and the 800 ps test reference in shift and
+capture. The stagger controller stands at
 the corner. A buffer beside the pin drives the controller's five root clock
 gates and a branch for the controller's registers, and each root gate drives a
 trunk along a lane of its own in the south strip. The parts of the distribution
@@ -132,14 +133,14 @@ are given below.
 =================  =======================================  ===================================================
 Part               Cells                                    Length
 =================  =======================================  ===================================================
-bank trunks (4)    SLVT ``BUFx16f_ASAP7_75t_SL``, at the    510 um in six steps of about 85 um, the nearer
-                   root gate, at the end of each step and   trunks folded back on their lanes
-                   one more at the bank's pin
+bank trunks (4)    SLVT ``BUFx16f_ASAP7_75t_SL``, at the    510 um in seven steps of at most 80 um, the nearer
+                   root gate and at the end of each step,   trunks folded back on their lanes
+                   one of them at the fold
 top trunk          as a bank trunk                          170 um in two steps, to the tap at the root of
                                                             the top tree, its last buffer midway to the tap
 top tree           LVT ``BUFx12``, ``BUFx16f`` and          built behind the tap and the clock gates as one
                    ``BUFx24``                               balanced tree
-controller branch  as a bank trunk, then 16 buffers         as a bank trunk, on a separate lane
+controller branch  as a bank trunk, then 16 buffers         510 um in six steps, on a separate lane
                    beside the controller's registers
 bank tree          SLVT ``BUFx16f`` and ``BUFx24``, SLVT    from the bank's ``clk`` pin at the middle of its
                    clock gates                              south edge
@@ -155,8 +156,9 @@ the middle of the leaves at SS. The root gates still take the clock at the
 root, and their enables have a whole reference period from the controller's
 registers. The slew at each pin of the clock trees is held to 65 ps (Flense-PBC
 specification, section 10.1), which ``make check-clock-slew`` measures at each
-level, mode and corner. In run 014 every pin meets it at both levels, the
-closest being a register clock pin of the top at 58.5 ps at SS.
+level, mode and corner. In run 019 every pin meets it at both levels, the
+closest being a register clock pin of the top at 58.2 ps at SS (the bank's
+closest is 47.5 ps).
 
 ``cfg_clk`` (10 ns, asynchronous to ``clk``) enters on the north edge. Its port
 registers lie within 500 ps of their mean arrival.
@@ -164,32 +166,40 @@ registers lie within 500 ps of their mean arrival.
 2.2 Insertion and skew
 ----------------------
 
-The figures below are those of mode func in run 014, from the flat timing of
-both levels (``make flat-timing``, with ``OWN_CORNERS='slow typical fast'`` for
-TT) and the sign-off run of the top. Insertion is
-the latest arrival at a register or macro clock pin from the ``clk`` pin, with
+The figures below are those of mode func in run 019, from the flat timing of
+both levels (``make flat-timing``; TT with ``OWN_CORNERS='slow typical
+fast'`` on the same build) and the sign-off run of the top. Insertion is the
+latest arrival at a register or macro clock pin from the ``clk`` pin, with
 the constraints' 5% late derate. The midpoint is the latest mean of the early
-and late arrivals. Skew is the spread of that mean over all register and macro
-clock pins of both levels, the stagger controller's registers included. The
-last two rows give the mean arrival at the top's port registers, from which the
-port budgets count, and the largest distance of one of them from that mean. The
-cluster balances its neighbours against the midpoint and that mean arrival.
+and late arrivals. Skew is the spread of that mean over all register and
+macro clock pins of both levels, the stagger controller's registers
+included. The last two rows give the mean arrival at the top's port
+registers, from which the port budgets count, and the largest distance of
+one of them from that mean. The cluster balances its neighbours against the
+midpoint and that mean arrival. None of these depends on the grade; the
+limit on the port registers is 5% of the period, 42 ps at 1.2 GHz and 40 ps
+at 1.25 GHz.
 
 ==================================  =======================  =======================  =======================  ======
 Figure                              SS                       TT                       FF                       Limit
 ==================================  =======================  =======================  =======================  ======
-insertion, late                     519.5 ps                 413.8 ps                 360.8 ps                 595 ps
-insertion, midpoint                 480.5 ps                 383.8 ps                 335.4 ps
-skew across the hierarchy           57.3 ps                  44.6 ps                  45.2 ps                  100 ps
-mean arrival at port registers      470.6 ps                 363.8 ps                 304.9 ps
-port registers from that mean       18.4 ps                  15.2 ps                  13.4 ps                  42 ps
+insertion, late                     513.0 ps                 409.5 ps                 356.5 ps                 595 ps
+insertion, midpoint                 475.5 ps                 379.7 ps                 331.6 ps
+skew across the hierarchy           35.6 ps                  38.5 ps                  47.1 ps                  100 ps
+mean arrival at port registers      462.0 ps                 354.4 ps                 294.5 ps
+port registers from that mean       22.1 ps                  11.4 ps                  7.1 ps                   40 ps
 ==================================  =======================  =======================  =======================  ======
+
+In shift and capture the skew is 39.9 ps at SS and 51.4 ps at FF: there the
+configuration registers, which ``cfg_clk`` clocks in func, take the group
+clock, and one of them is the earliest pin (``u_cfg.base_q[4]``, 435.5 ps at
+SS).
 
 2.3 Trunk and bank tree
 -----------------------
 
 The path to a bank's registers splits at the bank's ``clk`` pin, as given below
-for run 014. A trunk's figure is the mean of the early and late arrivals at the
+for run 019. A trunk's figure is the mean of the early and late arrivals at the
 bank's pin from the ``clk`` pin, timed on the top's final netlist and
 parasitics with the bank's timing models (``make clock-split``). The bank's part is the mean latency
 from its pin to its boundary registers, from the bank's sign-off run. The
@@ -199,16 +209,17 @@ pin.
 =============================================  ======================  ======================  ======================
 Segment                                        SS                      TT                      FF
 =============================================  ======================  ======================  ======================
-``clk`` pin to ``u_bank0/clk``                 265.9 ps                211.0 ps                182.5 ps
-``clk`` pin to ``u_bank1/clk``                 289.1 ps                231.1 ps                200.8 ps
-``clk`` pin to ``u_bank2/clk``                 279.2 ps                222.5 ps                193.0 ps
-``clk`` pin to ``u_bank3/clk``                 281.3 ps                224.1 ps                194.3 ps
-bank's ``clk`` pin to its boundary registers   190.9 ps                152.0 ps                132.0 ps
+``clk`` pin to ``u_bank0/clk``                 282.4 ps                225.0 ps                195.2 ps
+``clk`` pin to ``u_bank1/clk``                 282.7 ps                225.3 ps                195.4 ps
+``clk`` pin to ``u_bank2/clk``                 285.5 ps                227.7 ps                197.6 ps
+``clk`` pin to ``u_bank3/clk``                 283.1 ps                225.3 ps                195.2 ps
+bank's ``clk`` pin to its boundary registers   189.1 ps                150.7 ps                131.0 ps
 =============================================  ======================  ======================  ======================
 
-Although the four trunks are built alike, they do not match. Bank 1's pin takes
-the clock last and bank 0's first, 23.2 ps apart at SS, 20.0 ps at TT and
-18.3 ps at FF (43.8 ps at SS in run 013, with five steps of 100 um). The skew of
+Each trunk stands a buffer at its fold (Flense-PBC specification, sections
+10.2 and 16.4). The four banks' pins take the clock within 3.1 ps of each
+other at SS, 2.7 ps at TT and 2.4 ps at FF, bank 2 last; release 1.2's
+trunks, without the fold buffer, spread 23.2 ps at SS (run 014). The skew of
 section 2.2 includes that spread.
 
 3. Ports
@@ -346,7 +357,8 @@ its driver and a load of 5 fF.
 ---------------
 
 Each stagger slot clocks one group. The flops of each slot are given below,
-from the scan report (``make scan-report``) on the final netlists of run 014.
+from the scan report (``make scan-report``) on the final netlists of run 019,
+which gives the figures of release 1.2 (run 016) to the flop.
 The four banks are copies of one netlist, so they share one figure. The stagger
 controller's 12 registers belong to no group and are left out of the shares.
 
@@ -488,37 +500,37 @@ delay, which the hold check against the group clock (section 3.3) covers.
 Group g's chains end on ``scan_out`` bits 8g to 8g + 7. A bank's chains end at
 the bank's own ``scan_out`` pins, behind one output buffer each, and their last
 registers take the bank's clock, which is its group's. The top's chains end at
-registers of group 4. The sign-off of release 1.2 times the bound in capture
+registers of group 4. Sign-off (since release 1.2) times the bound in capture
 mode from ``pbc_top_capture_strobe.sdc``, which it reads after the capture
 constraints. There each scan output of group g also has a maximum output delay
 of -800 g ps against ``clk``, whose next edge after the capture edge comes
 800 ps later.
 
 The bounds are given below with the latest arrival and the worst slack of each
-group, from ``make strobe-report`` on the ECO layout of release 1.2 (run 016).
-The report reads the netlist and parasitics of the ECO's sign-off run with the
-capture constraints and the file above, takes each scan output's worst path
-that ``clk`` captures, and stops if any output has none or is launched by
-another group's clock; every one of the 40 outputs is launched by its own
-group's clock. Release 1.1's final layout (run 015) gives the same figures to
-0.1 ps, since the ECO changed no wire on these paths. The slack allows for the
-25 ps setup uncertainty and the 5% derate.
+group, from ``make strobe-report`` on the final layout of release 2.0 (run
+019). The report reads the netlist and parasitics of the top's 1.25 GHz
+sign-off run with the capture constraints and the file above (capture mode
+does not depend on the grade), takes each scan output's worst path that
+``clk`` captures, and stops if any output has none or is launched by another
+group's clock; every one of the 40 outputs is launched by its own group's
+clock. The slack allows for the 25 ps setup uncertainty and the 5% derate.
 
 =====  =============  ========  ============  ============  ============  ============  ==============
 Group  ``scan_out``   Bound     Arrival, SS   Slack, SS     Arrival, FF   Slack, FF     Worst bit
 =====  =============  ========  ============  ============  ============  ============  ==============
-g0     bits 0 to 7    800 ps    691.4 ps      +83.6 ps      438.0 ps      +337.0 ps     6
-g1     bits 8 to 15   1,600 ps  723.0 ps      +852.0 ps     462.1 ps      +1,112.9 ps   10
-g2     bits 16 to 23  2,400 ps  756.8 ps      +1,618.2 ps   470.4 ps      +1,904.6 ps   22
-g3     bits 24 to 31  3,200 ps  759.4 ps      +2,415.6 ps   472.9 ps      +2,702.1 ps   26
-g4     bits 32 to 39  4,000 ps  820.5 ps      +3,154.5 ps   512.2 ps      +3,462.8 ps   34 SS, 35 FF
+g0     bits 0 to 7    800 ps    737.5 ps      +37.5 ps      460.0 ps      +315.0 ps     4
+g1     bits 8 to 15   1,600 ps  743.8 ps      +831.2 ps     462.9 ps      +1,112.1 ps   10
+g2     bits 16 to 23  2,400 ps  801.5 ps      +1,573.5 ps   487.6 ps      +1,887.4 ps   22
+g3     bits 24 to 31  3,200 ps  797.2 ps      +2,377.8 ps   483.4 ps      +2,691.6 ps   25
+g4     bits 32 to 39  4,000 ps  795.6 ps      +3,179.4 ps   497.0 ps      +3,478.0 ps   34 SS, 35 FF
 =====  =============  ========  ============  ============  ============  ============  ==============
 
 The arrival is from the capture edge at the ``clk`` pin. Group 0 has the least
-margin, at the end of bank 0's chain 6. Release 1.1's notes had every group
-strobed one reference period after each of its pulses. Group 4's chains reach
-their pins up to 820.5 ps after its edge at SS, in shift as after a capture, so
-a test program written to those notes must move its strobes. With the capture
+margin, at the end of bank 0's chain 4 (release 1.2: +83.6 ps, chain 6, run
+016). Release 1.1's notes had every group strobed one reference period after
+each of its pulses. Group 2's chains reach their pins up to 801.5 ps after
+its edge at SS, in shift as after a capture, so a test program written to
+those notes must move its strobes. With the capture
 constraints alone, as release 1.1's sign-off read them, the report finds no
 output timed against the strobe and fails on all 40
 (``make strobe-report-negative``).
@@ -576,24 +588,26 @@ cluster's supply up to the bumps is outside the figures below.
 
 The drop is figured for the two workloads of the specification, at the typical
 corner (0.70 V), where sign-off computes power. The functional workload is the
-testbench's workload run (``+test=workload``) at 833 ps, with 65-byte packets
-offered every two cycles, a read offered every cycle and each packet released
-once its descriptor is taken. The shift workload shifts 0011 through every
-chain at 250 MHz (``+test=shift +shift_only +frames=1600`` at the 800 ps
-reference), with power averaged over its second half, once the pattern fills
-the chains. Its drop is run as
-``signoff run signoff/pbc_top_shift.toml --only power,ir``, and the bank's with
-``signoff/pbc_bank_shift.toml``. The power of each level is given below, from
-run 014. The top's figure is that of the whole design, in which each bank
-counts with the power of the bank's run of the same workload (12.2 mW in
-shift).
+testbench's workload run (``+test=workload``) at the grade's period, with
+65-byte packets offered every two cycles, a read offered every cycle and each
+packet released once its descriptor is taken. The shift workload shifts 0011
+through every chain at 250 MHz (``+test=shift +shift_only +frames=1600`` at
+the 800 ps reference), with power averaged over its second half, once the
+pattern fills the chains; it does not depend on the grade. Its drop is run as
+``signoff run signoff/pbc_top_shift.toml --only power,ir``, and the bank's
+with ``signoff/pbc_bank_shift.toml``. The power of each level is given below,
+from run 019. The top's figure is that of the whole design, in which each bank
+counts with the power of the bank's run of the same workload and grade
+(12.15 mW in shift).
 
-==========  =========================  =========================
-Workload    Whole design, top run      One bank, bank run
-==========  =========================  =========================
-functional  186.1 mW                   35.6 mW
-shift       61.8 mW                    12.2 mW
-==========  =========================  =========================
+======================  =========================  =========================
+Workload                Whole design, top run      One bank, bank run
+======================  =========================  =========================
+functional, 1.2 GHz     185.2 mW                   35.6 mW
+functional, 1.25 GHz    260.0 mW (with the SRAM    53.1 mW (with the SRAM
+                        estimates, section 7.4)    estimates, section 7.4)
+shift                   61.5 mW                    12.1 mW
+======================  =========================  =========================
 
 7.3 Static drop
 ---------------
@@ -606,17 +620,19 @@ through M9, M8 and M7 with the whole design's current, and the bank's covers
 the bank's grid from its M6 pins down to M1. The sum adds the worst point of
 each level, which need not lie one over the other, so it bounds the drop from
 above. The last column is the sum scaled by 1.25. The figures below are those
-of run 014, and they are estimates (section 7.4).
+of run 019, and they are estimates (section 7.4).
 
-==========  ====  =========================  =========================  =========================  =========================
-Workload    Rail  Top                        Bank                       Sum                        Sum at 1.25 x power
-==========  ====  =========================  =========================  =========================  =========================
-functional  VDD   1.28%                      0.26%                      1.54%                      1.93%
-functional  VSS   1.66%                      0.29%                      1.95%                      2.44%
-shift       VDD   1.00%                      0.19%                      1.19%                      1.48%
-shift       VSS   1.02%                      0.18%                      1.19%                      1.49%
-limit             1.9%                       0.5%                       2.4%                       3.0%
-==========  ====  =========================  =========================  =========================  =========================
+======================  ====  ==========  ==========  ==========  =====================
+Workload                Rail  Top         Bank        Sum         Sum at 1.25 x power
+======================  ====  ==========  ==========  ==========  =====================
+functional, 1.2 GHz     VDD   1.16%       0.33%       1.49%       1.87%
+functional, 1.2 GHz     VSS   1.50%       0.28%       1.78%       2.23%
+functional, 1.25 GHz    VDD   1.23%       0.34%       1.57%       1.97%
+functional, 1.25 GHz    VSS   1.58%       0.30%       1.88%       2.34%
+shift                   VDD   0.85%       0.13%       0.98%       1.23%
+shift                   VSS   0.94%       0.12%       1.06%       1.33%
+limit                         1.9%        0.5%        2.4%        3.0%
+======================  ====  ==========  ==========  ==========  =====================
 
 7.4 SRAM power
 --------------
@@ -624,12 +640,17 @@ limit             1.9%                       0.5%                       2.4%    
 The kit's SRAMs have typical views only, and the specification gives their
 power as an estimate, listed below. Each wrapper holds its macro's chip enable
 low while its group's scan enable is high, which is what the shift estimate
-assumes. With every macro active the estimates come to 65 mW, and to 3.8 mW in
-shift. The sign-off runs take each macro's functional power from its kit view,
-and in shift add the specification's 0.1 mW to what that view gives. The last
-two columns give the resulting power of one macro in run 014, as a range where
-the macros of a kind differ. Each power and drop figure that rests on them is
-an estimate.
+assumes. With every macro active the estimates come to 65 mW at 1.2 GHz, and
+to 3.8 mW in shift. The 1.2 GHz runs take each macro's functional power from
+its kit view alone, and in shift add the specification's 0.1 mW to what that
+view gives. The 1.25 GHz runs add the estimates scaled by 833/800 (3.125,
+1.5625 and 0.52 mW, 67.7 mW in all) to what the view gives, so that there the
+SRAM power is counted about twice: of the top's 260.0 mW, 222.5 mW is SRAM
+power against 149.0 mW at 1.2 GHz, and of a bank's 53.1 mW, 48.7 mW against
+31.3 mW. The last two columns give the resulting power of one macro at
+1.2 GHz in run 014, as a range where the macros of a kind differ; the views
+and the function are unchanged since. Each power and drop figure that rests
+on them is an estimate.
 
 =====================  =====  ============  ===========  ========================  =========================
 Macro                  Count  Estimate,     Estimate,    Run, functional           Run, shift
@@ -657,46 +678,44 @@ since the scan enable is low at the capture edge.
 8. Known weaknesses
 ===================
 
-The known weaknesses are listed below.
+The known weaknesses of release 2.0 are listed below, with the figures of run
+019.
 
 - Figures that rest on the SRAMs are estimates. The kit gives the macros
   typical views only, so their timing is derated by 10% at all corners, and
   their power is that of section 7.4. The top is signed off with the bank's
-  timing model and counts each bank with the power of the bank's run, so
-  the top's figures through a bank are estimates as well. Flat timing of both
-  levels covers the register paths across the banks' edges.
-- The top's setup closes with little margin, +20.1 ps at SS in run 014, from
-  ``rd_req_addr[22]`` to the read dispatcher's request register. Its hold at
-  FF was 3.6 ps before the ECO stage, under that stage's 10 ps margin, and the
-  stage's hold repair put two buffers on the path, which cost 76 ps at SS for
-  6.4 ps of hold at FF: the stage loads the fast corner alone and keeps its
-  cells off paths with less than 200 ps of setup slack at FF only. The paths
-  from ``tail_ready`` to the ingress's first registers come next, at +20.7 to
-  +21.6 ps, since the delay cells that the stage puts at those registers' D
-  pins for hold from ``ing_tdata`` delay the paths from ``tail_ready`` as
-  well. In run 010 the worst
-  path was the write bus's branch to bank 3, and placement moved that path
-  by up to 280 ps between netlists that differed in a few registers (run 009).
+  timing model and counts each bank with the power of the bank's run of the
+  same grade, so the top's figures through a bank are estimates as well.
+  Flat timing of both levels covers the register paths across the banks'
+  edges.
+- At 1.25 GHz the sign-off adds the specification's scaled SRAM estimates to
+  the power of each macro's kit view, which the 1.2 GHz runs count alone, so
+  the SRAM power is counted about twice there (section 7.4): the 1.25 GHz
+  power and drop are high.
+- The bank's hold at FF is +0.02 ps in every mode, on input ports such as
+  ``wr_set[4]`` to ``stash_set[4]``, whose minimum input delay of 0 counts
+  from the port registers' mean arrival. Flat timing, where the top's
+  registers drive those ports, gives +5.3 ps at FF for every register path
+  of both levels. Flat timing found hold inside a block 4 to 6 ps
+  worse than the block alone on an earlier layout.
+- The 1.25 GHz grade rests on +11.6 ps of setup at SS at the top, from
+  ``tail_ready`` to the ingress's first registers, whose D pins also carry
+  the hold delay of ``ing_tdata``. The 1.2 GHz grade has +37.6 ps, on the
+  scan-out strobe in capture (section 5.5), and +44.6 ps in func.
 - The layout repeats exactly only at the pinned thread counts of the layout
   flow (6 for the top, 8 for the bank).
-- The size estimates of the specification are far from the design. In run 014
-  the top places 35,200 cells of its own against 16,000 planned, mostly taps
-  and repair buffers for its 512-bit buses, and a bank places 15,746 against
-  25,000.
-- The top's whole run in run 014 failed the record check alone: the setup
-  slack recorded from run 013 (+37.8 ps) was more than the check's tolerance
-  above the run's +20.1 ps. The record was set to the run's figures and the
-  top's release run on the same build gave SIGNOFF PASS (31 checks).
-- The highest static drop, 1.66% on VSS in the functional workload, lies at
-  the stagger controller's chain of 16 clock buffers in the southwest corner,
-  within the top's share of 1.9%.
-- The sign-off draws of run 014 left one surviving mutant at the top and two
-  at the bank. Each of the three is proved to change no port in func
-  (``make mutant-proofs``), as is the survivor of an earlier draw at the
-  descriptor queue's head.
-- The bound on the scan outputs after a capture (section 5.5) is timed only by
-  the sign-off of release 1.2. Release 1.1 was signed off without it; its
-  layout meets it with 83.6 ps to spare at SS, on group 0, as the ECO's
-  does.
+- The size estimates of the specification are far from the design: the top
+  places 35,724 cells of its own against 16,000 planned, mostly taps and
+  repair and hold buffers for its 512-bit buses, and a bank 16,001 against
+  25,000 (section 1.2).
+- The highest static drop, 1.50% on VSS at 1.2 GHz and 1.58% at 1.25 GHz in
+  the functional workload, lies at the stagger controller's clock buffers
+  in the southwest corner, within the top's share of 1.9%.
+- The sign-off draws of run 019 left one surviving mutant at the top and two
+  at the bank, all in code that release 2.0 did not change. Each is proved
+  to change no port in func (``make mutant-proofs``), as is the survivor of
+  an earlier draw at the descriptor queue's head.
+- A metal-only change is combinational only, since no spare register is
+  placed (Flense-PBC specification, section 16.5).
 - No capture workload was run for power and IR drop (section 7.5).
 - The ingress-to-write bound is checked only without contention.

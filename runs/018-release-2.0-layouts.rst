@@ -68,7 +68,10 @@ hold at FF (sign-off)                                            +0.0 ps
 
 \* with a hold margin of 15 ps. The bank's hold at FF is +0.02 ps at
 sign-off, on its input ports, whose minimum input delay of 0 is counted
-from the mean arrival; inside the bank it is +4.3 ps (``make grade-paths``).
+from the mean arrival. (This record first gave +4.3 ps for the bank's hold
+inside at FF from ``make grade-paths``; +4.3 ps is the bank's hold at SS, and
+at FF that report gives the same port path as sign-off, at -0.0 ps in the
+layout tool, so the figure inside was not read. Corrected after run 019.)
 Flat timing, in which these ports are driven by the top's registers, gives
 +5.3 ps at FF for both levels together.
 
