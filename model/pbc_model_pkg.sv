@@ -1185,6 +1185,18 @@ package pbc_model_pkg;
       counter_cut[counter] = counter_events(counter);
     endfunction
 
+    // A read that met a burst of events returns the settled count before
+    // the burst and any part of the burst, and the next read the rest.
+    function void counter_read_split(int counter, int value, int count_before, int burst, string step);
+      int most;
+      most = (count_before + burst > COUNTER_LIMIT) ? COUNTER_LIMIT : count_before + burst;
+      if (value < count_before || value > most) begin
+        fail($sformatf("%s: %s reads %0d, expected %0d to %0d, the count before a burst of %0d events and any part of it",
+                       step, counter_name(counter), value, count_before, most, burst));
+      end
+      counter_taken[counter] += value;
+    endfunction
+
     // A read that rst_n cut short returns the count taken before the reset,
     // or is taken again after initialisation and returns the count since.
     function void counter_read_across_reset(int counter, int value, int taken_before, string step);

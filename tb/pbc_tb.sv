@@ -126,11 +126,13 @@ module pbc_tb;
   localparam int RATE_WINDOW        = 4000;
   localparam int EVENT_SWEEP_LIMIT  = 120;
   localparam int SATURATING_DROPS   = 65540;
+  localparam int SATURATING_READS   = 65540;
   localparam int SUSTAINED_PHASES   = 4;
   localparam int SUSTAINED_CYCLES   = 2500;
 
   // 257 lines, the last one the first past the length limit
   localparam int TRUNCATED_LENGTH   = 16385;
+  localparam int TRUNC_SATURATION   = 65540;
 
   // Dropped releases leave the queue one a cycle, so a row of them never
   // holds rd_rel_ready low for long. The datasheet gives no bound for it.
@@ -3160,6 +3162,214 @@ module pbc_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------
+  // Bursts of events against a counter read
+  // ---------------------------------------------------------------
+  // Line 0 of a held packet in each bank, stored with a single error
+  // (kind 0) or a double error (kind 1)
+  pbc_packet bank_error_packet[2][4];
+
+  task automatic stash_bank_error_lines();
+    pbc_packet   packet;
+    bit          found[4];
+    int          bank;
+    int          left;
+    logic [39:0] address;
+    for (int kind = 0; kind < 2; kind++) begin
+      cfg_write_reg(ADDR_INJECT, 32'(kind + 1));
+      foreach (found[b]) begin
+        found[b] = 1'b0;
+      end
+      left = 4;
+      for (int count = 0; count < 64 && left > 0; count++) begin
+        packet         = make_packet(plan_of(0, 1, 5, 6, 5), 100, $sformatf("bank error line %0d", kind + 1));
+        packet.hold    = 1'b1;
+        packet.no_read = 1'b1;
+        send_and_wait(packet, 400);
+        address = packet.read_address(0, 6'd0);
+        bank    = read_bank(address[39:6]);
+        if (packet.stash[0] && !found[bank]) begin
+          found[bank]                   = 1'b1;
+          bank_error_packet[kind][bank] = packet;
+          left--;
+        end else begin
+          packet.hold = 1'b0;
+          release_now(packet);
+        end
+      end
+      if (left > 0) begin
+        fail($sformatf("bench: error lines of kind %0d were stashed in %0d banks only", kind + 1, 4 - left));
+      end
+    end
+    cfg_write_reg(ADDR_INJECT, 32'd0);
+    settle();
+  endtask
+
+  // cases that read the error lines of every bank
+  function automatic bit uses_bank_lines();
+    return case_name == "" || case_name == "burst_err_corr" || case_name == "burst_err_uncorr"
+           || case_name == "saturation_err_corr" || case_name == "saturation_err_uncorr";
+  endfunction
+
+  task automatic release_bank_error_lines();
+    foreach (bank_error_packet[kind, bank]) begin
+      if (bank_error_packet[kind][bank] != null) begin
+        bank_error_packet[kind][bank].hold = 1'b0;
+        release_now(bank_error_packet[kind][bank]);
+        bank_error_packet[kind][bank] = null;
+      end
+    end
+    settle();
+  endtask
+
+  // The error reads go to the four banks in turn, one a cycle, so that
+  // their responses leave in consecutive cycles. Responses leave one a
+  // cycle, which is as close as the ports come to several errors in one
+  // cycle. Dropped releases leave the release queue one a cycle as well.
+  task automatic start_burst(int counter, int size);
+    pbc_packet packet;
+    for (int k = 0; k < size; k++) begin
+      case (counter)
+        COUNTER_ERR_CORR, COUNTER_ERR_UNCORR: begin
+          packet = bank_error_packet[counter][k % 4];
+          read_now(packet.read_address(0, 6'(rng.below(64))), packet, 1'b0, k);
+        end
+        COUNTER_REL_DROP: stray_release(free_id());
+        default:          hold_last_line = 1'b0;
+      endcase
+    end
+  endtask
+
+  // The burst starts a given number of cycles after cfg_req rises. The
+  // read is checked on its own against the model, then the next read.
+  task automatic burst_step(int counter, int size, int distance, string step, output int returned);
+    pbc_packet packet;
+    int        ticket;
+    int        count_before;
+    int        events;
+    int        value;
+    int        rest;
+    count_before = model.counter_value(counter);
+    events       = model.counter_events(counter);
+    if (counter == COUNTER_TRUNC) begin
+      hold_last_line = 1'b1;
+      packet = truncated_packet("truncated, last line held");
+      send(packet);
+      wait_lines(packet, packet.line_count() - 1, 2000, step);
+    end
+    ticket = cfg_push(1'b0, counter_address(counter), '0);
+    while (!cfg_req) begin
+      wait_core(1);
+    end
+    wait_core(distance);
+    start_burst(counter, size);
+    cfg_wait_done(ticket);
+    value = int'(cfg_result[ticket][15:0]);
+    settle();
+    events = model.counter_events(counter) - events;
+    if (events != size) begin
+      fail($sformatf("bench: %s: a burst of %0d gave %0d events", step, size, events));
+    end
+    model.counter_read_split(counter, value, count_before, events, step);
+    returned = value - count_before;
+    read_counter(counter, 1'b1, step, rest);
+  endtask
+
+  // The burst moves a cycle later each step, from the rise of cfg_req
+  // until three steps in a row leave all of it to the next read. The read
+  // must have taken the whole burst at some step and, for a burst of
+  // several events, split it at another.
+  task automatic counter_read_against_burst(int counter, int size);
+    string step;
+    int    value;
+    int    returned;
+    int    whole;
+    int    split;
+    int    none;
+    if (size == 1) begin
+      step = $sformatf("%s read against one event", counter_name(counter));
+    end else begin
+      step = $sformatf("%s read against a burst of %0d events", counter_name(counter), size);
+    end
+    whole = 0;
+    split = 0;
+    none  = 0;
+    read_counter(counter, 1'b1, step, value);
+    for (int distance = 0; distance < EVENT_SWEEP_LIMIT && none < 3; distance++) begin
+      burst_step(counter, size, distance, $sformatf("%s, %0d cycles after cfg_req", step, distance), returned);
+      if (returned == 0) begin
+        none++;
+      end else begin
+        none = 0;
+      end
+      if (returned == size) begin
+        whole++;
+      end else if (returned > 0) begin
+        split++;
+      end
+    end
+    if (whole == 0 || none == 0 || (size > 1 && split == 0)) begin
+      fail($sformatf("bench: %s: the read returned every event at %0d steps and some at %0d", step, whole, split));
+    end
+    $display("NOTE %s: the read returned every event at %0d steps, some at %0d and none at the last %0d", step,
+             whole, split, none);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Saturation of the error and truncation counters
+  // ---------------------------------------------------------------
+  // The error lines are read in bank order, one read a cycle.
+  task automatic counter_error_saturation(int counter);
+    string     step;
+    int        values[3];
+    longint    start;
+    pbc_packet packet;
+    step = $sformatf("saturated %s", counter_name(counter));
+    for (int k = 0; k < SATURATING_READS; k++) begin
+      packet = bank_error_packet[counter][k % 4];
+      read_queue_addr.push_back(packet.read_address(0, 6'(rng.below(64))));
+      read_queue_target.push_back(packet);
+      packet.reads_open++;
+    end
+    start = cycle;
+    while (read_queue_addr.size() > 0 && cycle < start + 4 * longint'(SATURATING_READS)) begin
+      wait_core(64);
+    end
+    settle();
+    if (model.counter_events(counter) - model.counter_taken[counter] <= COUNTER_LIMIT) begin
+      fail($sformatf("bench: %s: %0d events, short of saturation", step,
+                     model.counter_events(counter) - model.counter_taken[counter]));
+    end
+    for (int k = 0; k < 2; k++) begin
+      read_counter(counter, 1'b1, step, values[k]);
+    end
+    make_events(counter, 3);
+    read_counter(counter, 1'b1, step, values[2]);
+    $display("NOTE %s: reads of %0d, %0d and, after 3 more events, %0d", step, values[0], values[1], values[2]);
+  endtask
+
+  // A truncated packet takes 257 cycles, so TRUNC needs about 17 million
+  // cycles to saturate, far past the time that the other runs share. The
+  // case runs only when named, with a watchdog to match.
+  task automatic counter_trunc_saturation();
+    string step;
+    int    values[3];
+    step = "saturated TRUNC";
+    for (int k = 0; k < TRUNC_SATURATION; k++) begin
+      while (send_queue.size() > 1) begin
+        wait_core(64);
+      end
+      send(truncated_packet("saturating truncated"));
+    end
+    settle();
+    for (int k = 0; k < 2; k++) begin
+      read_counter(COUNTER_TRUNC, 1'b1, step, values[k]);
+    end
+    make_events(COUNTER_TRUNC, 3);
+    read_counter(COUNTER_TRUNC, 1'b1, step, values[2]);
+    $display("NOTE %s: reads of %0d, %0d and, after 3 more events, %0d", step, values[0], values[1], values[2]);
+  endtask
+
   task automatic counter_cases();
     stash_error_lines();
     if (selected("event_err_corr")) counter_read_against_event(COUNTER_ERR_CORR);
@@ -3172,6 +3382,17 @@ module pbc_tb;
     if (selected("writes")) counter_writes();
     if (selected("pkt_count")) counter_packet_count();
     if (selected("sustained")) counter_sustained();
+    if (uses_bank_lines()) begin
+      stash_bank_error_lines();
+    end
+    if (selected("burst_err_corr")) counter_read_against_burst(COUNTER_ERR_CORR, 4);
+    if (selected("burst_err_uncorr")) counter_read_against_burst(COUNTER_ERR_UNCORR, 4);
+    if (selected("burst_rel_drop")) counter_read_against_burst(COUNTER_REL_DROP, 4);
+    if (selected("burst_trunc")) counter_read_against_burst(COUNTER_TRUNC, 1);
+    if (selected("saturation_err_corr")) counter_error_saturation(COUNTER_ERR_CORR);
+    if (selected("saturation_err_uncorr")) counter_error_saturation(COUNTER_ERR_UNCORR);
+    if (case_name == "saturation_trunc" && selected("saturation_trunc")) counter_trunc_saturation();
+    release_bank_error_lines();
     release_error_lines();
   endtask
 
@@ -3502,12 +3723,78 @@ module pbc_tb;
     end
   endtask
 
+  // A read offered in the first cycle after cfg_rst_n waits while the
+  // configuration domain leaves reset, so a second cfg_rst_n early in that
+  // read comes before the core domain takes it, and the counter keeps its
+  // count. Later resets find the read taken, and then acknowledged. The
+  // phase that a reset finds never goes back as the reset moves later.
+  task automatic cfg_reset_before_take(int cfg_span);
+    string step;
+    string phase_names[3];
+    int    counter;
+    int    count;
+    int    ticket;
+    int    next;
+    int    value;
+    int    phase;
+    int    phase_last;
+    int    phase_runs[3];
+    phase_names[0] = "not taken";
+    phase_names[1] = "taken";
+    phase_names[2] = "acknowledged";
+    phase_last     = 0;
+    foreach (phase_runs[k]) begin
+      phase_runs[k] = 0;
+    end
+    for (int offset = 1; offset <= cfg_span + 4; offset++) begin
+      counter = offset % COUNTERS;
+      step    = $sformatf("cfg_rst_n in cycle %0d of a read of %s offered after cfg_rst_n", offset,
+                          counter_name(counter));
+      make_events(counter, (counter == COUNTER_TRUNC) ? 1 : 1 + offset % 3);
+      count = model.counter_value(counter);
+      cfg_reset(4);
+      ticket = cfg_push(1'b0, counter_address(counter), '0);
+      wait_request(offset);
+      cfg_reset(4);
+      next = cfg_push(1'b0, counter_address(counter), '0);
+      cfg_wait_done(ticket);
+      if (cfg_result.exists(ticket)) begin
+        phase = 2;
+        model.counter_read(counter, int'(cfg_result[ticket][15:0]), 1'b1, step);
+      end else begin
+        model.counter_read_cut(counter);
+      end
+      cfg_wait_done(next);
+      value = int'(cfg_result[next][15:0]);
+      if (!cfg_result.exists(ticket)) begin
+        phase = (value == count) ? 0 : 1;
+      end
+      model.counter_read(counter, value, 1'b1, step);
+      if (phase < phase_last) begin
+        fail($sformatf("%s: the read was %s, after a reset earlier in a read found it %s", step,
+                       phase_names[phase], phase_names[phase_last]));
+      end
+      phase_last = (phase > phase_last) ? phase : phase_last;
+      phase_runs[phase]++;
+    end
+    if (phase_runs[0] == 0) begin
+      fail("bench: cfg_rst_n after cfg_rst_n: every counter read had been taken before the second reset");
+    end
+    $display("NOTE cfg_rst_n in a counter read offered after cfg_rst_n: %0d not taken, %0d taken, %0d acknowledged",
+             phase_runs[0], phase_runs[1], phase_runs[2]);
+  endtask
+
   task automatic counter_reset_cases(int core_span, int cfg_span);
     if (selected("core_reset_read")) core_reset_counter_reads(core_span);
     if (selected("both_reset_read")) both_resets_counter_reads(cfg_span);
     if (selected("cfg_reset_read")) begin
       stash_error_lines();
       cfg_reset_counter_reads(cfg_span);
+      release_error_lines();
+    end
+    if (selected("cfg_reset_before_take")) begin
+      stash_error_lines();
+      cfg_reset_before_take(cfg_span);
       release_error_lines();
     end
   endtask
@@ -3619,6 +3906,7 @@ module pbc_tb;
   // ===============================================================
   initial begin : main
     logic [31:0] cfg_offset;
+    longint      cfg_run_limit;
 
     test_name = "workload";
     case_name = "";
@@ -3795,6 +4083,9 @@ module pbc_tb;
       join_none
     end
 
+    // the TRUNC saturation case runs for about 17 million cycles
+    cfg_run_limit = (case_name == "saturation_trunc") ? 300 * longint'(TRUNC_SATURATION) : 400000;
+
     case (test_name)
       "workload":     begin cycle_limit = 30000;  run_workload();     end
       "idle":         begin cycle_limit = 20000;  run_idle();         end
@@ -3804,7 +4095,7 @@ module pbc_tb;
       "races":        begin cycle_limit = 30000;  run_races();        end
       "release":      begin cycle_limit = 20000;  run_release();      end
       "readrate":     begin cycle_limit = 20000;  run_readrate();     end
-      "cfg":          begin cycle_limit = 200000; run_cfg();          end
+      "cfg":          begin cycle_limit = cfg_run_limit; run_cfg();   end
       "resets":       begin cycle_limit = 100000; run_resets();       end
       "shift":        begin cycle_limit = 20000;  run_shift();        end
       default: begin
