@@ -6,6 +6,8 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/flow/flow.mk
 include $(ROOT)/flow/eco.mk
+include $(ROOT)/flow/id.mk
+include $(ROOT)/tools/eco_bench.mk
 include $(ROOT)/flow/strobe.mk
 include $(ROOT)/tools/scan.mk
 include $(ROOT)/flow/scan.mk
@@ -29,12 +31,14 @@ SIGNOFF_CORES ?= 4
 # The function checks of both levels at both grades run beside the bank's
 # flow; the early checks need the placed bank and the synthesized top.
 # Coverage and mutants run at the 1.25 GHz grade, whose bench differs
-# from the 1.2 GHz one only in the clock period. The stagger controller's
-# bench runs on good and bad inputs.
+# from the 1.2 GHz one only in the clock period. Release 2.1's ECO runs
+# its lock, design and bench checks on the patched sources. The stagger
+# controller's bench runs on good and bad inputs.
 ci:
-	$(MAKE) --no-print-directory -j 4 function-bank-1250 function-top-1250 function-bank-1200 function-top-1200 flow-ci
+	$(MAKE) --no-print-directory -j 4 function-bank-1250 function-top-1250 function-bank-1200 function-top-1200 \
+	  function-eco-1200 flow-ci
 	$(MAKE) --no-print-directory -j 1 early stagger-check stagger-check-negative
-	@echo "ci: 8 targets passed"
+	@echo "ci: 9 targets passed"
 
 .PHONY: ci
 
@@ -55,10 +59,16 @@ $(FUNCTION_RUNS): function-%: | $(SIGNOFF_OUT)
 	  --out $(SIGNOFF_OUT)/function-$* > $(SIGNOFF_OUT)-function-$*.log 2>&1; \
 	  status=$$?; tail -40 $(SIGNOFF_OUT)-function-$*.log; exit $$status
 
+# Release 2.1's ECO at the 1.2 GHz grade, on the patched RTL and bench
+function-eco-1200: eco-sources | $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/pbc_top_eco.toml -D grade=1200 -j $(SIGNOFF_CORES) --only $(FUNCTION_1200) \
+	  --out $(SIGNOFF_OUT)/function-eco-1200 > $(SIGNOFF_OUT)-function-eco-1200.log 2>&1; \
+	  status=$$?; tail -40 $(SIGNOFF_OUT)-function-eco-1200.log; exit $$status
+
 $(SIGNOFF_OUT):
 	mkdir -p $@
 
-.PHONY: $(FUNCTION_RUNS)
+.PHONY: $(FUNCTION_RUNS) function-eco-1200
 
 # ===============================================================
 # Flow checks of the bank through global placement

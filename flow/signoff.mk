@@ -26,7 +26,7 @@ SIGNOFF_GRADES := 1200 1250
 SIGNOFF_FLAGS  ?= --release
 
 signoff:
-	$(MAKE) --no-print-directory -j 1 finish-bank abstract-bank finish-top eco-top
+	$(MAKE) --no-print-directory -j 1 finish-bank abstract-bank finish-top eco-top id-top eco-synth
 	status=0; \
 	  $(MAKE) --no-print-directory -k -j 2 $(SIGNOFF_GRADES:%=signoff-bank-%) || status=1; \
 	  $(MAKE) --no-print-directory -k -j 2 $(SIGNOFF_GRADES:%=signoff-top-%) || status=1; \
@@ -45,8 +45,13 @@ define signoff_whole
 	  test $$status -eq 0 && tail -1 $(FINAL_SIGNOFF)/$(2).log | grep -q '^SIGNOFF PASS'
 endef
 
+# The top is signed off as release 2.1's ECO of release 2.0's top.
+SIGNOFF_CONFIG_bank := pbc_bank
+SIGNOFF_CONFIG_top  := pbc_top_eco
+
 $(SIGNOFF_RUNS): signoff-%:
-	$(call signoff_whole,signoff/pbc_$(call own_word,1).toml,pbc_$*,-D grade=$(call own_word,2))
+	$(call signoff_whole,signoff/$(SIGNOFF_CONFIG_$(call own_word,1)).toml,$(SIGNOFF_CONFIG_$(call own_word,1))-$(call own_word,2), \
+	  -D grade=$(call own_word,2))
 
 # The shift workload's power and drop, on the layout of the whole runs. A
 # run of two checks ends PARTIAL, so both must pass and nothing may fail.
@@ -60,13 +65,14 @@ signoff-shift-bank signoff-shift-top: signoff-shift-%:
 
 # Each family of checks runs all of its cases before it fails.
 OWN_CHECKS := own-scan xcheck stagger-check shift-macros mutant-proofs rtl-proof check-vt-share check-outline \
-              flat-timing clock-split check-clock-slew strobe-report own-spares
+              flat-timing clock-split check-clock-slew strobe-report own-spares check-spares-unlisted \
+              check-eco-wiring check-eco-wiring-negative eco-bench-base
 
 # The spare report on the final layouts of both levels
 own-spares:
 	status=0; \
 	  $(MAKE) --no-print-directory check-spares-bank SPARES_ODB=$(OWN_ODB_bank) || status=1; \
-	  $(MAKE) --no-print-directory check-spares-top SPARES_ODB=$(OWN_ODB_top) || status=1; \
+	  $(MAKE) --no-print-directory check-spares-top SPARES_ODB=$(OWN_ODB_top) SPARES_USED=$(ID_LIST) || status=1; \
 	  exit $$status
 
 # Proofs that the surviving mutants change no port
@@ -86,9 +92,9 @@ signoff-scripts:
 # The layout is the same in both grades.
 GRADE              ?= 1250
 OWN_BANK_SIGNOFF   ?= $(FINAL_SIGNOFF)/pbc_bank-$(GRADE)
-OWN_TOP_SIGNOFF    ?= $(FINAL_SIGNOFF)/pbc_top-$(GRADE)
+OWN_TOP_SIGNOFF    ?= $(FINAL_SIGNOFF)/pbc_top_eco-$(GRADE)
 OWN_ODB_bank       ?= $(call results_of,pbc_bank)/6_final.odb
-OWN_ODB_top        ?= $(ECO_RESULTS)/6_final.odb
+OWN_ODB_top        ?= $(ID_RESULTS)/6_final.odb
 OWN_NETLIST_bank   ?= $(OWN_BANK_SIGNOFF)/layout/final.v
 OWN_NETLIST_top    ?= $(OWN_TOP_SIGNOFF)/layout/final.v
 OWN_SPEF_bank_slow    ?= $(OWN_BANK_SIGNOFF)/parasitics/SS.spef
@@ -380,7 +386,22 @@ $(OWN_LEVELS:%=layout-image-%): layout-image-%:
 	$(IMAGE_SCALE) $(OWN_BUILD)/layout_image/$*.png -resize $(IMAGE_WIDTH_$*)x -strip -colors 256 \
 	  PNG8:$(FLOW_ROOT)/doc/figures/pbc_$*_layout.png
 
-.PHONY: layout-images $(OWN_LEVELS:%=layout-image-%)
+# The ECO's area of the top, drawn from the final DEF: the cells, the used
+# and free spares and the wiring of the changed nets alone.
+ECO_AREA   := 148 262 180 282
+ECO_AREA_LEFS := $(filter %_1x_220121a.lef,$(CELL_LEFS))
+
+layout-image-eco: $(pbc_top_DIR)/id.done
+	@mkdir -p $(OWN_BUILD)/layout_image
+	python3 $(FLOW_ROOT)/scripts/eco_area.py --def $(ID_RESULTS)/6_final.def --lef $(ECO_AREA_LEFS) \
+	  --moves $(ID_LIST) --nets $(ID_RESULTS)/6_0_eco_id_nets.txt --area $(ECO_AREA) --scale 40 \
+	  -o $(OWN_BUILD)/layout_image/eco_area.mvg
+	$(IMAGE_SCALE) -size 1280x800 mvg:$(OWN_BUILD)/layout_image/eco_area.mvg -strip -colors 256 \
+	  PNG8:$(FLOW_ROOT)/doc/figures/pbc_top_id_area.png
+
+layout-images: layout-image-eco
+
+.PHONY: layout-images layout-image-eco $(OWN_LEVELS:%=layout-image-%)
 
 # ===============================================================
 # Endpoints between shift groups

@@ -12,20 +12,20 @@ VIEWS_SDC_HELPER := /opt/signoff/sdc.tcl
 # Top abstract
 # ===============================================================
 # The top's LEF and timing views come from the bank's script, one session
-# a corner on the routed database after the hold and VT stage. The top's settings
+# a corner on the routed database of the ID register ECO. The top's settings
 # name no typical libraries, so they are given here.
 TOP_ABSTRACT     := $(FLOW_BUILD)/pbc_top/abstract
 TOP_TYPICAL_LIBS := $(TYPICAL_CELL_LIBS) $(SRAM_LIBS) $(BANK_ABSTRACT)/pbc_bank_typical.lib
 
-$(FLOW_BUILD)/pbc_top/stamps/abstract.sha: $(FLOW_BUILD)/pbc_top/eco.done FORCE
-	$(call content_stamp,$@,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(BANK_VIEWS) \
+$(FLOW_BUILD)/pbc_top/stamps/abstract.sha: $(FLOW_BUILD)/pbc_top/id.done FORCE
+	$(call content_stamp,$@,$(ID_RESULTS)/6_final.odb $(ID_RESULTS)/6_final.sdc $(BANK_VIEWS) \
 	  $(FLOW_HOOKS)/abstract.tcl $(FLOW_ROOT)/flow/pbc_top/config.mk,$(VIEWS_CORNERS) $(TOP_TYPICAL_LIBS))
 
 $(FLOW_BUILD)/pbc_top/abstract.done: private PNR_THREADS = $(VIEWS_THREADS)
 $(FLOW_BUILD)/pbc_top/abstract.done: $(FLOW_BUILD)/pbc_top/stamps/abstract.sha
 	@mkdir -p $(TOP_ABSTRACT)
 	$(foreach corner,$(VIEWS_CORNERS),$(call orfs_script,pbc_top,$(TOP_SDC),$(FLOW_HOOKS)/abstract.tcl, \
-	  abstract_$(corner),FLOW_VARIANT=eco CORNERS=$(corner) ABSTRACT_STAGE=6_final ABSTRACT_DIR=$(TOP_ABSTRACT) \
+	  abstract_$(corner),FLOW_VARIANT=id CORNERS=$(corner) ABSTRACT_STAGE=6_final ABSTRACT_DIR=$(TOP_ABSTRACT) \
 	  TYPICAL_LIB_FILES='$(TOP_TYPICAL_LIBS)') &&) true
 	touch $@
 
@@ -82,7 +82,7 @@ $(VIEWS_BUILD)/pbc_bank/manifest.txt: $(FLOW_BUILD)/pbc_bank/finish.done $(FLOW_
                                       $(addprefix $(VIEWS_SDC_DIR)/,$(VIEWS_SDC_pbc_bank))
 	$(call views_collect,pbc_bank,$(BANK_ABSTRACT))
 
-$(VIEWS_BUILD)/pbc_top/manifest.txt: $(FLOW_BUILD)/pbc_top/eco.done $(FLOW_BUILD)/pbc_top/abstract.done \
+$(VIEWS_BUILD)/pbc_top/manifest.txt: $(FLOW_BUILD)/pbc_top/id.done $(FLOW_BUILD)/pbc_top/abstract.done \
                                      $(addprefix $(VIEWS_SDC_DIR)/,$(VIEWS_SDC_pbc_top))
 	$(call views_collect,pbc_top,$(TOP_ABSTRACT))
 

@@ -76,17 +76,79 @@ check {[llength $registers] == 0} "$level: no spare register ([llength $register
 check {[llength $unplaced] == 0} "$level: every spare placed ([llength $unplaced] not: [lrange $unplaced 0 4])"
 
 # ===============================================================
-# Ties and outputs
+# Used and free spares
 # ===============================================================
-# A gate's output is open. A tie's output feeds only the inputs of spares,
-# and every input of a spare is on a net that a spare tie drives.
+# A gate is used once a pin of it joins a net other than its group's
+# ties. A used gate must be named in the ECO's list of pin moves, and
+# every gate named there must be used. The gates off the list are free.
 proc is_spare {inst} {
   return [regexp {^spare_g[0-9]+_} [$inst getName]]
 }
 
+proc is_spare_tie_net {net} {
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [is_spare [$driver getInst]]
+        && [regexp {^TIE} [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set listed [dict create]
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  set file [open $::env(SPARES_USED)]
+  foreach line [split [read $file] \n] {
+    set name [lindex [string trim $line] 0]
+    if {[regexp {^spare_g[0-9]+_} $name]} {
+      dict set listed $name 1
+    }
+  }
+  close $file
+}
+
+set used [dict create]
+foreach inst $spares {
+  if {[regexp {^TIE} [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal] || ![is_spare_tie_net $net]} {
+      dict set used [$inst getName] 1
+    }
+  }
+}
+dict for {group members} $groups {
+  set names [lmap inst $members {$inst getName}]
+  set group_used [lmap name $names {expr {[dict exists $used $name] ? $name : [continue]}}]
+  puts [format "info  group %s: %d used, %d free%s" $group [llength $group_used] \
+    [expr {[llength $names] - [llength $group_used]}] [expr {[llength $group_used] ? " (used: [join $group_used {, }])" : ""}]]
+}
+set unlisted [lmap name [dict keys $used] {expr {[dict exists $listed $name] ? [continue] : $name}}]
+set idle [lmap name [dict keys $listed] {expr {[dict exists $used $name] ? [continue] : $name}}]
+check {[llength $unlisted] == 0} "$level: every used spare is on the ECO's list ([dict size $used] used, [llength $unlisted] not listed: [lrange $unlisted 0 4])"
+check {[llength $idle] == 0} "$level: every spare on the ECO's list is used ([dict size $listed] listed, [llength $idle] not used: [lrange $idle 0 4])"
+
+# ===============================================================
+# Ties and outputs
+# ===============================================================
+# A free gate's output is open. A tie's output feeds only the inputs of
+# spares, and every input of a free spare is on a net that a spare tie
+# drives.
+
 set connected {}
 set untied {}
 foreach inst $spares {
+  if {[dict exists $listed [$inst getName]]} {
+    continue
+  }
   set tie [regexp {^TIE} [[$inst getMaster] getName]]
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {

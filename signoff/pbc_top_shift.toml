@@ -1,12 +1,12 @@
 # Flense-PBC cluster top: power and drop of the shift workload
 
 include = ["signoff/pbc_top.limits.toml", "signoff/pbc_top.bumps.toml"]
-design  = "designs/pbc_top_1200.json"
+design  = "designs/pbc_top_eco_1200.json"
 
 [files]
-synth = "build/flow/pbc_top/synth/pbc_top.v"
-def   = "build/flow/pbc_top/results/asap7/pbc_top/eco/6_final.def"
-gds   = "build/flow/pbc_top/results/asap7/pbc_top/eco/6_final.gds"
+synth = "build/eco/synth/pbc_top.v"
+def   = "build/flow/pbc_top/results/asap7/pbc_top/id/6_final.def"
+gds   = "build/flow/pbc_top/results/asap7/pbc_top/id/6_final.gds"
 
 # Modes
 
