@@ -1,5 +1,8 @@
 # Flense-PBC stash bank partition: goals of the 1.25 GHz grade
 
+# SRAM power is what each macro's kit view gives, as at 1.2 GHz, and
+# stays an estimate.
+
 [[goal]]
 figure = "period_ns"
 max    = 0.800
@@ -12,13 +15,6 @@ max    = 10
 [[goal]]
 figure = "bench_tail_latency_idle_cycles"
 max    = 3
-
-# The specification's SRAM power estimates are per access at 1.2 GHz, so
-# they are scaled by 833/800 here, and stay estimates.
-[power.macro_mw]
-fakeram_256x128 = 3.125
-fakeram_256x64  = 1.5625
-fakeram7_64x28  = 0.52
 
 # functional port budgets: the core period less the bank's 283 ps, and
 # less 383 ps where the top's registers can stand next to the bank

@@ -1,5 +1,8 @@
 # Flense-PBC cluster top: goals of the 1.25 GHz grade
 
+# SRAM power is what each macro's kit view gives, as at 1.2 GHz, and
+# stays an estimate.
+
 [[goal]]
 figure = "period_ns"
 max    = 0.800
@@ -12,9 +15,3 @@ max    = 10
 [[goal]]
 figure = "bench_tail_latency_idle_cycles"
 max    = 3
-
-# The specification's SRAM power estimates are per access at 1.2 GHz, so
-# they are scaled by 833/800 here, and stay estimates. Each bank counts
-# with its own run of this grade.
-[power.macro_mw]
-fakeram_256x64 = 1.5625
