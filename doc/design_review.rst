@@ -16,8 +16,9 @@ full pass through the design showed, and the architecture was changed for them
 in the same way. Rows R23 to R26 come from an independent review of those
 three changes, given the requirements and the changes alone. Row R27 is a
 fault that layout showed after the first release. Section 2 gives the change
-of release 1.2 and the faults found in its plan, rows E1 to E4, and section 3
-the faults found in the plan of release 2.0, rows G1 to G10.
+of release 1.2 and the faults found in its plan, rows E1 to E4, section 3
+the faults found in the plan of release 2.0, rows G1 to G10, and section 4
+those found in the plan of release 2.1, rows H1 to H3.
 
 1. Findings
 ===========
@@ -495,13 +496,15 @@ notes, and the plan was changed as stated.
      - The SRAM power estimates are at 1.2 GHz, so a 1.25 GHz IR run would
        carry 2.7 mW too little.
      - minor
-     - The 1.25 GHz configurations scale the estimates by 833/800, marked
-       as estimates. Sign-off adds such an estimate to the power that the
+     - Release 2.0's 1.25 GHz configurations scaled the estimates by
+       833/800. Sign-off adds such an estimate to the power that the
        macro's kit view gives, and the 1.2 GHz runs count the views alone,
-       so at 1.25 GHz the SRAM power is counted about twice: 67.7 mW of
-       the top's 260.0 mW and 14.6 mW of a bank's 53.1 mW are the added
-       estimates, and the 1.25 GHz power and drop figures are high.
-     - The power and IR items of the 1.25 GHz runs (run 019).
+       so at 1.25 GHz the SRAM power was counted about twice: 67.7 mW of
+       the top's 260.0 mW and 14.6 mW of a bank's 53.1 mW were the added
+       estimates. Release 2.1 drops the entries at both levels, and both
+       grades count the kit views alone (row H3).
+     - The power and IR items of the 1.25 GHz runs (run 019 for release
+       2.0, run 020 for release 2.1).
    * - G9
      - Synthesis merges equal registers, so a copy made to split a load can
        vanish, and each copied 512-bit stage adds about 530 flops to the
@@ -518,3 +521,67 @@ notes, and the plan was changed as stated.
      - The grades are variants of each level's own configuration file,
        chosen by ``-D grade``.
      - The ``lock`` item of each 1.25 GHz run, with its limits item (CI).
+
+4. Release 2.1
+==============
+
+Release 2.1 adds a read-only ``ID`` register as a metal-only ECO on release
+2.0's final top (the Flense-PBC specification, section 17). Its plan was given
+to two reviewers, who worked side by side with no part in it and had the
+requirements, the whole plan and the sign-off command's help. Neither found
+a serious fault, and both found H1. Each finding was checked against the
+design and the sign-off command's notes, and the plan was changed as stated.
+One further claim was checked and is not a fault: release 2.0's 1.2 GHz
+configurations carry no ``macro_mw`` entry, so only its 1.25 GHz figures
+counted the SRAM power twice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - Software reads ``ID`` to tell which block it talks to, perhaps
+       while ``rst_n`` is low or ``clk`` is stopped. The read crosses to the
+       core domain with index 9, which in reset answers nothing, so
+       ``cfg_ack`` stays low until the core domain has initialised. A
+       datasheet that calls the value local promises a read that cannot
+       complete, and a local answer would need a register that no spare
+       group has.
+     - minor
+     - The datasheet says that an ``ID`` read completes only while ``clk``
+       runs and ``rst_n`` is released, and that a read made in reset is
+       acknowledged after initialisation with 0x0000_0201.
+     - Testbench cases ``id_in_reset`` and ``id_after_reset``
+       (``+test=resets``, patched bench), and ``make eco-bench-base``,
+       where both fail on release 2.0.
+   * - H2
+     - A net that only gains a compare input, or only loses the pin that
+       fed ``rdata_q[0]`` or ``rdata_q[9]``, may have a segment on M6 or
+       M7 in release 2.0. Routing such a net again whole removes that
+       segment, so the held layers change and the ``[frozen]`` layer item
+       fails even where the new route stays on M1 to M5.
+     - minor
+     - The layers of each changed net are listed from release 2.0's DEF
+       before the ECO. A net that only gains a pin keeps its
+       wiring and gets a branch, and one that only loses a pin loses only
+       the stub. A trial route lists every shape on V5 and up that it
+       would remove or add, and the run record gives the reason before a
+       held layer is freed.
+     - The trial's list of held-layer shapes and the layer listing (run
+       020); the ``frozen`` item of both ECO runs with the held layers;
+       ``make check-eco-wiring``.
+   * - H3
+     - Dropping ``macro_mw`` in the top's configuration alone removes only
+       the top's two 256x64 map macros from the double count. The 1.25 GHz
+       top takes each bank's power from the 1.25 GHz bank run, whose
+       configuration adds 16.1 mW of estimates a bank, so 64.6 mW stays
+       counted twice.
+     - minor
+     - Both levels' 1.25 GHz configurations drop the entries, and the
+       bank's 1.25 GHz configuration is run again on its unchanged layout.
+     - The power and IR items of the 1.25 GHz bank and ECO runs (run 020).

@@ -505,12 +505,23 @@ Address    Name              Type  Reset         Fields
                                                  held, saturating
 0x001C     ``TRUNC``         RC    0x0000_0000   [15:0] truncated packets, saturating
 0x0020     ``PKT_COUNT``     RO    0x0000_0000   [15:0] descriptors taken, wrapping
+0x0024     ``ID``            RO    0x0000_0201   [15:8] ``MAJOR``: 2, [7:0] ``MINOR``: 1 (release 2.1 and later)
 =========  ================  ====  ============  =============================================================
 
 ``CTRL``, ``BASE`` and ``INJECT`` are held in the configuration domain and
 reset by ``cfg_rst_n``. The RO and RC registers are held in the core domain and
 cleared by ``rst_n``. A read returns their value in the cycle in which the core
 domain takes it.
+
+``ID`` names the release of the block, so that software can tell one release
+or metal revision from another. It is a constant of the configuration
+domain, but a read of it crosses to the core domain and back like every
+access. A read of ``ID`` therefore completes only while ``clk`` runs and
+``rst_n`` is released: a read made while ``rst_n`` is low is acknowledged once
+the core domain has initialised, with 0x0000_0201. A write to ``ID`` is
+ignored, and a read of it clears no counter. Release 2.0 and earlier have no
+``ID`` register and read 0 at 0x0024, like any unlisted address. Bits 31 to 16
+read 0 in every release.
 
 6.1 Status counters
 -------------------

@@ -1312,11 +1312,14 @@ Grade      ``clk``     Configuration                        Goals of its own
 The functional constraints of a grade are ``pbc_LEVEL_func_GRADE.sdc``, which
 sets the core period and reads the mode's constraints. The layout's own
 constraints are those of the 1.25 GHz grade. The 1.25 GHz top takes the power
-and verdict of each bank from the bank's run of the same grade. The SRAM power
-estimates of section 11.2 are per access at 1.2 GHz, so the 1.25 GHz runs add
-them scaled by 833/800: 3.125 mW for each 256x128 macro, 1.5625 mW for each
-256x64 and 0.52 mW for each 64x28, on top of what the kit's views give. They
-stay estimates, and the shift figure of 0.1 mW is unchanged.
+and verdict of each bank from the bank's run of the same grade. Both grades
+count the SRAM power that each macro's kit view gives, and nothing more, at
+both levels. The views give each macro more than the estimates of section
+11.2, and their power scales with the period, so the figures of both grades
+are estimates of the same kind. Release 2.0 added the estimates scaled by
+833/800 to the views at 1.25 GHz, which counted the SRAM power about twice
+there (67.7 mW of the top's 260.0 mW); release 2.1 counts the views alone
+(section 17.5).
 
 16.2 Budgets at 800 ps
 ----------------------
@@ -1418,3 +1421,140 @@ proved against the release RTL, and the new netlist is proved against the
 release netlist with every register paired by name. A register that only the
 new RTL has, such as a copy made to split a load, is listed with the register
 that it copies. The release keeps every register of release 1.2 and adds none.
+
+
+17. Release 2.1
+===============
+
+Release 2.1 adds a read-only ``ID`` register, so that software can tell one
+release or metal revision of the block from another. It is made in metal only
+on release 2.0's final top, from the top's spare gates, as a metal fix after
+tape-out is made. Release 2.0's RTL, reference model, testbench and scripts
+stay as they are, so that make rebuilds its layouts, and the ECO's RTL, model
+and testbench changes are patches in ``eco/`` that make applies to copies.
+The bank does not change, and its GDS, abstract and views are release 2.0's.
+
+17.1 ID register
+----------------
+
+``ID`` is at 0x0024 and reads 0x0000_0201: ``MAJOR`` 2 in bits 15 to 8 and
+``MINOR`` 1 in bits 7 to 0 (interface datasheet, section 6). A write to it is
+ignored and a read clears no counter. 0x0028 and every other unlisted address
+still read 0, and bits 31 to 16 of ``cfg_rdata`` stay 0, since no register
+stands behind them.
+
+The value is a constant of the configuration domain, but an ID read crosses
+to the core domain and back like every access, because the index and its
+crossing exist and a local answer would need a register that the spare groups
+lack. An ID read therefore completes only while ``clk`` runs and ``rst_n`` is
+released. A read made while ``rst_n`` is low is acknowledged after the core
+domain's initialisation, with 0x0000_0201.
+
+The logic is combinational, in front of registers that exist. The
+configuration domain's decode takes index 9 as a register, which the 4-bit
+index and its crossing already carry (index 15 stays "none"). The core domain
+answers index 9 with 0, as it answers every index that it does not know, and
+clears nothing. The configuration domain's read multiplexer then sets bits 0
+and 9 of ``rdata_q`` when the index is 9, as an OR with the value that the
+core domain returned (``eco/pbc_cfg_id.patch``).
+
+17.2 ECO method
+---------------
+
+The ECO stage (``flow/scripts/eco_id.tcl``) starts from the database of
+release 2.0's hold and VT stage. It moves the pins that
+``flow/pbc_top/id_eco.txt`` lists from their nets to others, and checks each
+pin's net in release 2.0 first. No cell is added, removed, moved or resized,
+filler included. The changed nets are routed alone, in one of three ways:
+
+==========================  =============================================================
+Net                         Wiring
+==========================  =============================================================
+new (a spare's output)      routed whole
+gains a pin only            keeps every shape; a branch is routed from its remaining pin
+                            nearest the new pins, with its wiring held on it
+loses a pin only            keeps its wiring less the stub that served the pin: the wire
+                            is taken as a graph of points, segments and vias, and pieces
+                            that end at no other piece and no remaining pin go, leaf by
+                            leaf
+==========================  =============================================================
+
+Every other net is held while the router runs: its wire is detached, a copy
+of its shapes stands in as special wiring, and the wire goes back unchanged
+afterwards. Segments under the clock tree's non-default rule get a wider copy
+for the first route. The router's layers end at M5, so that V5 to M9 take no
+new metal. A trial route with the top's own layers, up to M7, lists every
+shape on V5 and up that it would remove or add, before the stage proper; a
+shape there would need its reason written before a held layer is freed. The
+stage stops on any routing violation, any violation in a check of the whole
+layout, an antenna violation, an open, or, in the stage proper, a shape on a
+held layer. The stock final report and GDS steps then write the layout's
+6_final files.
+
+17.3 Gates and nets
+-------------------
+
+The change uses five gates of spare group 26, 20 um east of ``u_cfg``, and
+moves three pins of ``u_cfg``'s logic. ``snapshot_index_q`` and
+``status_read_q`` reach the gates by their registers' inverted outputs. The
+gates are listed below.
+
+=====================  ===========  ==========================================================
+Gate                   Cell         Function
+=====================  ===========  ==========================================================
+``spare_g26_nor0``     NOR2x1       index bits 0 and 3 both set
+``spare_g26_inv0``     INVx1        its complement
+``spare_g26_nand0``    NAND2x1      index bit 1 or 2 set
+``spare_g26_oai0``     OAI22x1      ``status_read_q[0]`` or index 9, into the default term of
+                                    ``rdata_q[0]``; A2 stays on the group's tie-low
+``spare_g26_aoi0``     AOI22x1      ``status_read_q[9]`` or index 9, into the default term of
+                                    ``rdata_q[9]``
+=====================  ===========  ==========================================================
+
+The decode needs no gate. Its range term was an OR3 of address bits 4, 3 and
+2, which put index 8 in range and 9 to 15 out. Its third input moves from bit
+2 to bit 3, which is already on its second, so the term becomes bit 4 or bit
+3, and index 9 joins the range while 10 to 15 stay out. The ECO changes 16
+nets: 5 new, 7 that gain a pin and 4 that lose one. Before the ECO, each
+changed net of release 2.0 lay on M1 to M4 and the vias between them, so no
+held layer held any of their wiring.
+
+17.4 Masks
+----------
+
+The stubs removed lie on M1 to M4 and the vias V1 to V3, and the new wiring
+on M1 to M5 and V1 to V4. The change therefore needs new masks of M1 to M5
+and V1 to V4, and every mask from V5 up, the base layers and the cells are
+release 2.0's. The trial route, which could use M6 and M7, added and removed
+no shape there either (runs/020).
+
+17.5 SRAM power
+---------------
+
+Release 2.0 added a ``macro_mw`` estimate to the power of each macro's kit
+view at 1.25 GHz, where the view's power already exceeds the estimate and
+scales with the period. Both levels' 1.25 GHz configurations drop those
+entries in release 2.1, and both grades count the kit views alone. The bank's
+1.25 GHz configuration is run again on its unchanged layout, since the top
+takes each bank's power from the bank run of its grade. The SRAM figures stay
+estimates.
+
+17.6 Sign-off
+-------------
+
+The ECO has its own configuration, ``signoff/pbc_top_eco.toml`` (name
+``pbc_top_eco-GRADE``, both grades as variants), which includes the locked
+limits ``signoff/pbc_top_eco.limits.toml``, the top's bumps and the grade's
+goals. Its ``[frozen]`` table starts from release 2.0's final top and keeps
+the ports, the base layers, the clock tree, the pins, the pin order, the
+outline and the layers from V5 up. Its goals are no cell added, removed,
+moved or resized, and at most 16 nets routed again, the trial's count.
+Equivalence is proved against the patched RTL, synthesized again. The spare
+check counts used and free spares by group, and fails on a used spare that
+the list does not name, on a listed spare that is not used, and on a free
+spare whose inputs are not tied or whose output is connected. Each net that
+the ECO does not change is compared with release 2.0's DEF, and each changed
+net that only gains or only loses a pin is held to that
+(``make check-eco-wiring``). The top's hand-off views come from the ECO's
+layout. Release 2.0's own top configuration, ``signoff/pbc_top.toml``, stays
+runnable on the same build.
