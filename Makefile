@@ -7,6 +7,7 @@ include $(ROOT)/tools/tools.mk
 include $(ROOT)/flow/flow.mk
 include $(ROOT)/flow/eco.mk
 include $(ROOT)/flow/id.mk
+include $(ROOT)/flow/id_reports.mk
 include $(ROOT)/tools/eco_bench.mk
 include $(ROOT)/flow/strobe.mk
 include $(ROOT)/tools/scan.mk
