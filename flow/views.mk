@@ -95,7 +95,43 @@ $(VIEWS_BUILD)/pbc_top.checked: $(VIEWS_BUILD)/pbc_top/manifest.txt $(VIEWS_BUIL
 	$(call views_check,pbc_top,$(VIEWS_BUILD))
 	touch $@
 
-views: $(VIEWS_BUILD)/pbc_bank.checked $(VIEWS_BUILD)/pbc_top.checked
+views: $(VIEWS_BUILD)/pbc_bank.checked $(VIEWS_BUILD)/pbc_top.checked check-bank-views
+
+# ===============================================================
+# Bank views of release 2.0
+# ===============================================================
+# Release 2.1 keeps the bank, so every file of its views must equal
+# release 2.0's. The GDS carries the time at which it was streamed, so the
+# final DEF that it is streamed from stands for it.
+VIEWS_BANK_RELEASE     := $(FLOW_ROOT)/flow/pbc_bank/views_release_2.0.sha256
+VIEWS_BANK_DEF_RELEASE := $(FLOW_ROOT)/flow/pbc_bank/def_release_2.0.sha256
+
+check-bank-views: $(VIEWS_BUILD)/pbc_bank.checked
+	cd $(VIEWS_BUILD)/pbc_bank && sha256sum -c --quiet $(VIEWS_BANK_RELEASE)
+	cd $(call results_of,pbc_bank) && sha256sum -c --quiet $(VIEWS_BANK_DEF_RELEASE)
+	@echo "check-bank-views: the bank's views and final DEF equal release 2.0's"
+
+# The two checksum files were written by this target on run 019's build of
+# release 2.0.
+views-release-sums: $(VIEWS_BUILD)/pbc_bank.checked
+	{ echo "# views_release_2.0.sha256: release 2.0's bank views, checksums"; \
+	  echo "# Written by make views-release-sums (flow/views.mk) on run 019's build;"; \
+	  echo "# sha256sum -c reads the lines below."; \
+	  awk 'NR > 1 && $$1 !~ /^\// && $$1 != "pbc_bank.gds" {print $$3 "  " $$1}' $(VIEWS_BUILD)/pbc_bank/manifest.txt; \
+	} > $(VIEWS_BANK_RELEASE)
+	{ echo "# def_release_2.0.sha256: release 2.0 bank final DEF, run 019"; \
+	  cd $(call results_of,pbc_bank) && sha256sum 6_final.def; } > $(VIEWS_BANK_DEF_RELEASE)
+
+# Bad input: a copy of the views whose LEF ends in one more space must
+# fail on the LEF alone.
+VIEWS_BANK_COPY := $(OWN_BUILD)/bank_views_negative
+
+check-bank-views-negative: $(VIEWS_BUILD)/pbc_bank.checked
+	rm -rf $(VIEWS_BANK_COPY)
+	cp -r $(VIEWS_BUILD)/pbc_bank $(VIEWS_BANK_COPY)
+	printf ' ' >> $(VIEWS_BANK_COPY)/pbc_bank.lef
+	cd $(VIEWS_BANK_COPY) && { sha256sum -c --quiet $(VIEWS_BANK_RELEASE) > check.log 2>&1; test $$? -ne 0; } \
+	  && cat check.log && grep -q '^pbc_bank.lef: FAILED$$' check.log && test "$$(grep -c FAILED check.log)" -eq 1
 
 # ===============================================================
 # Check on its own
@@ -123,4 +159,5 @@ check-views-negative:
 	$(call own_layout_fails,$(VIEWS_NEGATIVE)/logs/check_pbc_bank.log,$(FLOW_HOOKS)/check_views.tcl, \
 	  $(call views_settings,pbc_bank,$(VIEWS_NEGATIVE)),5,$(VIEWS_EXPECTED))
 
-.PHONY: abstract-top views check-views check-views-bank check-views-top check-views-negative
+.PHONY: abstract-top views check-views check-views-bank check-views-top check-views-negative check-bank-views \
+        check-bank-views-negative views-release-sums
