@@ -21,13 +21,17 @@ specification. Each measured figure names the run that gave it.
 
 ``make views`` builds the views of both levels from a clean checkout into
 ``build/views/pbc_top`` and ``build/views/pbc_bank``. The views handed over
-are those of release 2.0: one layout of each level, built for an 800 ps core
+are those of release 2.1: one layout of each level, built for an 800 ps core
 clock and signed off at two speed grades, 1.2 GHz (833 ps) and 1.25 GHz
-(800 ps), in run 019 (the Flense-PBC specification, section 16). Figures
-below name the run that gave them; those of earlier runs describe release
-1.1's and 1.2's layouts and are kept where the method is unchanged. The
-function is release 1.2's, and what software sees of its counters is in the
-Flense-PBC interface datasheet, sections 5 and 6.1. The corners are given
+(800 ps). The bank is release 2.0's (the Flense-PBC specification, section
+16), and ``make views`` holds each of its files to release 2.0's checksums.
+The top is release 2.0's top with the metal-only ECO of the ``ID`` register
+(section 17 there), signed off in run 021. Figures below name the run that
+gave them; those of earlier runs describe earlier layouts and are kept where
+the method and the layout they describe are unchanged. The function is
+release 1.2's with the ``ID`` register added, and what software sees of its
+registers and counters is in the Flense-PBC interface datasheet, sections 5
+and 6. The corners are given
 below, and all three use the kit's one set of extraction rules.
 
 ======  ===========  =======  ===========
@@ -156,9 +160,9 @@ the middle of the leaves at SS. The root gates still take the clock at the
 root, and their enables have a whole reference period from the controller's
 registers. The slew at each pin of the clock trees is held to 65 ps (Flense-PBC
 specification, section 10.1), which ``make check-clock-slew`` measures at each
-level, mode and corner. In run 019 every pin meets it at both levels, the
-closest being a register clock pin of the top at 58.2 ps at SS (the bank's
-closest is 47.5 ps).
+level, mode and corner. In run 021, on the ECO's layout, every pin meets it
+at both levels, the closest being a register clock pin of the top at 58.2 ps
+at SS (the bank's closest is 47.5 ps), as in run 019.
 
 ``cfg_clk`` (10 ns, asynchronous to ``clk``) enters on the north edge. Its port
 registers lie within 500 ps of their mean arrival.
@@ -168,7 +172,10 @@ registers lie within 500 ps of their mean arrival.
 
 The figures below are those of mode func in run 019, from the flat timing of
 both levels (``make flat-timing``; TT with ``OWN_CORNERS='slow typical
-fast'`` on the same build) and the sign-off run of the top. Insertion is the
+fast'`` on the same build) and the sign-off run of the top. Run 021, on the
+ECO's layout, gave the same at SS and FF but for the skew at SS, 34.9 ps in
+func and 39.2 ps in shift and capture, since the ECO's wiring lies beside
+leaf clock nets of ``u_cfg``; TT was not run again. Insertion is the
 latest arrival at a register or macro clock pin from the ``clk`` pin, with
 the constraints' 5% late derate. The midpoint is the latest mean of the early
 and late arrivals. Skew is the spread of that mean over all register and
@@ -199,7 +206,7 @@ SS).
 -----------------------
 
 The path to a bank's registers splits at the bank's ``clk`` pin, as given below
-for run 019. A trunk's figure is the mean of the early and late arrivals at the
+for run 019; run 021 gave the same spreads (3.1, 2.7 and 2.4 ps). A trunk's figure is the mean of the early and late arrivals at the
 bank's pin from the ``clk`` pin, timed on the top's final netlist and
 parasitics with the bank's timing models (``make clock-split``). The bank's part is the mean latency
 from its pin to its boundary registers, from the bank's sign-off run. The
@@ -508,7 +515,7 @@ of -800 g ps against ``clk``, whose next edge after the capture edge comes
 
 The bounds are given below with the latest arrival and the worst slack of each
 group, from ``make strobe-report`` on the final layout of release 2.0 (run
-019). The report reads the netlist and parasitics of the top's 1.25 GHz
+019); run 021 gave the same figures on the ECO's layout. The report reads the netlist and parasitics of the top's 1.25 GHz
 sign-off run with the capture constraints and the file above (capture mode
 does not depend on the grade), takes each scan output's worst path that
 ``clk`` captures, and stops if any output has none or is launched by another
@@ -596,16 +603,17 @@ the 800 ps reference), with power averaged over its second half, once the
 pattern fills the chains; it does not depend on the grade. Its drop is run as
 ``signoff run signoff/pbc_top_shift.toml --only power,ir``, and the bank's
 with ``signoff/pbc_bank_shift.toml``. The power of each level is given below,
-from run 019. The top's figure is that of the whole design, in which each bank
-counts with the power of the bank's run of the same workload and grade
-(12.15 mW in shift).
+from run 021. The top's functional figure is that of the whole design, in
+which each bank counts with the power of the bank's run of the same workload
+and grade. The top's shift configuration names no bank run, so there each
+bank counts with what its timing model's Liberty gives, as sign-off notes;
+the bank's own shift run gives 12.1 mW. This was so in run 019 as well.
 
 ======================  =========================  =========================
 Workload                Whole design, top run      One bank, bank run
 ======================  =========================  =========================
 functional, 1.2 GHz     185.2 mW                   35.6 mW
-functional, 1.25 GHz    260.0 mW (with the SRAM    53.1 mW (with the SRAM
-                        estimates, section 7.4)    estimates, section 7.4)
+functional, 1.25 GHz    192.3 mW                   36.9 mW
 shift                   61.5 mW                    12.1 mW
 ======================  =========================  =========================
 
@@ -620,15 +628,15 @@ through M9, M8 and M7 with the whole design's current, and the bank's covers
 the bank's grid from its M6 pins down to M1. The sum adds the worst point of
 each level, which need not lie one over the other, so it bounds the drop from
 above. The last column is the sum scaled by 1.25. The figures below are those
-of run 019, and they are estimates (section 7.4).
+of run 021, and they are estimates (section 7.4).
 
 ======================  ====  ==========  ==========  ==========  =====================
 Workload                Rail  Top         Bank        Sum         Sum at 1.25 x power
 ======================  ====  ==========  ==========  ==========  =====================
 functional, 1.2 GHz     VDD   1.16%       0.33%       1.49%       1.87%
 functional, 1.2 GHz     VSS   1.50%       0.28%       1.78%       2.23%
-functional, 1.25 GHz    VDD   1.23%       0.34%       1.57%       1.97%
-functional, 1.25 GHz    VSS   1.58%       0.30%       1.88%       2.34%
+functional, 1.25 GHz    VDD   1.21%       0.34%       1.55%       1.94%
+functional, 1.25 GHz    VSS   1.56%       0.29%       1.85%       2.31%
 shift                   VDD   0.85%       0.13%       0.98%       1.23%
 shift                   VSS   0.94%       0.12%       1.06%       1.33%
 limit                         1.9%        0.5%        2.4%        3.0%
@@ -641,16 +649,15 @@ The kit's SRAMs have typical views only, and the specification gives their
 power as an estimate, listed below. Each wrapper holds its macro's chip enable
 low while its group's scan enable is high, which is what the shift estimate
 assumes. With every macro active the estimates come to 65 mW at 1.2 GHz, and
-to 3.8 mW in shift. The 1.2 GHz runs take each macro's functional power from
-its kit view alone, and in shift add the specification's 0.1 mW to what that
-view gives. The 1.25 GHz runs add the estimates scaled by 833/800 (3.125,
-1.5625 and 0.52 mW, 67.7 mW in all) to what the view gives, so that there the
-SRAM power is counted about twice: of the top's 260.0 mW, 222.5 mW is SRAM
-power against 149.0 mW at 1.2 GHz, and of a bank's 53.1 mW, 48.7 mW against
-31.3 mW. The last two columns give the resulting power of one macro at
-1.2 GHz in run 014, as a range where the macros of a kind differ; the views
-and the function are unchanged since. Each power and drop figure that rests
-on them is an estimate.
+to 3.8 mW in shift. Both grades take each macro's functional power from its
+kit view alone, and in shift add the specification's 0.1 mW to what that
+view gives. Release 2.0's 1.25 GHz runs added the estimates scaled by
+833/800 (67.7 mW in all) to the views, which counted the SRAM power about
+twice (260.0 mW for the whole design and 53.1 mW for a bank); release 2.1
+counts the views alone, which gives 192.3 mW and 36.9 mW. The last two columns
+give the resulting power of one macro at 1.2 GHz in run 014, as a range
+where the macros of a kind differ; the views and the function are unchanged
+since. Each power and drop figure that rests on them is an estimate.
 
 =====================  =====  ============  ===========  ========================  =========================
 Macro                  Count  Estimate,     Estimate,    Run, functional           Run, shift
@@ -678,8 +685,8 @@ since the scan enable is low at the capture edge.
 8. Known weaknesses
 ===================
 
-The known weaknesses of release 2.0 are listed below, with the figures of run
-019.
+The known weaknesses of release 2.1 are listed below, with the figures of run
+021.
 
 - Figures that rest on the SRAMs are estimates. The kit gives the macros
   typical views only, so their timing is derated by 10% at all corners, and
@@ -688,10 +695,6 @@ The known weaknesses of release 2.0 are listed below, with the figures of run
   same grade, so the top's figures through a bank are estimates as well.
   Flat timing of both levels covers the register paths across the banks'
   edges.
-- At 1.25 GHz the sign-off adds the specification's scaled SRAM estimates to
-  the power of each macro's kit view, which the 1.2 GHz runs count alone, so
-  the SRAM power is counted about twice there (section 7.4): the 1.25 GHz
-  power and drop are high.
 - The bank's hold at FF is +0.02 ps in every mode, on input ports such as
   ``wr_set[4]`` to ``stash_set[4]``, whose minimum input delay of 0 counts
   from the port registers' mean arrival. Flat timing, where the top's
@@ -708,11 +711,11 @@ The known weaknesses of release 2.0 are listed below, with the figures of run
   places 35,724 cells of its own against 16,000 planned, mostly taps and
   repair and hold buffers for its 512-bit buses, and a bank 16,001 against
   25,000 (section 1.2).
-- The highest static drop, 1.50% on VSS at 1.2 GHz and 1.58% at 1.25 GHz in
+- The highest static drop, 1.50% on VSS at 1.2 GHz and 1.56% at 1.25 GHz in
   the functional workload, lies at the stagger controller's clock buffers
   in the southwest corner, within the top's share of 1.9%.
-- The sign-off draws of run 019 left one surviving mutant at the top and two
-  at the bank, all in code that release 2.0 did not change. Each is proved
+- The sign-off draws of run 021 left one surviving mutant at the top and two
+  at the bank, all in code that neither release 2.0 nor 2.1 changed. Each is proved
   to change no port in func (``make mutant-proofs``), as is the survivor of
   an earlier draw at the descriptor queue's head.
 - A metal-only change is combinational only, since no spare register is

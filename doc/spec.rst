@@ -1173,6 +1173,36 @@ Case                     Traffic and checks
                          the first cycle after each reset.
 =======================  ===================================================================
 
+Release 2.1 adds the base cases below to the testbench itself, and the ``ID``
+cases in its patch of the testbench (``eco/pbc_tb_id.patch``).
+``make eco-bench-base`` runs each ``ID`` case on release 2.0's RTL, where each
+that reads ``ID`` must fail with the message it names.
+
+===========================  ===================================================================
+Case                         Traffic and checks
+===========================  ===================================================================
+``burst_err_corr``,          ``+test=cfg``: a burst of four error reads (one a bank, in
+``burst_err_uncorr``,        consecutive cycles), four dropped releases or one truncation meets a
+``burst_rel_drop``,          counter read a cycle later each step. Each read returns the count
+``burst_trunc``              before the burst and some part of it, and the next read the rest.
+``saturation_err_corr``,     ``ERR_CORR`` or ``ERR_UNCORR`` driven past 65,535, read at 65,535,
+``saturation_err_uncorr``    then 0, then 3 after three more events.
+``saturation_trunc``         the same for ``TRUNC``; 16.8 million cycles, so it runs only when
+                             named.
+``cfg_reset_before_take``    ``+test=resets``: a counter read in the first cycle after
+                             ``cfg_rst_n``, and ``cfg_rst_n`` again before the core domain
+                             takes it; the counter keeps its count.
+``id_idle``, ``id_write``,   ``+test=cfg``: ``ID`` reads idle and between counter reads under
+``id_unlisted``,             line-rate traffic (no count lost or cleared), a write to ``ID``
+``id_traffic``               then a read, and reads of 0x0028 and other unlisted addresses.
+``id_in_reset``,             ``+test=resets``: an ``ID`` read issued while ``rst_n`` is low
+``id_after_reset``           (acknowledged after initialisation with 0x0000_0201), and one in
+                             the first cycle after each reset ends.
+``id_cfg_reset_read``,       each reset in mid-read of ``ID``, with the outcomes of the
+``id_core_reset_read``,      interface datasheet's section 5.
+``id_both_reset_read``
+===========================  ===================================================================
+
 13.3 Own checks
 ---------------
 
