@@ -107,10 +107,11 @@ The first line after reset, and every line after a line with ``ing_tlast``, is
 the first line of a packet. ``ing_tready`` is low at a packet's first line while
 no packet ID is free, while the descriptor queue has no free entry for the
 packet, while a new ``BASE`` waits for every ID to be free (section 3.1), and
-while the core domain is in reset or initialising (section 5). The next free ID
-is fetched ahead, and a first line is taken only while one is ready, so packets
-of one line are taken at most every second cycle. Packets of two or more lines
-run at one line per cycle.
+while the core domain is in reset or initialising (section 5). Up to two free
+IDs are fetched ahead, and a first line is taken only while one is ready, so a
+run of one-line packets is taken at one packet every second cycle, and two can
+be taken in consecutive cycles while two IDs are fetched ahead. Packets of two
+or more lines run at one line per cycle.
 
 2.3 Tail port
 -------------
@@ -196,7 +197,7 @@ given below.
 ======  ===============  ===================================================================================
 Value   Name             Meaning
 ======  ===============  ===================================================================================
-0       ``HIT``          the line was stashed, data as written
+0       ``HIT``          the line was stashed, data as received on ingress, disabled bytes included
 1       ``CORRECTED``    the line was stashed, and one bit of one 64-bit word was corrected
 2       ``UNCORRECTED``  the line was stashed, and a 64-bit word held two bad bits; that word as stored
 3       ``MISS``         the line is not stashed; read it from buffer memory
@@ -283,12 +284,14 @@ packet is stashed when ``CTRL.HDR_LINES`` is 1 or 2. Line 1 is stashed when
 line 0 is over 64 bytes. Every other line leaves on the tail port with its line
 address.
 
-``CTRL`` is sampled at each packet's first line and holds for the whole packet,
-so a configuration write never splits a packet. A new ``BASE`` moves every
+``CTRL`` is sampled as a packet's first line leaves the ingress register, which
+a tail-port stall can delay, and holds for the whole packet. A packet taken
+before a ``CTRL`` write is acknowledged can use the old or the new value. Every
+packet taken after the acknowledge uses the new one. A new ``BASE`` moves every
 header line to another set, so it is applied only while no packet is in flight:
-once a ``BASE`` write has been acknowledged, ``ing_tready`` is low at the next
-packet's first line until every ID is free, and that packet is the first with
-the new base.
+once a ``BASE`` write that changes its value has been acknowledged,
+``ing_tready`` is low at the next packet's first line until every ID is free,
+and that packet is the first with the new base.
 
 3.2 Header parsing
 ------------------
@@ -396,10 +399,11 @@ a set with four valid ways                      Cannot take another header line'
                                                 line has its own way (section 1.2). No line spills for lack of a way.
 all 512 IDs in flight                           ``ing_tready`` is low at the next packet's first line until a release
                                                 frees an ID. Lines of packets already started are still accepted.
-configuration write against traffic             ``CTRL`` applies from the next packet's first line after the write is
-                                                acknowledged. ``BASE`` applies from the first packet that starts once
-                                                every ID is free, and ingress waits for that (section 3.1).
-                                                ``INJECT`` applies from the next stash write.
+configuration write against traffic             A packet taken before a ``CTRL`` write is acknowledged can use the
+                                                old or the new value. Every packet taken after the acknowledge uses
+                                                the new one. A ``BASE`` write that changes its value applies from the
+                                                first packet that starts once every ID is free, and ingress waits for
+                                                that (section 3.1). ``INJECT`` applies from the next stash write.
 two responses for the read port in one cycle    One bank's response leaves per cycle; the others wait in their banks.
 status counter read in the cycle of an event    The read returns the count before the event, and the counter keeps
                                                 the event (section 6.1).
@@ -428,6 +432,10 @@ Event                           Effect
 ``cfg_rst_n`` rises             The configuration domain sends the reset values to the core domain, which applies
                                 them as in section 4. Accesses are then taken.
 ==============================  =============================================================================
+
+A ``cfg_rst_n`` during the core domain's initialisation leaves it with the
+values from before ``cfg_rst_n`` or the reset values until ``cfg_rst_n`` rises.
+The reset values then apply as in section 4.
 
 The minimum reset lengths are given below. A reset that is shorter has no
 defined effect.

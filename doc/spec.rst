@@ -150,9 +150,9 @@ The mapping is one to one among packets stashed under one value of ``BASE``. A
 change of ``BASE`` changes ``K``, so a new packet's header line could take the
 entry of a live line stashed under the old value, and that line would be lost,
 because stashed lines are never written to buffer memory. A new ``BASE`` is
-therefore applied only while no packet is in flight. After a ``BASE`` write,
-ingress holds at the next packet's first line until every ID is free, and that
-packet is the first under the new value.
+therefore applied only while no packet is in flight. After a write that
+changes ``BASE``, ingress holds at the next packet's first line until every ID
+is free, and that packet is the first under the new value.
 
 3.4 Line map
 ------------
@@ -315,9 +315,13 @@ only the output stage, and the port still takes one descriptor every cycle.
 
 Dispatch follows each bank's registered ready, backed by the bank's two-entry
 request skid, so a bank is not limited to as many reads in flight as its queue
-has entries. Reads spread across the banks sustain one line per cycle. The
-merge grants at most one bank per cycle, round robin among the banks with a
-response, and grants only while the two-entry port buffer will have room.
+has entries. Reads spread across the banks sustain one line per cycle. With
+line-rate ingress each stash write and invalidate takes a cycle of its bank's
+macros from reads, and reads offered every cycle across the banks sustained
+981.4 lines per 1,000 cycles in the testbench's workload run (the top at
+1.2 GHz, run 021). The merge grants at most one bank per cycle, round robin
+among the banks with a response, and grants only while the two-entry port
+buffer will have room.
 
 5. Memories
 ===========
