@@ -9,6 +9,7 @@ include $(ROOT)/flow/eco.mk
 include $(ROOT)/flow/id.mk
 include $(ROOT)/flow/id_reports.mk
 include $(ROOT)/tools/eco_bench.mk
+include $(ROOT)/tools/mem_faults.mk
 include $(ROOT)/flow/strobe.mk
 include $(ROOT)/tools/scan.mk
 include $(ROOT)/flow/scan.mk
@@ -34,12 +35,13 @@ SIGNOFF_CORES ?= 4
 # Coverage and mutants run at the 1.25 GHz grade, whose bench differs
 # from the 1.2 GHz one only in the clock period. Release 2.1's ECO runs
 # its lock, design and bench checks on the patched sources. The stagger
-# controller's bench runs on good and bad inputs.
+# controller's bench runs on good and bad inputs, and the memory fault
+# cases on the RTL and on its defective copies.
 ci:
 	$(MAKE) --no-print-directory -j 4 function-bank-1250 function-top-1250 function-bank-1200 function-top-1200 \
 	  function-eco-1200 flow-ci
-	$(MAKE) --no-print-directory -j 1 early stagger-check stagger-check-negative
-	@echo "ci: 9 targets passed"
+	$(MAKE) --no-print-directory -j 1 early stagger-check stagger-check-negative mem-fault-cases
+	@echo "ci: 10 targets passed"
 
 .PHONY: ci
 

@@ -59,7 +59,7 @@
       "+test=races",
       "+test=release",
       "+test=readrate",
-      "+test=cfg",
+      "+test=cfg +mem_faults",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=shift +clk_ps=800"

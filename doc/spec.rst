@@ -339,13 +339,25 @@ line map (top)         ``fakeram_256x64``               2      16.72 x 42.0  ID
 
 The four data macros of a bank are read and written together, so a bank moves
 one whole line per cycle. The check-bit macro holds 8 check bits for each of the
-eight 64-bit words of a line, from a (72,64) SEC-DED code. ``INJECT`` flips data
-bits after encoding. A tag entry is 28 bits: valid, parity and the 26-bit tag.
-The parity bit gives the entry an even number of ones, so the all-zero entry
-that an invalidate writes is well formed.
+eight 64-bit words of a line, in byte lane ``w`` for word ``w``, from a (72,64)
+SEC-DED code. ``INJECT`` flips data bits after encoding. A tag entry is 28
+bits: valid, parity and the 26-bit tag. The parity bit gives the entry an even
+number of ones, so the all-zero entry that an invalidate writes is well
+formed, and a tag entry with odd parity never matches.
+
+The code is a Hsiao code. The check-bit column of data bit ``j`` is the
+``j``-th byte of weight 3 in ascending order for ``j`` below 56 (8'h07, 8'h0B,
+8'h0D and so on), and 8'h1F rotated left by ``j - 56`` for the top eight bits.
+Check bit ``i`` is the parity of the data bits whose column has bit ``i`` set.
+On a read, a word whose syndrome equals a data bit's column has that bit
+inverted and is counted as corrected, a syndrome with a single one is a bad
+check bit and is also counted as corrected, and any other non-zero syndrome
+leaves the word as stored and makes the line ``UNCORRECTED``.
 
 The ``fakeram7_64x28`` ships an empty model, so its wrapper uses the project's
-own behavioural model. A macro's output is captured in the cycle after its
+own behavioural model, and the project's models of the other two macros
+replace the kit's in simulation so that every macro can take the fault
+injection of section 13.2. A macro's output is captured in the cycle after its
 read, and the design never relies on it holding. The kit gives the macros a
 typical view only, so their timing is derated by 10% and every figure that
 rests on it is an estimate. All macro pins are on the left edge on M4, and the
@@ -1137,7 +1149,8 @@ Run                     Traffic and checks
                         ingress or releases. Checks one line a cycle and prints
                         ``FIGURE read_lines_per_kcycle_uncontended``.
 ``+test=cfg``           register access, reset values, configuration writes against traffic,
-                        then ``INJECT`` modes 1 and 2, response status and error counters.
+``+mem_faults``         then ``INJECT`` modes 1 and 2, response status and error counters,
+                        and the memory faults below.
 ``+test=resets``        each reset alone and both together at the minimum length, in
                         mid-traffic, from a random state and in each cycle of a configuration
                         transfer, with an access in the first cycle after each reset.
@@ -1207,6 +1220,49 @@ Case                         Traffic and checks
 ``id_both_reset_read``
 ===========================  ===================================================================
 
+Under ``+mem_faults`` the simulation models of the three macros store some
+written words with bits inverted, as a soft error would leave them. Without
+the plusarg they behave as the kit's models. A word is picked by a key in its
+own bits, so the testbench chooses each fault through the data it sends, and
+the testbench's model applies the same rules. The rules are given below.
+
+===================  ===============================================  ===============================================
+Macro                Word that takes a fault                          Bits inverted
+===================  ===============================================  ===============================================
+``fakeram_256x128``  each 64-bit half with bits 23:0 at 24'hC0DEEC    bits 25:24 give the count (1 or 2), bits 31:26
+                                                                      the first bit and bits 37:32 the second
+``fakeram_256x64``   bits 63:32 at 32'hEC51DE0B                       bits 7:6 give the count, bits 5:0 the first
+                                                                      bit and bits 13:8 the second
+``fakeram7_64x28``   bit 27 (valid) low                               bit 27
+``fakeram7_64x28``   bit 27 high and bits 25:9 at 17'h06ECC, which    bit (bits 8:0 modulo 28)
+                     ``BASE`` 0x6ECC gives
+===================  ===============================================  ===============================================
+
+The cases below use them. They run last in the cfg run. ``make
+mem-fault-cases`` runs each alone on the RTL, where it must pass, and without
+``+mem_faults``, where it must fail. It also runs them on four RTL copies with
+a defect each (a syndrome bit of word 3 inverted in the correction, a check-bit
+error of word 5 taken as uncorrected, an invalidate of way 1 that writes bit
+22, and a tag compare without the parity term), where the case named must
+fail.
+
+==================  ==================================================================================
+Case                Traffic and checks
+==================  ==================================================================================
+``memory_words``    each single error of the 64 data bits and 8 check bits and 40 random double errors
+                    (data and data, data and check, check and check) in each of the eight words, in
+                    each bank, one fault a line. 3,584 one-line packets over seven core resets,
+                    since IDs go in order from reset and each line's bank is then known. Each read
+                    returns ``CORRECTED`` with the line as received or ``UNCORRECTED`` with that word
+                    as stored, and ``ERR_CORR`` and ``ERR_UNCORR`` count them exactly.
+``memory_tags``     64 one-line packets under ``BASE`` 0x6ECC. A read of each line and a read of the tag
+                    that its entry now holds, at the same bank and set, must both miss. For the parity
+                    bit and for each tag bit the parity check alone decides.
+``memory_invalid``  reads of tag 0 at all 256 sets after a core reset, and reads of tags 0 and
+                    26'h0400000 at each entry freed by the release of 16 packets with two header lines,
+                    which must all miss.
+==================  ==================================================================================
+
 13.3 Own checks
 ---------------
 
@@ -1215,7 +1271,8 @@ slot's flop share and each chain's length against section 8, simulate a shift
 through every chain on the final netlists, run a short four-state simulation
 in which no control output is unknown after reset, run the stagger
 controller's bench, watch every SRAM's chip enable through the testbench's
-shift run, prove the surviving mutants equal at their ports, hold the SLVT
+shift run, run the memory fault cases on defective RTL, prove the surviving
+mutants that no test can reach equal at their ports, hold the SLVT
 share, the outline and the bank's utilization to their targets, time both
 levels flat for insertion delay and skew, read the slew at every pin of the
 clock trees at SS, TT and FF, and hold the placed design to the floorplan and

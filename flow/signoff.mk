@@ -66,7 +66,7 @@ signoff-shift-bank signoff-shift-top: signoff-shift-%:
 # Each family of checks runs all of its cases before it fails.
 OWN_CHECKS := own-scan xcheck stagger-check shift-macros mutant-proofs rtl-proof check-vt-share check-outline \
               flat-timing clock-split check-clock-slew strobe-report own-spares check-spares-unlisted \
-              check-eco-wiring check-eco-wiring-negative eco-bench-base
+              check-eco-wiring check-eco-wiring-negative eco-bench-base mem-fault-cases
 
 # The spare report on the final layouts of both levels
 own-spares:
@@ -75,7 +75,7 @@ own-spares:
 	  $(MAKE) --no-print-directory check-spares-top SPARES_ODB=$(OWN_ODB_top) SPARES_USED=$(ID_LIST) || status=1; \
 	  exit $$status
 
-# Proofs that the surviving mutants change no port
+# Proofs that the surviving mutants that no test reaches change no port
 mutant-proofs:
 	sh $(FLOW_ROOT)/tests/mutants/prove.sh $(FLOW_ROOT)/build/mutants
 

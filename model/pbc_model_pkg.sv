@@ -226,22 +226,109 @@ package pbc_model_pkg;
                      word[50:49], word[52:51], word[53], word[55:54], word[56], word[63:57]);
   endfunction
 
-  // INJECT acts after encoding: mode 1 is corrected on read, mode 2 returns the stored bits
-  function automatic logic [511:0] stored_line(logic [511:0] data, logic [1:0] inject);
-    if (inject == 2'd2) begin
-      return data ^ 512'h3;
+  // ===============================================================
+  // SEC-DED code and memory faults
+  // ===============================================================
+  // Fault keys of the macro models under +mem_faults
+  localparam logic [23:0] DATA_FAULT_KEY  = 24'hC0DEEC;
+  localparam logic [31:0] CHECK_FAULT_KEY = 32'hEC51DE0B;
+  localparam logic [14:0] TAG_FAULT_BASE  = 15'h6ECC;
+
+  // Column of data bit j: the weight-3 bytes in ascending order for bits 0
+  // to 55, then 8'h1F rotated left by j - 56
+  function automatic logic [63:0][7:0] code_columns();
+    logic [63:0][7:0] columns;
+    int               found;
+    found = 0;
+    for (int value = 0; value < 256; value++) begin
+      if ($countones(value) == 3) begin
+        columns[found] = 8'(value);
+        found++;
+      end
     end
-    return data;
+    for (int turn = 0; turn < 8; turn++) begin
+      columns[56 + turn] = 8'({8'h1F, 8'h1F} >> (8 - turn));
+    end
+    return columns;
   endfunction
 
-  function automatic logic [1:0] stored_status(logic [1:0] inject);
-    if (inject == 2'd1) begin
-      return RSP_CORRECTED;
+  localparam logic [63:0][7:0] CODE_COLUMNS = code_columns();
+
+  function automatic logic [7:0] check_byte(logic [63:0] word);
+    logic [7:0] check;
+    check = '0;
+    for (int bit_index = 0; bit_index < 64; bit_index++) begin
+      if (word[bit_index]) begin
+        check ^= CODE_COLUMNS[bit_index];
+      end
     end
-    if (inject == 2'd2) begin
-      return RSP_UNCORRECTED;
+    return check;
+  endfunction
+
+  // bits that the data macro model inverts in a written word
+  function automatic logic [63:0] data_fault(logic [63:0] word);
+    logic [63:0] flips;
+    flips = '0;
+    if (word[23:0] == DATA_FAULT_KEY) begin
+      if (word[25:24] >= 2'd1) flips[word[31:26]] = 1'b1;
+      if (word[25:24] >= 2'd2) flips[word[37:32]] = !flips[word[37:32]];
     end
-    return RSP_HIT;
+    return flips;
+  endfunction
+
+  // bits that the check-bit macro model inverts in a written word
+  function automatic logic [63:0] check_fault(logic [63:0] check);
+    logic [63:0] flips;
+    flips = '0;
+    if (check[63:32] == CHECK_FAULT_KEY) begin
+      if (check[7:6] >= 2'd1) flips[check[5:0]] = 1'b1;
+      if (check[7:6] >= 2'd2) flips[check[13:8]] = !flips[check[13:8]];
+    end
+    return flips;
+  endfunction
+
+  // A stored line as a read returns it: each word with a single error is
+  // corrected, and one with a double error is passed as stored.
+  function automatic void read_stored(logic [511:0] data, logic [1:0] inject, bit faults,
+                                      output logic [511:0] result, output logic [1:0] status);
+    logic [511:0] written;
+    logic [63:0]  check;
+    logic [63:0]  check_flips;
+    logic [7:0]   syndrome;
+    logic [63:0]  word;
+    int           bad_bit;
+    bit           corrected;
+    bit           uncorrected;
+    for (int index = 0; index < 8; index++) begin
+      check[8*index +: 8] = check_byte(data[64*index +: 64]);
+    end
+    written    = data;
+    written[0] = data[0] ^ (inject == 2'd1 || inject == 2'd2);
+    written[1] = data[1] ^ (inject == 2'd2);
+    check_flips = faults ? check_fault(check) : '0;
+    corrected   = 1'b0;
+    uncorrected = 1'b0;
+    for (int index = 0; index < 8; index++) begin
+      word     = written[64*index +: 64];
+      word    ^= faults ? data_fault(word) : '0;
+      syndrome = check_byte(word) ^ check[8*index +: 8] ^ check_flips[8*index +: 8];
+      bad_bit  = -1;
+      for (int bit_index = 0; bit_index < 64; bit_index++) begin
+        if (syndrome == CODE_COLUMNS[bit_index]) begin
+          bad_bit = bit_index;
+        end
+      end
+      if (bad_bit >= 0) begin
+        word[bad_bit] = !word[bad_bit];
+        corrected     = 1'b1;
+      end else if ($countones(syndrome) == 1) begin
+        corrected = 1'b1;
+      end else if (syndrome != '0) begin
+        uncorrected = 1'b1;
+      end
+      result[64*index +: 64] = word;
+    end
+    status = uncorrected ? RSP_UNCORRECTED : corrected ? RSP_CORRECTED : RSP_HIT;
   endfunction
 
   function automatic logic [63:0] keep_mask(int bytes);
@@ -506,6 +593,9 @@ package pbc_model_pkg;
     // INVALIDATE_CYCLES after a release misses.
     bit      strict;
 
+    // the macro models invert stored bits as +mem_faults gives
+    bit      mem_faults;
+
     // configuration as the core domain applies it
     int          hdr_lines;
     logic [14:0] base;
@@ -576,6 +666,7 @@ package pbc_model_pkg;
       now                 = 0;
       errors              = 0;
       strict              = 1'b0;
+      mem_faults          = 1'b0;
       hdr_lines           = RESET_HDR_LINES;
       base                = '0;
       inject              = '0;
@@ -1020,8 +1111,11 @@ package pbc_model_pkg;
       line_event.owner        = packet;
       line_event.index        = index;
       line_event.accept_cycle = packet.line_cycle[index];
-      line_event.data         = stored_line(packet.lines[index], packet.inject);
-      line_event.status       = stored_status(packet.inject);
+      read_stored(packet.lines[index], packet.inject, mem_faults, line_event.data, line_event.status);
+      if (mem_faults && packet.base == TAG_FAULT_BASE) begin
+        line_event.data   = '0;
+        line_event.status = RSP_MISS;
+      end
       line_event.older        = history.exists(address) ? history[address] : null;
       history[address]        = line_event;
       lines_stashed++;

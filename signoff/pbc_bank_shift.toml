@@ -66,11 +66,14 @@ sdc  = ["constraints/pbc_bank_capture.sdc"]
 
 # Memories
 
+# the project's models, which also take the fault injection of +mem_faults
 [[macro]]
-name = "fakeram_256x128"
+name  = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.sv"]
 
 [[macro]]
-name = "fakeram_256x64"
+name  = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.sv"]
 
 # the kit ships this one with an empty model
 [[macro]]

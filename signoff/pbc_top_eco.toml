@@ -104,11 +104,14 @@ lib    = { slow = "build/flow/pbc_bank/abstract/pbc_bank_slow.lib", typical = "b
 # power and verdict of the bank's own run of the same grade
 report = "build/signoff/pbc_bank-$grade/report.json"
 
+# the project's models, which also take the fault injection of +mem_faults
 [[macro]]
-name = "fakeram_256x128"
+name  = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.sv"]
 
 [[macro]]
-name = "fakeram_256x64"
+name  = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.sv"]
 
 # the kit ships this one with an empty model
 [[macro]]

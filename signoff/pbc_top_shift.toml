@@ -66,11 +66,14 @@ lef  = "build/flow/pbc_bank/abstract/pbc_bank.lef"
 gds  = "build/flow/pbc_bank/results/asap7/pbc_bank/base/6_final.gds"
 lib  = { slow = "build/flow/pbc_bank/abstract/pbc_bank_slow.lib", typical = "build/flow/pbc_bank/abstract/pbc_bank_typical.lib", fast = "build/flow/pbc_bank/abstract/pbc_bank_fast.lib" }
 
+# the project's models, which also take the fault injection of +mem_faults
 [[macro]]
-name = "fakeram_256x128"
+name  = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.sv"]
 
 [[macro]]
-name = "fakeram_256x64"
+name  = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.sv"]
 
 # the kit ships this one with an empty model
 [[macro]]

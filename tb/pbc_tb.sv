@@ -3394,6 +3394,325 @@ module pbc_tb;
     if (case_name == "saturation_trunc" && selected("saturation_trunc")) counter_trunc_saturation();
     release_bank_error_lines();
     release_error_lines();
+    if (selected("memory_words")) memory_words();
+    if (selected("memory_tags")) memory_tags();
+    if (selected("memory_invalid")) memory_invalid();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Memory faults
+  // ---------------------------------------------------------------
+  // Under +mem_faults the macro models invert the stored bits that keyed
+  // words ask for (data_fault, check_fault and TAG_FAULT_BASE in the model).
+  // A position below 64 is a data bit of the word, 64 to 71 a check bit.
+  typedef struct {
+    int count;
+    int word[2];
+    int position[2];
+  } memory_fault_t;
+
+  localparam int MEMORY_DOUBLES = 40;
+
+  task automatic need_memory_faults(string step);
+    if (!model.mem_faults) begin
+      fail($sformatf("bench: %s needs +mem_faults", step));
+    end
+  endtask
+
+  // a new core reset, so that IDs go in order from 0
+  task automatic fresh_core();
+    drain(6000);
+    core_reset(9);
+    wait_ready(4000);
+  endtask
+
+  // Sets the top byte of a word so that its check bits are as wanted. The
+  // columns of data bits 56 to 63 are independent, so one value fits.
+  function automatic logic [63:0] with_check(logic [63:0] word, logic [7:0] wanted);
+    for (int top = 0; top < 256; top++) begin
+      word[63:56] = 8'(top);
+      if (check_byte(word) == wanted) begin
+        return word;
+      end
+    end
+    fail("bench: no top byte gives the wanted check bits");
+    return word;
+  endfunction
+
+  function automatic logic [511:0] fault_line(memory_fault_t fault);
+    logic [511:0] line;
+    logic [63:0]  word;
+    logic [63:0]  wanted;
+    int           data_count[8];
+    int           data_bit[8][2];
+    int           check_count;
+    int           check_index[2];
+    line = rng.line();
+    foreach (data_count[index]) begin
+      data_count[index] = 0;
+      if (line[64*index +: 24] == DATA_FAULT_KEY) begin
+        line[64*index + 23] = !line[64*index + 23];
+      end
+    end
+    check_count = 0;
+    for (int k = 0; k < fault.count; k++) begin
+      if (fault.position[k] < 64) begin
+        data_bit[fault.word[k]][data_count[fault.word[k]]] = fault.position[k];
+        data_count[fault.word[k]]++;
+      end else begin
+        check_index[check_count] = 8 * fault.word[k] + fault.position[k] - 64;
+        check_count++;
+      end
+    end
+
+    // keyed data words
+    foreach (data_count[index]) begin
+      if (data_count[index] > 0) begin
+        word        = line[64*index +: 64];
+        word[23:0]  = DATA_FAULT_KEY;
+        word[25:24] = 2'(data_count[index]);
+        word[31:26] = 6'(data_bit[index][0]);
+        word[37:32] = 6'((data_count[index] > 1) ? data_bit[index][1] : 0);
+        line[64*index +: 64] = word;
+      end
+    end
+
+    // check bytes of words 0, 1 and 4 to 7 that key the check-bit word
+    if (check_count > 0) begin
+      wanted        = '0;
+      wanted[63:32] = CHECK_FAULT_KEY;
+      wanted[7:0]   = {2'(check_count), 6'(check_index[0])};
+      wanted[13:8]  = 6'((check_count > 1) ? check_index[1] : 0);
+      foreach (data_count[index]) begin
+        if (index < 2 || index > 3) begin
+          line[64*index +: 64] = with_check(line[64*index +: 64], wanted[8*index +: 8]);
+        end
+      end
+    end else begin
+      for (int index = 4; index < 8; index++) begin
+        wanted[8*index +: 8] = check_byte(line[64*index +: 64]);
+      end
+      if (wanted[63:32] == CHECK_FAULT_KEY) begin
+        line[511:448] = with_check(line[511:448], ~wanted[63:56]);
+      end
+    end
+    return line;
+  endfunction
+
+  function automatic memory_fault_t single_fault(int word, int position);
+    memory_fault_t fault;
+    fault.count       = 1;
+    fault.word[0]     = word;
+    fault.position[0] = position;
+    fault.word[1]     = word;
+    fault.position[1] = 0;
+    return fault;
+  endfunction
+
+  // two different bits of one word: data and data, data and check, or
+  // check and check, in turn
+  function automatic memory_fault_t double_fault(int word, int kind);
+    memory_fault_t fault;
+    fault.count   = 2;
+    fault.word[0] = word;
+    fault.word[1] = word;
+    case (kind % 3)
+      0: begin
+        fault.position[0] = rng.below(64);
+        fault.position[1] = (fault.position[0] + 1 + rng.below(63)) % 64;
+      end
+      1: begin
+        fault.position[0] = rng.below(64);
+        fault.position[1] = 64 + rng.below(8);
+      end
+      default: begin
+        fault.position[0] = 64 + rng.below(8);
+        fault.position[1] = 64 + (fault.position[0] - 64 + 1 + rng.below(7)) % 8;
+      end
+    endcase
+    return fault;
+  endfunction
+
+  function automatic pbc_packet one_line_packet(logic [511:0] line, string label);
+    pbc_packet packet;
+    packet          = make_packet(plan_of(0, 1, 5, 6, 5), 64, label);
+    packet.lines[0] = line;
+    packet.hold     = 1'b1;
+    packet.no_read  = 1'b1;
+    return packet;
+  endfunction
+
+  // Every single error of every data and check bit, and MEMORY_DOUBLES
+  // double errors, in each word of a line in each bank. Each line holds
+  // one fault. IDs go in order after a core reset, so each packet's line
+  // goes to a known bank, and 512 one-line packets give each bank 128
+  // lines, all read once before the next reset.
+  task automatic memory_words();
+    memory_fault_t faults[4][$];
+    pbc_packet     packets[$];
+    pbc_packet     packet;
+    memory_fault_t fault;
+    logic [511:0]  line;
+    logic [39:0]   address;
+    int            bank;
+    int            left;
+    int            epochs;
+    int            corrected;
+    int            uncorrected;
+
+    need_memory_faults("memory_words");
+    for (int bank_index = 0; bank_index < 4; bank_index++) begin
+      for (int word = 0; word < 8; word++) begin
+        for (int position = 0; position < 72; position++) begin
+          faults[bank_index].push_back(single_fault(word, position));
+        end
+        for (int count = 0; count < MEMORY_DOUBLES; count++) begin
+          faults[bank_index].push_back(double_fault(word, count));
+        end
+      end
+    end
+
+    epochs      = 0;
+    corrected   = 0;
+    uncorrected = 0;
+    left        = 4 * 8 * (72 + MEMORY_DOUBLES);
+    while (left > 0) begin
+      fresh_core();
+      packets.delete();
+      for (int id = 0; id < PACKET_IDS; id++) begin
+        address = {2'b00, line_addr(model.base, id, 0), 6'd0};
+        bank    = read_bank(address[39:6]);
+        if (faults[bank].size() > 0) begin
+          fault = faults[bank].pop_front();
+          left--;
+          line  = fault_line(fault);
+        end else begin
+          line = rng.line();
+        end
+        packet = one_line_packet(line, $sformatf("memory fault, bank %0d", bank));
+        packets.push_back(packet);
+        send(packet);
+      end
+      drain(8000);
+      foreach (packets[k]) begin
+        if (packets[k].id != k || !packets[k].stash[0]) begin
+          fail($sformatf("bench: memory fault packet %0d took ID %0d (stashed %0d), expected ID %0d", k,
+                         packets[k].id, packets[k].stash[0], k));
+        end
+        read_now(packets[k].read_address(0, 6'(rng.below(64))), packets[k], 1'b0, 0);
+      end
+      wait_reads_done(8000);
+      corrected   += model.corrected;
+      uncorrected += model.uncorrected;
+      check_counters();
+      epochs++;
+    end
+    $display("NOTE memory_words: %0d lines in %0d resets, %0d reads corrected and %0d uncorrected",
+             4 * 8 * (72 + MEMORY_DOUBLES), epochs, corrected, uncorrected);
+    if (corrected != 4 * 8 * 72 || uncorrected != 4 * 8 * MEMORY_DOUBLES) begin
+      fail($sformatf("memory_words: %0d reads corrected and %0d uncorrected, expected %0d and %0d", corrected,
+                     uncorrected, 4 * 8 * 72, 4 * 8 * MEMORY_DOUBLES));
+    end
+  endtask
+
+  // A read whose tag differs from a line's in one bit, at the same bank and set
+  function automatic logic [39:0] tag_alias(logic [33:0] line, int tag_bit);
+    logic [33:0] other;
+    other             = line;
+    other[8 + tag_bit] = !other[8 + tag_bit];
+    other[7:0]        = '0;
+    other[7:0]        = fold_index(line) ^ fold_index(other);
+    return {other, 6'(rng.below(64))};
+  endfunction
+
+  // A read of the given tag at a line's bank and set
+  function automatic logic [39:0] tag_at(logic [33:0] line, logic [25:0] tag);
+    logic [33:0] other;
+    other      = {tag, 8'd0};
+    other[7:0] = fold_index(line) ^ fold_index(other);
+    return {other, 6'(rng.below(64))};
+  endfunction
+
+  // Lines stashed under TAG_FAULT_BASE keep a tag entry with bit (ID
+  // modulo 28) inverted. A read of the line and a read of the tag that the
+  // entry now holds must both miss, which for the parity bit and for each
+  // tag bit rests on the parity check alone.
+  task automatic memory_tags();
+    pbc_packet   packets[$];
+    pbc_packet   packet;
+    logic [33:0] line;
+    int          flipped;
+
+    need_memory_faults("memory_tags");
+    fresh_core();
+    cfg_write_reg(ADDR_BASE, 32'(TAG_FAULT_BASE));
+    for (int count = 0; count < 64; count++) begin
+      packet = one_line_packet(rng.line(), "tag fault");
+      packets.push_back(packet);
+      send(packet);
+    end
+    drain(4000);
+
+    foreach (packets[k]) begin
+      if (packets[k].base != TAG_FAULT_BASE || !packets[k].stash[0]) begin
+        fail($sformatf("bench: tag fault packet %0d stashed %0d under base %h", k, packets[k].stash[0],
+                       packets[k].base));
+      end
+      line    = packets[k].read_address(0, 6'd0) >> 6;
+      flipped = packets[k].id % 28;
+      read_now(packets[k].read_address(0, 6'(rng.below(64))), packets[k], 1'b0, 0);
+      if (flipped < 26) begin
+        read_now(tag_alias(line, flipped), null, 1'b0, 0);
+      end
+    end
+    wait_reads_done(4000);
+    check_counters();
+    fresh_core();
+    cfg_write_reg(ADDR_BASE, 32'h0);
+  endtask
+
+  // Invalid entries are stored with the valid bit set, so their parity
+  // fails. After a core reset and after packets with two header lines are
+  // released, reads of tag 0 and of tag bit 22 at each freed set must miss.
+  task automatic memory_invalid();
+    pbc_packet   packets[$];
+    pbc_packet   packet;
+    logic [33:0] line;
+
+    need_memory_faults("memory_invalid");
+    fresh_core();
+    for (int index = 0; index < 256; index++) begin
+      read_now({2'b00, line_addr('0, 0, index), 6'(rng.below(64))}, null, 1'b0, 0);
+    end
+    wait_reads_done(2000);
+
+    for (int count = 0; count < 16; count++) begin
+      packet = make_packet(plan_of(2, 1, 15, 6, 15), 200, "invalid entry");
+      packet.hold    = 1'b1;
+      packet.no_read = 1'b1;
+      packets.push_back(packet);
+      send(packet);
+    end
+    drain(4000);
+    foreach (packets[k]) begin
+      if (!packets[k].stash[0] || !packets[k].stash[1] || packets[k].id >= 256) begin
+        fail($sformatf("bench: invalid-entry packet %0d with ID %0d stashed lines %0d and %0d", k,
+                       packets[k].id, packets[k].stash[0], packets[k].stash[1]));
+      end
+      packets[k].hold = 1'b0;
+      release_now(packets[k]);
+    end
+    settle();
+
+    foreach (packets[k]) begin
+      for (int index = 0; index < 2; index++) begin
+        line = packets[k].read_address(index, 6'd0) >> 6;
+        read_now(tag_at(line, 26'h0400000), null, 1'b0, 0);
+        read_now(tag_at(line, 26'h0), null, 1'b0, 0);
+      end
+    end
+    wait_reads_done(2000);
+    check_counters();
   endtask
 
   // A run of one case leaves the counters as the case left them.
@@ -3927,6 +4246,7 @@ module pbc_tb;
     end
 
     model = new(test_name);
+    model.mem_faults = $test$plusargs("mem_faults");
     rng   = new(seed);
     cfg_offset   = rng.next();
     cfg_phase_ps = 1300 + int'(cfg_offset % 32'd7000);
