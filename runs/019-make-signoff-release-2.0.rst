@@ -146,7 +146,9 @@ bank's tag write (``rtl/pbc_bank_write.sv``, line 129); at the bank,
 are in ``rtl/pbc_cfg.sv`` (lines 327, 332 and 342). The bench is locked,
 so none of them got a better test; the surviving mutants lie in code that
 release 2.0 did not change, and ``make mutant-proofs`` proves each of them
-to change no port in func.
+to change no port in func while the macros return what was written. A
+stored bit in error breaks that for the top's survivor and the bank's
+survivor 27, which the memory fault cases of run 022 kill.
 
 3. Shift workload
 =================
@@ -183,8 +185,8 @@ shift simulation (``make own-scan``)     8 bank chains and 40 top chains pass on
 four-state run (``make xcheck``)         PASS on the RTL and on the top's final netlist
 stagger controller's bench               PASS on every case
 SRAM enables in shift                    0 in 401 shift frames, where the RTL asks for 576
-mutant proofs                            each survivor proved to change no port in func,
-                                         each bad copy fails
+mutant proofs                            each survivor proved to change no port in func
+                                         with fault-free macros, each bad copy fails
 RTL proof (``make rtl-proof``)           bank 4,052 and top 21,733 registers paired by name
                                          with release 1.2's, none unmatched
 SLVT share                               bank 303 of 16,001 cells (1.9%), top 3,190 of

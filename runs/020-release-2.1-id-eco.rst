@@ -150,9 +150,11 @@ input and its stub.
 RTL and bench gave bench 16 of 16, lines 100% and branches 99.7% (the one
 branch uncovered is ``TRUNC``'s saturation, whose case runs only when named),
 and mutants above both bars with one survivor, release 2.0's survivor 6 in
-``pbc_bank_write.sv``, which ``make mutant-proofs`` proves to change no port.
-The bank's bench with the stronger base cases gave the same two survivors as
-in run 019 (17 and 27), both proved.
+``pbc_bank_write.sv``, which ``make mutant-proofs`` proved to change no port
+while the macros return what was written. The bank's bench with the stronger
+base cases gave the same two survivors as in run 019 (17 and 27), both proved
+under the same condition. Survivors 6 and 27 change the ports once a stored
+bit is in error, and the memory fault cases of run 022 kill them.
 
 5. Not checked here
 ===================

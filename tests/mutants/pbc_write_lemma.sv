@@ -106,20 +106,6 @@ module pbc_write_lemma
   // ===============================================================
   // Tag macro write ports
   // ===============================================================
-`ifdef MUTANT_INVALIDATE_ENTRY
-  // The entries differ only where both are invalid, which the tag compare
-  // ignores.
-  always_comb begin
-    assert (tag_write_set[0] == tag_write_set[1]);
-    for (int way = 0; way < 4; way++) begin
-      assert (tag_write_entry[0][way][ENTRY_VALID] == tag_write_entry[1][way][ENTRY_VALID]);
-      if (tag_write_entry[0][way][ENTRY_VALID]) begin
-        assert (tag_write_entry[0][way] == tag_write_entry[1][way]);
-      end
-    end
-  end
-`endif
-
 `ifdef MUTANT_CLEAR_ORDER
   // The sets differ only while the tags are cleared after reset. Then every
   // way is written with invalid entries, and each design has written every

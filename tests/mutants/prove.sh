@@ -18,7 +18,6 @@ CASES=$ROOT/tests/cases/mutants
 RTL=$ROOT/rtl
 PKG=$RTL/pbc_bank_pkg.sv
 GATE="$ROOT/sim/cells/ICGx1_ASAP7_75t_R.sv $RTL/pbc_clock_gate.sv"
-TAG_MODEL=$ROOT/sim/macros/fakeram7_64x28.sv
 failed=0
 
 # $1 folder, $2 name of the copy, $3 source, then patches in order: writes
@@ -84,12 +83,6 @@ prove_write() {
   prove "$1" "$2" pbc_write_lemma "$3" "$PKG" $GATE "$original" "$mutant" "$PROOFS/pbc_write_lemma.sv"
 }
 
-prove_read() {
-  original=$(patched "$OUT/$1" read_original "$RTL/pbc_bank_read.sv" "$PROOFS/read_gate_enable.patch")
-  mutant=$(patched "$OUT/$1" read_mutant "$RTL/pbc_bank_read.sv" "$3" "$PROOFS/read_gate_enable.patch")
-  prove "$1" "$2" pbc_read_lemma "" "$PKG" $GATE "$original" "$mutant" "$PROOFS/pbc_read_lemma.sv"
-}
-
 prove_desc() {
   ingress=$(patched "$OUT/$1" ingress "$RTL/pbc_ingress.sv")
   mutant=$(patched "$OUT/$1" desc_mutant "$RTL/pbc_desc.sv" "$3")
@@ -97,50 +90,29 @@ prove_desc() {
 }
 
 # ===============================================================
-# Top survivor 6: an invalidate of way 1 writes bit 22 of its entry
-# ===============================================================
-prove_write write_invalidate_entry PASS "-D MUTANT_INVALIDATE_ENTRY" "$PROOFS/top6_invalidate_entry.patch"
-
-prove tag_macro_invalid_bits PASS pbc_tag_macro_lemma "" \
-  "$PKG" "$TAG_MODEL" "$RTL/pbc_sram_64x28.sv" "$PROOFS/pbc_tag_macro_lemma.sv"
-
-prove lookup_invalid_entries PASS pbc_lookup_lemma "" \
-  "$PKG" "$RTL/pbc_bank_lookup.sv" "$PROOFS/pbc_lookup_lemma.sv"
-
-# ===============================================================
 # Bank survivor 17: the tag clear visits the sets in another order
 # ===============================================================
-# The draw does not name the way, so each way is proved.
+# The draw does not name the way, so each way is proved. The proof holds
+# the write ports alone to each other and takes nothing from the tag
+# macros' contents: both orders write every set of every way with the same
+# invalid entry before init_done, and no read is taken before then.
 for way in 0 1 2 3; do
   prove_write write_clear_order_way$way PASS "-D MUTANT_CLEAR_ORDER -D MUTANT_WAY=$way" \
     "$PROOFS/bank17_clear_order.patch"
 done
 
 # ===============================================================
-# Bank survivor 27: a syndrome bit of word 3 inverted in the correction
-# ===============================================================
-# The draw does not name the bit of the word, so every bit of word 3
-# takes the inverted syndrome bit at once. The correction of each bit
-# depends on its own compare alone.
-prove_read read_syndrome_bit PASS "$PROOFS/bank27_syndrome_bit.patch"
-
-# ===============================================================
 # Top survivor of an earlier draw: the used bit of the queue head
 # ===============================================================
+# The queue holds its descriptors in registers, and no macro takes part.
 prove_desc desc_head_used PASS "$PROOFS/top108_descriptor_head.patch"
 
 # ===============================================================
 # Bad inputs
 # ===============================================================
-# Each proof must fail where a port can tell: an invalidate that sets the
-# valid bit, a clear that skips the odd sets, a syndrome bit of word 0,
-# where INJECT puts errors, a queue head that ignores its ended bit, and a
-# tag compare without the valid bit.
-prove_write bad_write_valid_bit FAIL "-D MUTANT_INVALIDATE_ENTRY" "$CASES/invalidate_valid_bit.patch"
+# Each proof must fail where a port can tell: a clear that skips the odd
+# sets, and a queue head that ignores its ended bit.
 prove_write bad_clear_even_sets FAIL "-D MUTANT_CLEAR_ORDER -D MUTANT_WAY=2" "$CASES/clear_even_sets.patch"
-prove_read bad_read_word0 FAIL "$CASES/syndrome_bit_word0.patch"
 prove_desc bad_desc_head_ended FAIL "$CASES/descriptor_head_ended.patch"
-lookup=$(patched "$OUT/bad_lookup_without_valid" lookup "$RTL/pbc_bank_lookup.sv" "$CASES/lookup_without_valid.patch")
-prove bad_lookup_without_valid FAIL pbc_lookup_lemma "" "$PKG" "$lookup" "$PROOFS/pbc_lookup_lemma.sv"
 
 exit $failed
