@@ -534,6 +534,7 @@ design and the sign-off command's notes, and the plan was changed as stated.
 One further claim was checked and is not a fault: release 2.0's 1.2 GHz
 configurations carry no ``macro_mw`` entry, so only its 1.25 GHz figures
 counted the SRAM power twice.
+H4 was found after the release, in the proofs of the surviving mutants.
 
 .. list-table::
    :header-rows: 1
@@ -585,3 +586,22 @@ counted the SRAM power twice.
      - Both levels' 1.25 GHz configurations drop the entries, and the
        bank's 1.25 GHz configuration is run again on its unchanged layout.
      - The power and IR items of the 1.25 GHz bank and ECO runs (run 020).
+   * - H4
+     - The proofs that the top's survivor 6 and the bank's survivor 27
+       change no port take the macros as returning what was written: the
+       read lemma assumes check bits that fit words 1 to 7, and the tag
+       chain an invalidated entry read back as written. ``INJECT`` flips
+       only data bits 0 and 1 of word 0, so no test reaches the correction
+       of words 1 to 7, of any check bit or of a double error outside word
+       0, or a tag entry with bad parity. A defect there, from a later RTL
+       change or ECO, would pass every check and return wrong data or
+       error counts after soft errors.
+     - serious
+     - Under ``+mem_faults`` the macro models store keyed words with one or
+       two bits inverted, and three cases of the cfg run place every
+       single error and 40 double errors in each word of each bank, flip
+       one bit of tag entries, and set the valid bit of invalid entries.
+       The two proofs are dropped.
+     - Cases ``memory_words``, ``memory_tags`` and ``memory_invalid``;
+       ``make mem-fault-cases`` with its four defective copies; the
+       mutant draws of run 022, which catch both survivors.

@@ -714,10 +714,14 @@ The known weaknesses of release 2.1 are listed below, with the figures of run
 - The highest static drop, 1.50% on VSS at 1.2 GHz and 1.56% at 1.25 GHz in
   the functional workload, lies at the stagger controller's clock buffers
   in the southwest corner, within the top's share of 1.9%.
-- The sign-off draws of run 021 left one surviving mutant at the top and two
-  at the bank, all in code that neither release 2.0 nor 2.1 changed. Each is proved
-  to change no port in func (``make mutant-proofs``), as is the survivor of
-  an earlier draw at the descriptor queue's head.
+- The sign-off draws of run 022 leave one surviving mutant, at the bank: the
+  tag clear after reset visits the sets in another order. It is proved to
+  change no port in func (``make mutant-proofs``), as is the survivor of an
+  earlier draw at the descriptor queue's head, and neither proof takes
+  anything from the macros' contents. The testbench reaches the SEC-DED
+  correction and detection of every data and check bit of every word, and
+  tag entries with bad parity, through fault injection in the macro models
+  (Flense-PBC specification, section 13.2).
 - A metal-only change is combinational only, since no spare register is
   placed (Flense-PBC specification, section 16.5).
 - No capture workload was run for power and IR drop (section 7.5).

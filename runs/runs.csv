@@ -76,3 +76,5 @@ top-019,e1f7ef6,pbc_top,eco,11.6,0.0,6.0,0,0,5506.9,35724,"make signoff from a c
 top-020,1eba02a,pbc_top,id,11.6,0.0,6.0,,0,5506.9,35724,"ID register ECO on release 2.0's final top, trial up to M7 and route up to M5: 5 spare gates of group 26 used, 16 nets changed (5 new, 7 gain a pin, 4 lose one), no cell added, moved or resized, 0 routing and layout violations, no shape on V5 to M9 added or removed, masks M1 to M5 and V1 to V4; sign-off setup +11.6 ps at SS at 800 ps and hold +6.0 ps at FF (--only timing), equiv and frozen pass (runs/020)"
 bank-021,5c0cdf7,pbc_bank,6_final,25.6,0.0,0.0,0,0,2562.7,16001,"make signoff from a clean clone: SIGNOFF PASS with --release at 1.2 GHz and 1.25 GHz, 29 checks each; layout release 2.0's (DEF as run 019); power 35.55 and 36.93 mW with the kit views' SRAM power at both grades (53.07 mW at 1.25 GHz in run 019)"
 top-021,5c0cdf7,pbc_top,id,11.6,0.0,6.0,0,0,5506.9,35724,"make signoff from a clean clone: pbc_top_eco SIGNOFF PASS with --release at 1.2 GHz and 1.25 GHz, 31 checks each; func setup +44.6 ps (833 ps) and +11.6 ps (800 ps) at SS, hold +6.0 ps at FF; 0 cells added, removed, moved or resized, 16 nets routed again, V5 to M9 unchanged; power 185.17 and 192.28 mW; ECO DEF as run 020"
+bank-022,5ff9522,pbc_bank,6_final,25.6,0.0,0.0,0,0,2562.7,16001,"make signoff from a clean clone with the memory fault cases in the bench: SIGNOFF PASS with --release at 1.2 GHz and 1.25 GHz, 28 checks each and lock passed apart; mutants 96.7% (29 of 30), control 100%, survivor 27 now caught; layout and figures as run 021"
+top-022,5ff9522,pbc_top,id,11.6,0.0,6.0,0,0,5506.9,35724,"make signoff from a clean clone with the memory fault cases in the bench: pbc_top_eco SIGNOFF PASS with --release at 1.2 GHz and 1.25 GHz, 30 checks each and lock passed apart; mutants 100% (30 of 30), control 100%, survivor 6 now caught; ECO DEF and figures as run 021"

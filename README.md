@@ -46,17 +46,32 @@ applied to copies. Release 2.1 also counts the SRAM power of the kit views
 alone at both grades, where release 2.0 counted it about twice at 1.25 GHz,
 and the bench now checks bursts of counter events against a read one by one,
 saturates every counter and reaches the `cfg_rst_n` outcome before a read is
-taken (doc/spec.rst, section 17; doc/design_review.rst, section 4;
-doc/interface.rst, section 6).
+taken (the specification, section 17; the design review, section 4; the
+interface datasheet, section 6).
 
-`make signoff` ran on a clean clone of commit 5c0cdf7 with an empty build
-folder (runs/021, 154 minutes): it built release 2.0's two levels to GDS,
-ran the ECO stage on release 2.0's final top, and gave **SIGNOFF PASS** for
-the bank and `pbc_top_eco` at both grades, each a whole run with the release
-bars (`--release`); the shift workload's power and drop passed at both
-levels, and every own check passed. The figures below come from that run
-unless named. Later commits add only the run records, this README and the
-documents' figures.
+Since release 2.1 was first signed off (runs/021), the testbench also
+reaches the SEC-DED correction and detection of every data and check bit of
+every word and the tag parity check. Under `+mem_faults`, which the cfg run
+takes, the simulation models of the three macros store keyed words with one
+or two bits inverted, as a soft error would leave them, and three cases
+place every single error and 40 double errors in each word of each bank,
+invert one bit of tag entries, and set the valid bit of invalid entries (the
+specification, sections 5 and 13.2). The RTL, constraints and layouts are
+unchanged. The datasheet's wording of the `BASE` wait, `CTRL` sampling, the
+one-line packet rate, `HIT` data and the configuration fetched across
+`cfg_rst_n` was corrected at the same time, with the design unchanged.
+
+`make signoff` ran on a clean clone of commit 5ff9522 with an empty build
+folder (runs/022, 89 minutes): it built release 2.0's two levels to
+GDS, ran the ECO stage on release 2.0's final top, and gave **SIGNOFF PASS**
+for the bank and `pbc_top_eco` at both grades, each a whole run with the
+release bars (`--release`); the shift workload's power and drop passed at
+both levels, and every own check passed. The clone had no lock folder beside
+it, so the whole runs gave the lock check as not applicable; `--only lock`
+then passed for all four in the same clone with the lock in place. The
+figures below come from that run unless named, and equal run 021's but for
+the mutant draws and the cfg run's length. Later commits add only the run
+records, this README and the documents.
 
 Release 2.0 is rebuilt from commit 1de1040 (the layouts of e1f7ef6). Its
 top's own configuration, `signoff/pbc_top.toml`, stays on main and reads the
@@ -71,9 +86,7 @@ Closed in release 2.1, each in runs/021 unless named:
 - The `ID` register: patched RTL, model and bench in `eco/`; the ID cases
   pass on the patched RTL, and each that reads `ID` fails on release 2.0's
   with its own message, as it must (`make eco-bench-base`, 14 results as
-  expected); mutant bars met on the
-  patched RTL (top 96.7%, control 100%, the one survivor release 2.0's and
-  proved to change no port).
+  expected).
 - The metal-only ECO on release 2.0's final top (runs/020): five gates of
   spare group 26 used, 16 nets changed (5 new, 7 that gain a pin and keep
   their wiring, 4 that lose a pin and only its stub), no cell added,
@@ -94,18 +107,39 @@ Closed in release 2.1, each in runs/021 unless named:
   grades' constraints, and the bank's, equal to release 2.0's
   (`make check-bank-views`).
 
+Closed since, in runs/022:
+
+- SEC-DED and tag parity tested through fault injection in the macro
+  models: 3,584 faulted lines in `memory_words` (2,304 reads corrected and
+  1,280 uncorrected, with the line as received or the word as stored, and
+  the error counters exact), and every tag and invalid-entry read that must
+  miss in `memory_tags` and `memory_invalid`. `make mem-fault-cases` shows
+  each case passing on the RTL, failing without `+mem_faults`, and failing
+  on its defective RTL copy (a syndrome bit of word 3, a check-bit error of
+  word 5, an invalidate of way 1 writing bit 22, a tag compare without
+  parity).
+- The mutant draws: the two survivors whose proofs took the macros as
+  returning what was written (the top's 6, the bank's 27) are now caught
+  by the cfg run, and their proofs are dropped. Top 100% (30 of 30) on the
+  patched RTL, bank 96.7% (29 of 30), control 100% at both.
+- The datasheet and specification state the `BASE` wait (only a write that
+  changes the value), when `CTRL` is sampled, two one-line packets in
+  consecutive cycles, `HIT` data with disabled bytes as received, the read
+  rate under line-rate ingress, and the configuration fetched across
+  `cfg_rst_n`.
+
 Open: the items under Known weaknesses. `tb/pending` is empty.
 
 ## Targets
 
-Each target of the specification at both grades, from runs/021 (the clean
-clone of commit 5c0cdf7) unless named. One layout of each level serves both
+Each target of the specification at both grades, from runs/022 (the clean
+clone of commit 5ff9522) unless named. One layout of each level serves both
 grades; figures that do not depend on the period are given once.
 
 | Target | Specification | 1.2 GHz (833 ps) | 1.25 GHz (800 ps) | Source |
 |---|---|---|---|---|
-| Bank sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks, release bars | SIGNOFF PASS, 29 checks, release bars | `make signoff` |
-| Top (`pbc_top_eco`) sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 31 checks, release bars | SIGNOFF PASS, 31 checks, release bars | `make signoff` |
+| Bank sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, release bars, 28 checks and `lock` in a run of its own | the same | `make signoff` |
+| Top (`pbc_top_eco`) sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, release bars, 30 checks and `lock` in a run of its own | the same | `make signoff` |
 | `ID` at 0x0024 | 0x0000_0201, read-only, in reset after initialisation | every ID case passes on the patched RTL; each that reads `ID` fails on release 2.0's | the same | sign-off `bench`, `make eco-bench-base` |
 | Cells added, removed, moved, resized by the ECO | 0 | 0, 0, 0, 0 | the same | sign-off `frozen`, `goals` |
 | Nets routed again | at most the trial's 16 | 16 | the same | sign-off `goals` |
@@ -137,7 +171,8 @@ grades; figures that do not depend on the period are given once.
 | Partition utilization | 54% | 54.36% | the same | `make check-outline` |
 | Top outline and channels | 1.6:1, at most 12 um | 1.6000:1, widest channel 9.378 um | the same | `make check-outline` |
 | Spare cells, used and free | about 30 um from every register | bank 88 cells in 11 groups, all free, farthest register 27.4 um; top 256 in 32 groups, 5 used (group 26) and 251 free, 28.5 um | the same | `make own-spares` |
-| Surviving mutants | each killed or proved | top, on the patched RTL, 96.7% (29 of 30), control 100%; bank 93.3% (28 of 30), control 100%; each survivor release 2.0's and proved to change no port in func | | sign-off `mutants`, `make mutant-proofs` |
+| Surviving mutants | each killed or proved | top, on the patched RTL, 100% (30 of 30), control 100%; bank 96.7% (29 of 30), control 100%; the survivor (the tag clear's set order) proved to change no port in func, with nothing taken from the macros' contents | the same | sign-off `mutants`, `make mutant-proofs` |
+| SEC-DED and tag parity under injected faults | single errors corrected, double errors detected | every data and check bit of every word in each bank, 40 double errors a word: 2,304 reads corrected, 1,280 uncorrected, counters exact; faulted and invalid tag entries miss | the same | sign-off `bench` (`memory_*` cases), `make mem-fault-cases` |
 | Placed instances | about 116,000 | 99,728: 16,001 a bank and 35,724 at the top, spare cells included (608) | the same | sign-off `placement` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both grades | the top's from the ECO's layout and the bank's, with both grades' func constraints, checked complete: all met (17 bank and 20 top files); every bank file equal to release 2.0's checksums, the GDS by its DEF | | `make views` |
 
@@ -183,7 +218,7 @@ SRAM estimates to the kit views; release 2.1 counts the views alone.
   fixes of runs/017 were not made (runs/018, section 7).
 - An `ID` read completes only while `clk` runs and `rst_n` is released,
   since it crosses to the core domain like every access; a read made in
-  reset is acknowledged after initialisation (doc/interface.rst,
+  reset is acknowledged after initialisation (the interface datasheet,
   section 6).
 - Each branch of a net that gains a pin is routed from the net's remaining
   pin nearest the new ones, not from the nearest point of its wiring, so
@@ -208,13 +243,23 @@ SRAM estimates to the kit views; release 2.1 counts the views alone.
 - The top's shift configuration names no bank run, so its power and drop
   count each bank by its timing model's Liberty power (as in release 2.0);
   the bank's own shift run gives 12.1 mW.
-- The sign-off's draws leave surviving mutants: one at the top, an
-  inverted constant bit of the bank's tag write, and two at the bank, in
-  its write and SEC-DED read logic, in code that neither release changed.
-  Each is proved to change no port, in functional mode only
-  (`make mutant-proofs`), so no test can kill it; they keep their proofs.
+- The bank's sign-off draw leaves one surviving mutant, the tag clear's
+  set order after reset, proved to change no port in functional mode only
+  (`make mutant-proofs`); the proof takes nothing from the macros'
+  contents, since both orders write every entry before any read.
+- Memory faults are injected only where the testbench keys a written word,
+  and only at the write: an upset that lands between a write and a read is
+  modelled by the fault stored with the write, and none lands at a random
+  time, during the tag clear or in the line map's macros. `memory_words`
+  faults line 0 of one-line packets, so ways 0 and 2 of each set; the
+  correction does not depend on the way. The check-bit faults need the
+  check bits of words 0, 1 and 4 to 7 to carry the key, which the
+  testbench reaches by choosing those words' top bytes. The injection
+  rests on the project's models of the data and check-bit macros, which
+  replace the kit's in sign-off's simulations and behave as the kit's
+  without `+mem_faults`.
 - A metal-only change is combinational only: no spare register is placed
-  (doc/spec.rst, section 16.5).
+  (the specification, section 16.5).
 - The layout tool places *xp* cells that the top's list bars
   (tools/README.rst).
 - SRAM timing and power rest on typical-only views, and the top on the
@@ -243,9 +288,11 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both
 levels at 1.25 GHz and `--only lock,design,bench` at 1.2 GHz, the same of
 release 2.1's ECO at 1.2 GHz on the patched sources, the bank's flow through
 global placement with its equivalence proof, floorplan check, spare check
-and scan report, `signoff run --early` on both levels at both grades, and
-the stagger controller's bench on good and bad inputs. On a clean clone
-with an empty HOME it took 14 minutes 16 seconds on commit 5c0cdf7.
+and scan report, `signoff run --early` on both levels at both grades, the
+stagger controller's bench on good and bad inputs, and the memory fault
+cases on the RTL and its defective copies (`make mem-fault-cases`). On a
+clean clone with an empty HOME it took 10 minutes 25 seconds on commit
+5ff9522.
 
 `make signoff` builds release 2.0's two levels to GDS (the bank's views
 between them and the top's hold and VT stage after them), runs release
@@ -259,7 +306,7 @@ the final layouts (`make signoff-scripts`). Release 2.0's own top sign-off,
 `make views` (hand-off views of both grades, their completeness check and
 the bank's checksums against release 2.0's), `make layout-images` (both
 levels and the ECO's area), `make eco-paths` (paths into the changed logic),
-`make check-eco-wiring`, `make eco-bench-base`, `make bumps`,
+`make check-eco-wiring`, `make eco-bench-base`, `make mem-fault-cases`, `make bumps`,
 `make grade-paths`, `make rtl-proof`, `make check-spares`,
 `make strobe-report`, `make trunk-report`, `make flat-timing`,
 `make clock-split`, `make shift-endpoints`, `make stagger-check`,
